@@ -281,17 +281,17 @@ Edge           Event
 28             first bank read-data register
 25 + 2N        last footprint in the fetch register
 26 + 2N        ``fetch_done`` pulse, the release updates the counts one edge later at the earliest
-34 + 2N        ``res_valid``, read into the reorder FIFO at the next edge
+36 + 2N        ``res_valid``, read into the reorder FIFO at the next edge
 =============  ===============================================================
 
-``BOUNDS_LATENCY`` is 9 in both instances of ``footprint_bounds``. The register at the partition's link input and the ninth bounds stage add two edges between link beat 1 and the first bank read. From the last footprint in the fetch register to ``res_valid`` stays at 9 edges, and ``res_valid`` and ``res_data`` leave registers.
+``BOUNDS_LATENCY`` is 9 in both instances of ``footprint_bounds``. The register at the partition's link input and the ninth bounds stage add two edges between link beat 1 and the first bank read. From the last footprint in the fetch register to ``res_valid`` there are 11 edges, because each multiply-add of the bilinear blend takes two stages (partial products reduced to two rows, then the carry chain). ``res_valid`` and ``res_data`` leave registers.
 
 The descriptor is written straight into its partition's two-beat link register as it leaves the box pipeline, so the dealer's summary buffer carries no descriptor bits. ``desc_ready`` and ``fill_ready`` of the top are driven from registers only, and so is ``desc_ready`` of a partition, which takes a high beat only into an empty link register. The ``cfg_*`` inputs are registered at the partition pins, which is safe without an enable because they change only while the block is drained. The fill path (staging read to bank write) is 5 edges, as given in the fill broadcast section.
 
 Output queue and reorder depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partition keeps its rate as long as its output queue covers the pixels between admission and exit. With 8 entries and one pixel every 2N cycles, the admission-to-result latency can be up to 7 x 2N cycles, which is 28 cycles at N = 2 and 14 at N = 1. In the RTL ``res_valid`` rises 10 + 2N cycles after admission (12 at N = 1, 14 at N = 2). N = 1 is the tightest case, where the read into the reorder FIFO and the room check take the remaining two cycles of the 14. The room check counts an admission one cycle late. This is safe because two admissions are always at least two cycles apart.
+A partition keeps its rate as long as its output queue covers the pixels between admission and exit. With 8 entries and one pixel every 2N cycles, the admission-to-result latency can be up to 7 x 2N cycles, which is 28 cycles at N = 2 and 14 at N = 1. In the RTL ``res_valid`` rises 12 + 2N cycles after admission (14 at N = 1, 16 at N = 2), and the read into the reorder FIFO and the room check take two more cycles. At N = 2 and above this is well inside the bound. At N = 1 the loop is 18 cycles for 8 pixels, so a single partition delivers 8 pixels every 18 cycles instead of one every 2 cycles. The block still keeps one pixel per cycle at its output, which is the port's own limit, because four partitions give 1.78 pixels per cycle (the copy run measures this). The room check counts an admission one cycle late. This is safe because two admissions are always at least two cycles apart.
 
 Because each partition holds back on its own output queue, the reorder FIFOs only absorb the skew between partitions. Consecutive descriptors go to consecutive partitions one cycle apart, so a depth of 2 (the pixel being read and the next) keeps the rate. The head of every FIFO is registered, so a popped entry is freed one cycle later and the partition's ``res_ready`` returns one cycle later. The latency from a result to ``pix_valid`` is unchanged.
 
@@ -610,28 +610,47 @@ Mutants
 ~~~~~~~
 
 Both levels run the sign-off mutants in every continuous check, and both meet the bars. The draw follows the
-RTL text, so the survivors change as the RTL changes. Survivors of the partition draw are answered where a legal
-test can reach them. Three kinds stay listed, because no test can reach them without breaking the protocol.
+RTL text, so the survivors change as the RTL changes. A survivor that a legal stimulus can reach gets a
+testbench case. The kinds below stay listed, because no legal test can reach them.
 
-======================================================  ================================================================
-Surviving mutant                                        Why no test kills it
-======================================================  ================================================================
-``bank_fetch`` read enable stuck at 1                   an extra bank read that never reaches the data
-A step bit with N = 1                                   the step is unused when there is one probe
-Scoreboard first-quad ready clear stuck or inverted     no descriptor reads a slot whose count is 0 while it is
-                                                        refilled, so the clear is redundant under the protocol
-======================================================  ================================================================
+==========================================================  ==========================================================
+Surviving mutant                                            Why no test kills it
+==========================================================  ==========================================================
+``bank_fetch`` read enable stuck at 1                       an extra bank read that never reaches the data
+A step bit with N = 1                                       the step is unused when there is one probe
+Scoreboard first-quad ready clear stuck or inverted         no descriptor reads a slot whose count is 0 while it is
+                                                            refilled, so the clear is redundant under the protocol
+Partition reset synchronizer, second stage not reset        the partition enters reset one edge late, inside the
+                                                            top's reset, and the scoreboard reset hides any bank
+                                                            word written on that edge
+Output queue ``fill == 1`` with a constant bit inverted     a result leaves one cycle late only after the reorder
+                                                            FIFO was full, so every pixel beat keeps its cycle
+Directory pending count kept at a promotion (one slot)      nothing reads the pending count between a promotion
+                                                            and the next reservation, which overwrites it
+Directory held pending count, bit 5 stuck at 0 (one slot)   32 joiners fill the in-flight cap, so the next update
+                                                            without a deal is the promotion or a release to 31
+Staging ``quad`` not reset                                  read only during a broadcast, which loads it at its start
+==========================================================  ==========================================================
 
-The testbench gained scenarios for the top's first survivors (AXI write ordering with ``bready`` held low,
-resets with ``test_mode`` high, a replay after ``rst_n`` without a frame start), and each was seen to fail
-on the mutated RTL. The draw of the pipelined RTL (CI at commit ``62b053c``) leaves these survivors, which
-still need better tests:
+For the output queue mutant we compared the pixel beat cycles of all twelve runs on the RTL and on a copy with
+the mutation applied by hand, and they were equal, although the mutated condition occurs in two of the runs.
+The reset synchronizer mutant gave equal beat cycles in the four reset runs in the same way.
 
-* partition draw: the partition reset synchronizer's second stage without reset, the filter's output queue
-  count compare with a constant bit inverted, and the two redundant kinds above
-* top draw: a scoreboard slot compare bit stuck at 0 (a row 5 tile in tile column 3 sets slot 3 early,
-  which only shows after a frame start with a new seed that reuses a stale slot 3 tag), a pending count
-  cleared without its promotion in one slot, and one bit of the request generator's row clear
+Two survivors of the top draw are caught by cases of their own. Each was seen to fail on a copy of the RTL with
+the mutation applied by hand, and to pass on the RTL.
+
+* ``slot_reuse`` (in the ``r3_barn_door`` run) catches a scoreboard slot compare bit stuck at 0 in partition
+  NW, with which the row 5 tile of tile column 3 also sets the ready bit of the row 1 slot. That slot still
+  holds the tag of the previous frame. The case loads row 1 in one frame, then in a frame with a new seed loads
+  rows 2 to 5 and needs row 1 again. The 36 descriptors on rows 4 and 5 exceed the in-flight cap, so the row 1
+  descriptors are dealt only after the row 5 tile has been written. On the mutated copy, pixel 46 of the case
+  is filtered from the old frame's texels.
+* ``wide_box`` (in the ``frames`` run) catches the request generator's pair clear at row offset 5 stuck at 0 in
+  the fourth L+1 tile column. Its descriptors filter at L+1 alone, with boxes compressed to 49 columns by 7
+  rows. The generator then asks for rows 5 and 6 as a second pair, whose broadcast waits for the holders of
+  row 5, and the first of those waits for row 6. The run ends at the stall watchdog.
+
+FIGURES_PLACEHOLDER
 
 RTL freeze
 ----------

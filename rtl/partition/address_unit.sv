@@ -87,8 +87,6 @@ module address_unit
   logic [11:0]        limit_y_1;
   logic signed [23:0] position_u;
   logic signed [23:0] position_v;
-  logic               descriptor_clk;
-  logic               position_clk;
 
   assign last_probe = {1'b0, probe} == count - 3'd1;
   assign at_end = !busy || (level && last_probe);
@@ -112,38 +110,27 @@ module address_unit
         busy <= 1'b0;
     end
 
-  clock_gate u_descriptor_gate (
-    .clk         (clk),
-    .enable      (schedule_taken),
-    .test_enable (test_enable),
-    .gated_clk   (descriptor_clk)
-  );
+  // The stall reaches the descriptor and position registers through their
+  // enables, not through clock gates, because a gate's enable is checked
+  // against the gate's early clock and the stall path is the partition's longest.
+  always_ff @(posedge clk)
+    if (schedule_taken) begin
+      count <= schedule_count;
+      weight <= schedule_weight;
+      used <= schedule_used;
+      step_u <= schedule_step_u;
+      step_v <= schedule_step_v;
+      limit_x_0 <= schedule_limit_x_0;
+      limit_y_0 <= schedule_limit_y_0;
+      limit_x_1 <= schedule_limit_x_1;
+      limit_y_1 <= schedule_limit_y_1;
+    end
 
-  always_ff @(posedge descriptor_clk) begin
-    count <= schedule_count;
-    weight <= schedule_weight;
-    used <= schedule_used;
-    step_u <= schedule_step_u;
-    step_v <= schedule_step_v;
-    limit_x_0 <= schedule_limit_x_0;
-    limit_y_0 <= schedule_limit_y_0;
-    limit_x_1 <= schedule_limit_x_1;
-    limit_y_1 <= schedule_limit_y_1;
-  end
-
-  // The position select is the registered end-of-descriptor state, so the stall
-  // reaches these registers only through the clock gate.
-  clock_gate u_position_gate (
-    .clk         (clk),
-    .enable      (schedule_taken || (issue && level && !at_end)),
-    .test_enable (test_enable),
-    .gated_clk   (position_clk)
-  );
-
-  always_ff @(posedge position_clk) begin
-    position_u <= at_end ? schedule_start_u : position_u + 24'(step_u);
-    position_v <= at_end ? schedule_start_v : position_v + 24'(step_v);
-  end
+  always_ff @(posedge clk)
+    if (schedule_taken || (issue && level && !at_end)) begin
+      position_u <= at_end ? schedule_start_u : position_u + 24'(step_u);
+      position_v <= at_end ? schedule_start_v : position_v + 24'(step_v);
+    end
 
   // STAGE A: LEVEL SHIFT
 

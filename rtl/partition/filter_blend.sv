@@ -107,13 +107,15 @@ module filter_blend
     return {work[1], work[0]};
   endfunction
 
-  // Returns addend + multiplicand * fraction (mod 2^28).
-  function automatic logic [27:0] multiply_add(input logic [27:0] addend,
-                                               input logic signed [18:0] multiplicand,
-                                               input logic [8:0] fraction);
-    logic [1:0][27:0] sum_rows;
-    sum_rows = carry_save({224'd0, product_rows(multiplicand, fraction), addend}, 9);
-    return 28'(add_prefix(48'(sum_rows[0]), 48'(sum_rows[1]), 1'b0));
+  // Reduces addend + multiplicand * fraction to two rows, whose sum (mod 2^28) is the result.
+  function automatic logic [1:0][27:0] product_sum_rows(input logic [27:0] addend,
+                                                        input logic signed [18:0] multiplicand,
+                                                        input logic [8:0] fraction);
+    return carry_save({224'd0, product_rows(multiplicand, fraction), addend}, 9);
+  endfunction
+
+  function automatic logic [27:0] add_rows(input logic [1:0][27:0] rows);
+    return 28'(add_prefix(48'(rows[0]), 48'(rows[1]), 1'b0));
   endfunction
 
   // FETCH ALIGNMENT
@@ -231,6 +233,45 @@ module filter_blend
 
   // STAGE B2: HORIZONTAL BLEND
 
+  // Each multiply-add of the bilinear blend takes two stages. The first reduces the partial
+  // products to two rows, and the second holds only the carry chain.
+  logic                    horizontal_rows_valid;
+  probe_t                  horizontal_rows_probe;
+  logic [8:0]              horizontal_rows_fraction_y;
+  logic [1:0][27:0]        top_rows [3];
+  logic [1:0][27:0]        vertical_rows [3];
+  logic                    horizontal_rows_clk;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      horizontal_rows_valid <= 1'b0;
+    else
+      horizontal_rows_valid <= difference_valid;
+
+  clock_gate u_horizontal_rows_gate (
+    .clk         (clk),
+    .enable      (difference_valid),
+    .test_enable (test_enable),
+    .gated_clk   (horizontal_rows_clk)
+  );
+
+  // The top row is formed as t10 * 256 + (t00 - t10) * (256 - fx), which equals
+  // t00 * 256 + (t10 - t00) * fx, so that it takes its selects from a register other
+  // than the vertical blend's. Each select register also has an inverted copy, which
+  // synthesis cannot merge, and every copy drives at most two channels.
+  always_ff @(posedge horizontal_rows_clk) begin
+    horizontal_rows_probe <= difference_probe;
+    horizontal_rows_fraction_y <= difference_fraction_y;
+    for (int channel = 0; channel < 3; channel++) begin
+      top_rows[channel] <= product_sum_rows({10'd0, base[channel], 8'd0}, 19'(left[channel]),
+                                            (channel == 0) ? difference_weight_x
+                                                           : ~difference_weight_x_inverted);
+      vertical_rows[channel] <= product_sum_rows({9'd0, down[channel], 8'd0}, 19'(diagonal[channel]),
+                                                 (channel == 0) ? difference_fraction_x
+                                                                : ~difference_fraction_x_inverted);
+    end
+  end
+
   logic                    horizontal_valid;
   probe_t                  horizontal_probe;
   logic [8:0]              horizontal_fraction_y;
@@ -243,66 +284,82 @@ module filter_blend
     if (!rst_n)
       horizontal_valid <= 1'b0;
     else
-      horizontal_valid <= difference_valid;
+      horizontal_valid <= horizontal_rows_valid;
 
   clock_gate u_horizontal_gate (
     .clk         (clk),
-    .enable      (difference_valid),
+    .enable      (horizontal_rows_valid),
     .test_enable (test_enable),
     .gated_clk   (horizontal_clk)
   );
 
-  // The top row is formed as t10 * 256 + (t00 - t10) * (256 - fx), which equals
-  // t00 * 256 + (t10 - t00) * fx, so that it takes its selects from a register other
-  // than the vertical blend's. Each select register also has an inverted copy, which
-  // synthesis cannot merge, and every copy drives at most two channels.
   always_ff @(posedge horizontal_clk) begin
-    horizontal_probe <= difference_probe;
-    horizontal_fraction_y <= difference_fraction_y;
-    horizontal_fraction_y_inverted <= ~difference_fraction_y;
+    horizontal_probe <= horizontal_rows_probe;
+    horizontal_fraction_y <= horizontal_rows_fraction_y;
+    horizontal_fraction_y_inverted <= ~horizontal_rows_fraction_y;
     for (int channel = 0; channel < 3; channel++) begin
-      top[channel] <= 18'(multiply_add({10'd0, base[channel], 8'd0}, 19'(left[channel]),
-                                       (channel == 0) ? difference_weight_x
-                                                      : ~difference_weight_x_inverted));
-      vertical[channel] <= 19'(multiply_add({9'd0, down[channel], 8'd0}, 19'(diagonal[channel]),
-                                            (channel == 0) ? difference_fraction_x
-                                                           : ~difference_fraction_x_inverted));
+      top[channel] <= 18'(add_rows(top_rows[channel]));
+      vertical[channel] <= 19'(add_rows(vertical_rows[channel]));
     end
   end
 
   // STAGE B3: VERTICAL BLEND
 
   // The rounding constant is placed in the empty low byte of the shifted top row.
+  logic                    bilinear_rows_valid;
+  probe_t                  bilinear_rows_probe;
+  logic [1:0][27:0]        bilinear_rows [3];
+  logic                    bilinear_rows_clk;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      bilinear_rows_valid <= 1'b0;
+    else
+      bilinear_rows_valid <= horizontal_valid;
+
+  clock_gate u_bilinear_rows_gate (
+    .clk         (clk),
+    .enable      (horizontal_valid),
+    .test_enable (test_enable),
+    .gated_clk   (bilinear_rows_clk)
+  );
+
+  always_ff @(posedge bilinear_rows_clk) begin
+    bilinear_rows_probe <= horizontal_probe;
+    for (int channel = 0; channel < 3; channel++)
+      bilinear_rows[channel] <= product_sum_rows({2'b00, top[channel], 8'd128}, vertical[channel],
+                                                 (channel == 0) ? horizontal_fraction_y
+                                                                : ~horizontal_fraction_y_inverted);
+  end
+
   logic                    bilinear_valid;
   probe_t                  bilinear_probe;
   logic [17:0]             bilinear [3];  // Q.8
-  logic signed [27:0]      bilinear_sum [3];
+  logic [27:0]             bilinear_sum [3];
   logic                    bilinear_clk;
 
   always_comb
     for (int channel = 0; channel < 3; channel++)
-      bilinear_sum[channel] = multiply_add({2'b00, top[channel], 8'd128}, vertical[channel],
-                                           (channel == 0) ? horizontal_fraction_y
-                                                          : ~horizontal_fraction_y_inverted);
+      bilinear_sum[channel] = add_rows(bilinear_rows[channel]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       bilinear_valid <= 1'b0;
     else
-      bilinear_valid <= horizontal_valid;
+      bilinear_valid <= bilinear_rows_valid;
 
   clock_gate u_bilinear_gate (
     .clk         (clk),
-    .enable      (horizontal_valid),
+    .enable      (bilinear_rows_valid),
     .test_enable (test_enable),
     .gated_clk   (bilinear_clk)
   );
 
   // A level with weight 0 was not read, so its value is forced to 0.
   always_ff @(posedge bilinear_clk) begin
-    bilinear_probe <= horizontal_probe;
+    bilinear_probe <= bilinear_rows_probe;
     for (int channel = 0; channel < 3; channel++)
-      bilinear[channel] <= horizontal_probe.used ? bilinear_sum[channel][25:8] : 18'd0;
+      bilinear[channel] <= bilinear_rows_probe.used ? bilinear_sum[channel][25:8] : 18'd0;
   end
 
   // STAGE T1: LEVEL PAIRING
@@ -366,7 +423,7 @@ module filter_blend
 
   always_comb
     for (int channel = 0; channel < 3; channel++)
-      trilinear_sum[channel] = 28'(add_prefix(48'(pair_rows[channel][0]), 48'(pair_rows[channel][1]), 1'b0));
+      trilinear_sum[channel] = add_rows(pair_rows[channel]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
