@@ -474,16 +474,17 @@ module descriptor_dealer (
     logic                        entry_clk;
     logic [2*SLOT_BOX_WIDTH-1:0] value;
 
+    // The deal is late in the cycle, so it selects the data input and stays off the gate's enable.
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (deal && write_pointer[4:0] == 5'(entry)),
+      .enable      (write_pointer[4:0] == 5'(entry)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      value <= slot_box;
-    end
+    always_ff @(posedge entry_clk)
+      if (deal)
+        value <= slot_box;
 
     assign release_entry[entry] = value;
   end
@@ -494,23 +495,19 @@ module descriptor_dealer (
   // the late release only picks it. An entry written in this cycle is bypassed.
   logic [5:0]                     read_pointer_plus;
   logic [1:0][SLOT_BOX_WIDTH-1:0] next_box;
-  logic                           release_clk;
   logic [1:0][SLOT_BOX_WIDTH-1:0] release_box;
 
   assign read_pointer_plus = read_pointer + 1'b1;
   assign next_box = read_pointer_plus == write_pointer ? slot_box : release_entry[read_pointer_plus[4:0]];
   assign release_valid = release_take;
 
-  clock_gate u_release_gate (
-    .clk         (clk),
-    .enable      (release_take | (deal && read_pointer == write_pointer)),
-    .test_enable (test_enable),
-    .gated_clk   (release_clk)
-  );
-
-  always_ff @(posedge release_clk) begin
-    release_box <= release_take ? next_box : slot_box;
-  end
+  // The release and the deal both come late, so the head register loads through its enable
+  // rather than a clock gate.
+  always_ff @(posedge clk)
+    if (release_take)
+      release_box <= next_box;
+    else if (deal && read_pointer == write_pointer)
+      release_box <= slot_box;
 
   for (genvar level_bit = 0; level_bit < 2; level_bit++) begin : g_release
     assign {release_row_in[level_bit], release_column_in[level_bit]} = release_box[level_bit];

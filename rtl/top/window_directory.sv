@@ -75,6 +75,7 @@ module window_directory (
     logic       current_match;
     logic       prefetch_candidate;
     logic       promote;
+    logic       release_box;
     logic       release_hit;
     logic       release_pending;
     logic       release_current;
@@ -99,11 +100,16 @@ module window_directory (
     // before the pending tile was reserved, so all of them are released before any holder of the
     // pending tile. A release therefore decrements the current count while it is non-zero and the
     // pending count otherwise, which always hits the tile that the descriptor joined.
-    assign release_hit = release_valid & release_row_in[LEVEL_BIT][ROW] & release_column_in[LEVEL_BIT][COLUMN];
+    assign release_box = release_row_in[LEVEL_BIT][ROW] & release_column_in[LEVEL_BIT][COLUMN];
+    assign release_hit = release_valid & release_box;
     assign release_pending = release_hit & current_zero[slot];
     assign release_current = release_hit & !current_zero[slot];
 
-    assign state_update = flush | promote | release_hit | (deal & (in_box | prefetch_candidate));
+    // The gates open on every cycle in which the slot could change, and the registers hold
+    // their value when it does not. The deal and fetch_done come late in the cycle, so they
+    // reach the registers' data inputs only and never a gate's enable, which is checked
+    // against the gate's early clock.
+    assign state_update = flush | promote | release_box | in_box | prefetch_candidate;
 
     clock_gate u_state_gate (
       .clk         (clk),
@@ -114,7 +120,7 @@ module window_directory (
 
     clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (deal & missing[slot]),
+      .enable      (missing[slot]),
       .test_enable (test_enable),
       .gated_clk   (tag_clk)
     );
@@ -182,10 +188,11 @@ module window_directory (
 
     // One tag per slot is enough. While a tile is pending, the decision compares with the
     // pending tag only, and at promotion the pending tag becomes the current one.
-    always_ff @(posedge tag_clk) begin
-      row_value <= head_row_tag[LEVEL_BIT][ROW];
-      column_value <= head_column_tag[LEVEL_BIT][COLUMN];
-    end
+    always_ff @(posedge tag_clk)
+      if (deal) begin
+        row_value <= head_row_tag[LEVEL_BIT][ROW];
+        column_value <= head_column_tag[LEVEL_BIT][COLUMN];
+      end
 
     assign tag_row[slot] = row_value;
     assign tag_column[slot] = column_value;
