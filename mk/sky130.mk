@@ -12,7 +12,7 @@ SKY130_SHARED := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common
 SKY130_PARTITION_RTL := $(SKY130_SHARED) $(sort $(wildcard rtl/partition/*.sv))
 SKY130_TOP_RTL := $(SKY130_SHARED) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: sky130-synth sky130-timing port-map port-map-test port-compare
+.PHONY: sky130-synth sky130-timing port-map port-map-test port-compare port-compare-test
 
 # SYNTHESIS
 SKY130_SYNTH = env DESIGN=$(1) OUT_DIR=$(SKY130_BUILD)/$(1) CELL_LIB=$(SKY130_CELL_LIB) CLOCK_PERIOD_NS=7.482 \
@@ -59,8 +59,9 @@ port-map-test:
 # NETLIST COMPARISON
 # The top bench runs on both kits' synthesized netlists, top and partition, with
 # cell models read from each kit's Liberty. A monitor bound into jerboa_tfu prints
-# a digest of every output port, and the two kits' digests must be equal.
-COMPARE_DIR := $(SKY130_BUILD)/compare
+# a digest of every output port, and the two kits' digests must be equal. The
+# netlists are variables so that the final netlists can be compared as well.
+COMPARE_DIR ?= $(SKY130_BUILD)/compare
 COMPARE_RUNS ?= tb/runs.txt
 COMPARE_BENCH := $(BENCH_FILES) tb/compare/port_trace_monitor.sv
 
@@ -68,8 +69,8 @@ COMPARE_LIB_sky130 := $(SKY130_CELL_LIB)
 COMPARE_LIB_ihp := $(CELL_LIB)
 COMPARE_MODELS_sky130 := $(COMPARE_DIR)/sky130/cells.v $(COMPARE_DIR)/sky130/sram_model.v tb/sky130_fd_sc_hd__sdlclkp_1.v
 COMPARE_MODELS_ihp := $(COMPARE_DIR)/ihp/cells.v $(BENCH_MODELS)
-COMPARE_NETLISTS_sky130 := $(SKY130_BUILD)/$(PARTITION)/synth.v $(SKY130_BUILD)/$(TOP)/synth.v
-COMPARE_NETLISTS_ihp := $(PARTITION_DIR)/synth.v $(TOP_DIR)/synth.v
+COMPARE_NETLISTS_sky130 ?= $(SKY130_BUILD)/$(PARTITION)/synth.v $(SKY130_BUILD)/$(TOP)/synth.v
+COMPARE_NETLISTS_ihp ?= $(PARTITION_DIR)/synth.v $(TOP_DIR)/synth.v
 
 # Clock gates have no function in Liberty, so read_liberty leaves them out and
 # the bench's own models take their place.
@@ -91,9 +92,9 @@ $(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb: $(COMPARE_MODELS_ihp) $(COMPARE_NETLISTS_
 	$(BENCH_VERILATOR) --Mdir $(@D) $(COMPARE_MODELS_ihp) $(COMPARE_NETLISTS_ihp) $(COMPARE_BENCH) \
 	  > $(COMPARE_DIR)/ihp/build.log 2>&1
 
-# A run fails when its bench fails on either kit, when a kit prints no digest, or
-# when the digests differ in any window.
-port-compare: $(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb $(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb
+# A run fails when its bench fails on either kit, when a kit prints no digest or
+# reports a clk edge out of step, or when the digests differ in any window.
+port-compare: port-compare-test $(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb $(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb
 	@failed=0; \
 	while read -r arguments; do \
 	  [ -n "$$arguments" ] || continue; \
@@ -107,6 +108,7 @@ port-compare: $(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb $(COMPARE_DIR)/ihp/obj/Vj
 	    bench=$$(grep -qx 'BENCH PASS' $$log && echo pass || echo FAIL); \
 	    printf '%-6s %7.1f s  bench %-4s  %s\n' $$kit $$seconds $$bench "$$(tail -1 $(COMPARE_DIR)/$$kit/trace.$$run.txt)"; \
 	    if [ $$bench != pass ] || ! grep -q '^PORT TRACE END' $$log; then failed=1; fi; \
+	    if grep -m3 '^PORT TRACE ERROR' $$log; then failed=1; fi; \
 	  done; \
 	  if diff $(COMPARE_DIR)/sky130/trace.$$run.txt $(COMPARE_DIR)/ihp/trace.$$run.txt > $(COMPARE_DIR)/trace.$$run.diff; then \
 	    echo "SAME    $$arguments"; \
@@ -115,3 +117,24 @@ port-compare: $(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb $(COMPARE_DIR)/ihp/obj/Vj
 	  fi; \
 	done < $(COMPARE_RUNS); \
 	if [ $$failed = 0 ]; then echo "PORT COMPARE PASS"; else echo "PORT COMPARE FAIL"; exit 1; fi
+
+# The monitor must keep every clk sample where a bench process resumes in the
+# falling-edge slot and waits for a rising edge, and must report a clock that
+# skips an edge and a run without +period_ns.
+MONITOR_TEST_DIR := $(COMPARE_DIR)/monitor_test
+MONITOR_TEST := $(MONITOR_TEST_DIR)/obj/Vport_trace_monitor_test
+
+$(MONITOR_TEST): tb/compare/port_trace_monitor.sv tb/compare/port_trace_monitor_test.sv
+	mkdir -p $(MONITOR_TEST_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --top-module port_trace_monitor_test --Mdir $(@D) $^ > $(MONITOR_TEST_DIR)/build.log 2>&1
+
+port-compare-test: $(MONITOR_TEST)
+	$(MONITOR_TEST) +period_ns=$(BENCH_PERIOD) > $(MONITOR_TEST_DIR)/steady.log 2>&1
+	grep -E '^(falling edges|PORT TRACE (TEST|END|ERROR))' $(MONITOR_TEST_DIR)/steady.log
+	grep -qx 'PORT TRACE TEST PASS' $(MONITOR_TEST_DIR)/steady.log
+	! grep -q '^PORT TRACE ERROR' $(MONITOR_TEST_DIR)/steady.log
+	$(MONITOR_TEST) +period_ns=$(BENCH_PERIOD) +skip_edge=40 > $(MONITOR_TEST_DIR)/skipped_edge.log 2>&1
+	grep -m1 '^PORT TRACE ERROR' $(MONITOR_TEST_DIR)/skipped_edge.log
+	$(MONITOR_TEST) > $(MONITOR_TEST_DIR)/no_period.log 2>&1
+	grep -m1 '^PORT TRACE ERROR' $(MONITOR_TEST_DIR)/no_period.log

@@ -72,31 +72,118 @@ Netlist comparison
 
 The top bench runs with both levels' netlists of one kit, cell models read from that kit's
 Liberty, the kit's SRAM models and the bench's own clock-gate models. A monitor bound into
-jerboa_tfu samples every output port on each falling clk edge and prints digests by interface
-(pixel, request, ready, register) every 2,048 cycles. The Verilator builds take 5 to 6 minutes
-each, and a run takes 0.6 to 16 s, so every run of tb/runs.txt is compared.
+jerboa_tfu samples every output port on each rising clk edge and prints digests by interface
+(pixel, request, ready, register) every 2,048 cycles. Each sample must also come exactly one
+clk period after the one before, and ``make port-compare`` fails on a run whose monitor reports a
+sample out of step. The Verilator builds take about 7 minutes each, and a run takes 0.7 to 20 s,
+so every run of tb/runs.txt is compared.
 
-The bench passes every run on both kits. Nine runs give equal digests and three do not:
+The first comparison differed on three runs, all of which read registers over AXI in the
+middle of traffic: ``+test=wrap +counters=3 +write_order=1 +seed=15``,
+``+test=random +axi_reset=4 +test_mode_resets=1 +seed=17`` and
+``+test=random,random +joint_reset=1 +seed=18``. The bench passed every run on both kits, and
+the sky130 trace was always a few samples longer.
 
-===========================================================================  ============  ===============
-Run                                                                          Result        Cycles
-===========================================================================  ============  ===============
-+test=workload_two +latency_min=8 +latency_max=8                             same          4,354
-+test=workload_four +latency_min=8 +latency_max=8                            same          8,070
-+test=frames +regwrites=1 +seed=14                                           same          7,766
-+test=wrap +counters=3 +write_order=1 +seed=15                               differ        41,826 / 41,823
-+test=random +axi_reset=4 +test_mode_resets=1 +seed=17                       differ        5,186 / 5,183
-+test=random,random +joint_reset=1 +seed=18                                  differ        18,404 / 18,385
-===========================================================================  ============  ===============
+Cause
+~~~~~
 
-The other six runs, random and edges under stress among them, are equal (cycles are sky130 /
-IHP where they differ). With ``+trace_window=1`` the first difference is on the register
-interface in both failing runs we traced (cycle 1,192 of the wrap run and 1,126 of the AXI
-reset run), while the pixel, request and ready digests are equal up to that cycle. The cause is
-not found yet. All three runs read registers that count on clk through the axi_clk interface,
-whose edges coincide with clk's in the bench, so a zero-delay ordering difference between the
-two netlists at that crossing is the first thing to rule out. ``make port-compare`` fails until
-then.
+The netlists behave the same, and the monitor lost samples in the IHP build. The monitor then
+sampled on the falling clk edge. We rebuilt both kits with a temporary probe that printed every
+port value and the simulation time at each of those samples, and compared the two kits at equal
+simulation times:
+
+================  ==============  ==============  ====================  ==================
+Run (seed)        sky130 samples  IHP samples     equal at common time  first lost sample
+================  ==============  ==============  ====================  ==================
+wrap (15)         41,828          41,825          41,825 of 41,825      8,881 ns
+AXI reset (17)    5,160           5,156           5,156 of 5,156        8,327 ns
+joint reset (18)  18,412          18,393          18,393 of 18,393      2,806 ns
+================  ==============  ==============  ====================  ==================
+
+Every missing sample is a falling clk edge at which the bench's AXI master ends a transfer
+(``axi_read`` or ``axi_write`` returns after its half-period drive delay) and its caller at once
+waits for ``@(posedge clk)``. In the AXI reset run the first one is cycle 1,113, right after
+``axi_rst_n`` falls at 8,326 ns and cuts the STATUS read. The digests first differ at cycle 1,126,
+where the register port next changes. The probe's lines around the lost sample (ps)::
+
+    both    PROBE 1112 t=8320000 axi_clk 0 rst 11 sync 11
+    both    PROBE EDGE axi_rst_n=0 t=8326000
+    sky130  PROBE 1113 t=8327000 axi_clk 1 rst 10 sync 10
+    IHP     PROBE 1113 t=8335000 axi_clk 0 rst 10 sync 10
+
+Verilator 5.046 updates the previous value of ``clk`` when a process starts to wait on one of
+its edges, and records only the edges that some process waits for. The IHP build has no
+process that waits for a falling clk edge, so the monitor's ``always @(negedge clk)`` lost that
+edge. In the sky130 build the SRAM model's falling-edge blocks contain delays, so Verilator runs
+them as processes that wait for the falling edge, and both edges are recorded. The generated
+code of the sky130 build waits on ``negedge clk``, and that of the IHP build never does. Where a
+bench process starts to wait for ``posedge clk``, the IHP build, casts removed, records the rising
+edge and drops the falling one::
+
+    __VTmp[0U] = (clk & ~__Vtrigprevexpr___TOP__jerboa_tfu_tb__DOT__clk__0);
+    __Vtrigprevexpr___TOP__jerboa_tfu_tb__DOT__clk__0 = clk;
+    __VactTriggeredAcc[0U] = (__VactTriggeredAcc[0U] | __VTmp[0U]);
+
+Nothing in the design depends on it. The IHP netlist has no falling-edge logic, the bench's clk
+processes run on rising edges, and the clock-gate, buffer and SRAM models were ruled out by the
+equal values above.
+
+Fix
+~~~
+
+- The monitor samples at the rising clk edge, before any register updates, which is how the
+  block's own registers see the ports. The rising edge is always recorded, because the bench
+  waits on it.
+- The monitor checks the spacing of its samples against ``+period_ns`` and prints
+  ``PORT TRACE ERROR`` on a lost or extra edge, or when no period is given. ``make port-compare``
+  fails on that line.
+- ``make port-compare-test`` builds the monitor into a small stand-in design. A process resumes
+  in a falling-edge slot and waits for a rising edge twelve times, and the monitor must take
+  exactly one sample per rising edge. A clock that skips edge 40 and a run without
+  ``+period_ns`` must both give ``PORT TRACE ERROR``. ``make port-compare`` runs it first::
+
+    falling edges 399, seen by an always block 387
+    PORT TRACE TEST PASS
+    PORT TRACE ERROR cycle 40 at 303.021 ns: clk rose 14.964 ns after the previous sample, not 7.482 ns
+    PORT TRACE ERROR no +period_ns, so a lost or extra clk edge cannot be seen
+
+- The netlists compared are make variables (``COMPARE_NETLISTS_ihp``,
+  ``COMPARE_NETLISTS_sky130``), so the final netlists can be compared when routing writes them.
+
+Result
+~~~~~~
+
+We synthesized both kits again from the working tree at commit d02631c, with the filter_blend
+and address_unit changes then in progress, and ran ``make port-compare`` with ``BUILD`` set to a
+separate folder, so that the flow's own synthesis outputs were left alone. All twelve runs pass
+the bench on both kits and give equal digests::
+
+    SAME    +test=wrap +counters=3 +write_order=1 +seed=15
+    SAME    +test=random +axi_reset=4 +test_mode_resets=1 +seed=17
+    SAME    +test=random,random +joint_reset=1 +seed=18
+    PORT COMPARE PASS
+
+============================================================  =====================  =============
+Run                                                           Before (sky130 / IHP)  After
+============================================================  =====================  =============
++test=wrap +counters=3 +write_order=1 +seed=15                differ, 41,826/41,823  same, 41,833
++test=random +axi_reset=4 +test_mode_resets=1 +seed=17        differ, 5,186/5,183    same, 5,315
++test=random,random +joint_reset=1 +seed=18                   differ, 18,404/18,385  same, 18,881
+The other nine runs                                           same                   same
+============================================================  =====================  =============
+
+The cycle counts before and after come from different RTL, since the pipelined RTL landed in
+between and the filter_blend and address_unit changes were in the working tree.
+
+Not checked
+~~~~~~~~~~~
+
+- The final netlists do not exist yet, so only the synthesized netlists were compared.
+- The comparison runs on Verilator alone. No event-driven simulator was run on the netlists.
+- In the test-mode register reset the bench raises ``test_mode`` exactly on a falling clk edge
+  and drops it exactly on a rising one (0.3 + 0.2 + 6.5 periods after a rising edge). The
+  clock-gate latches then see ``test_enable`` fall in the same time slot as the clock rises. Both
+  kits agree today, but the order is up to the simulator.
 
 Timing estimate
 ---------------
