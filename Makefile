@@ -1,6 +1,6 @@
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := partition-place
+.DEFAULT_GOAL := signoff
 
 include $(sort $(wildcard mk/*.mk))

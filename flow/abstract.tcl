@@ -7,12 +7,32 @@ source flow/$::env(DESIGN)/setup.tcl
 set_thread_count $::env(THREADS)
 
 read_views $corner
-read_db $build/3_place.odb
-read_constraints $::env(SDC)
-set_parasitics
-estimate_parasitics -placement
+set stage $::env(VIEW_STAGE)
+read_db $build/$stage.odb
 
-# The model counts source latency into every arc, so it is zeroed here.
+# TIMING MODEL
+# The model would count the clock port's driving cell into every arc, so the
+# views are written from a copy of the constraints that drives only the data
+# inputs. The source latency is zeroed for the same reason.
+set file [open $::env(SDC)]
+set constraints [read $file]
+close $file
+set count [regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $constraints {\1[all_inputs -no_clocks]} constraints]
+if {$count == 0} {
+  utl::error FLW 50 "no set_driving_cell on all inputs in $::env(SDC)"
+}
+set view_sdc $build/views_$corner.sdc
+set file [open $view_sdc w]
+puts -nonewline $file $constraints
+close $file
+set ::clock_tree_built 1
+read_constraints $view_sdc
+if {$stage eq "6_final"} {
+  read_spef $build/6_final.spef
+} else {
+  set_parasitics
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $build/${top}_$corner.lib
 

@@ -8,16 +8,26 @@ set_thread_count $::env(THREADS)
 
 read_views
 read_db $build/3_place_gp.odb
-read_constraints $::env(SDC)
+read_flow_constraints $::env(SDC)
 set_parasitics
 set_routing_layers -signal $signal_layers
 
 estimate_parasitics -placement
-repair_design
+buffer_ports -inputs -outputs
 
-# repair_design builds its fanout trees from the smallest buffer. A few
-# passes of setup repair size them, so that the report shows the logic.
-repair_timing -setup -repair_tns 100 -max_passes 5
+# A weak gate can be left driving a millimetre of wire within its Liberty
+# limits, which global routing then makes the worst path. Long nets are
+# buffered whatever their load.
+repair_design -max_wire_length $max_wire_length
+
+repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap
+detailed_placement
+
+# Legalization moves a few upsized cells far enough to matter, so setup is
+# repaired once more on the legal placement.
+remove_buffer_chains 8
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 20 -skip_pin_swap {*}$legal_repair_args
 detailed_placement
 global_connect
 check_placement -verbose

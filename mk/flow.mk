@@ -1,6 +1,7 @@
 THREADS ?= 8
 REORDER_DEPTH ?= 2
 BUILD ?= build
+PYTHON_EXE ?= python3
 
 PARTITION := filter_partition
 TOP := jerboa_tfu
@@ -85,14 +86,19 @@ $(PARTITION_DIR)/3_place.odb: $(PARTITION_DIR)/3_place.stamp
 	$(call OPENROAD,$(PARTITION),$(PARTITION_SDC),flow/place_detail.tcl,3_place)
 
 # The top reads the partition as a macro. Each timing view is written in a
-# session of its own, since a session with both corners gives the fast view
-# the slow clock-to-output.
-$(PARTITION_DIR)/views.stamp: $(PARTITION_DIR)/3_place.odb FORCE
-	$(call stamp,$< $(PARTITION_SDC) $(VIEWS) $(FLOW_LIBRARY) flow/abstract.tcl)
+# session of its own, since a session with several corners gives the fast view
+# the slow clock-to-output. PARTITION_VIEW_STAGE = 4_cts lets the top start
+# from the partition's clock tree, with estimated wires, before it is routed.
+PARTITION_VIEW_STAGE ?= 6_final
+VIEW_OPENROAD = $(call OPENROAD,$(PARTITION),$(PARTITION_SDC),flow/abstract.tcl,abstract_$(1),CORNER=$(1) VIEW_STAGE=$(PARTITION_VIEW_STAGE))
+
+$(PARTITION_DIR)/views.stamp: $(PARTITION_DIR)/$(PARTITION_VIEW_STAGE).odb FORCE
+	$(call stamp,$< $(wildcard $(PARTITION_DIR)/6_final.spef) $(PARTITION_SDC) $(VIEWS) $(FLOW_LIBRARY) flow/abstract.tcl,$(PARTITION_VIEW_STAGE))
 
 $(PARTITION_DIR)/$(PARTITION).lef: $(PARTITION_DIR)/views.stamp
-	$(call OPENROAD,$(PARTITION),$(PARTITION_SDC),flow/abstract.tcl,abstract_slow,CORNER=slow)
-	$(call OPENROAD,$(PARTITION),$(PARTITION_SDC),flow/abstract.tcl,abstract_fast,CORNER=fast)
+	$(call VIEW_OPENROAD,slow)
+	$(call VIEW_OPENROAD,typ)
+	$(call VIEW_OPENROAD,fast)
 
 partition-gpl: $(PARTITION_DIR)/3_place_gp.odb
 partition-place: $(PARTITION_DIR)/3_place.odb
@@ -141,3 +147,48 @@ pictures: $(PARTITION_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	env DATABASE=$(TOP_DIR)/3_place.odb PICTURE=runs/pictures/jerboa_tfu_place.png WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# CLOCK TREE, ROUTING AND GDS
+# The same stages serve both levels. Each reads the database of the stage
+# before it and reruns when that database, the constraints or the scripts change.
+define later_stage
+$$(BUILD)/$(1)/$(2).stamp: $$(BUILD)/$(1)/$(3).odb FORCE
+	$$(call stamp,$$< $$($(4)) $$(VIEWS) $$(FLOW_LIBRARY) flow/$(5).tcl $$(wildcard flow/$(1)/*.tcl))
+
+$$(BUILD)/$(1)/$(2).odb: $$(BUILD)/$(1)/$(2).stamp
+	$$(call OPENROAD,$(1),$$($(4)),flow/$(5).tcl,$(2))
+endef
+
+$(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),4_cts,3_place,$(level)_SDC,clock)))
+$(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_1_grt,4_cts,$(level)_SDC,route_global)))
+$(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_2_route,5_1_grt,$(level)_SDC,route_detail)))
+$(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),6_final,5_2_route,$(level)_SDC,final)))
+
+PARTITION_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+TOP_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(PARTITION_DIR)/6_final.gds
+PARTITION_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+TOP_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PARTITION_DIR)/$(PARTITION).lef
+# The SRAMs' bit-cell kit cells have no layout of their own.
+GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+define gds_rule
+$$(BUILD)/$(1)/6_final.gds: $$(BUILD)/$(1)/6_final.odb scripts/def_to_gds.py $(3)
+	$$(PYTHON_EXE) scripts/def_to_gds.py --def $$(BUILD)/$(1)/6_final.def --top $(1) \
+	  --tech $$(PLATFORM)/sg13g2.lyt --map $$(PLATFORM)/sg13g2.map --lef $(2) --gds $(3) \
+	  --allow-empty '$$(GDS_ALLOW_EMPTY)' --output $$@ 2>&1 | tee $$(BUILD)/$(1)/logs/6_gds.log
+	test -s $$@
+endef
+
+$(eval $(call gds_rule,$(PARTITION),$(PARTITION_LEFS),$(PARTITION_GDS)))
+$(eval $(call gds_rule,$(TOP),$(TOP_LEFS),$(TOP_GDS)))
+
+.PHONY: partition-cts partition-route partition-final partition-gds top-cts top-route top-final top-gds
+partition-cts: $(PARTITION_DIR)/4_cts.odb
+partition-route: $(PARTITION_DIR)/5_2_route.odb
+partition-final: $(PARTITION_DIR)/6_final.odb
+partition-gds: $(PARTITION_DIR)/6_final.gds
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds

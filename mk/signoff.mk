@@ -41,11 +41,13 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 ci-checks-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$*.ci
 
-CI_STEPS := ci-checks-filter_partition ci-checks-jerboa_tfu partition-gpl early-filter_partition early-jerboa_tfu floorplan-check
+CI_STEPS := ci-checks-filter_partition ci-checks-jerboa_tfu partition-gpl early-filter_partition early-jerboa_tfu floorplan-check \
+  floorplan-check-test measure-test
 
-ci:
+# Runs every step even after a failure and ends with the count of each.
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); \
@@ -56,3 +58,28 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+# WHOLE FLOW AND SIGN-OFF
+# Both levels are rebuilt to GDS from the committed files, the sign-off command judges each level, and
+# the project's own checks run on the final netlists and layouts. Every step runs even after a failure,
+# and the count of failed steps decides the exit status.
+SIGNOFF_STEPS := partition-gds partition-views top-gds signoff-filter_partition signoff-jerboa_tfu \
+  floorplan-check-final flat-timing scan-sim reset-sim measure port-compare checks-test
+
+# Each of the project's own checks, shown failing on its bad inputs.
+CHECK_TESTS := floorplan-check-test measure-test flat-timing-test scan-sim-test reset-sim-test port-compare-test
+
+.PHONY: signoff floorplan-check-final checks-test
+
+checks-test:
+	$(call run_steps,$(CHECK_TESTS))
+
+floorplan-check-final:
+	$(MAKE) --no-print-directory floorplan-check CHECK_STAGE=6_final CHECK_LEVELS="$(SIGNOFF_LEVELS)"
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))

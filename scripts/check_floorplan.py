@@ -16,7 +16,7 @@ STAGING = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # TARGETS
-UTILIZATION = (50.0, 54.0)            # 52% within two points, on the placed design
+UTILIZATION = (50.0, 54.0)            # 52% within two points, on the final placement
 HALO = 20.0                           # banks, on every edge but the pin edge
 PIN_CHANNEL = (80.0, 84.0)            # between the pin edges of a pair
 PARTITION_CHANNEL = 30.0              # between west and east partitions
@@ -78,9 +78,9 @@ def check_partition(report, stage, faults):
     core = report["core"]
     die = report["die"]
     utilization = report["utilization_pct"]
-    if stage in ("2_floorplan", "3_place_gp"):
+    if stage != "6_final":
         if utilization > UTILIZATION[1]:
-            faults.append(f"utilization {utilization}% before repair, above {UTILIZATION[1]}%")
+            faults.append(f"utilization {utilization}% before the final placement, above {UTILIZATION[1]}%")
     elif not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         faults.append(f"utilization {utilization}%, outside {UTILIZATION[0]} to {UTILIZATION[1]}%")
 

@@ -52,7 +52,7 @@ class CheckFloorplanTest(unittest.TestCase):
     def test_low_utilization_fails(self):
         report = placed_partition()
         report["utilization_pct"] = 44.0
-        result = run(report)
+        result = run(report, stage="6_final")
         self.assertEqual(result.returncode, 1)
         self.assertIn("utilization", result.stdout)
 
@@ -90,6 +90,8 @@ class CheckFloorplanTest(unittest.TestCase):
         report = placed_partition()
         report["utilization_pct"] = 46.0
         self.assertEqual(run(report, stage="3_place_gp").returncode, 0)
+        report["utilization_pct"] = 55.0
+        self.assertEqual(run(report, stage="3_place").returncode, 1)
 
 
 if __name__ == "__main__":

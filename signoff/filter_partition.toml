@@ -11,7 +11,7 @@ gds = "$build/6_final.gds"
 
 # POWER
 [power]
-workload = "test=workload_two"
+workload = "+test=workload_two +latency_min=8 +latency_max=8"
 
 # MODES
 [[mode]]

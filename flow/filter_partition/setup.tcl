@@ -3,8 +3,8 @@ set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
 sram_views $bank_master
 
 # FLOORPLAN
-set core_width 1755.84                ;# 3658 sites, 51% placed after the pipelining
-set core_rows 291                     ;# 1099.98 um
+set core_width 1881.60                ;# 3920 sites
+set core_rows 312                     ;# 1179.36 um, 52% after the clock tree and repair
 set margin_x 4.8
 set margin_y 3.78
 set halo 20.0
@@ -22,3 +22,22 @@ set macro_strap_pitch 20.0
 # PLACEMENT
 set signal_layers Metal2-Metal5
 set place_density 0.60
+
+# REPAIR
+set max_wire_length 400
+set legal_repair_args {}
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_buffer_distance 100
+set cts_cluster_diameter 60
+set hold_margin 0.05
+set clock_layers Metal2-Metal5
+set clock_wire_layer Metal3           ;# estimate for the tree, between the layers it takes
+
+# ROUTING
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set route_bottom Metal1
+set route_top Metal5
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -141,8 +141,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# The spine's TopMetal1 straps continue those of the unmirrored partitions.
+# Out of line with them, pdngen left the spine's rails on one net without a
+# path to the TopMetal2 pins (PSM-0069).
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-  -offset [expr {$strap_pitch / 4.0}] -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
+  -offset $strap_offset -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_pitch / 4.0}] -spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

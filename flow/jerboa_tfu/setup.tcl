@@ -3,7 +3,7 @@ set partition_master filter_partition
 set staging_master RM_IHPSG13_1P_256x64_c2_bm_bist
 sram_views $staging_master
 lappend macro_lefs $::env(BUILD_DIR)/../$partition_master/$partition_master.lef
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   lappend macro_libs($corner) $::env(BUILD_DIR)/../$partition_master/${partition_master}_$corner.lib
 }
 
@@ -20,6 +20,7 @@ set edge_pin_span 1400.0               ;# north and south pins, centred
 # POWER GRID
 set strap_width 3.0
 set strap_pitch 60.0
+set strap_offset 19.8                  ;# the partition's 4.8 um margin and its 15 um offset
 set top_strap_width 5.0
 set top_strap_pitch 80.0
 set macro_strap_width 2.0
@@ -28,3 +29,23 @@ set macro_strap_pitch 20.0
 # PLACEMENT
 set signal_layers Metal2-TopMetal1
 set place_density 0.50
+
+# REPAIR
+# Setup repair strung up to 20 single buffers on the deal paths and then
+# failed on them. The chains are removed after the first repair of a stage,
+# and the later repairs only size and clone.
+set max_wire_length 400
+set legal_repair_args -skip_buffering
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_buffer_distance 100
+set cts_cluster_diameter 60
+set hold_margin 0.05
+set clock_layers Metal2-TopMetal1
+set clock_wire_layer Metal3
+
+# ROUTING
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

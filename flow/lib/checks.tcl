@@ -84,3 +84,61 @@ proc check_supply {{mode ""}} {
     check_power_grid -net $net {*}[expr {$mode eq "-floorplanning" ? "-floorplanning" : ""}]
   }
 }
+
+# From the clock tree on, scan enable and test mode are released from the functional case analysis, so
+# the shift paths get hold repair in the same pass as the functional ones.
+proc read_flow_constraints {sdc} {
+  read_constraints $sdc
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+}
+
+# repair_timing can string dozens of single-fanout buffers on a side path and
+# then fail on it. Chains of at least min_length such buffers are removed, so
+# that the next repair starts from the plain net.
+proc remove_buffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] != 2 || [llength [$output getBTerms]] != 0} {
+      continue
+    }
+    dict set chained [$inst getName] 1
+  }
+  set names {}
+  set chains 0
+  foreach name [dict keys $chained] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set driver [driver_of $input]
+    if {$driver ne "NULL" && [dict exists $chained [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain [list $name]
+    while 1 {
+      set load {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load [[$iterm getInst] getName]
+        }
+      }
+      if {$load eq "" || ![dict exists $chained $load]} {
+        break
+      }
+      lappend chain $load
+      set inst [$block findInst $load]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+      incr chains
+    }
+  }
+  utl::info FLW 30 "[llength $names] buffers in $chains chains of $min_length or more"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}

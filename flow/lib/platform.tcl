@@ -2,8 +2,10 @@ set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set ::sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set ::cell_libs(slow) $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set ::cell_libs(fast) $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set ::cell_libs(typ) $::platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set ::sram_corner(slow) slow_1p08V_125C
 set ::sram_corner(fast) fast_1p32V_m55C
+set ::sram_corner(typ) typ_1p20V_25C
 
 proc read_views {{corners {slow fast}}} {
   read_lef $::platform_dir/lef/sg13g2_tech.lef
@@ -23,7 +25,7 @@ proc read_views {{corners {slow fast}}} {
 
 proc sram_views {master} {
   lappend ::macro_lefs $::sram_dir/lef/$master.lef
-  foreach corner {slow fast} {
+  foreach corner {slow typ fast} {
     lappend ::macro_libs($corner) $::sram_dir/lib/${master}_$::sram_corner($corner).lib
   }
 }

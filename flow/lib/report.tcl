@@ -181,3 +181,13 @@ proc report_slow_timing {path} {
   report_wns -max -digits 3 >> $path
   report_design_area >> $path
 }
+
+proc report_stage_timing {path} {
+  report_slow_timing $path
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $path
+  report_tns -min -digits 3 >> $path
+  report_wns -min -digits 3 >> $path
+  report_clock_skew -setup -digits 3 >> $path
+  report_clock_skew -hold -digits 3 >> $path
+  report_clock_latency -digits 3 >> $path
+}

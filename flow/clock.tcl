@@ -1,0 +1,47 @@
+foreach script [glob flow/lib/*.tcl] {
+  source $script
+}
+source flow/scan.tcl
+set build $::env(BUILD_DIR)
+source flow/$::env(DESIGN)/setup.tcl
+set_thread_count $::env(THREADS)
+
+read_views
+read_db $build/3_place.odb
+read_flow_constraints $::env(SDC)
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK TREE
+# The stock clock wire is close to Metal2 and builds a tree about 0.4 ns
+# deeper than the routed one, so the tree is estimated on a middle layer.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The cell library limits every net to a fanout of 8, the tree's leaves included.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -repair_clock_nets -balance_levels
+detailed_placement
+
+# REPAIR AFTER THE TREE
+# The port budgets count from the mean clock arrival, so the constraints are read again with the tree built.
+set ::clock_tree_built 1
+read_flow_constraints $::env(SDC)
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+remove_buffer_chains 8
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 20 -skip_pin_swap {*}$legal_repair_args
+detailed_placement
+global_connect
+check_placement -verbose
+check_supply
+
+estimate_parasitics -placement
+report_stage_timing $build/reports/4_cts_timing.txt
+write_db $build/4_cts.odb
+write_floorplan_report $build/reports/4_cts.json
