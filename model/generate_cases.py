@@ -250,6 +250,43 @@ def case_random():
     return words, frames
 
 
+def case_slot_reuse():
+    # Frame 0 leaves row 1 of tile column 3 in its slot. Frame 1, with a new seed, loads rows
+    # 2 to 5 of that column and then needs row 1 again. The 36 descriptors on rows 4 and 5
+    # exceed the in-flight cap, so the last four are dealt only after the row 5 tile is written.
+    def copy(v, count, frame_start=False):
+        return [descriptor(50.0, v, 1.0, 0.0, 0.0, 1.0, 1 if frame_start and i == 0 else 0)
+                for i in range(count)]
+
+    words = copy(2.0, 4, frame_start=True)
+    words += copy(3.0, 4, frame_start=True)
+    words += copy(5.0, 36)
+    words += copy(2.0, 4)
+    frames = [model.Frame(SEED_A, 0, 1920, 1080), model.Frame(SEED_B, 0, 1920, 1080)]
+    return words, frames
+
+
+def case_wide_box():
+    # A long diagonal footprint filters at L+1 alone, and its box is compressed to 49 columns
+    # and 7 rows, so the fourth tile column of the box needs rows 0 to 6 from the box corner.
+    words = []
+    for index, (u, v, major) in enumerate(((300.0, 300.0, 140.0), (500.3, 611.7, 150.0),
+                                           (64.0, 200.0, 160.0), (1700.6, 900.2, 145.0))):
+        words.append(descriptor(u, v, major, 0.4 * major, -4.0, 10.0, 1 if index == 0 else 0))
+        words.append(descriptor(u + 1.5, v + 0.5, major, 0.4 * major, -4.0, 10.0))
+    return words, [model.Frame(SEED_A + 9, 0, 1920, 1080)]
+
+
+def case_row_carry():
+    # The middle group loads rows 100 and 101, far from the others. The last group finds row 207
+    # resident, so its only missing row (208) lies in the band of eight rows above its box corner.
+    words = []
+    for v in (207.0, 101.0, 208.0):
+        for _ in range(4):
+            words.append(descriptor(50.0, v, 1.0, 0.0, 0.0, 1.0, 1 if not words else 0))
+    return words, [model.Frame(SEED_B + 3, 0, 1920, 1080)]
+
+
 CASES = {
     "workload_two": case_workload_two,
     "workload_four": case_workload_four,
@@ -263,6 +300,9 @@ CASES = {
     "rotate90_odd": case_rotate90_odd,
     "wrap": case_wrap,
     "random": case_random,
+    "slot_reuse": case_slot_reuse,
+    "wide_box": case_wide_box,
+    "row_carry": case_row_carry,
 }
 
 
