@@ -53,8 +53,8 @@ First review
    * - R8
      - 1,380 by 880 um with 40 um halos leaves 570,000 um2 for 400,000 um2 of cells, 70% before growth.
      - high
-     - Outline resized from the first synthesis, banks sharing an 80 um pin channel. The partition is 1,797.12 by 1,107.54 um, placed at 50.18% first and at 49.82% after the pipelining for 7.482 ns. The die is 3,634.08 by 2,797.2 um.
-     - placement utilization on the final placement (not yet run)
+     - Outline resized from the first synthesis and again after the first clock tree, banks sharing an 80 um pin channel. The partition is 1,891.20 by 1,186.92 um, at 45.26% after placement and 51.08% after the clock tree and hold repair. The die is 3,821.76 by 2,955.96 um.
+     - ``make measure-utilization`` on the final placement
    * - R9
      - A partition holds its FIFO entry about 12 cycles per pixel at two probes, so a depth of 2 allows 0.67 pixels per cycle.
      - medium

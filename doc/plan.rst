@@ -494,20 +494,21 @@ The flow mapped every ``+`` and every compare to a ripple-carry chain, which mad
 Partition
 ~~~~~~~~~
 
-The partition outline is sized from its first synthesis. The first placement allowed the planned 17.5% of growth and reached 53.28% at placement, because scan flops add 68,000 um2 and every flop without a reset takes its own tie cell (35,000 um2 in all). The outline was then enlarged for 50.18% at placement, which leaves about two points for the clock tree and the delay cells on the bank inputs (runs/partition_floorplan.rst). After the pipelining for 7.482 ns the same outline places at 49.82%.
+The partition outline is sized from its first synthesis. The first placement allowed the planned 17.5% of growth and reached 53.28% at placement, because scan flops add 68,000 um2 and every flop without a reset takes its own tie cell (35,000 um2 in all). The outline was then enlarged for 50.18% at placement (runs/partition_floorplan.rst). The first clock tree showed that the tree, the hold buffers on the bank inputs and the repair add about 100,000 um2, ten points rather than the two allowed, so the outline was enlarged again by 7.2% in each direction to meet 52% at the final placement (runs/partition_to_gds.rst).
 
 ==============================================  =======================================
 Item                                            Figure
 ==============================================  =======================================
-Die                                             1,797.12 x 1,107.54 um
-Core                                            1,787.52 x 1,099.98 um, 1,966,236 um2
+Die                                             1,891.20 x 1,186.92 um
+Core                                            1,881.60 x 1,179.36 um, 2,219,083 um2
 Four banks with their keep-outs                 466,389 um2
-Placeable area                                  1,499,847 um2
-Logic after the pipelining                      602,587 um2
-Cells at placement (scan, ties, repair)         747,241 um2, 49.82%
+Placeable area                                  1,752,694 um2
+Logic at synthesis                              619,775 um2 (44,035 cells)
+Cells at placement (scan, ties, repair)         793,299 um2, 45.26%
+Cells after the clock tree and hold repair      895,292 um2, 51.08%
 ==============================================  =======================================
 
-Utilization is the standard-cell area of the final placement (fill and decap aside) over the core area left after the macros and their keep-outs, and the specification's 52% within two points is judged there. The 49.82% is measured before the clock tree and hold repair, which have not been run.
+Utilization is the standard-cell area of the final placement (fill and decap aside) over the core area left after the macros and their keep-outs, and the specification's 52% within two points is judged there.
 
 * The four banks form one column of four on the east side of the NW master (placed R0), which is the side toward the die's vertical center line in every copy. The even-row pair sits next to the pin edge and the odd-row pair beyond it, and the two pairs face a shared 80 um channel. The other edges have 20 um keep-outs. The fetch units and the macros' delay cells sit in the channel.
 * The probe scheduler, address unit and filter fill the outer side.
@@ -517,9 +518,9 @@ Utilization is the standard-cell area of the final placement (fill and decap asi
 Top
 ~~~
 
-The die is 3,634.08 um by 2,797.2 um, 1.30 wide per unit high. Across, it holds two partitions of 1,797.12 um, a 30.24 um channel and 4.8 um at each edge. Up, it holds two partitions of 1,107.54 um, a 574.56 um spine (152 rows) and 3.78 um at each edge.
+The die is 3,821.76 um by 2,955.96 um, 1.29 wide per unit high. Across, it holds two partitions of 1,891.20 um, a 29.76 um channel and 4.8 um at each edge. Up, it holds two partitions of 1,186.92 um, a 574.56 um spine (152 rows) and 3.78 um at each edge.
 
-The spine is higher than the 400 um first planned. At 400 um it would leave about 1.08 mm2 beside the staging macros for the top's 784,115 um2 of logic. At 574.56 um it leaves about 1.72 mm2 (46% at the first synthesis) and keeps the die at 1.30 wide per unit high.
+The spine is higher than the 400 um first planned. At 400 um it would leave about 1.08 mm2 beside the staging macros for the top's 784,115 um2 of logic. At 574.56 um it leaves about 1.72 mm2 (46% at the first synthesis) and keeps the die at 1.29 wide per unit high.
 
 * The spine runs the full width at mid-height and holds all top logic. The staging macros sit at its center in two rows of two that face an 80 um pin channel. That uses 2 x 118.78 + 80 = 317.56 um and leaves about 128 um above and below for logic, the fill buses and the clock.
 * The partitions sit above and below the spine, NW placed R0, NE MY, SW MX and SE R180, so every partition's pin edge faces the spine and its bank column faces the center line. The two channels carry only top routing.
@@ -627,8 +628,9 @@ Output queue ``fill == 1`` with a constant bit inverted     a result leaves one 
                                                             FIFO was full, so every pixel beat keeps its cycle
 Directory pending count kept at a promotion (one slot)      nothing reads the pending count between a promotion
                                                             and the next reservation, which overwrites it
-Directory held pending count, bit 5 stuck at 0 (one slot)   32 joiners fill the in-flight cap, so the next update
-                                                            without a deal is the promotion or a release to 31
+Directory held pending count, bit 5 stuck at 0 (one slot)   a pending tile has at most 31 holders (seven waiting in
+                                                            each partition, one fetched and unreleased in three),
+                                                            so bit 5 stays 0
 Staging ``quad`` not reset                                  read only during a broadcast, which loads it at its start
 ==========================================================  ==========================================================
 
@@ -636,7 +638,7 @@ For the output queue mutant we compared the pixel beat cycles of all twelve runs
 the mutation applied by hand, and they were equal, although the mutated condition occurs in two of the runs.
 The reset synchronizer mutant gave equal beat cycles in the four reset runs in the same way.
 
-Two survivors of the top draw are caught by cases of their own. Each was seen to fail on a copy of the RTL with
+Three survivors of the top draw are caught by cases of their own. Each was seen to fail on a copy of the RTL with
 the mutation applied by hand, and to pass on the RTL.
 
 * ``slot_reuse`` (in the ``r3_barn_door`` run) catches a scoreboard slot compare bit stuck at 0 in partition
@@ -649,10 +651,36 @@ the mutation applied by hand, and to pass on the RTL.
   the fourth L+1 tile column. Its descriptors filter at L+1 alone, with boxes compressed to 49 columns by 7
   rows. The generator then asks for rows 5 and 6 as a second pair, whose broadcast waits for the holders of
   row 5, and the first of those waits for row 6. The run ends at the stall watchdog.
+* ``row_carry`` (in the ``frames`` run) catches the record select stuck at 0 in the upper row bits of a request
+  (``row_high_up``). The generator then takes those bits from the previous record, so a record whose first
+  missing row lies in the band of eight rows above its box corner asks for a row in the wrong band. The case
+  loads rows 206 and 207, then rows 100 and 101, and then needs row 208. On the mutated copy, pixel 8 of the
+  case is filtered from row 104 instead of row 208.
 
-FIGURES_PLACEHOLDER
+With these cases we reran the sign-off mutants on the RTL of commit ``09b1e45``. The first draw below was
+taken on the RTL before that commit, whose directory change moved the top draw. Every survivor of either draw
+is one of the kinds in the table above.
+
+=========  ==========================  ==========================
+Draw       All modules, caught         Control logic, caught
+=========  ==========================  ==========================
+Top        27 of 30 first, 29 final    18 of 20 first, 19 final
+Partition  28 of 30 first and final    18 of 20 first and final
+=========  ==========================  ==========================
 
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze the outline is fixed from the first synthesis and added to the sign-off limits, coverage joins the continuous checks, and any later change to the architecture goes through the same design review.
+The RTL is not frozen yet. The placed and routed runs of commit ``09b1e45`` led to the last changes so far: the bilinear multiply-adds take two stages, and neither the deal, ``fetch_done`` nor the fetch stall drives a clock gate's enable any more (runs/partition_to_gds.rst). The top's placement still calls for RTL work on the deal loop, where the deal decision reaches every slot's count registers in the same cycle. Freeze waits for that change. The outline that gives 52% at the partition's final placement is already fixed:
+
+==============================  ===========================
+Item                            Size
+==============================  ===========================
+Partition die                   1,891.20 x 1,186.92 um
+Partition core                  1,881.60 x 1,179.36 um
+Top die                         3,821.76 x 2,955.96 um
+Spine                           574.56 um (152 rows)
+Channel between partitions      29.76 um
+==============================  ===========================
+
+Coverage runs in the continuous checks. After the freeze, any RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/ with that reason.
