@@ -1064,11 +1064,13 @@ module jerboa_tfu_tb;
     reset_request = 1;
 
     // The core runs with every clock gate open in test mode, so it is reset in the same window.
+    // test_mode spans clock phases 0.4 to 6.9, clear of both edges, so that no clock gate sees
+    // its test enable change on the edge it passes.
     if (in_test_mode)
       fork
         begin
           wait (!axi_rst_n);
-          #(period_ns * 0.2);
+          #(period_ns * 0.1);
           test_mode = 1'b1;
           #(period_ns * 6.5);
           test_mode = 1'b0;
