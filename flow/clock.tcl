@@ -22,7 +22,7 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -repair_clock_nets -balance_levels
-detailed_placement
+detailed_placement {*}$legalize_args
 
 # REPAIR AFTER THE TREE
 # The port budgets count from the mean clock arrival, so the constraints are read again with the tree built.
@@ -32,11 +32,11 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-detailed_placement
+detailed_placement {*}$legalize_args
 remove_buffer_chains 8
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 20 -skip_pin_swap {*}$legal_repair_args
-detailed_placement
+detailed_placement {*}$legalize_args
 global_connect
 check_placement -verbose
 check_supply

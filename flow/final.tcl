@@ -11,6 +11,14 @@ read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
 
+# OUTPUTS
+# extract_parasitics drops the router's minimum-area patches, so the database
+# and the DEF are written before it.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_power.v
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
@@ -22,8 +30,3 @@ check_supply
 report_stage_timing $build/reports/6_final_timing.txt
 write_floorplan_report $build/reports/6_final.json
 
-# OUTPUTS
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-write_verilog -include_pwr_gnd $build/6_final_power.v

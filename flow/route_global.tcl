@@ -33,7 +33,7 @@ global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -max_passes 30 -skip_pin_swap {*}$legal_repair_args
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage_timing $build/reports/5_1_grt_timing.txt

@@ -403,6 +403,8 @@ module jerboa_tfu_tb;
   // CORE PORT MONITOR
   int          core_high_edges = 0;
   bit          core_in_reset = 1'b1;
+  bit          core_reset_acted = 1'b0;        // an edge has passed with rst_n low
+  bit          core_reset_acted_before = 1'b0;
   bit          core_reset_reported = 1'b0;
   int          fill_beats = 0;
   int          fill_tiles = 0;
@@ -463,8 +465,13 @@ module jerboa_tfu_tb;
       core_high_edges = core_high_edges + 1;
     core_in_reset = test_mode ? (core_high_edges == 0) : (core_high_edges <= 2);
 
+    // A reset held from time zero acts only at the first clock edge, so the outputs are judged
+    // from the second edge on. Before it, a netlist run shows the randomized power-up state.
+    core_reset_acted_before = core_reset_acted;
+    core_reset_acted = core_reset_acted || !rst_n;
+
     if (core_in_reset) begin
-      if ((desc_ready || fill_ready || req_valid || pix_valid) && !core_reset_reported) begin
+      if (core_reset_acted_before && (desc_ready || fill_ready || req_valid || pix_valid) && !core_reset_reported) begin
         fail($sformatf("core in reset: desc_ready %b fill_ready %b req_valid %b pix_valid %b", desc_ready, fill_ready, req_valid, pix_valid));
         core_reset_reported = 1'b1;
       end
@@ -566,6 +573,8 @@ module jerboa_tfu_tb;
   // AXI4-LITE MASTER
   int axi_high_edges = 0;
   bit axi_in_reset = 1'b1;
+  bit axi_reset_acted = 1'b0;
+  bit axi_reset_acted_before = 1'b0;
   bit axi_reset_reported = 1'b0;
   bit b_pending = 1'b0;
   bit r_pending = 1'b0;
@@ -577,9 +586,12 @@ module jerboa_tfu_tb;
     else if (axi_high_edges < 8)
       axi_high_edges = axi_high_edges + 1;
     axi_in_reset = test_mode ? (axi_high_edges == 0) : (axi_high_edges <= 2);
+    axi_reset_acted_before = axi_reset_acted;
+    axi_reset_acted = axi_reset_acted || !axi_rst_n;
 
     if (axi_in_reset) begin
-      if ((s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) && !axi_reset_reported) begin
+      if (axi_reset_acted_before && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+          && !axi_reset_reported) begin
         fail($sformatf("register port in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
         axi_reset_reported = 1'b1;

@@ -26,6 +26,7 @@ set place_density 0.60
 # REPAIR
 set max_wire_length 400
 set legal_repair_args {}
+set legalize_args {}
 
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -37,6 +37,11 @@ set place_density 0.50
 set max_wire_length 400
 set legal_repair_args -skip_buffering
 
+# The spine beside the staging macros fills up with the tree's buffers, and
+# the legalizer's default reach of 500 sites and 100 rows left 11 cells
+# unplaced (DPL-0036) after the first clock tree.
+set legalize_args {-max_displacement {2000 300}}
+
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
