@@ -58,11 +58,30 @@ Runs
      - not run
      - not run
      - 950,942 (58.29% of the spine)
+   * - partition 4 (commit ``5c37601``)
+     - ``filter_partition``
+     - GDS and views
+     - -0.717 (extracted)
+     - -49.66
+     - -0.065 (fast)
+     - 0
+     - see partition_to_gds.rst
+     - 895,292 (51.08%)
+   * - top 3 (commit ``5c37601``)
+     - ``jerboa_tfu``
+     - clock tree; global route stopped
+     - -1.081 placed, -6.214 after the tree
+     - -12,760.6
+     - -1.367
+     - not converged
+     - not run
+     - 1,139,813 (64.18% of the spine)
 
 Records: ``synthesis.rst`` (cell counts, reorder depth, synthesis run time),
 ``partition_floorplan.rst``, ``top_floorplan.rst`` and
 ``window_release_and_prefetch.rst`` (the testbench hang and the two-probe rate) and
-``rtl_timing_closure.rst`` (the pipelining for 7.482 ns). Partition 3 and top 2 are
+``rtl_timing_closure.rst`` (the pipelining for 7.482 ns), ``partition_to_gds.rst``
+(partition 4) and ``top_clock_tree.rst`` (top 3). Partition 3 and top 2 are
 ``make top-place THREADS=8`` on the pipelined RTL, with the partition narrowed to
 1,755.84 um of core. Top 2's worst paths are the scan inputs in functional mode,
 which cross from the south edge to the partitions' pins (-6.49 ns), and the

@@ -9,29 +9,36 @@ the footprint's major axis, fetches one 2x2 footprint per cycle from four parity
 bilinear, then trilinear, then across the probes. The block is implemented on IHP SG13G2 at 133.65 MHz
 (7.482 ns) with 20 SRAM macros; sky130 is kept as a synthesized reference of the same RTL.
 
-![Placed top level with its four partitions](runs/pictures/jerboa_tfu_place.png)
+![Routed partition](runs/pictures/filter_partition_route.png)
 
-The picture is the top after detailed placement (`runs/pictures/`, written by `scripts/layout_picture.tcl`).
+The picture is the routed `filter_partition` (`runs/pictures/`, written by `scripts/layout_picture.tcl`);
+`runs/pictures/jerboa_tfu_cts.png` shows the top after its clock tree.
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and
 the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-All figures come from commit `62b053c`: the testbench and `signoff` figures from its CI run, the placement figures from runs partition 3 and top 2 in [runs/index.rst](runs/index.rst).
-Nothing is signed off yet: no level has a clock tree, routing or a whole `signoff` run.
+The testbench figures come from the partition's whole `signoff` run at commit `5c37601`, the layout
+figures from the runs in [runs/index.rst](runs/index.rst) on the same flow (partition 4, top 3). Nothing
+is signed off yet: the partition's whole run ends FAIL or OPEN on the items below, and the top has no
+whole run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed | WNS no worse than -0.37 ns | -0.491 ns (partition), -6.494 ns (top) | partition 3, top 2 |
+| core clock, slow corner, placed | WNS no worse than -0.37 ns | 0.000 ns (partition), -1.081 ns (top) | partition 4, top 3 |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition setup -0.717 ns (slow), hold -0.065 ns (fast); top not routed | `signoff` partition |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.5, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
-| cells, four partitions and the top | about 81,000 | 218,184 (partition 43,636 each, top 43,640) | synthesis of the pipelined RTL, `runs/rtl_timing_closure.rst` (first synthesis in `runs/synthesis.rst`) |
-| partition utilization | 52% within two points (final placement) | 50.99% at detailed placement | partition 3 |
+| cells, four partitions and the top | about 81,000 | 222,620 (partition 44,035 each, top 46,480) | synthesis, `runs/partition_to_gds.rst` |
+| partition utilization | 52% within two points (final placement) | 51.08% after the clock tree and hold repair | partition 4 |
 | channels between partitions | at most 30 um | 29.76 um (floorplan setting) | `flow/jerboa_tfu/setup.tcl` |
-| clock insertion, skew, IR drop, fill path | 2.7 / 5.1 ns, 0.7 ns, 3%, 6 cycles | not measured (no clock tree or routing yet); the fill path is 5 cycles by construction | |
-| sign-off | SIGNOFF PASS at both levels | not run beyond `lock`, `design`, `bench`, `coverage`, `mutants` and `--early` | CI |
+| partition clock insertion | at most 2.7 ns | 2.01 to 2.80 ns (slow, extracted, from the partition's timing view) | partition 4 |
+| top clock insertion, skew | 5.1 ns, 0.7 ns | 2.34 to 7.04 ns, 4.70 ns after the top's first tree | top 3 |
+| static IR drop | 3% per rail, both levels | partition 0.14% (1.7 mV); top not routed | `signoff` partition |
+| fill path | at most 6 cycles | 5 cycles | `make measure-fill-path` on placed databases |
+| sign-off | SIGNOFF PASS at both levels | partition: see below; top: not run | `make signoff` |
 
 ## Closed and open
 
@@ -40,42 +47,57 @@ Closed:
   by the protocol model) and integration notes.
 - Both Murphi models pass under `make model` (outside CI).
 - Full RTL of both levels, the bit-exact Python model (`model/`) and its generated cases (`tests/cases/`).
-- The testbench passes all its runs; `signoff` passes `lock`, `design`, `bench`, `coverage` and `mutants` at
-  both levels, with the survivors listed in the specification's verification section.
-- Floorplans, grids, pins and scan for both levels, through detailed placement.
+- The testbench passes all 12 runs; `signoff` passes `lock`, `design`, `bench`, `coverage` and `mutants` at
+  both levels. The reachable survivors of the current draw are caught; the unreachable ones are listed with
+  their reasons in the specification's verification section.
+- The partition is taken from RTL to GDS and hand-off views (LEF, Liberty at the slow, typical and fast
+  corners each in a session of its own, netlist, SPEF) by `make partition-gds partition-views`. Global routing
+  has no overflow and detailed routing ends with no violation and no antenna violation.
+- The sky130 reference synthesis, the port map (every memory and clock-gate wrapper mapped) and the
+  cross-kit comparison: `make port-compare` finds the two kits' netlists cycle-identical on all twelve runs.
+- The project's own checks exist and are each seen to fail on bad inputs (`make checks-test`): flat timing
+  across both levels, the scan shift through every chain, the four-state reset run, and the layout
+  measurements (utilization, channels, fill path, IR drop, current density, clock slew).
 
 Open:
-- Placed timing misses the -0.37 ns goal at both levels. The partition is close (-0.491 ns, blend multipliers and
-  the division by 3); the top is at -6.494 ns, where most of what remains is wire across the 3.6 mm die (scan and
-  AXI inputs to the partitions, the reset tree) and small-buffer chains from the flow's repair.
-- The design is far above its cell estimate. `footprint_bounds` is instantiated five times (the dealer and
-  each probe scheduler) and dominates; `REORDER_DEPTH` moves the total by under 1% and is set to 2, the value
-  nearest 81,000. The top's own logic is over the `size` limit and stands in `signoff/pending`.
+- The partition's whole `signoff` run is not clean: setup -0.717 ns at the slow corner and hold -0.065 ns
+  at the fast corner after routing, port-register clock skew 0.564 ns against 0.5, clock slew 223 ps against
+  150 at three registers, and one slew and two capacitance limits. They stand in `signoff/pending`; an ECO
+  stage on the routed database is the next step.
+- The top reaches its clock tree only. The tree spreads from 2.34 to 7.04 ns (5.1 ns allowed) and leaves
+  -6.2 ns of setup, and global routing did not converge within 20 minutes, so the top has no routed layout,
+  GDS or `signoff` run. Every top check stands in `signoff/pending`. The top's placement misses the
+  -0.37 ns goal at -1.081 ns on the deal loop (the deal decision reaches every slot's count registers in
+  the same cycle), so the RTL is not frozen.
+- The flow releases `test_mode` as well as `scan_en` from the functional case analysis. That exposes
+  `rst_n` through the test-mode reset bypass to every reset pin, which the repair then chases: -0.56 ns
+  at the top's placement and -0.37 ns on the partition's `rst_n` input. Only `scan_en` needs releasing.
+- The design is far above its cell estimate (222,620 against 81,000). `footprint_bounds` is instantiated
+  five times and dominates; `REORDER_DEPTH` moves the total by under 1% and is set to 2. The top's own logic
+  is over its `size` limit (pending).
 - The two-probe rate holds for a frame-store reader latency of at most 13 cycles; rotations beyond 4 degrees
   fall below 930 because each row the band drifts costs a whole two-row tile (second review, case 4).
-- Clock tree, routing, GDS, hand-off views, flat timing, the scan-shift and four-state reset simulations and
-  the measurement scripts are not built yet. Every `signoff` check that needs them stands in `signoff/pending`.
-- The sky130 reference synthesis and the port map exist (`make sky130-synth`, `make port-map`), and every
-  memory and clock-gate wrapper is mapped. The cross-kit trace comparison (`make port-compare`) matches on nine
-  of the twelve testbench runs and differs on the three that read clk-domain counters over AXI; the cause is
-  not found ([runs/sky130_reference.rst](runs/sky130_reference.rst)).
+- Flat timing, the scan and reset simulations and the measurements have run on placed databases only, not
+  on final layouts, because the top is not routed.
 
 ## Building and testing
 
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 the partition flow through global placement (which fails on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply), `signoff run --early` on both levels and the floorplan
-check, and ends with a line `N passed, M failed`.
+nothing, an illegal macro or an unconnected supply), `signoff run --early` on both levels, the floorplan
+check and the tests of the floorplan check and the measurements, and ends with a line `N passed, M failed`.
 
 | command | what it does |
 |---|---|
+| `make` or `make signoff` | both levels to GDS, both whole `signoff` runs, flat timing, scan and reset simulations, measurements, the cross-kit comparison and the checks' own tests |
 | `make bench` | every testbench run, with the rate figures |
 | `make bench-depth2`, `make bench-depth8` | the two-probe workload with `REORDER_DEPTH` 2 and 8 |
 | `make model` | both Murphi models (rumur) |
-| `make partition-place`, `make top-place` | synthesis, scan, floorplan, grid and placement of each level |
-| `make floorplan-check` | the floorplan and scan targets on the placed levels |
+| `make partition-gds partition-views`, `make top-gds` | synthesis, scan, floorplan, grid, placement, clock tree, routing and GDS of each level |
+| `make floorplan-check` | the floorplan and scan targets on a placed level |
+| `make port-map`, `make port-compare` | the sky130 port map and the cross-kit netlist comparison |
 
 Tools: the sign-off command `signoff` (its verdict is the project's sign-off, and only SIGNOFF PASS counts as
-signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Python 3, the IHP SG13G2 and sky130
-PDKs under `$PDK_ROOT`, and rumur (Debian package) for `make model`. `build/` holds every result and is never
-committed.
+signed off), Yosys with read_slang, OpenROAD and OpenSTA, KLayout's Python module, Verilator 5, Icarus
+Verilog, Python 3, the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`, and rumur (Debian package) for
+`make model`. `build/` holds every result and is never committed.
