@@ -28,13 +28,16 @@ estimate_parasitics -global_routing
 
 # REPAIR ON THE ROUTES
 # Routed wires read slower than the placement estimate, so setup and hold are
-# repaired once more on them, and only the changed nets are routed again.
-global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns 100 -max_passes 30 -skip_pin_swap {*}$legal_repair_args
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+# repaired once more on them, and the whole design is routed again: the
+# incremental router spent over 20 minutes in overflow iterations after the
+# repair, where a full global route takes under a minute.
+# Extracted wires read slower than the global-route estimate, so setup is repaired
+# with a margin, and slew and capacitance with one too.
+repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 30 -skip_pin_swap {*}$legal_repair_args
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement {*}$legalize_args
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing $build/reports/5_1_grt_timing.txt
 

@@ -149,9 +149,11 @@ pictures: $(PARTITION_DIR)/6_final.odb $(TOP_DIR)/4_cts.odb
 	$(call PICTURE,$(PARTITION_DIR)/6_final.odb,runs/pictures/filter_partition_route.png)
 	$(call PICTURE,$(TOP_DIR)/4_cts.odb,runs/pictures/jerboa_tfu_cts.png)
 
-# CLOCK TREE, ROUTING AND GDS
+# CLOCK TREE, ROUTING, ECO AND GDS
 # The same stages serve both levels. Each reads the database of the stage
 # before it and reruns when that database, the constraints or the scripts change.
+# The ECO stage repairs the routed layout on its extracted wires; it stands
+# apart from the chain until it routes clean.
 define later_stage
 $$(BUILD)/$(1)/$(2).stamp: $$(BUILD)/$(1)/$(3).odb FORCE
 	$$(call stamp,$$< $$($(4)) $$(VIEWS) $$(FLOW_LIBRARY) flow/$(5).tcl $$(wildcard flow/$(1)/*.tcl))
@@ -164,6 +166,9 @@ $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),4_cts,3_plac
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_1_grt,4_cts,$(level)_SDC,route_global)))
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_2_route,5_1_grt,$(level)_SDC,route_detail)))
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),6_final,5_2_route,$(level)_SDC,final)))
+# The ECO stage is not yet in the chain: its incremental global route ended in
+# overflow on the partition (runs/partition_route_and_top_tree.rst).
+$(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_3_eco,5_2_route,$(level)_SDC,eco)))
 
 PARTITION_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 TOP_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(PARTITION_DIR)/6_final.gds
@@ -184,12 +189,14 @@ endef
 $(eval $(call gds_rule,$(PARTITION),$(PARTITION_LEFS),$(PARTITION_GDS)))
 $(eval $(call gds_rule,$(TOP),$(TOP_LEFS),$(TOP_GDS)))
 
-.PHONY: partition-cts partition-route partition-final partition-gds top-cts top-route top-final top-gds
+.PHONY: partition-cts partition-route partition-eco partition-final partition-gds top-cts top-route top-eco top-final top-gds
 partition-cts: $(PARTITION_DIR)/4_cts.odb
 partition-route: $(PARTITION_DIR)/5_2_route.odb
+partition-eco: $(PARTITION_DIR)/5_3_eco.odb
 partition-final: $(PARTITION_DIR)/6_final.odb
 partition-gds: $(PARTITION_DIR)/6_final.gds
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_2_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds

@@ -33,12 +33,23 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_buffer_distance 100
 set cts_cluster_diameter 60
-set hold_margin 0.05
+set hold_margin 0.1
+# The tree's wires carry no non-default rule: under the builder's rule the
+# global router spent its overflow iterations dropping the rule net by net and
+# did not converge at either level.
+set cts_ndr none
+set clock_setup_passes 50
+set hold_buffer_percent 20
+set clock_max_slew 0.2               ;# slow corner, for 150 ps at typical
 set clock_layers Metal2-Metal5
 set clock_wire_layer Metal3           ;# estimate for the tree, between the layers it takes
 
 # ROUTING
-set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set route_setup_margin 0.15
+set route_slew_margin 10
+set route_cap_margin 10
+set eco_setup_margin 0.05
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05}   ;# Metal5 overflowed by one track in the bank pin channel at 0.1
 set route_bottom Metal1
 set route_top Metal5
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -48,9 +48,23 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffer_distance 100
 set cts_cluster_diameter 60
 set hold_margin 0.05
+# The tree's wires carry no non-default rule: under the builder's rule the
+# global router spent its overflow iterations dropping the rule net by net and
+# did not converge at either level.
+set cts_ndr none
+# The top's first trees leave several ns of skew. Setup repair then works for
+# hours and hold repair fills the spine with delay cells, so both are bounded
+# until the tree is balanced.
+set clock_setup_passes 10
+set hold_buffer_percent 5
+set clock_max_slew 0.2               ;# slow corner, for 150 ps at typical
 set clock_layers Metal2-TopMetal1
 set clock_wire_layer Metal3
 
 # ROUTING
+set route_setup_margin 0.15
+set route_slew_margin 10
+set route_cap_margin 10
+set eco_setup_margin 0.05
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -85,12 +85,13 @@ proc check_supply {{mode ""}} {
   }
 }
 
-# From the clock tree on, scan enable and test mode are released from the functional case analysis, so
-# the shift paths get hold repair in the same pass as the functional ones.
+# From the clock tree on, scan enable is released from the functional case analysis, so the shift
+# paths get hold repair in the same pass as the functional ones. Test mode stays low: released, it
+# lets the reset input reach every reset pin through the test bypass as if it were data, a path that
+# no sign-off mode times and that repair cannot mend.
 proc read_flow_constraints {sdc} {
   read_constraints $sdc
   unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
 }
 
 # repair_timing can string dozens of single-fanout buffers on a side path and

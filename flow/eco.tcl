@@ -1,0 +1,103 @@
+foreach script [glob flow/lib/*.tcl] {
+  source $script
+}
+source flow/scan.tcl
+set build $::env(BUILD_DIR)
+source flow/$::env(DESIGN)/setup.tcl
+set_thread_count $::env(THREADS)
+
+read_views
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_flow_constraints $::env(SDC)
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ECO ON THE ROUTED LAYOUT
+# Extracted wires read slower than the global-route estimate, and the repair
+# after global routing cannot see them. This stage times the routed layout
+# with the extracted parasitics, repairs slew, capacitance, setup and hold on
+# them, and routes again only the nets whose pins were touched.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+report_stage_timing $build/reports/5_3_eco_before.txt
+
+# The signature of a net: each pin with its cell, place and orientation.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set before [net_signatures]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 30 -skip_pin_swap {*}$legal_repair_args
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# Only new and resized cells are legalized: every other cell is locked in
+# place, so that the routes of untouched nets stay valid.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement {*}$legalize_args
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net whose pins changed loses its wires and is routed again.
+set block [ord::get_db_block]
+set touched 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 70 "$touched nets touched by the ECO"
+# The incremental router reports the few tracks of overflow that the hold
+# buffers beside the bank pins add, and leaves them to the detailed router,
+# whose violation count below is the judge.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_3_congestion.rpt
+
+set route_args [list -output_drc $build/reports/5_3_route_drc.rpt -save_guide_updates -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+set round 1
+while {[check_antennas -report_file $build/reports/5_3_antenna_$round.txt] && $round <= 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $build/reports/5_3_antenna.txt
+filler_placement $fill_cells
+global_connect
+check_placement
+write_db $build/5_3_eco.odb
