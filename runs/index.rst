@@ -76,6 +76,24 @@ Runs
      - not converged
      - not run
      - 1,139,813 (64.18% of the spine)
+   * - partition 5 (flow of this record's commit, RTL of b44b7f4)
+     - ``filter_partition``
+     - detailed route; ECO stage stopped at global route
+     - 0.000 (own extraction, slow)
+     - 0.000
+     - -0.045 (own extraction, fast)
+     - 0
+     - not read
+     - not measured
+   * - top 4 (same)
+     - ``jerboa_tfu``
+     - clock tree experiments
+     - -1.576 placed
+     - -2,541.9
+     - not run
+     - not run
+     - not run
+     - not measured
 
 Records: ``synthesis.rst`` (cell counts, reorder depth, synthesis run time),
 ``partition_floorplan.rst``, ``top_floorplan.rst`` and

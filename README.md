@@ -19,14 +19,15 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The testbench figures come from the partition's whole `signoff` run at commit `5c37601`, the layout
-figures from the runs in [runs/index.rst](runs/index.rst) on the same flow (partition 4, top 3). Nothing
+The testbench figures come from the partition's whole `signoff` run at commit `5c37601` (`runs/signoff.csv`),
+the layout figures from the runs in [runs/index.rst](runs/index.rst) on the same flow (partition 4, top 3),
+unless a row names partition 5 or top 4. Nothing
 is signed off yet: the partition's whole run ends FAIL or OPEN on the items below, and the top has no
 whole run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed | WNS no worse than -0.37 ns | 0.000 ns (partition), -1.081 ns (top) | partition 4, top 3 |
+| core clock, slow corner, placed | WNS no worse than -0.37 ns | 0.000 ns (partition), -1.081 ns (top; -1.576 ns in top 4) | partition 4, top 3, top 4 |
 | core clock, routed and extracted | WNS 0, hold 0 at every corner | partition setup -0.717 ns (slow), hold -0.065 ns (fast); top not routed | `signoff` partition |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
@@ -69,9 +70,14 @@ Open:
   GDS or `signoff` run. Every top check stands in `signoff/pending`. The top's placement misses the
   -0.37 ns goal at -1.081 ns on the deal loop (the deal decision reaches every slot's count registers in
   the same cycle), so the RTL is not frozen.
-- The flow releases `test_mode` as well as `scan_en` from the functional case analysis. That exposes
-  `rst_n` through the test-mode reset bypass to every reset pin, which the repair then chases: -0.56 ns
-  at the top's placement and -0.37 ns on the partition's `rst_n` input. Only `scan_en` needs releasing.
+- The flow releases only `scan_en` from the functional case analysis. Before, it released `test_mode` too,
+  which exposed `rst_n` to every reset pin through the test-mode reset bypass. Partition 5 ran with this fix
+  and routed at 0.000 ns setup and -0.045 ns hold on the flow's own extraction. Its ECO stage
+  (`make partition-eco`) does not route clean yet, so it stays outside the chain. Partition 5 has no GDS,
+  views or sign-off run (`runs/partition_route_and_top_tree.rst`).
+- The top's own clock steps (`flow/jerboa_tfu/clock_tree.tcl`) hold the partitions and staging macros apart
+  from the tree builder. Its trees still spread by 3 to 4.5 ns, because gated trees are not balanced
+  against the main tree. Top 4 placed at -1.576 ns on the deal loop.
 - The design is far above its cell estimate (222,620 against 81,000). `footprint_bounds` is instantiated
   five times and dominates; `REORDER_DEPTH` moves the total by under 1% and is set to 2. The top's own logic
   is over its `size` limit (pending).
