@@ -47,7 +47,7 @@ The reader is outside the block, and the block relies on it as follows.
 * It returns every tile in request order, as 8 beats holding both rows, and serves the requested level of the current frame's pyramid. Columns of the last tile column beyond the picture's width may hold any value.
 * It serves any legal request, not only those of the descriptors' own boxes. Prefetch asks for up to two tile columns ahead of a box, and the request sequence depends on timing inside the block.
 * It switches to the next frame's picture after the last request of the previous frame and before the first request of the new one. The request word carries no frame marker. The block issues the new frame's first request only after the drain, when every tile of the previous frame has been delivered and broadcast, so the two never overlap.
-* Its latency from an accepted request to the tile's first beat must be at most 13 cycles for the block to hold 930 pixels per 1000 cycles at two probes. The testbench measured 939.3 at 13 cycles and 925.9 at 14 (plan, frame-store latency). Longer latency stalls the filter at new tile columns and lowers the throughput.
+* Its latency from an accepted request to the tile's first beat must be at most 12 cycles for the block to hold 930 pixels per 1000 cycles at two probes. The testbench measured 947.7 at 12 cycles and 927.7 at 13 (plan, frame-store latency). Longer latency stalls the filter at new tile columns and lowers the throughput.
 
 Scan and test
 -------------
@@ -64,7 +64,7 @@ Every clock gate is open while ``test_mode`` or ``scan_en`` is set. The SRAM mac
 Physical
 --------
 
-The block is 3,634.08 um by 2,797.2 um, from its first floorplan, and is fixed at RTL freeze. Pins are on all four edges.
+The block is 3,821.76 um by 2,955.96 um, the outline fixed at RTL freeze. Pins are on all four edges.
 
 =========  ==========================================================
 Edge       Pins

@@ -123,7 +123,9 @@ The dealer takes one decision per cycle, in descriptor order. For every used lev
 * Without a pending tile, the descriptor joins the current tile when it is valid with tag g.
 * Otherwise the descriptor reserves a pending tile g with count 1 and marks row y of column c missing.
 
-A descriptor is dealt only when no slot makes it wait and every other resource is free (request record queue, in-flight cap, partition link). All its slots are updated in the same cycle, and the next decision sees those updates. Descriptor k after reset goes to partition k mod 4 over a two-beat 64-bit link, low half first.
+A descriptor is dealt only when no slot makes it wait and every other resource is free (request record queue, in-flight cap, partition link). All its slots are updated in the same cycle, and the next decision sees those updates. Descriptor k after reset goes to partition k mod 4 over a two-beat 64-bit link, low half first. The first beat is offered in the deal cycle.
+
+The descriptor being dealt sits in a head register behind the summary buffer, and whether one of its slots makes it wait is read from a register that the directory loads in the cycle before. In that cycle the directory compares the descriptor that will be at the head next (the head itself when it is not dealt, otherwise the summary buffer's output) with the slot state that the cycle leaves behind: a promotion clears its slots' pending tiles, and a deal marks every missing slot pending with the head's tag. For those slots the next descriptor's tags are compared with the head's tags, one compare per slot row and slot column, instead of the slot's own. The deal itself is then formed from registers only, and reaches the slot registers early in its cycle. The simulation checks in every cycle with a valid head that the registered flag equals the head's own conflict.
 
 The directory stores one tag per slot. While a tile is pending the decision compares with the pending tag only, and at the broadcast the pending tag becomes the current one, so the current tag is never needed while a tile is pending.
 
@@ -269,8 +271,8 @@ Edge           Event
 =============  ===============================================================
 0              descriptor accepted into the dealer's input register
 1              enters the dealer's ``footprint_bounds`` (9 stages)
-10 or 11       deal decision, slot counts updated
-12             partition takes link beat 0
+11             head register loaded
+12             deal decision, slot counts updated; partition takes link beat 0
 13             partition takes link beat 1 into its link register
 14             descriptor enters the partition's ``footprint_bounds``
 23             schedule register loaded
@@ -354,15 +356,15 @@ Reader latency      Pixels per 1000 cycles
 ==================  ===========================
 0                   960.9
 8                   951.4
-12                  948.4
-13                  939.3
-14                  925.9
-16                  895.9
+12                  947.7
+13                  927.7
+14                  917.3
+16                  881.9
 ==================  ===========================
 
-The specification states that 930 pixels per 1000 cycles holds for a reader latency of at most 13 cycles. Before the pipelining for 7.482 ns the limit was 14 cycles. The rate figures of the testbench are measured with an 8-cycle reader.
+The specification states that 930 pixels per 1000 cycles holds for a reader latency of at most 12 cycles. The limit was 14 cycles before the pipelining for 7.482 ns, and 13 before the deal read its conflict flag from a register, which delays every tile request by one cycle against the descriptor's arrival at its partition.
 
-Longer latency is hidden only as far as the 64-column window lets prefetch run ahead. Prefetch reaches two tile columns past the box, and each prefetched column waits for the column four behind it, which shares its slots, to be released. Above 13 cycles the reader is late for new tile columns and the rate falls below 930. This is a known limit of the plan and stays open.
+Longer latency is hidden only as far as the 64-column window lets prefetch run ahead. Prefetch reaches two tile columns past the box, and each prefetched column waits for the column four behind it, which shares its slots, to be released. Above 12 cycles the reader is late for new tile columns and the rate falls below 930. This is a known limit of the plan and stays open.
 
 Special cases
 -------------
@@ -668,10 +670,13 @@ Top        27 of 30 first, 29 final    18 of 20 first, 19 final
 Partition  28 of 30 first and final    18 of 20 first and final
 =========  ==========================  ==========================
 
+The deal loop change (runs/deal_loop.rst) moved the top draw again. It caught 29 of 30 and 19 of 20 of the
+control logic, and both survivors are directory pending-count kinds from the table above.
+
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The placed and routed runs of commit ``09b1e45`` led to the last changes so far: the bilinear multiply-adds take two stages, and neither the deal, ``fetch_done`` nor the fetch stall drives a clock gate's enable any more (runs/partition_to_gds.rst). The top's placement still calls for RTL work on the deal loop, where the deal decision reaches every slot's count registers in the same cycle. Freeze waits for that change. The outline that gives 52% at the partition's final placement is already fixed:
+The RTL is frozen. The placed and routed runs called for three changes, which are the last. The bilinear multiply-adds take two stages, and neither the deal, ``fetch_done`` nor the fetch stall drives a clock gate's enable (runs/partition_to_gds.rst). The deal reads its conflict flag and each slot's tag match from registers loaded a cycle ahead, and the prefetch direction is compared at the dealer's input register (runs/deal_loop.rst). With them the partition placed at 0.000 ns and the top at -0.077 ns at the slow corner. The outline gives 52% at the partition's final placement:
 
 ==============================  ===========================
 Item                            Size

@@ -24,6 +24,11 @@ module descriptor_dealer (
   output logic [1:0][3:0][5:0]  head_column_tag,
   output logic [1:0][11:0]      head_row_base,
   output logic [1:0][7:0]       head_column_base,
+  output logic                  head_valid,
+  output logic [1:0][7:0]       next_row_in,
+  output logic [1:0][7:0][8:0]  next_row_tag,
+  output logic [1:0][3:0]       next_column_in,
+  output logic [1:0][3:0][5:0]  next_column_tag,
   output logic                  deal,
   input  logic                  slot_conflict,
   input  logic                  record_room,
@@ -148,6 +153,20 @@ module descriptor_dealer (
     end
   end
 
+  // PREFETCH DIRECTION
+  // Prefetched columns serve only a band that runs along the rows. A sloping band leaves them
+  // behind while they still hold slots, so prefetch is limited to |dvdx| * 4 <= |dudx|. The
+  // compare is made at the input register and rides through the box pipeline in reserved
+  // descriptor bit 121, because it does not fit into the cycle behind the pipeline.
+  logic [19:0] step_u_magnitude;
+  logic [19:0] step_v_magnitude;
+  logic        horizontal_in;
+  logic        horizontal;
+
+  assign step_u_magnitude = input_data[59] ? 20'(-input_data[59:40]) : input_data[59:40];
+  assign step_v_magnitude = input_data[79] ? 20'(-input_data[79:60]) : input_data[79:60];
+  assign horizontal_in = {step_v_magnitude, 2'b00} <= {2'b00, step_u_magnitude};
+
   // FOOTPRINT BOXES
   logic             bounds_valid;
   logic [127:0]     bounds_descriptor;
@@ -162,7 +181,7 @@ module descriptor_dealer (
     .rst_n           (rst_n),
     .hold            (hold),
     .in_valid        (input_take),
-    .in_descriptor   ({7'd0, input_data}),
+    .in_descriptor   ({6'd0, horizontal_in, input_data}),
     .cfg_level       (cfg_level),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
@@ -182,6 +201,8 @@ module descriptor_dealer (
     .out_box_y_lo_1  (bounds_y_low[1]),
     .out_box_y_hi_1  (bounds_y_high[1])
   );
+
+  assign horizontal = bounds_descriptor[121];
 
   // Occupancy of the box pipeline, for the drain check
   localparam int BOUNDS_COUNT_WIDTH = $clog2(jerboa_pkg::BOUNDS_LATENCY + 2);
@@ -225,29 +246,21 @@ module descriptor_dealer (
     end
   end
 
-  // PREFETCH DIRECTION
-  // Prefetched columns serve only a band that runs along the rows. A sloping band leaves them
-  // behind while they still hold slots, so prefetch is limited to |dvdx| * 4 <= |dudx|.
-  logic [19:0] step_u_magnitude;
-  logic [19:0] step_v_magnitude;
-  logic        horizontal;
-
-  assign step_u_magnitude = bounds_descriptor[59] ? 20'(-bounds_descriptor[59:40]) : bounds_descriptor[59:40];
-  assign step_v_magnitude = bounds_descriptor[79] ? 20'(-bounds_descriptor[79:60]) : bounds_descriptor[79:60];
-  assign horizontal = {step_v_magnitude, 2'b00} <= {2'b00, step_u_magnitude};
-
   // BOX SUMMARY
   // Boxes are regrouped by the slot level bit (level L sits at bit L[0]) and expanded to slot
-  // rows and columns before the summary buffer, so that the deal cycle holds only the tag
-  // compare, the conflict OR and the slot updates. Tags are kept as the box corner, the next
-  // tag row or column, and a wrap bit that selects between them.
-  localparam int LEVEL_WIDTH = 8 + 8 + 9 + 12 + 4 + 4 + 4 + 6 + 8;
+  // rows and columns, with a tag for each, before the summary buffer, so that the cycles ahead
+  // of the deal hold only the tag compares and the conflict OR.
+  localparam int LEVEL_WIDTH = 8 + 8 * 9 + 12 + 4 + 4 + 4 * 6 + 8;
   localparam int SUMMARY_WIDTH = 2 * LEVEL_WIDTH;
 
   logic [1:0][LEVEL_WIDTH-1:0] level_in;
   logic [SUMMARY_WIDTH-1:0]    summary;
   logic                        summary_valid;
   logic                        summary_ready;
+  logic                        head_free;
+  logic                        head_load;
+  logic                        head_clk;
+  logic [SUMMARY_WIDTH-1:0]    head;
 
   for (genvar level_bit = 0; level_bit < 2; level_bit++) begin : g_summary
     logic        upper;                       // this slot level bit holds level L+1
@@ -306,8 +319,23 @@ module descriptor_dealer (
       assign column_extra[column] = used && distance > span && distance <= column_reach;
     end
 
-    assign level_in[level_bit] = {row_in, row_wrap, 9'(y_low[11:3] + 1'b1), y_low,
-                                  column_in, column_extra, column_wrap, 6'(x_low[7:2] + 1'b1), x_low};
+    logic [8:0]      row_next;
+    logic [5:0]      column_next;
+    logic [7:0][8:0] row_tag;
+    logic [3:0][5:0] column_tag;
+
+    assign row_next = y_low[11:3] + 1'b1;
+    assign column_next = x_low[7:2] + 1'b1;
+
+    for (genvar row = 0; row < 8; row++) begin : g_row_tag
+      assign row_tag[row] = row_wrap[row] ? row_next : y_low[11:3];
+    end
+
+    for (genvar column = 0; column < 4; column++) begin : g_column_tag
+      assign column_tag[column] = column_wrap[column] ? column_next : x_low[7:2];
+    end
+
+    assign level_in[level_bit] = {row_in, row_tag, y_low, column_in, column_extra, column_tag, x_low};
   end
 
   skid_buffer #(
@@ -320,28 +348,47 @@ module descriptor_dealer (
     .in_ready    (summary_ready),
     .in_data     (level_in),
     .out_valid   (summary_valid),
-    .out_ready   (deal),
+    .out_ready   (head_free),
     .out_data    (summary)
   );
 
-  // HEAD TAGS
-  logic [1:0][7:0] head_row_wrap;
-  logic [1:0][8:0] head_row_next;
-  logic [1:0][3:0] head_column_wrap;
-  logic [1:0][5:0] head_column_next;
+  // HEAD REGISTER
+  // The descriptor being dealt sits in a register of its own behind the summary buffer, so
+  // that the window directory can check the next descriptor's conflicts a cycle ahead, from
+  // registers, and the deal needs no compare in its own cycle.
+  assign head_free = !head_valid | deal;
+  assign head_load = head_free & summary_valid;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= summary_valid;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= summary;
+  end
+
+  // HEAD AND NEXT DESCRIPTORS
+  // The next descriptor's prefetch columns and corners play no part in its conflicts.
   for (genvar level_bit = 0; level_bit < 2; level_bit++) begin : g_head
-    assign {head_row_in[level_bit], head_row_wrap[level_bit], head_row_next[level_bit], head_row_base[level_bit],
-            head_column_in[level_bit], head_column_extra[level_bit], head_column_wrap[level_bit],
-            head_column_next[level_bit], head_column_base[level_bit]} = summary[LEVEL_WIDTH*level_bit +: LEVEL_WIDTH];
+    logic [LEVEL_WIDTH-1:0] next_level;
 
-    for (genvar row = 0; row < 8; row++) begin : g_row
-      assign head_row_tag[level_bit][row] = head_row_wrap[level_bit][row] ? head_row_next[level_bit] : head_row_base[level_bit][11:3];
-    end
-
-    for (genvar column = 0; column < 4; column++) begin : g_column
-      assign head_column_tag[level_bit][column] = head_column_wrap[level_bit][column] ? head_column_next[level_bit] : head_column_base[level_bit][7:2];
-    end
+    assign {head_row_in[level_bit], head_row_tag[level_bit], head_row_base[level_bit], head_column_in[level_bit],
+            head_column_extra[level_bit], head_column_tag[level_bit], head_column_base[level_bit]} = head[LEVEL_WIDTH*level_bit +: LEVEL_WIDTH];
+    assign next_level = summary[LEVEL_WIDTH*level_bit +: LEVEL_WIDTH];
+    assign {next_row_in[level_bit], next_row_tag[level_bit]} = next_level[LEVEL_WIDTH-1:52];
+    assign next_column_in[level_bit] = next_level[39:36];
+    assign next_column_tag[level_bit] = next_level[31:8];
   end
 
   // PARTITION LINKS
@@ -373,17 +420,22 @@ module descriptor_dealer (
     assign link_last[part] = link_valid[part] & part_desc_ready[part] & second_beat;
     assign link_loaded_next[part] = load | (link_loaded[part] & !link_last[part]);
 
-    // Two-beat link, low half first
+    // Two-beat link, low half first. The first beat is offered in the deal cycle, since the
+    // deal is formed from registers; a link sent so is free again for the descriptor four
+    // places behind as soon as that one leaves the box pipeline.
+    logic sending;
+
+    assign sending = link_valid[part] | deal_to[part];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         link_valid[part] <= 1'b0;
         second_beat <= 1'b0;
-      end else if (deal_to[part]) begin
-        link_valid[part] <= 1'b1;
-        second_beat <= 1'b0;
-      end else if (link_valid[part] && part_desc_ready[part]) begin
+      end else if (sending && part_desc_ready[part]) begin
         link_valid[part] <= !second_beat;
         second_beat <= !second_beat;
+      end else if (deal_to[part]) begin
+        link_valid[part] <= 1'b1;
       end
     end
 
@@ -398,7 +450,7 @@ module descriptor_dealer (
       link_data <= bounds_descriptor[120:0];
     end
 
-    assign part_desc_valid[part] = link_valid[part];
+    assign part_desc_valid[part] = sending;
     assign part_desc_data[part] = second_beat ? {7'd0, link_data[120:64]} : link_data[63:0];
   end
 
@@ -428,7 +480,7 @@ module descriptor_dealer (
   logic [3:0]      release_from;
 
   assign release_part = read_pointer[1:0];
-  assign deal = summary_valid && !slot_conflict && record_room && in_flight[target] != 4'd8;
+  assign deal = head_valid && !slot_conflict && record_room && in_flight[target] != 4'd8;
 
   for (genvar part = 0; part < 4; part++) begin : g_partition
     assign release_from[part] = release_take && release_part == 2'(part);
@@ -515,6 +567,6 @@ module descriptor_dealer (
 
   // DRAIN AND STATUS
   assign busy = in_flight != '0 || !directory_idle || !staging_empty;
-  assign drained = !busy && bounds_count == '0 && !summary_valid && link_valid == 4'd0;
+  assign drained = !busy && bounds_count == '0 && !summary_valid && !head_valid && link_valid == 4'd0;
 
 endmodule

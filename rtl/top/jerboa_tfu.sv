@@ -147,6 +147,11 @@ module jerboa_tfu #(
   logic [1:0][11:0]     head_row_base;
   logic [1:0][7:0]      head_column_base;
   logic                 deal;
+  logic                 head_valid;
+  logic [1:0][7:0]      next_row_in;
+  logic [1:0][7:0][8:0] next_row_tag;
+  logic [1:0][3:0]      next_column_in;
+  logic [1:0][3:0][5:0] next_column_tag;
   logic                 slot_conflict;
   logic                 record_room;
   logic                 release_valid;
@@ -181,6 +186,11 @@ module jerboa_tfu #(
     .head_column_tag   (head_column_tag),
     .head_row_base     (head_row_base),
     .head_column_base  (head_column_base),
+    .head_valid        (head_valid),
+    .next_row_in       (next_row_in),
+    .next_row_tag      (next_row_tag),
+    .next_column_in    (next_column_in),
+    .next_column_tag   (next_column_tag),
     .deal              (deal),
     .slot_conflict     (slot_conflict),
     .record_room       (record_room),
@@ -225,6 +235,11 @@ module jerboa_tfu #(
     .head_column_tag   (head_column_tag),
     .head_row_base     (head_row_base),
     .head_column_base  (head_column_base),
+    .head_valid        (head_valid),
+    .next_row_in       (next_row_in),
+    .next_row_tag      (next_row_tag),
+    .next_column_in    (next_column_in),
+    .next_column_tag   (next_column_tag),
     .deal              (deal),
     .slot_conflict     (slot_conflict),
     .record_room       (record_room),

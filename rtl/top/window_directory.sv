@@ -15,6 +15,11 @@ module window_directory (
   input  logic [1:0][3:0][5:0]  head_column_tag,
   input  logic [1:0][11:0]      head_row_base,
   input  logic [1:0][7:0]       head_column_base,
+  input  logic                  head_valid,
+  input  logic [1:0][7:0]       next_row_in,
+  input  logic [1:0][7:0][8:0]  next_row_tag,
+  input  logic [1:0][3:0]       next_column_in,
+  input  logic [1:0][3:0][5:0]  next_column_tag,
   input  logic                  deal,
   output logic                  slot_conflict,
   output logic                  record_room,
@@ -46,10 +51,28 @@ module window_directory (
   output logic                  idle
 );
 
+  // HEAD COMPARE GATE
+  logic head_free;
+  logic match_clk;
+
+  assign head_free = !head_valid | deal;
+
+  clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (test_enable),
+    .gated_clk   (match_clk)
+  );
+
   // SLOT TABLE
   logic [63:0]      reserve_candidate;
   logic [63:0]      missing;
   logic [63:0]      blocked;
+  logic [63:0]      stay_blocked;
+  logic [63:0]      next_blocked_held;
+  logic [63:0]      next_blocked_dealt;
+  logic [1:0][7:0]  row_same;
+  logic [1:0][3:0]  column_same;
   logic [63:0]      current_zero;
   logic [63:0][8:0] tag_row;
   logic [63:0][5:0] tag_column;
@@ -71,7 +94,7 @@ module window_directory (
     logic [5:0] column_value;
     logic       in_box;
     logic       in_extra;
-    logic       tag_match;
+    logic       tag_match;                   // registered compare of the head's tags with the slot's
     logic       current_match;
     logic       prefetch_candidate;
     logic       promote;
@@ -86,11 +109,41 @@ module window_directory (
     // Deal decision
     assign in_box = head_row_in[LEVEL_BIT][ROW] & head_column_in[LEVEL_BIT][COLUMN];
     assign in_extra = head_row_in[LEVEL_BIT][ROW] & head_column_extra[LEVEL_BIT][COLUMN];
-    assign tag_match = row_value == head_row_tag[LEVEL_BIT][ROW] && column_value == head_column_tag[LEVEL_BIT][COLUMN];
     assign current_match = current_valid & tag_match;
     assign current_zero[slot] = count_zero;
 
     assign blocked[slot] = in_box & pending_valid & !tag_match;
+
+    // Conflicts a cycle ahead
+    // The deal reads a registered conflict flag, formed in the cycle before for the descriptor
+    // that will then be at the head, against the slot state that this cycle leaves. A promotion
+    // clears the pending tile, and a deal writes the head's tag into every missing slot and
+    // marks it pending, so those slots are compared with the head's tags instead of their own.
+    logic next_in_box;
+    logic next_tag_match;
+    logic dealt_tag_match;
+
+    assign next_in_box = next_row_in[LEVEL_BIT][ROW] & next_column_in[LEVEL_BIT][COLUMN];
+    assign next_tag_match = row_value == next_row_tag[LEVEL_BIT][ROW] && column_value == next_column_tag[LEVEL_BIT][COLUMN];
+    assign dealt_tag_match = row_same[LEVEL_BIT][ROW] & column_same[LEVEL_BIT][COLUMN];
+    assign stay_blocked[slot] = blocked[slot] & !promote;
+    assign next_blocked_held[slot] = next_in_box & !promote & pending_valid & !next_tag_match;
+    assign next_blocked_dealt[slot] = next_in_box & !promote & (missing[slot] ? !dealt_tag_match : pending_valid & !next_tag_match);
+
+    // The same compares give the head's tag match for its own cycle, so that the deal decision
+    // and the slot updates start from registers.
+    always_ff @(posedge match_clk) begin
+      tag_match <= deal & missing[slot] ? dealt_tag_match : next_tag_match;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (rst_n && head_valid && (pending_valid || current_valid) &&
+          tag_match != (row_value == head_row_tag[LEVEL_BIT][ROW] && column_value == head_column_tag[LEVEL_BIT][COLUMN])) begin
+        $error("window_directory: slot %0d registered tag match %b differs from the compare", slot, tag_match);
+      end
+    end
+`endif
     assign reserve_candidate[slot] = in_box & !pending_valid & !current_match;
     assign prefetch_candidate = in_extra & !pending_valid & current_zero[slot] & !current_match;
     assign missing[slot] = reserve_candidate[slot] | prefetch_candidate;
@@ -198,7 +251,39 @@ module window_directory (
     assign tag_column[slot] = column_value;
   end
 
-  assign slot_conflict = |blocked;
+  // REGISTERED CONFLICT
+  // The head stays when it is not dealt, and the next descriptor takes its place when it is
+  // dealt or the head is empty. The flag equals the head's own conflict (|blocked) whenever the
+  // head is valid, and the check below holds the simulation to that.
+  for (genvar level_bit = 0; level_bit < 2; level_bit++) begin : g_same
+    for (genvar row = 0; row < 8; row++) begin : g_row
+      assign row_same[level_bit][row] = head_row_tag[level_bit][row] == next_row_tag[level_bit][row];
+    end
+
+    for (genvar column = 0; column < 4; column++) begin : g_column
+      assign column_same[level_bit][column] = head_column_tag[level_bit][column] == next_column_tag[level_bit][column];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_conflict <= 1'b0;
+    end else if (deal) begin
+      slot_conflict <= |next_blocked_dealt;
+    end else if (head_valid) begin
+      slot_conflict <= |stay_blocked;
+    end else begin
+      slot_conflict <= |next_blocked_held;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && head_valid && slot_conflict != |blocked) begin
+      $error("window_directory: registered conflict %b, head conflict %b", slot_conflict, |blocked);
+    end
+  end
+`endif
 
   // BROADCAST QUERY
   logic [5:0] query_second;

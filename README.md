@@ -81,7 +81,7 @@ Open:
 - The design is far above its cell estimate (222,620 against 81,000). `footprint_bounds` is instantiated
   five times and dominates; `REORDER_DEPTH` moves the total by under 1% and is set to 2. The top's own logic
   is over its `size` limit (pending).
-- The two-probe rate holds for a frame-store reader latency of at most 13 cycles; rotations beyond 4 degrees
+- The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
   fall below 930 because each row the band drifts costs a whole two-row tile (second review, case 4).
 - Flat timing, the scan and reset simulations and the measurements have run on placed databases only, not
   on final layouts, because the top is not routed.
