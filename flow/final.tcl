@@ -7,7 +7,7 @@ source flow/$::env(DESIGN)/setup.tcl
 set_thread_count $::env(THREADS)
 
 read_views
-read_db $build/5_2_route.odb
+read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
 

@@ -152,23 +152,24 @@ pictures: $(PARTITION_DIR)/6_final.odb $(TOP_DIR)/4_cts.odb
 # CLOCK TREE, ROUTING, ECO AND GDS
 # The same stages serve both levels. Each reads the database of the stage
 # before it and reruns when that database, the constraints or the scripts change.
-# The ECO stage repairs the routed layout on its extracted wires; it stands
-# apart from the chain until it routes clean.
+# The partition's ECO stage repairs the routed layout on its extracted wires
+# and routes it again, and its final stage reads the result. The top's final
+# stage reads its detailed route.
 define later_stage
 $$(BUILD)/$(1)/$(2).stamp: $$(BUILD)/$(1)/$(3).odb FORCE
 	$$(call stamp,$$< $$($(4)) $$(VIEWS) $$(FLOW_LIBRARY) flow/$(5).tcl $$(wildcard flow/$(1)/*.tcl))
 
 $$(BUILD)/$(1)/$(2).odb: $$(BUILD)/$(1)/$(2).stamp
-	$$(call OPENROAD,$(1),$$($(4)),flow/$(5).tcl,$(2))
+	$$(call OPENROAD,$(1),$$($(4)),flow/$(5).tcl,$(2),INPUT_DB=$$(BUILD)/$(1)/$(3).odb)
 endef
 
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),4_cts,3_place,$(level)_SDC,clock)))
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_1_grt,4_cts,$(level)_SDC,route_global)))
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_2_route,5_1_grt,$(level)_SDC,route_detail)))
-$(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),6_final,5_2_route,$(level)_SDC,final)))
-# The ECO stage is not yet in the chain: its incremental global route ended in
-# overflow on the partition (runs/partition_route_and_top_tree.rst).
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_3_eco,5_2_route,$(level)_SDC,eco)))
+FINAL_INPUT_PARTITION := 5_3_eco
+FINAL_INPUT_TOP := 5_2_route
+$(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),6_final,$(FINAL_INPUT_$(level)),$(level)_SDC,final)))
 
 PARTITION_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 TOP_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(PARTITION_DIR)/6_final.gds
