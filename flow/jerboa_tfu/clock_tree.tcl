@@ -19,7 +19,7 @@ set cts_extra_args {-no_insertion_delay -obstruction_aware}
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set staging_clock_buffer sg13g2_buf_8
 set partition_clock_buffer sg13g2_buf_16
-set partition_branch_wire 300
+set partition_branch_wire 1000
 
 proc before_clock_tree {} {
   set ::staging_clock_pins [hold_back_clock_pins $::staging_master A_CLK]
@@ -139,7 +139,9 @@ proc after_clock_tree {} {
     set name clock_delay_$count
     insert_buffer -buffer_cell [lindex $::clock_delay_cells 0] -net $net -load_pins [list $root/A] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
-    set inst [$block findInst $name]
+    # With a single load, insert_buffer ignores the names given, so the new
+    # cell is found as the driver of the root's input.
+    set inst [[[$root_input getNet] getFirstOutput] getInst]
     set left [clock_balance $target]
     foreach cell [lrange $::clock_delay_cells 1 end] {
       if {abs($left) < $missing} {

@@ -45,7 +45,10 @@ set legalize_args {-max_displacement {2000 300}}
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-set cts_buffer_distance 100
+# Buffers every 100 um and clock wires estimated on Metal3 gave trees of 1.25
+# to 6.61 ns. Every 400 um on Metal5, the top's sinks came to 1.15 to 4.48 ns,
+# with a third less overflow after the tree (runs/partition_eco_and_top_congestion.rst).
+set cts_buffer_distance 400
 set cts_cluster_diameter 60
 set hold_margin 0.05
 # The tree's wires carry no non-default rule: under the builder's rule the
@@ -59,7 +62,7 @@ set clock_setup_passes 10
 set hold_buffer_percent 5
 set clock_max_slew 0.2               ;# slow corner, for 150 ps at typical
 set clock_layers Metal2-TopMetal1
-set clock_wire_layer Metal3
+set clock_wire_layer Metal5
 
 # ROUTING
 set route_setup_margin 0.15

@@ -64,6 +64,18 @@ module window_directory (
     .gated_clk   (match_clk)
   );
 
+`ifndef SYNTHESIS
+  // The checks below start once a reset has been seen, since the state before the first reset is
+  // arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // SLOT TABLE
   logic [63:0]      reserve_candidate;
   logic [63:0]      missing;
@@ -138,7 +150,7 @@ module window_directory (
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (rst_n && head_valid && (pending_valid || current_valid) &&
+      if (reset_seen && rst_n && head_valid && (pending_valid || current_valid) &&
           tag_match != (row_value == head_row_tag[LEVEL_BIT][ROW] && column_value == head_column_tag[LEVEL_BIT][COLUMN])) begin
         $error("window_directory: slot %0d registered tag match %b differs from the compare", slot, tag_match);
       end
@@ -279,7 +291,7 @@ module window_directory (
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && head_valid && slot_conflict != |blocked) begin
+    if (reset_seen && rst_n && head_valid && slot_conflict != |blocked) begin
       $error("window_directory: registered conflict %b, head conflict %b", slot_conflict, |blocked);
     end
   end
