@@ -95,7 +95,37 @@ Runs
      - not run
      - not measured
 
-Records: ``synthesis.rst`` (cell counts, reorder depth, synthesis run time),
+   * - partition 6 (commit ``cfa5ba5``)
+     - ``filter_partition``
+     - GDS, views and a whole ``signoff`` run
+     - 0.000 (own extraction), -0.349 (``signoff``, slow)
+     - 0.000 (own), -24.86 (``signoff``)
+     - 0.000 (own), met (``signoff``)
+     - 0
+     - see below
+     - 915,777 (52.25%)
+   * - top 5 (commit ``5eb3ca4``)
+     - ``jerboa_tfu``
+     - clock tree; global route stopped
+     - -0.027 placed, -4.686 after the tree
+     - -384.5
+     - -0.473
+     - 299,425, not converged
+     - not run
+     - not measured
+   * - top 6 (commit ``4ddc2fa``)
+     - ``jerboa_tfu``
+     - clock tree; global route stopped
+     - -0.321 placed, -1.348 after the tree
+     - -56.5
+     - 0.000
+     - not converged
+     - not run
+     - not measured
+
+Records: ``deal_loop.rst`` (the RTL change that took the top's placement from
+-1.576 to -0.077 ns), ``partition_eco_and_top_congestion.rst`` (partition 6
+and top 5), ``synthesis.rst`` (cell counts, reorder depth, synthesis run time),
 ``partition_floorplan.rst``, ``top_floorplan.rst`` and
 ``window_release_and_prefetch.rst`` (the testbench hang and the two-probe rate) and
 ``rtl_timing_closure.rst`` (the pipelining for 7.482 ns), ``partition_to_gds.rst``

@@ -11,35 +11,34 @@ bilinear, then trilinear, then across the probes. The block is implemented on IH
 
 ![Routed partition](runs/pictures/filter_partition_route.png)
 
-The picture is the routed `filter_partition` (`runs/pictures/`, written by `scripts/layout_picture.tcl`);
-`runs/pictures/jerboa_tfu_cts.png` shows the top after its clock tree.
+The picture is the routed `filter_partition` of partition 6 (`runs/pictures/`, written by
+`scripts/layout_picture.tcl`); `runs/pictures/jerboa_tfu_cts.png` shows top 6 after its clock tree.
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and
 the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The testbench figures come from the partition's whole `signoff` run at commit `5c37601` (`runs/signoff.csv`),
-the layout figures from the runs in [runs/index.rst](runs/index.rst) on the same flow (partition 4, top 3),
-unless a row names partition 5 or top 4. Nothing
-is signed off yet: the partition's whole run ends FAIL or OPEN on the items below, and the top has no
-whole run.
+The figures come from the partition's whole `signoff` run on partition 6 at commit `4ddc2fa`
+(`runs/signoff.csv`) and from the runs in [runs/index.rst](runs/index.rst) (partition 6, top 5), as each row
+names. Nothing is signed off: the partition's whole run ends OPEN on the items below, and the top has no
+routed layout and no whole run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed | WNS no worse than -0.37 ns | 0.000 ns (partition), -1.081 ns (top; -1.576 ns in top 4) | partition 4, top 3, top 4 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition setup -0.717 ns (slow), hold -0.065 ns (fast); top not routed | `signoff` partition |
+| core clock, slow corner, placed | WNS no worse than -0.37 ns | 0.000 ns (partition), -0.027 ns (top) | partition 6, top 5 |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition setup -0.349 ns (slow), hold met; top not routed | `signoff` partition 6 |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
-| 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.5, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
-| cells, four partitions and the top | about 81,000 | 222,620 (partition 44,035 each, top 46,480) | synthesis, `runs/partition_to_gds.rst` |
-| partition utilization | 52% within two points (final placement) | 51.08% after the clock tree and hold repair | partition 4 |
+| 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
+| cells, four partitions and the top | about 81,000 | 224,109 (partition 44,035 each, top 47,969) | synthesis, `runs/deal_loop.rst` |
+| partition utilization | 52% within two points (final placement) | 52.25% (flow's final report) | partition 6 |
 | channels between partitions | at most 30 um | 29.76 um (floorplan setting) | `flow/jerboa_tfu/setup.tcl` |
-| partition clock insertion | at most 2.7 ns | 2.01 to 2.80 ns (slow, extracted, from the partition's timing view) | partition 4 |
-| top clock insertion, skew | 5.1 ns, 0.7 ns | 2.34 to 7.04 ns, 4.70 ns after the top's first tree | top 3 |
-| static IR drop | 3% per rail, both levels | partition 0.14% (1.7 mV); top not routed | `signoff` partition |
+| partition clock insertion | at most 2.7 ns | 2.23 to 2.88 ns (slow, from the partition's timing view) | partition 6 |
+| top clock insertion, skew | 5.1 ns, 0.7 ns | 1.11 to 4.19 ns, 3.09 ns (estimated wires; 1.25 to 6.61 ns, 5.36 ns in top 5) | top 6 |
+| static IR drop | 3% per rail, both levels | partition VDD 0.15% (1.76 mV), VSS 0.10% (1.16 mV), static, fed at its TopMetal1 pins; top not routed | `signoff` partition 6 |
 | fill path | at most 6 cycles | 5 cycles | `make measure-fill-path` on placed databases |
-| sign-off | SIGNOFF PASS at both levels | partition: see below; top: not run | `make signoff` |
+| sign-off | SIGNOFF PASS at both levels | partition: OPEN (see below); top: not run | `make signoff` |
 
 ## Closed and open
 
@@ -48,43 +47,43 @@ Closed:
   by the protocol model) and integration notes.
 - Both Murphi models pass under `make model` (outside CI).
 - Full RTL of both levels, the bit-exact Python model (`model/`) and its generated cases (`tests/cases/`).
+  The RTL is frozen with the outline in the specification (RTL freeze).
 - The testbench passes all 12 runs; `signoff` passes `lock`, `design`, `bench`, `coverage` and `mutants` at
-  both levels. The reachable survivors of the current draw are caught; the unreachable ones are listed with
-  their reasons in the specification's verification section.
+  both levels. The survivors of the current draws are kinds listed with their reasons in the
+  specification's verification section.
+- Both levels place within the -0.37 ns goal at the slow corner: the partition at 0.000 ns, the top at
+  -0.027 ns after the deal loop change (`runs/deal_loop.rst`).
 - The partition is taken from RTL to GDS and hand-off views (LEF, Liberty at the slow, typical and fast
-  corners each in a session of its own, netlist, SPEF) by `make partition-gds partition-views`. Global routing
-  has no overflow and detailed routing ends with no violation and no antenna violation.
+  corners each in a session of its own, netlist, SPEF) by `make partition-gds partition-views`. Its ECO stage
+  on the routed layout removes surplus hold delay cells, repairs on extracted wires and reroutes; it ends
+  with no routing or antenna violation and 0.000 ns setup and hold on the flow's own extraction.
 - The sky130 reference synthesis, the port map (every memory and clock-gate wrapper mapped) and the
-  cross-kit comparison: `make port-compare` finds the two kits' netlists cycle-identical on all twelve runs.
+  cross-kit comparison: `make port-compare` found the two kits' netlists cycle-identical on all twelve runs
+  (before the deal loop change; not rerun since).
 - The project's own checks exist and are each seen to fail on bad inputs (`make checks-test`): flat timing
   across both levels, the scan shift through every chain, the four-state reset run, and the layout
   measurements (utilization, channels, fill path, IR drop, current density, clock slew).
 
 Open:
-- The partition's whole `signoff` run is not clean: setup -0.717 ns at the slow corner and hold -0.065 ns
-  at the fast corner after routing, port-register clock skew 0.564 ns against 0.5, clock slew 223 ps against
-  150 at three registers, and one slew and two capacitance limits. They stand in `signoff/pending`; an ECO
-  stage on the routed database is the next step.
-- The top reaches its clock tree only. The tree spreads from 2.34 to 7.04 ns (5.1 ns allowed) and leaves
-  -6.2 ns of setup, and global routing did not converge within 20 minutes, so the top has no routed layout,
-  GDS or `signoff` run. Every top check stands in `signoff/pending`. The top's placement misses the
-  -0.37 ns goal at -1.081 ns on the deal loop (the deal decision reaches every slot's count registers in
-  the same cycle), so the RTL is not frozen.
-- The flow releases only `scan_en` from the functional case analysis. Before, it released `test_mode` too,
-  which exposed `rst_n` to every reset pin through the test-mode reset bypass. Partition 5 ran with this fix
-  and routed at 0.000 ns setup and -0.045 ns hold on the flow's own extraction. Its ECO stage
-  (`make partition-eco`) does not route clean yet, so it stays outside the chain. Partition 5 has no GDS,
-  views or sign-off run (`runs/partition_route_and_top_tree.rst`).
-- The top's own clock steps (`flow/jerboa_tfu/clock_tree.tcl`) hold the partitions and staging macros apart
-  from the tree builder. Its trees still spread by 3 to 4.5 ns, because gated trees are not balanced
-  against the main tree. Top 4 placed at -1.576 ns on the deal loop.
-- The design is far above its cell estimate (222,620 against 81,000). `footprint_bounds` is instantiated
+- The partition's whole `signoff` run is OPEN on three items, listed in `signoff/pending`: setup -0.349 ns at
+  the slow corner on 130 endpoints (the sign-off extraction's slow corner takes 1.12 times the capacitance
+  that the ECO repairs against), clock slew 179 ps against 150 at six blend registers, and slew on seven bank
+  address pins (up to 1.047 ns against 0.595) with one fill register's load at 348.7 fF against 300.
+- The top does not route. After its clock tree, global routing reports 299,425 of overflow (Metal3 at 101%)
+  and does not converge; placement alone leaves 37,572, and the tree and its repair add the rest
+  (`runs/partition_eco_and_top_congestion.rst`). Top 5's tree spread its sinks over 1.25 to 6.61 ns. With
+  the tree settings of `4ddc2fa` (top 6) the sinks spread over 1.11 to 4.19 ns and the top leaves -1.348 ns
+  of setup and no hold miss after the tree; its global route was stopped after 23 of 100 overflow iterations in 25 minutes. The tree still needs
+  balancing (gated subtrees against the main tree) and the spine's west half, where the window directory
+  sits, needs room. The top has
+  no routed layout, GDS, views or whole `signoff` run, and every top check stands in `signoff/pending`.
+- Flat timing, the scan and reset simulations, the layout measurements and the cross-kit comparison have
+  not run on final layouts, because the top is not routed.
+- The design is far above its cell estimate (224,109 against 81,000). `footprint_bounds` is instantiated
   five times and dominates; `REORDER_DEPTH` moves the total by under 1% and is set to 2. The top's own logic
   is over its `size` limit (pending).
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
   fall below 930 because each row the band drifts costs a whole two-row tile (second review, case 4).
-- Flat timing, the scan and reset simulations and the measurements have run on placed databases only, not
-  on final layouts, because the top is not routed.
 
 ## Building and testing
 
