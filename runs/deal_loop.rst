@@ -86,3 +86,18 @@ Every tile request now leaves one cycle later against the descriptor's arrival
 at its partition. The two-probe rate is unchanged at the 8-cycle reader
 (951.4), and the reader latency that keeps 930 fell from 13 to 12 cycles
 (927.7 at 13). The specification's latency table was measured again.
+
+After the freeze
+----------------
+
+The partition's whole ``signoff`` run failed its gate-level simulations (0 of
+24): in the runs that start every register at one, the conflict check fired at
+the first clock edge, before the core reset had reached the directory. The
+checks now start once the directory has been in reset. The flag that says so
+reads nothing but the reset and drives only the checks, so synthesis removes
+it; it sits outside the simulation-only block, because the sign-off design
+check refuses code other than assertions behind ``ifndef SYNTHESIS``. The
+partition's gate-level simulations then passed 24 of 24, and all twelve
+testbench runs pass. The top's netlist has no cell for the flag, and its
+logic count at this synthesis is 47,842, against 47,969 at commit
+``5eb3ca4``; the difference was not traced.

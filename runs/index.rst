@@ -100,7 +100,7 @@ Runs
      - GDS, views and a whole ``signoff`` run
      - 0.000 (own extraction), -0.349 (``signoff``, slow)
      - 0.000 (own), -24.86 (``signoff``)
-     - 0.000 (own), met (``signoff``)
+     - 0.000 (own), +0.059 (``signoff``)
      - 0
      - see below
      - 915,777 (52.25%)

@@ -80,6 +80,24 @@ Three attempts failed first:
 
 The ECO took 33 minutes, 25 of them in detailed routing.
 
+Partition 6's whole ``signoff`` run (``signoff run signoff/filter_partition.toml
+-j 6 --record``, at the RTL and flow of commit ``4ddc2fa``) ended SIGNOFF OPEN
+in 60 minutes. 25 checks passed, among them drc, lvs, antenna, ir (VDD 0.15%,
+VSS 0.10%), power (98.6 mW), gatesim and mutants. Three stay open in
+``signoff/pending``:
+
+* slack: setup -0.349 ns at the slow corner on 130 of 11,613 endpoints (TNS
+  -24.86 ns), worst into ``u_address.step_v``; hold +0.059 ns. The sign-off
+  extraction's slow corner takes 1.12 times the nominal capacitance, and the
+  ECO repairs against the nominal one.
+* clocks: clock slew 179 ps against 150 at six blend registers (typical).
+* electrical: slew on seven bank address pins, up to 1.047 ns against 0.595
+  at bank 1's ``B_ADDR[0]``, whose last wire carries 0.379 pF after the ECO's
+  reroute, and 348.7 fF on ``fill_texel[58]`` against 300 fF.
+
+An earlier whole run on the same layout, stopped before its drc, failed gatesim, which
+``runs/deal_loop.rst`` (after the freeze) explains.
+
 Top 5
 -----
 

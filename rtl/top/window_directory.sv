@@ -64,9 +64,9 @@ module window_directory (
     .gated_clk   (match_clk)
   );
 
-`ifndef SYNTHESIS
-  // The checks below start once a reset has been seen, since the state before the first reset is
-  // arbitrary.
+  // CHECK ENABLE
+  // The simulation checks below start once a reset has been seen, since the state before the first
+  // reset is arbitrary. The flag reads nothing but the reset, so synthesis removes it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -74,7 +74,6 @@ module window_directory (
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   // SLOT TABLE
   logic [63:0]      reserve_candidate;
