@@ -135,8 +135,8 @@ iterations reported the overflow:
 The wires come to 11.45 m for 80,534 cells. The first 20,000 entries of the
 congestion report (the report holds more) put the overflow between x = 800
 and 2,800 um, most of it between 1,200 and 1,600 um, and between y = 800 and
-2,100 um, around the spine (y = 1,187 to 1,762 um). That is where the window
-directory and the staging block sit.
+2,100 um, around the spine (y = 1,187 to 1,762 um). Which units sit there was
+not read from the layout.
 
 Experiments on the top's congestion
 -----------------------------------

@@ -52,7 +52,7 @@ Closed:
   both levels. The survivors of the current draws are kinds listed with their reasons in the
   specification's verification section.
 - Both levels place within the -0.37 ns goal at the slow corner: the partition at 0.000 ns, the top at
-  -0.027 ns after the deal loop change (`runs/deal_loop.rst`).
+  -0.027 ns (top 5) and -0.321 ns (top 6) after the deal loop change (`runs/deal_loop.rst`).
 - The partition is taken from RTL to GDS and hand-off views (LEF, Liberty at the slow, typical and fast
   corners each in a session of its own, netlist, SPEF) by `make partition-gds partition-views`. Its ECO stage
   on the routed layout removes surplus hold delay cells, repairs on extracted wires and reroutes; it ends
@@ -73,10 +73,10 @@ Open:
   and does not converge; placement alone leaves 37,572, and the tree and its repair add the rest
   (`runs/partition_eco_and_top_congestion.rst`). Top 5's tree spread its sinks over 1.25 to 6.61 ns. With
   the tree settings of `4ddc2fa` (top 6) the sinks spread over 1.11 to 4.19 ns and the top leaves -1.348 ns
-  of setup and no hold miss after the tree; its global route was stopped after 23 of 100 overflow iterations in 25 minutes. The tree still needs
-  balancing (gated subtrees against the main tree) and the spine's west half, where the window directory
-  sits, needs room. The top has
-  no routed layout, GDS, views or whole `signoff` run, and every top check stands in `signoff/pending`.
+  of setup and no hold miss after the tree. Its global route was stopped after 23 of 100 overflow
+  iterations in 25 minutes. The tree still needs balancing (gated subtrees against the main tree), and the
+  spine's west half, where most of the overflow sits, needs room. The top has no routed layout, GDS, views
+  or whole `signoff` run, and every top check stands in `signoff/pending`.
 - Flat timing, the scan and reset simulations, the layout measurements and the cross-kit comparison have
   not run on final layouts, because the top is not routed.
 - The design is far above its cell estimate (223,982 against 81,000). `footprint_bounds` is instantiated
