@@ -690,4 +690,6 @@ Channel between partitions      29.76 um
 
 The spine grew from 152 to 176 rows after the freeze, since the top's global route did not converge at 152 (runs/top_routability.rst). The RTL did not change.
 
+One RTL change followed the freeze, for a placed report. With the staging rows at the spine's edges, the staging buffer's head first row missed setup by 0.787 ns at top 7's placement, because the row was subtracted behind the directory's 64-way tag multiplexer. The tag's row is now registered and the row formed after the register, with the same cycle behaviour at the broadcast (runs/staging_first_row.rst).
+
 Coverage runs in the continuous checks. After the freeze, any RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/ with that reason.

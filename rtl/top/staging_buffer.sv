@@ -148,12 +148,14 @@ module staging_buffer (
 
   // Request fields of the head tile, read from the directory tag one cycle behind the head
   // record. The tag was written at the reservation and holds until this tile is broadcast.
+  // The first row is formed after the tag's register, so that the directory's tag multiplexer
+  // ends at a register; the head record it takes has held for many cycles when a broadcast
+  // starts.
   logic [11:0] written_row;
   logic [3:0]  head_level;
+  logic [8:0]  head_row_high;
   logic [11:0] head_first_row;
   logic [7:0]  head_column;
-
-  assign written_row = {query_row_high, query_slot[4:2]};
 
   // The clear flag is registered too. A slot with a tile pending can only lose holders of its
   // current tile, so a flag that was set one cycle ago still holds.
@@ -162,9 +164,12 @@ module staging_buffer (
   always_ff @(posedge clk) begin
     head_clear <= query_clear;
     head_level <= query_slot[5] == cfg_level[0] ? cfg_level : cfg_level + 1'b1;
-    head_first_row <= head_record[7] ? written_row - 1'b1 : written_row;
+    head_row_high <= query_row_high;
     head_column <= {query_column_high, query_slot[1:0]};
   end
+
+  assign written_row = {head_row_high, query_slot[4:2]};
+  assign head_first_row = head_record[7] ? written_row - 1'b1 : written_row;
 
   // BROADCAST SEQUENCER
   logic        active;
