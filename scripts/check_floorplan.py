@@ -139,58 +139,99 @@ def check_top(report, path, faults):
     if not ASPECT[0] <= width / height <= ASPECT[1]:
         faults.append(f"aspect ratio {width / height:.2f}")
 
+    # PARTITIONS
     parts = {m["name"]: m for m in report["macros"] if m["master"] == PARTITION}
     if sorted(parts) != sorted(ORIENT):
         faults.append(f"partitions {sorted(parts)}")
-        return
     for name, orient in ORIENT.items():
-        if parts[name]["orient"] != orient:
+        if name in parts and parts[name]["orient"] != orient:
             faults.append(f"{name} is {parts[name]['orient']}, expected {orient}")
-    nw, ne, sw, se = (parts[n]["box"] for n in ORIENT)
-    for west, east in ((nw, ne), (sw, se)):
-        if east[0] - west[2] > PARTITION_CHANNEL:
-            faults.append(f"channel of {east[0] - west[2]:.2f} um between partitions")
-    spine = (sw[3], nw[1])
-    if spine[1] - spine[0] < SPINE:
-        faults.append(f"spine of {spine[1] - spine[0]:.2f} um")
+    boxes = {name: parts[name]["box"] for name in ORIENT if name in parts}
+    centers = {name: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, box in boxes.items()}
+    rows = [("u_partition_nw", "u_partition_ne"), ("u_partition_sw", "u_partition_se")]
+    rows = [(west, east) for west, east in rows if west in boxes and east in boxes]
+    sides = {"west": ("u_partition_nw", "u_partition_sw"), "east": ("u_partition_ne", "u_partition_se")}
+    sides = {name: (upper, lower) for name, (upper, lower) in sides.items() if upper in boxes and lower in boxes}
+
+    for west, east in rows:
+        if centers[west][0] >= centers[east][0]:
+            faults.append(f"{west} is not west of {east}")
+    for upper, lower in sides.values():
+        if centers[upper][1] <= centers[lower][1]:
+            faults.append(f"{upper} is not above {lower}")
+
+    for west, east in rows:
+        channel = boxes[east][0] - boxes[west][2]
+        if not 0.0 < channel <= PARTITION_CHANNEL:
+            faults.append(f"channel of {channel:.2f} um between partitions {west} and {east}")
+
+    spine = {}
+    for side_name, (upper, lower) in sides.items():
+        spine[side_name] = (boxes[lower][3], boxes[upper][1])
+        depth = boxes[upper][1] - boxes[lower][3]
+        if depth < SPINE:
+            faults.append(f"spine of {depth:.2f} um on the {side_name} side")
 
     hard = [b["box"] for b in report["blockages"] if not b["soft"]]
-    for west, east in ((nw, ne), (sw, se)):
-        if not any(covers(b, [west[2], west[1], east[0], west[3]]) for b in hard):
-            faults.append("a channel between partitions is open to placement")
+    for west, east in rows:
+        if not any(covers(b, [boxes[west][2], boxes[west][1], boxes[east][0], boxes[west][3]]) for b in hard):
+            faults.append(f"the channel between {west} and {east} is open to placement")
 
-    staging = sorted((m for m in report["macros"] if m["master"] == STAGING), key=lambda m: (m["box"][1], m["box"][0]))
+    # STAGING MACROS
+    staging = [m for m in report["macros"] if m["master"] == STAGING]
     if len(staging) != 4:
         faults.append(f"{len(staging)} staging macros, expected 4")
-        return
-    for macro, orient in zip(staging, ["MX", "MX", "R0", "R0"]):
-        if macro["orient"] != orient:
-            faults.append(f"{macro['name']} is {macro['orient']}, expected {orient}")
-        if macro["box"][1] < spine[0] or macro["box"][3] > spine[1]:
-            faults.append(f"{macro['name']} is outside the spine")
-    gap = staging[2]["box"][1] - staging[0]["box"][3]
-    if gap < STAGING_CHANNEL:
-        faults.append(f"staging pin channel of {gap:.2f} um")
-    span = (min(m["box"][0] for m in staging), max(m["box"][2] for m in staging))
+    columns = {}
+    for macro in staging:
+        columns.setdefault(round(macro["box"][0], 3), []).append(macro)
+    for x, column in sorted(columns.items()):
+        if len(column) != 2:
+            faults.append(f"{len(column)} staging macros in the column at x {x:.2f} um, expected 2")
+            continue
+        lower, upper = sorted(column, key=lambda m: m["box"][1])
+        for macro, orient in ((lower, "MX"), (upper, "R0")):
+            if macro["orient"] != orient:
+                faults.append(f"{macro['name']} is {macro['orient']}, expected {orient}")
+        gap = upper["box"][1] - lower["box"][3]
+        if gap < STAGING_CHANNEL:
+            faults.append(f"staging pin channel of {gap:.2f} um at x {x:.2f} um")
 
-    # The fill pins of each partition must stay clear of the staging block's span.
-    inner = json.loads((path.parent.parent.parent / PARTITION / "reports" / "3_place.json").read_text()) \
-        if (path.parent.parent.parent / PARTITION / "reports" / "3_place.json").exists() else None
-    if inner is None:
-        faults.append("the partition's placed report is missing")
-    else:
+    for macro in staging:
+        center = (macro["box"][0] + macro["box"][2]) / 2
+        side_name = "west" if center < (die[0] + die[2]) / 2 else "east"
+        if side_name not in spine:
+            continue
+        bottom, top = spine[side_name]
+        if macro["box"][1] < bottom or macro["box"][3] > top:
+            faults.append(f"{macro['name']} is outside the spine on the {side_name} side")
+
+    # FILL PINS
+    inner_path = path.parent.parent.parent / PARTITION / "reports" / "3_place.json"
+    fill = []
+    if inner_path.exists():
+        inner = json.loads(inner_path.read_text())
         fill = [p["box"] for p in inner["pins"] if re.match(r"bcast_", p["name"])]
-        low = min(b[0] for b in fill)
-        high = max(b[2] for b in fill)
-        part_width = inner["die"][2]
-        for name, box in zip(ORIENT, (nw, ne, sw, se)):
+        if not fill:
+            faults.append("the partition's placed report has no bcast_ pins")
+    else:
+        faults.append("the partition's placed report is missing")
+
+    # Pin offsets are taken from the partition's own die box, which need not start at 0.
+    if fill and staging:
+        span = (min(m["box"][0] for m in staging), max(m["box"][2] for m in staging))
+        inner_die = inner["die"]
+        low = min(b[0] for b in fill) - inner_die[0]
+        high = max(b[2] for b in fill) - inner_die[0]
+        inner_width = inner_die[2] - inner_die[0]
+        for name, box in boxes.items():
             if parts[name]["orient"] in ("MY", "R180"):
-                reach = (box[0] + part_width - high, box[0] + part_width - low)
+                reach = (box[0] + inner_width - high, box[0] + inner_width - low)
             else:
                 reach = (box[0] + low, box[0] + high)
             if reach[1] > span[0] and reach[0] < span[1]:
                 faults.append(f"{name}'s fill pins lie within the staging block's span")
 
+    # TOP PINS
     for pin in report["pins"]:
         expected = [edge for edge, patterns in TOP_SIDES.items() if any(re.match(p, pin["name"]) for p in patterns)]
         found = side(pin["box"], die)
