@@ -116,6 +116,23 @@ if {[info commands grt_repair_antennas] eq ""} {
     grt_repair_antennas {*}$args
   }
 }
+# The spine's global-route overflow left the detailed router of top 7 with
+# 52,459 violations after its first iteration, 6,521 after its fourth and
+# 3,657 after its eighth, each iteration taking 11 to 16 minutes and removing
+# under 10% of the rest. Until the spine routes, the top's detailed route
+# stops after five iterations, and each antenna round after one, so that the
+# first pass reaches a GDS with the violations that are left.
+set route_end_iterations {5 1}
+set route_calls 0
+if {[info commands drt_detailed_route] eq ""} {
+  rename detailed_route drt_detailed_route
+  proc detailed_route {args} {
+    set limit [lindex $::route_end_iterations [expr {min($::route_calls, 1)}]]
+    incr ::route_calls
+    drt_detailed_route {*}$args -droute_end_iter $limit
+  }
+}
+
 set route_setup_margin 0.15
 set route_slew_margin 10
 set route_cap_margin 10
