@@ -1,6 +1,7 @@
 # FLAT TIMING
 # A % in a SPEF path stands for the corner's name in the kit (slow_1p08V_125C).
-FLAT_DIR := $(BUILD)/flat
+# Recursive, since this file is read before the one that sets BUILD.
+FLAT_DIR = $(BUILD)/flat
 FLAT_RUN ?= final
 FLAT_RUN_DIR = $(FLAT_DIR)/$(FLAT_RUN)
 FLAT_MODES ?= func shift

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Stream a routed DEF to GDS and merge the cells' own layouts."""
 import argparse
+import os
 import re
 import sys
 
@@ -25,7 +26,7 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     options.lefdef_config.map_file = args.map
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
