@@ -139,15 +139,14 @@ floorplan-check-test:
 	python3 scripts/test_check_floorplan.py
 
 # LAYOUT PICTURES
-# Small pictures for the README and the run records: the routed partition and
-# the top at its clock tree, the furthest stage it has reached.
+# Small pictures for the README and the run records: both levels routed.
 PICTURE_WIDTH ?= 720
 PICTURE = env DATABASE=$(1) PICTURE=$(2) WIDTH=$(PICTURE_WIDTH) \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
-pictures: $(PARTITION_DIR)/6_final.odb $(TOP_DIR)/4_cts.odb
+pictures: $(PARTITION_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	$(call PICTURE,$(PARTITION_DIR)/6_final.odb,runs/pictures/filter_partition_route.png)
-	$(call PICTURE,$(TOP_DIR)/4_cts.odb,runs/pictures/jerboa_tfu_cts.png)
+	$(call PICTURE,$(TOP_DIR)/6_final.odb,runs/pictures/jerboa_tfu_route.png)
 
 # CLOCK TREE, ROUTING, ECO AND GDS
 # The same stages serve both levels. Each reads the database of the stage

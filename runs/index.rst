@@ -140,8 +140,37 @@ Runs
      - 136, then 483 after the repair
      - not run
      - not measured
+   * - top 7, detailed route
+     - ``jerboa_tfu``
+     - detailed route stopped in its tenth iteration (3,149 violations after the ninth)
+     - as above
+     - as above
+     - as above
+     - as above
+     - not written
+     - not measured
+   * - partition 8 (experiment on partition 7's route)
+     - ``filter_partition``
+     - ECO with shared bank inputs split and wider margins, GDS; ``signoff --only slack,clocks,electrical``
+     - -0.633 (own and ``signoff``, slow)
+     - -5.569 (``signoff``)
+     - +0.056 (``signoff``)
+     - 0
+     - 0 (detailed router)
+     - not measured
+   * - top 8 (commit ``7a801fb``, detailed route and final at ``1578a70``)
+     - ``jerboa_tfu``
+     - detailed route (limited to six iterations), GDS; ``signoff`` (see ``top_first_route.rst``)
+     - 0.000 placed, -0.575 after the tree, -1.306 on the global route, -3.466 final (own extraction)
+     - -462.3 final
+     - -0.107 final
+     - 144, then 570 after the repair
+     - 6,303 (detailed router, 6,288 in the spine)
+     - 1,388,143 (65.42% of the spine)
 
-Records: ``top_routability.rst`` (tops 6 and 7, the causes of the failed
+Records: ``top_first_route.rst`` (tops 7 and 8 to their first routed layout),
+``staging_first_row.rst`` (the RTL change after the freeze, top 8's
+placement), ``partition_eco_reroute.rst`` (partition 8), ``top_routability.rst`` (tops 6 and 7, the causes of the failed
 global routes), ``partition_extraction_corners.rst`` (partition 7),
 ``deal_loop.rst`` (the RTL change that took the top's placement from
 -1.576 to -0.077 ns), ``partition_eco_and_top_congestion.rst`` (partition 6

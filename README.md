@@ -9,36 +9,42 @@ the footprint's major axis, fetches one 2x2 footprint per cycle from four parity
 bilinear, then trilinear, then across the probes. The block is implemented on IHP SG13G2 at 133.65 MHz
 (7.482 ns) with 20 SRAM macros; sky130 is kept as a synthesized reference of the same RTL.
 
-![Routed partition](runs/pictures/filter_partition_route.png)
+![Routed top](runs/pictures/jerboa_tfu_route.png)
 
-The picture is the routed `filter_partition` of partition 6 (`runs/pictures/`, written by
-`scripts/layout_picture.tcl`); `runs/pictures/jerboa_tfu_cts.png` shows top 7 after its clock tree, with the staging rows at the spine's edges.
+The picture is top 8 after its detailed route, with the four partitions around the spine (`runs/pictures/`,
+written by `scripts/layout_picture.tcl`); `runs/pictures/filter_partition_route.png` is the routed partition 6.
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and
 the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The figures come from the partition's whole `signoff` run on partition 7 at commit `0bb8bc0`
-(`runs/signoff.csv`, power 98.65 mW) and from the runs in [runs/index.rst](runs/index.rst) (partitions 6 and 7, tops 5 to 7), as each row
-names. Nothing is signed off: the partition's whole run ends OPEN on the items below, and the top has no
-detailed route and no whole run.
+The partition's figures come from its whole `signoff` run on partition 7 at commit `0bb8bc0`
+(`runs/signoff.csv`, power 98.65 mW). The top's come from top 8 (RTL of commit `7a801fb`, detailed route
+and final stage at `1578a70`, against partition 7's views): its `signoff` runs, flat timing, scan and reset
+simulations and layout measurements (`runs/top_first_route.rst`). Other rows name their runs in
+[runs/index.rst](runs/index.rst). Nothing is signed off: the partition's sign-off run ends OPEN, and the top's was stopped in `drc` with
+open items. Both are listed below and in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed | WNS no worse than -0.37 ns | 0.000 ns (partition), -0.027 ns (top) | partition 6, top 5 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition setup -0.199 ns (slow, 96 endpoints), hold +0.050 ns; top not routed | `signoff` partition 7 |
+| core clock, slow corner, placed | WNS no worse than -0.37 ns | 0.000 ns (partition), 0.000 ns (top) | partition 6, top 8 |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition setup -0.199 ns (slow, 96 endpoints), hold +0.050 ns; top setup -3.466 ns (1,014 endpoints), hold -0.115 ns (fast) | `signoff` partition 7, top 8 |
+| flat timing across both levels | WNS 0, hold 0 | setup -3.466 ns (slow), hold -0.570 ns (slow, 104 endpoints) | `make flat-timing`, top 8 |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
-| cells, four partitions and the top | about 81,000 | 223,982 (partition 44,035 each, top 47,842) | synthesis, `runs/deal_loop.rst` |
-| partition utilization | 52% within two points (final placement) | 52.3% (flow's final report) | partition 7 |
-| channels between partitions | at most 30 um | 29.76 um (floorplan setting) | `flow/jerboa_tfu/setup.tcl` |
-| partition clock insertion | at most 2.7 ns | 2.30 to 2.98 ns (slow, from the partition's timing view) | partition 7 |
-| top clock insertion, skew | 5.1 ns, 0.7 ns | 1.13 to 4.06 ns, 2.93 ns (estimated wires, after the tree) | top 7 |
-| static IR drop | 3% per rail, both levels | partition passes (static, fed at its TopMetal1 pins; 0.15% and 0.10% in partition 6); top not routed | `signoff` partitions 6 and 7 |
-| fill path | at most 6 cycles | 5 cycles | `make measure-fill-path` on placed databases |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN (25 checks pass, drc and lvs among them; open: slack, clocks, electrical); top: not run | `signoff` partition 7 |
+| cells, four partitions and the top | about 81,000 | 223,977 (partition 44,035 each, top 47,837) | synthesis, top 8 |
+| partition utilization | 52% within two points (final placement) | 52.30% | `make measure`, partition 7 |
+| channels between partitions | at most 30 um | 29.76 um | `make measure`, top 8 |
+| partition clock insertion | at most 2.7 ns | 3.05 ns (slow), 2.00 ns (typical), 1.44 ns (fast) | `make flat-timing`, top 8 |
+| top clock insertion | at most 5.1 ns | 4.87 ns (slow) | `make flat-timing`, top 8 |
+| skew, both levels together | at most 0.7 ns | 1.91 ns (slow), 1.27 ns (typical), 0.87 ns (fast) over 31,068 sinks | `make flat-timing`, top 8 |
+| static IR drop | 3% per rail, both levels together | 0.27% (VDD), 0.22% (VSS) | `make measure`, top 8 |
+| grid current density | the technology LEF's limits | at most 30.3% of the limit | `make measure`, top 8 |
+| fill path | at most 6 cycles | 5 cycles | `make measure`, top 8 |
+| scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 8 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN (25 checks pass; open: slack, clocks, electrical); top: whole run stopped in `drc` after more than 70 minutes in the kit's extra rules; of its other checks 20 pass and 7 are open (size, rtl, routing, lvs, slack, clocks, electrical), and levels, goals, faults and record did not run | `signoff` partition 7, top 8 |
 
 ## Closed and open
 
@@ -47,52 +53,67 @@ Closed:
   by the protocol model) and integration notes.
 - Both Murphi models pass under `make model` (outside CI).
 - Full RTL of both levels, the bit-exact Python model (`model/`) and its generated cases (`tests/cases/`).
-  The RTL is frozen with the outline in the specification (RTL freeze).
+  The RTL is frozen with the outline in the specification (RTL freeze). One change followed, for a placed
+  report: the staging buffer registers the directory's tag row before its first-row subtract
+  (`runs/staging_first_row.rst`), with the same cycle behaviour.
 - The testbench passes all 12 runs; `signoff` passes `lock`, `design`, `bench`, `coverage` and `mutants` at
   both levels. The survivors of the current draws are kinds listed with their reasons in the
   specification's verification section.
-- Both levels place within the -0.37 ns goal at the slow corner: the partition at 0.000 ns, the top at
-  -0.027 ns (top 5) and -0.321 ns (top 6) after the deal loop change (`runs/deal_loop.rst`). Top 7, with its
-  north and south pins spread over 3,400 um, placed at -0.787 ns and is open on that goal.
+- Both levels place within the -0.37 ns goal at the slow corner: the partition at 0.000 ns and top 8 at
+  0.000 ns.
 - The partition is taken from RTL to GDS and hand-off views (LEF, Liberty at the slow, typical and fast
   corners each in a session of its own, netlist, SPEF) by `make partition-gds partition-views`. Its ECO stage
   on the routed layout removes surplus hold delay cells, upsizes buffers into macro inputs, repairs on the
   extraction read with sign-off's corner scaling (1.12 and 0.88 times the capacitance) and reroutes; it ends
   with no routing or antenna violation (partition 7, `runs/partition_extraction_corners.rst`).
+- The top reaches a routed database and GDS (top 8). Its `signoff` run passes `structure`, `equiv`,
+  `gatesim`, `crossings`, `placement`, `macros`, `grid`, `antenna`, `power`, `ir`, `corners`, `parasitics`,
+  `sdc`, `constrained` and `exceptions` besides the RTL checks (`lock`, `design`, `bench`, `coverage`,
+  `mutants`).
+- The project's own checks ran on the final layouts of both levels: flat timing (fails, below), the scan
+  shift through all 24 chains and the four-state reset run (pass), and the layout measurements
+  (utilization, channels, fill path, IR drop and current density pass; the clock-slew measurement finds
+  no clock-path slew limit in either level's constraints and so judges nothing). Each is seen to fail on
+  bad inputs (`make checks-test`), and the floorplan check's top part now has tests of its own.
 - The sky130 reference synthesis, the port map (every memory and clock-gate wrapper mapped) and the
   cross-kit comparison: `make port-compare` found the two kits' netlists cycle-identical on all twelve runs
-  (before the deal loop change; not rerun since).
-- The project's own checks exist and are each seen to fail on bad inputs (`make checks-test`): flat timing
-  across both levels, the scan shift through every chain, the four-state reset run, and the layout
-  measurements (utilization, channels, fill path, IR drop, current density, clock slew).
+  with the RTL of commit `7a801fb`.
 
 Open:
 - The partition's whole `signoff` run (partition 7) is OPEN on three items, listed in `signoff/pending`:
-  setup -0.199 ns at the slow corner on 96 endpoints (the ECO now repairs on the sign-off extraction's
-  scaled corners, and its reroute after the repair costs about 0.23 ns), clock slew 168.9 ps against 150 at
-  12 blend registers, and slew 0.696 ns against 0.595 on one bank address net shared by two banks, with one
-  fill register's load at 395.3 fF against 300.
-- The top is not yet routed in detail. Three causes of its failed global routes were found and fixed
-  (`runs/top_routability.rst`): the global router closed TopMetal1 over the partitions, pins sat on the core
-  straps over the mirrored partitions, and the spine was too full. The spine now has 176 rows (die 3,821.76
-  by 3,046.68 um, 1.25 wide per unit high, against about 1.3 asked), the staging rows sit against the spine's
-  edges, the north and south pins spread over 3,400 um, and the top's global routes stop after three
-  overflow iterations, since more iterations push the ports sideways over the partitions. Top 7's global
-  routes left 136 and, after the repair on them, 483 of overflow, all in the spine, with -0.757 ns setup and
-  -0.158 ns hold on the routes. Its antenna repair then stopped with GRT-0232 in its own incremental route,
-  which does not allow the congestion that the top's global routes leave, so detailed routing has not run.
-  The repair is now given that allowance (commit `430cae6`); no run with it has finished at this commit.
-  After its tree the top's sinks still spread over about 1.1 to 4.0 ns (estimated wires), against 0.7 ns of skew: the gated subtrees are not
-  balanced against the main tree. Top 7 placed at -0.787 ns, outside the -0.37 ns goal, after its pins were
-  spread. The top has no GDS, views or whole `signoff` run, and every top check stands in `signoff/pending`.
-- Three workarounds sit in the top's own settings because the shared stage scripts feed the finished
-  partition's stamps: the top wraps `global_placement` (one timing-driven repair), `global_route` (three
-  iterations, congestion allowed) and `repair_antennas` (congestion allowed). They belong in the stage scripts when the partition is next rebuilt.
-- The floorplan check's top-level part (staging channel, spine, pin sides) has no test of its own on a bad
-  input; only its partition part is tested.
-- Flat timing, the scan and reset simulations, the layout measurements and the cross-kit comparison have
-  not run on final layouts, because the top is not routed.
-- The design is far above its cell estimate (223,982 against 81,000). `footprint_bounds` is instantiated
+  setup -0.199 ns at the slow corner on 96 endpoints, clock slew 168.9 ps against 150 at 12 blend
+  registers, and slew 0.696 ns against 0.595 on one bank address net shared by two banks, with one fill
+  register's load at 395.3 fF against 300. The ECO's repair stops at -0.003 ns and its full reroute then
+  costs about 0.2 ns. Splitting the shared bank nets and wider margins (partition 8,
+  `runs/partition_eco_reroute.rst`) removed the slew and load items but lost 0.63 ns in the reroute, so
+  they are not in the flow.
+- The top's spine does not route. Its global route leaves 144 of overflow after the tree and 570 after the
+  repair (top 8), all in the spine, and the detailed router cut its violations by under 10% an iteration
+  after the fourth. The top's detailed route therefore stops after six iterations for this first pass.
+  Top 8 ends with 6,303 violations, 6,288 of them in the spine, so `routing`, `drc` and `lvs` (203 shorts)
+  fail on it.
+- The top's clock tree does not balance its gated registers, which arrive about 0.6 ns after the ungated
+  ones on average. With the partition's own spread, flat skew is 1.91 ns at the slow corner against 0.7,
+  and the partitions' insertion reads 3.05 ns against 2.7 in flat timing. Top 8's setup is -3.466 ns
+  (register file counters behind their gates), and hold -0.115 ns at the fast corner on fill_data inputs.
+- The top's whole `signoff` run did not finish. Its `drc` ran the kit's main deck in about 30 minutes
+  (574 back-end markers, spacing on Metal2 to TopMetal1 in the spine, and 2 well markers, read from a
+  separate `--only drc` run), but two of its extra-rule decks had not ended after 85 minutes, and the run
+  was stopped there. So `drc`, `levels`, `goals`, `faults` and `record` have no verdict at the top, and
+  `runs/signoff.csv` has no top row.
+- The top's `rtl` check finds 717 of 8,541 registers unmatched or different from the RTL, while `equiv`
+  against the synthesis and `gatesim` pass on the same netlist. The cause is not traced.
+- The top's `electrical` check: the staging macros' outputs drive up to 175 fF against their 64 fF limit,
+  and six dealer link clock gates drive 32 sinks against a fanout of 8.
+- The top has no hand-off views (LEF abstract, Liberty) yet.
+- Four workarounds sit in the top's own settings because the shared stage scripts feed the finished
+  partition's stamps. The top wraps `global_placement` (one timing-driven repair), `global_route` (three
+  iterations, congestion allowed), `repair_antennas` (congestion allowed) and `detailed_route` (six
+  iterations). They belong in the stage scripts when the partition is next rebuilt.
+- The floorplan check does not compare partitions on a diagonal, checks the channel blockage only over the
+  west partition's height, does not check the blockages around the staging macros, and takes the fill
+  pins from the partition's placed report whatever stage the top is checked at.
+- The design is far above its cell estimate (223,977 against 81,000). `footprint_bounds` is instantiated
   five times and dominates; `REORDER_DEPTH` moves the total by under 1% and is set to 2. The top's own logic
   is over its `size` limit (pending).
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
