@@ -163,9 +163,13 @@ and the session had to land. Every other check had finished:
    * - not run
      - drc (stopped), levels, goals, faults, record
 
-From the separate run, the main deck marked 574 back-end shapes (M2.b 248,
-M4.b 111, M5.b 93, TM1.b 36, M3.b 35, M4.e 22, V4.b 22), all from the
-unfinished spine, and 2 NW.b1; the finished extra decks marked 4 (M4.d).
+The separate ``signoff run signoff/jerboa_tfu.toml --only drc`` finished
+after 6,519 s with ``drc`` OPEN on 11 of 14 rules: M2.b 248, M4.b 111, M5.b
+92, TM1.b 36, M3.b 35, M4.e 22, V4.b 22, M5.e 4, M2.a 2, NW.b1 2 and TV1.a 1,
+nearly all in the unfinished spine. One TM1.b marker lies at the south edge
+(1,092.94, 8.15 um), next to the pins, and was not looked into. The
+partitions were checked as black boxes on their own passing run, and
+density was not checked.
 An earlier run without ``drc`` had failed only on pending rows that no longer
 failed, which were then removed.
 

@@ -96,11 +96,11 @@ Open:
   ones on average. With the partition's own spread, flat skew is 1.91 ns at the slow corner against 0.7,
   and the partitions' insertion reads 3.05 ns against 2.7 in flat timing. Top 8's setup is -3.466 ns
   (register file counters behind their gates), and hold -0.115 ns at the fast corner on fill_data inputs.
-- The top's whole `signoff` run did not finish. Its `drc` ran the kit's main deck in about 30 minutes
-  (574 back-end markers, spacing on Metal2 to TopMetal1 in the spine, and 2 well markers, read from a
-  separate `--only drc` run), but two of its extra-rule decks had not ended after 85 minutes, and the run
-  was stopped there. So `drc`, `levels`, `goals`, `faults` and `record` have no verdict at the top, and
-  `runs/signoff.csv` has no top row.
+- The top's whole `signoff` run did not finish. Two of the kit's extra-rule decks had not ended after 85
+  minutes, and the run was stopped in `drc`. So `levels`, `goals`, `faults` and `record` have no verdict at
+  the top, and `runs/signoff.csv` has no top row. A separate `--only drc` run finished after 6,519 s with
+  `drc` OPEN on 11 rules (575 markers, mostly Metal2 to TopMetal1 spacing in the unfinished spine, and 2
+  NW.b1).
 - The top's `rtl` check finds 717 of 8,541 registers unmatched or different from the RTL, while `equiv`
   against the synthesis and `gatesim` pass on the same netlist. The cause is not traced.
 - The top's `electrical` check: the staging macros' outputs drive up to 175 fF against their 64 fF limit,
