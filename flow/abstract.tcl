@@ -3,8 +3,10 @@ foreach script [glob flow/lib/*.tcl] {
 }
 source flow/parasitics.tcl
 set build $::env(BUILD_DIR)
-set corner $::env(CORNER)
 source flow/$::env(DESIGN)/setup.tcl
+# After the level's settings, whose loops over the corners (the top's) leave
+# a variable of that name behind.
+set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
 read_views $corner
@@ -41,9 +43,13 @@ write_timing_model -scene $corner $build/${top}_$corner.lib
 # The partition's TopMetal1 holds only its supply straps, which stand in the
 # abstract as pins, so the layer stays open for the top's corridors. The
 # obstructions stop short of the pin edge to keep the pins reachable, and the
-# abstract is marked mirrorable for the flipped copies.
-if {$corner eq "slow"} {
-  set lef $build/$top.lef
+# abstract is marked mirrorable for the flipped copies. A level that holds
+# partitions (the top) routes signals on TopMetal1 and is not mirrored, so its
+# abstract stays as written.
+set lef $build/$top.lef
+if {$corner eq "slow" && [info exists partition_master]} {
+  write_abstract_lef -bloat_occupied_layers $lef
+} elseif {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $lef
   set file [open $lef]
   set text [read $file]

@@ -39,7 +39,7 @@ endef
 OPENROAD = env DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(2) THREADS=$(THREADS) $(5) \
   openroad -no_init -exit $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(4).log
 
-.PHONY: FORCE synth-partition synth-top partition-gpl partition-place partition-views top-place floorplan-check floorplan-check-test pictures
+.PHONY: FORCE synth-partition synth-top partition-gpl partition-place partition-views top-views top-place floorplan-check floorplan-check-test pictures
 FORCE:
 
 # SYNTHESIS
@@ -99,6 +99,19 @@ $(PARTITION_DIR)/$(PARTITION).lef: $(PARTITION_DIR)/views.stamp
 	$(call VIEW_OPENROAD,slow)
 	$(call VIEW_OPENROAD,typ)
 	$(call VIEW_OPENROAD,fast)
+
+# The top's hand-off views for chip integration, written the same way from its final layout.
+TOP_VIEW_OPENROAD = $(call OPENROAD,$(TOP),$(TOP_SDC),flow/abstract.tcl,abstract_$(1),CORNER=$(1) VIEW_STAGE=6_final)
+
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/6_final.odb FORCE
+	$(call stamp,$< $(wildcard $(TOP_DIR)/6_final*.spef) $(TOP_SDC) $(VIEWS) $(FLOW_LIBRARY) flow/abstract.tcl flow/parasitics.tcl,6_final)
+
+$(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/views.stamp
+	$(call TOP_VIEW_OPENROAD,slow)
+	$(call TOP_VIEW_OPENROAD,typ)
+	$(call TOP_VIEW_OPENROAD,fast)
+
+top-views: $(TOP_DIR)/$(TOP).lef
 
 partition-gpl: $(PARTITION_DIR)/3_place_gp.odb
 partition-place: $(PARTITION_DIR)/3_place.odb
