@@ -10,6 +10,18 @@
 # the delay that balances them to the partitions' registers is put once above
 # its root, ahead of every clock gate.
 #
+# The clock gates get a tree of their own. Under the builder's tree each
+# gated register came a gate and a subtree after the ungated ones (top 8:
+# 0.6 ns on average, up to 1.1 ns), since the builder balances neither
+# against the other. Their clock pins now hang on a tree taken from the clock
+# ahead of the delay above the register tree, and each gate is delayed in
+# front of its clock pin until its registers' mean arrival meets the same
+# target as the register tree. axi_clk's registers and gates are balanced to
+# the same target: left at their builder's 0.5 to 2 ns, they were 1.7 ns
+# ahead of clk's, and the hold repair on the paths between the two domains
+# put up to four delay cells on paths that then missed setup by 1.4 ns
+# (top 9's first global route).
+#
 # The staging macros are clocked with the top's registers, not with the
 # partitions: their clock pins come off before the tree is built, and each
 # hangs afterwards on a buffer of its own beside a leaf buffer of the register
@@ -20,6 +32,10 @@ set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4
 set staging_clock_buffer sg13g2_buf_8
 set partition_clock_buffer sg13g2_buf_16
 set partition_branch_wire 1000
+set gate_tree_buffer sg13g2_buf_8
+set gate_tree_fanout 8
+set gate_balance_rounds 4
+set gate_balance_tolerance 0.04       ;# ns, slow corner
 
 proc before_clock_tree {} {
   set ::staging_clock_pins [hold_back_clock_pins $::staging_master A_CLK]
@@ -85,9 +101,41 @@ proc partition_pin_arrival {} {
   return [expr {$sum / $count}]
 }
 
-proc clock_balance {target} {
+# Slow-corner clock arrival of each register of clock, in ns, listed by the
+# clock gate above it ("" for none): {gate-name {ns ...} ...}.
+proc arrivals_by_gate {clock} {
   estimate_parasitics -placement
-  return [expr {$target - [mean_clock_arrival clk slow]}]
+  set found {}
+  dict for {name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$name ne $clock} {
+      continue
+    }
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set gate [gate_above [lindex [sta::sta_to_db_pin $pin] 0]]
+      if {$gate ne ""} {
+        set gate [$gate getName]
+      }
+      dict lappend found $gate [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# How much earlier than target the registers with no clock gate above them
+# are clocked on average, in ns at the slow corner.
+proc clock_balance {target clock} {
+  set found [arrivals_by_gate $clock]
+  if {![dict exists $found ""]} {
+    utl::error FLW 78 "no register of $clock without a clock gate above it"
+  }
+  return [expr {$target - [mean_of [dict get $found ""]]}]
 }
 
 # Clocks a pin from net through a new buffer of master placed at the pin.
@@ -104,20 +152,61 @@ proc hang_on_buffer {iterm net master name} {
   $buffer setPlacementStatus PLACED
 }
 
+# The single pin that a clock port drives once the tree is built: its root buffer's input.
+proc tree_root_input {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set roots [$net getITerms]
+  if {[llength $roots] != 1} {
+    utl::error FLW 65 "the $clock port drives [llength $roots] pins after the tree, not one root buffer"
+  }
+  return [lindex $roots 0]
+}
+
+# Puts delay cells above the root of a clock's register tree until its
+# registers with no clock gate above them meet target on average.
+proc delay_above_root {root_input clock target} {
+  set root [[$root_input getInst] getName]
+  lassign [[$root_input getInst] getLocation] x y
+  set missing [clock_balance $target $clock]
+  utl::info FLW 66 [format "%s register tree %.3f ns early of the partitions' mean insertion" $clock $missing]
+  set count 0
+  while {$missing > 0 && $count < 16} {
+    set net [[$root_input getNet] getName]
+    set name ${clock}_delay_$count
+    insert_buffer -buffer_cell [lindex $::clock_delay_cells 0] -net $net -load_pins [list $root/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+    # With a single load, insert_buffer ignores the names given, so the new
+    # cell is found as the driver of the root's input.
+    set inst [[[$root_input getNet] getFirstOutput] getInst]
+    set left [clock_balance $target $clock]
+    foreach cell [lrange $::clock_delay_cells 1 end] {
+      if {abs($left) < $missing} {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      set left [clock_balance $target $clock]
+    }
+    utl::info FLW 67 [format "%s %s: %.3f ns left" $name [[$inst getMaster] getName] $left]
+    if {abs($left) >= $missing} {
+      # The last cell overshoots by more than it was missing: take it out.
+      take_out_buffer $inst
+      utl::info FLW 74 [format "%s taken out again: %.3f ns left" $name $missing]
+      break
+    }
+    set missing $left
+    incr count
+  }
+}
+
 proc after_clock_tree {} {
   set block [ord::get_db_block]
+  set clocks {clk axi_clk}
+  foreach clock $clocks {
+    set roots($clock) [tree_root_input $clock]
+  }
 
   # PARTITION BRANCH
   set port_net [[$block findBTerm clk] getNet]
-  set roots {}
-  foreach iterm [$port_net getITerms] {
-    lappend roots $iterm
-  }
-  if {[llength $roots] != 1} {
-    utl::error FLW 65 "the clock port drives [llength $roots] pins after the tree, not one root buffer"
-  }
-  set root_input [lindex $roots 0]
-  set root [[$root_input getInst] getName]
   set index 0
   foreach {iterm old_net} $::partition_clock_pins {
     hang_on_buffer $iterm $port_net $::partition_clock_buffer partition_clk_$index
@@ -127,36 +216,22 @@ proc after_clock_tree {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::partition_branch_wire
-
-  # DELAY ABOVE THE REGISTER TREE
-  lassign [[$root_input getInst] getLocation] x y
   set target [expr {[partition_pin_arrival] + [partition_insertion]}]
-  set missing [clock_balance $target]
-  utl::info FLW 66 [format "register tree %.3f ns early of the partitions' mean insertion" $missing]
-  set count 0
-  while {$missing > 0 && $count < 16} {
-    set net [[$root_input getNet] getName]
-    set name clock_delay_$count
-    insert_buffer -buffer_cell [lindex $::clock_delay_cells 0] -net $net -load_pins [list $root/A] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
-    # With a single load, insert_buffer ignores the names given, so the new
-    # cell is found as the driver of the root's input.
-    set inst [[[$root_input getNet] getFirstOutput] getInst]
-    set left [clock_balance $target]
-    foreach cell [lrange $::clock_delay_cells 1 end] {
-      if {abs($left) < $missing} {
-        break
-      }
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-      set left [clock_balance $target]
-    }
-    utl::info FLW 67 [format "%s %s: %.3f ns left" $name [[$inst getMaster] getName] $left]
-    if {abs($left) >= $missing} {
-      break
-    }
-    set missing $left
-    incr count
+
+  # GATE TREES AND THE DELAY ABOVE THE REGISTER TREES
+  # axi_clk is clk divided outside the block with aligned edges, and the
+  # paths between the two are timed as synchronous, so both clocks' registers
+  # are balanced to the same target. Each gate tree is taken from its
+  # register tree's input before the delay above it.
+  foreach clock $clocks {
+    build_gate_tree [$roots($clock) getNet] $clock
+    delay_above_root $roots($clock) $clock $target
   }
+  split_wide_clock_nets
+  foreach clock $clocks {
+    balance_gates $target $clock
+  }
+  set root_input $roots(clk)
 
   # STAGING MACROS
   # Leaf buffers of the register tree with no clock gate above them.
@@ -226,3 +301,358 @@ proc ungated_to {net root} {
   return 0
 }
 
+
+# Takes a single-input buffer out of its net: its loads go back to its input net.
+proc take_out_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Whether an instance is a clock gate.
+proc is_clock_gate {inst} {
+  return [string match *lgcp* [[$inst getMaster] getName]]
+}
+
+# Splits items {iterm x y} into groups of at most size, halving along the
+# longer side each time.
+proc split_by_place {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+
+# Removes the register tree's buffers that clock nothing but dummy loads once
+# the gates have left it, with those loads.
+proc remove_idle_clock_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match clkbuf_* $name]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      set loads 0
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+            incr loads
+          }
+        }
+      }
+      if {$loads == 0} {
+        lappend idle $inst
+      }
+    }
+    if {![llength $idle]} {
+      break
+    }
+    foreach inst $idle {
+      set output [$inst getFirstOutput]
+      set net "NULL"
+      if {$output ne "NULL"} {
+        set net [$output getNet]
+      }
+      # A dummy load goes with the buffer whose net it sat on.
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] ne $inst && [string match clkload* [[$iterm getInst] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+            incr removed
+          }
+        }
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# Moves every clock gate's clock pin from the register tree to a tree of its
+# own, built by halving the gates' spread into groups of gate_tree_fanout and
+# driven from tap.
+# Builds buffers of gate_tree_buffer over items {iterm x y}, halving their
+# spread into groups of at most gate_tree_fanout, level by level until one
+# buffer is left; returns {input-iterm buffers levels} of that root buffer.
+proc fanout_tree {items prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::gate_tree_buffer]
+  set level $items
+  set depth 0
+  set count 0
+  while {1} {
+    set groups [split_by_place $level $::gate_tree_fanout]
+    set next {}
+    set index 0
+    foreach group $groups {
+      set name ${prefix}_${depth}_$index
+      if {[llength $groups] == 1} {
+        set name ${prefix}_root
+      }
+      set buffer [odb::dbInst_create $block $master ${name}_buf]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+      set sx 0
+      set sy 0
+      foreach item $group {
+        lassign $item iterm x y
+        $iterm connect $net
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set x [expr {$sx / [llength $group]}]
+      set y [expr {$sy / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+      incr count
+    }
+    set level $next
+    incr depth
+    if {[llength $level] == 1} {
+      return [list [lindex $level 0 0] $count $depth]
+    }
+  }
+}
+
+# Disconnects iterm and returns it as an item {iterm x y}.
+proc take_sink {iterm} {
+  $iterm disconnect
+  lassign [$iterm getAvgXY] found x y
+  return [list $iterm [expr {round($x)}] [expr {round($y)}]]
+}
+
+proc build_gate_tree {tap clock} {
+  set block [ord::get_db_block]
+  set items {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {[clock_port_above [$iterm getNet]] ne $clock} {
+      continue
+    }
+    lappend items [take_sink $iterm]
+  }
+  if {![llength $items]} {
+    return
+  }
+  set idle [remove_idle_clock_cells]
+  lassign [fanout_tree $items ${clock}_gate_tree] root count depth
+  $root connect $tap
+  utl::info FLW 75 "$clock: [llength $items] clock gates moved to a tree of $count buffers in $depth levels from [$tap getName]; $idle idle cells of the register tree removed"
+  detailed_placement {*}$::legalize_args
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::partition_branch_wire
+}
+
+# The cell library limits every net to a fanout of 8, but the tree builder
+# leaves some gated nets' root buffers driving up to 32 registers (top 8, the
+# dealer's link gates). Such loads get a small tree of their own.
+proc split_wide_clock_nets {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] && ![is_clock_gate $inst]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $::gate_tree_fanout} {
+      continue
+    }
+    set items {}
+    foreach iterm $loads {
+      lappend items [take_sink $iterm]
+    }
+    lassign [fanout_tree $items split_[incr split]] root count depth
+    $root connect $net
+    utl::info FLW 80 "[$net getName]: [llength $loads] loads split under $count buffers"
+  }
+  if {$split} {
+    detailed_placement {*}$::legalize_args
+  }
+}
+
+# The port that a clock net comes from through buffers and delay cells, or "".
+proc clock_port_above {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The clock gate above a register's clock pin, or "" if only buffers lie between.
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Mean slow-corner arrival of each gate's registers, in ns: {gate-name ns}.
+proc gated_arrivals {clock} {
+  set found [arrivals_by_gate $clock]
+  dict unset found ""
+  return [dict map {gate values} $found {mean_of $values}]
+}
+
+# Delays each gate's clock pin by cells in front of it until its registers'
+# mean arrival is within gate_balance_tolerance of target. Each round adds at
+# most one cell a gate, chosen by the delays the cells showed so far.
+proc balance_gates {target clock} {
+  set block [ord::get_db_block]
+  set delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.40 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.08}
+  set arrivals [gated_arrivals $clock]
+  set added 0
+
+  # What every gate misses goes above the gate tree's root.
+  set root [$block findInst ${clock}_gate_tree_root_buf]
+  if {$root ne "NULL" && [dict size $arrivals]} {
+    set input [$root findITerm A]
+    lassign [$root getLocation] x y
+    for {set count 0} {$count < 8} {incr count} {
+      set missing [expr {$target - [tcl::mathfunc::max {*}[dict values $arrivals]]}]
+      set cell ""
+      foreach {master delay} $delays {
+        if {$delay <= $missing} {
+          set cell $master
+          break
+        }
+      }
+      if {$cell eq ""} {
+        break
+      }
+      # insert_buffer crashes without the names, though it ignores them for a single load.
+      insert_buffer -buffer_cell $cell -net [[$input getNet] getName] -load_pins [list [$root getName]/A] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${clock}_gate_tree_delay_$count \
+        -net_name ${clock}_gate_tree_delay_${count}_net
+      set before [tcl::mathfunc::max {*}[dict values $arrivals]]
+      set arrivals [gated_arrivals $clock]
+      set after [tcl::mathfunc::max {*}[dict values $arrivals]]
+      dict set delays $cell [expr {$after - $before}]
+      utl::info FLW 79 [format "%s: %s above the gate tree: latest gate %.3f ns against %.3f" $clock $cell $after $target]
+      incr added
+    }
+  }
+
+  for {set round 0} {$round < $::gate_balance_rounds} {incr round} {
+    set placed {}
+    dict for {name arrival} $arrivals {
+      set missing [expr {$target - $arrival}]
+      if {$missing < $::gate_balance_tolerance} {
+        continue
+      }
+      set cell ""
+      foreach {master delay} $delays {
+        if {$delay <= $missing + $::gate_balance_tolerance} {
+          set cell $master
+          break
+        }
+      }
+      if {$cell eq ""} {
+        continue
+      }
+      set gate [$block findInst $name]
+      set pin [$gate findITerm CLK]
+      set net [$pin getNet]
+      lassign [$pin getAvgXY] found x y
+      set cell_name ${clock}_gate_delay_${round}_[llength $placed]
+      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list $name/CLK] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $cell_name -net_name ${cell_name}_net
+      lappend placed $name $cell $arrival
+      incr added
+    }
+    if {![llength $placed]} {
+      break
+    }
+    detailed_placement {*}$::legalize_args
+    set arrivals [gated_arrivals $clock]
+    # Learn each cell's delay from what it gave this round.
+    set seen {}
+    foreach {name cell before} $placed {
+      if {[dict exists $arrivals $name]} {
+        dict lappend seen $cell [expr {[dict get $arrivals $name] - $before}]
+      }
+    }
+    dict for {cell values} $seen {
+      dict set delays $cell [mean_of $values]
+    }
+    set delays [concat {*}[lsort -real -decreasing -stride 2 -index 1 $delays]]
+    set late 0
+    set worst 0.0
+    dict for {name arrival} $arrivals {
+      set worst [expr {max($worst, abs($arrival - $target))}]
+    }
+    utl::info FLW 76 [format "%s gate balance round %d: %d cells, gates within %.3f ns of the target; cell delays %s" \
+      $clock $round [expr {[llength $placed] / 3}] $worst $delays]
+  }
+  set values [dict values $arrivals]
+  if {[llength $values]} {
+    utl::info FLW 77 [format "%s: %d gate delay cells; gated registers' gate means %.3f to %.3f ns against %.3f" \
+      $clock $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+  }
+}

@@ -50,10 +50,16 @@ if {[info commands gpl_global_placement] eq ""} {
 }
 
 # REPAIR
+# At 400 um, the long-wire repair put 10,145 buffers into top 8 (a fifth of
+# its logic), and the legalizer piled those meant for the stretches over the
+# partitions and staging macros in rows at the spine's edges: the rows in
+# front of the staging macros were 100% full, and most of the detailed
+# router's violations lay there. The resizer gives 1,471 um as the length
+# below which buffers only add delay.
+set max_wire_length 1000
 # Setup repair strung up to 20 single buffers on the deal paths and then
 # failed on them. The chains are removed after the first repair of a stage,
 # and the later repairs only size and clone.
-set max_wire_length 400
 set legal_repair_args -skip_buffering
 
 # The spine beside the staging macros fills up with the tree's buffers, and
@@ -119,10 +125,11 @@ if {[info commands grt_repair_antennas] eq ""} {
 # The spine's global-route overflow left the detailed router of top 7 with
 # 52,459 violations after its first iteration, 6,521 after its fourth and
 # 3,657 after its eighth, each iteration taking 11 to 16 minutes and removing
-# under 10% of the rest. Until the spine routes, the top's detailed route
-# stops after five iterations, and each antenna round after one, so that the
-# first pass reaches a GDS with the violations that are left.
-set route_end_iterations {5 1}
+# under 10% of the rest. Top 8 stopped after six iterations and each antenna
+# round after two. With the spine's overflow down from 570 to 9 (top 9), the
+# first call may take ten iterations and each antenna round three, so that a
+# run still ends within the working day when the router does not converge.
+set route_end_iterations {9 2}
 set route_calls 0
 if {[info commands drt_detailed_route] eq ""} {
   rename detailed_route drt_detailed_route
