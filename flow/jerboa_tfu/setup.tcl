@@ -57,6 +57,19 @@ if {[info commands gpl_global_placement] eq ""} {
 # router's violations lay there. The resizer gives 1,471 um as the length
 # below which buffers only add delay.
 set max_wire_length 1000
+# With long wires allowed, weak gates drove them unbuffered: in top 9 a
+# nor3_1 on the deal loop drove 155 fF at a 2.98 ns slew (the library allows
+# 2.5 ns), and the loop missed setup by 2.67 ns after extraction, against
+# 0.88 ns on the global route. The top's repairs hold data slews to 1 ns at
+# the slow corner, a limit of the flow only.
+set data_max_slew 1.0
+if {[info commands flw_read_flow_constraints] eq ""} {
+  rename read_flow_constraints flw_read_flow_constraints
+  proc read_flow_constraints {sdc} {
+    flw_read_flow_constraints $sdc
+    set_max_transition $::data_max_slew [current_design]
+  }
+}
 # Setup repair strung up to 20 single buffers on the deal paths and then
 # failed on them. The chains are removed after the first repair of a stage,
 # and the later repairs only size and clone.
@@ -126,10 +139,12 @@ if {[info commands grt_repair_antennas] eq ""} {
 # 52,459 violations after its first iteration, 6,521 after its fourth and
 # 3,657 after its eighth, each iteration taking 11 to 16 minutes and removing
 # under 10% of the rest. Top 8 stopped after six iterations and each antenna
-# round after two. With the spine's overflow down from 570 to 9 (top 9), the
-# first call may take ten iterations and each antenna round three, so that a
-# run still ends within the working day when the router does not converge.
-set route_end_iterations {9 2}
+# round after two. With the spine's overflow down from 570 to 9, top 9's
+# first call went from 43,872 violations to 13 in ten iterations, but the
+# diodes of its three antenna rounds brought 4,816, and three iterations a
+# round left 1,615. Each call now stops after ten iterations, so that a run
+# still ends within the working day when the router does not converge.
+set route_end_iterations {9 9}
 set route_calls 0
 if {[info commands drt_detailed_route] eq ""} {
   rename detailed_route drt_detailed_route
