@@ -173,6 +173,21 @@ density was not checked.
 An earlier run without ``drc`` had failed only on pending rows that no longer
 failed, which were then removed.
 
+Whole run
+~~~~~~~~~
+
+A later session ran ``signoff run signoff/jerboa_tfu.toml -j 6 --record`` on
+the same top 8 and partition 7 layouts, after the partition's own whole run
+was repeated on the current RTL (same verdict and figures, so its rows in
+``runs/signoff.csv`` did not change). It finished after 6,544 s, most of it
+in ``drc``, with SIGNOFF OPEN: 21 checks pass (those above and ``goals``),
+and ``size``, ``rtl``, ``routing``, ``drc``, ``lvs``, ``slack``, ``clocks``,
+``electrical`` and ``levels`` are open with the same figures as above
+(``drc`` with the same 575 markers). ``levels`` is open because the
+partition's run is OPEN. ``record`` wrote top 8's row of ``runs/signoff.csv``
+(setup -3.465 ns, hold -0.115 ns, power 492.24 mW, and 101,110 synthesis
+cells as the command counts them).
+
 .. list-table::
    :header-rows: 1
 
