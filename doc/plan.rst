@@ -554,6 +554,8 @@ Hold uncertainty                                  50 ps
 
 The trunk runs from the south pin up the south channel to the spine's center and branches to the four partition clock pins. That leaves 5.1 - 2.7 = 2.4 ns from the top's pin to a partition's clock pin. The top's own sinks are delayed to match a partition's internal insertion, so every sink arrives near 5.1 ns.
 
+At the top, the tree builder clocks only the top's registers and clock gates; the partitions' clock pins hang on a branch of their own. Delay cells above the register tree's root bring the registers with no clock gate above them to the partitions' mean insertion. The clock gates of each clock hang on a tree of their own, taken from the register tree's input ahead of that delay, and each gate has delay cells in front of its clock pin until its registers' mean arrival meets the same target. ``axi_clk``'s registers and gates are balanced to the same target as ``clk``'s, since the paths between the two are timed as synchronous. Before this, each gated register came a gate and a subtree after the ungated ones, 0.6 ns later on average (runs/top_gate_tree.rst).
+
 Port budgets count from the mean clock arrival at the registers and apply to both directions of an interface.
 
 ==========================  ==========  ============================

@@ -167,8 +167,27 @@ Runs
      - 144, then 570 after the repair
      - 6,303 (detailed router, 6,288 in the spine)
      - 1,388,143 (65.42% of the spine)
+   * - top 9 (RTL ``7a801fb``, flow ``c2bb8f9``)
+     - ``jerboa_tfu``
+     - detailed route (antenna rounds limited to three iterations), GDS, views; whole ``signoff`` run
+     - -0.407 placed, -0.652 after the tree, -0.878 on the global route, -2.671 (``signoff``)
+     - -250.4 (``signoff``)
+     - -0.023 (``signoff``, fast)
+     - 9, then 13 after the repair
+     - 1,615 (detailed router); 69 ``drc`` markers
+     - 1,261,110 (``signoff``)
+   * - top 11 (RTL ``7a801fb``, flow ``5001445``)
+     - ``jerboa_tfu``
+     - detailed route, GDS, views; ``signoff`` without ``drc``
+     - -0.077 placed, -0.505 after the tree, -0.504 on the global route, -1.717 (``signoff``)
+     - -211.3 (``signoff``)
+     - -0.129 (``signoff``, fast)
+     - 13, then 22 after the repair
+     - 34 (detailed router), none in ``signoff``'s routing check; ``drc`` not run
+     - 1,277,600 (``signoff``)
 
-Records: ``top_first_route.rst`` (tops 7 and 8 to their first routed layout),
+Records: ``top_gate_tree.rst`` (tops 9 to 11: long-wire buffers, the clock
+gates' trees, the spine's route), ``top_first_route.rst`` (tops 7 and 8 to their first routed layout),
 ``staging_first_row.rst`` (the RTL change after the freeze, top 8's
 placement), ``partition_eco_reroute.rst`` (partition 8), ``top_routability.rst`` (tops 6 and 7, the causes of the failed
 global routes), ``partition_extraction_corners.rst`` (partition 7),

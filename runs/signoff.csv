@@ -21,16 +21,16 @@ jerboa_tfu,bench_pixels_per_kcycle_copy,999.2
 jerboa_tfu,bench_pixels_per_kcycle_four,500.2
 jerboa_tfu,bench_pixels_per_kcycle_rotate,223.6
 jerboa_tfu,bench_pixels_per_kcycle_zoom_out,497.4
-jerboa_tfu,cell_area_um2,1.38814e+06
+jerboa_tfu,cell_area_um2,1.26111e+06
 jerboa_tfu,core_area_um2,1.15856e+07
 jerboa_tfu,die_area_um2,1.16437e+07
 jerboa_tfu,excepted_endpoints,16
 jerboa_tfu,exceptions,6
-jerboa_tfu,hold_slack_ns,-0.114652
+jerboa_tfu,hold_slack_ns,-0.023267
 jerboa_tfu,max_delays_ns,4.2
 jerboa_tfu,period_ns,7.482
-jerboa_tfu,power_mw,492.24
-jerboa_tfu,setup_slack_ns,-3.46548
+jerboa_tfu,power_mw,489.272
+jerboa_tfu,setup_slack_ns,-2.67089
 jerboa_tfu,synth_cells,101110
 jerboa_tfu,timed_endpoints,39988
-jerboa_tfu,wire_length_um,6.80499e+06
+jerboa_tfu,wire_length_um,6.33484e+06
