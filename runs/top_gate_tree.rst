@@ -223,9 +223,10 @@ the spine's north edge near its west end (x 900 to 1,100 um, y 1,800 to
 1,900 um), one at (1,100, 1,500) and one at (2,100, 1,400) um. They were not
 looked into further.
 
-The worst setup path at the final stage is the register file's counter
-increment, ``u_register_file.counter_value[48]`` to ``[63]``: 21 gates of
-ripple carry (8.5 ns) with the capture clock 0.4 ns ahead of the launch.
+The worst setup path at the final stage is the register file's descriptor
+counter, ``u_register_file.counter_value[48]`` to ``[63]`` (bits 16 to 31 of
+its 32-bit increment): 21 gates of ripple carry (8.5 ns) with the capture
+clock 0.4 ns ahead of the launch.
 Hold misses by 0.129 ns at the fast corner, on the dealer's bounds pipeline.
 
 Sign-off and the project's checks

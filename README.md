@@ -95,8 +95,8 @@ Open:
   costs about 0.2 ns. Splitting the shared bank nets and wider margins (partition 8,
   `runs/partition_eco_reroute.rst`) removed the slew and load items but lost 0.63 ns in the reroute, so
   they are not in the flow. The partition's insertion reads 3.06 ns against 2.7 in flat timing.
-- Top 11's timing: setup -1.717 ns at the slow corner on 826 endpoints (the register file's 64-bit counter
-  increment, 21 gates of ripple carry, with the capture clock 0.4 ns early), hold -0.129 ns at the fast
+- Top 11's timing: setup -1.717 ns at the slow corner on 826 endpoints (the register file's descriptor
+  counter, bits 16 to 31 of its 32-bit increment in 21 gates of ripple carry, with the capture clock 0.4 ns early), hold -0.129 ns at the fast
   corner on 111 endpoints (the dealer's bounds pipeline). Within each gate's subtree and across the tree
   builder's own register tree the top's registers still spread by about 0.9 ns, so flat skew is 1.46 ns at
   the slow corner against 0.7, and four port registers sit 0.646 ns from the mean against 0.5.
