@@ -530,7 +530,7 @@ The spine is higher than the 400 um first planned. At 400 um it would leave abou
 * Pins follow the neighbors: descriptors on the west edge, fill stream and requests on the north, pixels on the east, registers, clocks, resets and test pins on the south. North and south pins reach the spine on TopMetal1, in corridors between the partitions' TopMetal1 straps, and through the channels.
 * The top routes signals up to TopMetal1. TopMetal2 carries power only.
 
-The fill pins lie outside the staging block's span, so the broadcast reaches every partition beside the staging macros rather than across them. The clock pins are reached on TopMetal1 over the staging macros. The top's placement has no run record yet, so its utilization and routing are not stated here.
+The fill pins lie outside the staging block's span, so the broadcast reaches every partition beside the staging macros rather than across them. The clock pins are reached on TopMetal1 over the staging macros. The top's placements, routes and their figures are in the run records (runs/index.rst); top 11 routes with 13 to 22 of global-route overflow and ends its detailed route with 34 violations (runs/top_gate_tree.rst).
 
 Power
 ~~~~~
