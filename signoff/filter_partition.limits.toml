@@ -21,3 +21,8 @@ uncertainty_ns = [0.05, 0.22]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                   # 1,891.20 x 1,186.92 um at RTL freeze, 52% at final placement, with 1% for closure
+max = 2267000

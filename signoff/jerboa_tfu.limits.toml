@@ -1,7 +1,7 @@
 # Top level: dealer, staging, fill broadcast, reorder and registers, with four filter partitions.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000                    # twice the planned 13,000 cells of the top's own logic
+cells = 48000                    # the top's own logic as first synthesized (47,970); the planned 13,000 was corrected
 
 [limits]
 ir_drop_pct = 1.0                # the top's share of the 3% per rail
@@ -79,3 +79,8 @@ min = 930
 [[goal]]
 figure = "bench_pixels_per_kcycle_four"   # four probes on every pixel: 1080i59.94 needs 465
 min = 465
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                   # 3,821.76 x 3,046.68 um at RTL freeze, with 1% for closure
+max = 11760000

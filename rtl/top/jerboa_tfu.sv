@@ -1,6 +1,6 @@
 // Jerboa-TFU top level: dealer, window directory, staging, fill broadcast, reorder and registers around four filter partitions.
 `ifndef JERBOA_REORDER_DEPTH
-`define JERBOA_REORDER_DEPTH 4
+`define JERBOA_REORDER_DEPTH 2
 `endif
 
 module jerboa_tfu #(
@@ -76,8 +76,9 @@ module jerboa_tfu #(
   logic [3:0] partition_reset_q;
   logic [3:0] partition_reset_n;
 
+  // The keep holds the four flops apart in synthesis, which would otherwise merge them.
   for (genvar part = 0; part < 4; part++) begin : g_partition_reset
-    always_ff @(posedge clk or negedge core_reset_n) begin
+    (* keep *) always_ff @(posedge clk or negedge core_reset_n) begin
       if (!core_reset_n) begin
         partition_reset_q[part] <= 1'b0;
       end else begin

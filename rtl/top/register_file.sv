@@ -208,18 +208,27 @@ module register_file (
   assign counter_load = counter_write & ~counter_write_seen;
   assign counter_step = {tile_event, descriptor_event, pixel_event};
 
-  // Each counter is split into two 16-bit halves. The carry into the upper half comes from a
-  // flag that is registered with the lower half, so no carry runs across all 32 bits.
+  // Each counter is split into four bytes. A step carries into byte k when bits STEP_SHIFT to
+  // 8k-1 are all ones; that flag is registered with the count, from a compare on the present
+  // value, so no carry runs across more than one byte. The counter's values, cycle by cycle,
+  // are those of a plain 32-bit count.
   for (genvar index = 0; index < 3; index++) begin : g_counter
     localparam int STEP_SHIFT = index == 0 ? 1 : 0;  // the pixel counter counts 2 per beat
 
     logic [31:0] merged;
     logic [31:0] value;
-    logic [15:0] low_next;
-    logic        low_full;                   // the next step carries into the upper half
+    logic [3:1]  carry_in;                   // the next step carries into byte k
+    logic [3:1]  carry_in_next;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       assign merged[8*lane +: 8] = write_strobe[lane] ? write_data[8*lane +: 8] : value[8*lane +: 8];
+    end
+
+    // After a step, bits STEP_SHIFT to 8k-1 are all ones exactly when they now read all ones
+    // but the lowest; after a write, when the written value has them all ones.
+    for (genvar lane = 1; lane < 4; lane++) begin : g_carry
+      assign carry_in_next[lane] = counter_load[index] ? &merged[8*lane-1:STEP_SHIFT]
+                                                       : !value[STEP_SHIFT] && &value[8*lane-1:STEP_SHIFT+1];
     end
 
     assign counter_update[index] = counter_load[index] | counter_step[index] | !core_reset_timed_n;
@@ -231,20 +240,22 @@ module register_file (
       .gated_clk   (counter_clk[index])
     );
 
-    assign low_next = counter_load[index] ? merged[15:0] : value[15:0] + 16'(1 << STEP_SHIFT);
-
     // A write wins over a count event in the same cycle
     always_ff @(posedge counter_clk[index]) begin
       if (!core_reset_timed_n) begin
         value <= 32'd0;
-        low_full <= 1'b0;
+        carry_in <= 3'b000;
       end else begin
-        value[15:0] <= low_next;
-        low_full <= &low_next[15:STEP_SHIFT];
+        carry_in <= carry_in_next;
         if (counter_load[index]) begin
-          value[31:16] <= merged[31:16];
-        end else if (low_full) begin
-          value[31:16] <= value[31:16] + 1'b1;
+          value <= merged;
+        end else begin
+          value[7:0] <= value[7:0] + 8'(1 << STEP_SHIFT);
+          for (int lane = 1; lane < 4; lane++) begin
+            if (carry_in[lane]) begin
+              value[8*lane +: 8] <= value[8*lane +: 8] + 8'd1;
+            end
+          end
         end
       end
     end

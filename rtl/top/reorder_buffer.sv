@@ -1,6 +1,6 @@
 // Reorder FIFOs that return partition results in deal order, two pixels per beat.
 module reorder_buffer #(
-  parameter int REORDER_DEPTH = 4
+  parameter int REORDER_DEPTH = 2
 ) (
   input  logic            clk,
   input  logic            rst_n,
