@@ -14,6 +14,9 @@ set_routing_layers -signal $signal_layers
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+if {[llength $pin_buffers]} {
+  buffer_macro_pins {*}$pin_buffers
+}
 
 # A weak gate can be left driving a millimetre of wire within its Liberty
 # limits, which global routing then makes the worst path. Long nets are

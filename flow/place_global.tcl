@@ -12,7 +12,7 @@ read_constraints $::env(SDC)
 set_parasitics
 set_routing_layers -signal $signal_layers
 
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven {*}$global_place_args
 repair_tie_fanout -separation 2 -max_fanout 8 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 -max_fanout 8 sg13g2_tielo/L_LO
 scan_stitch

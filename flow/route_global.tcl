@@ -23,7 +23,7 @@ if {[file exists flow/$::env(DESIGN)/diodes.tcl]} {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations {*}$route_congestion_args -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # REPAIR ON THE ROUTES
@@ -37,12 +37,12 @@ repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin 
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes 30 -skip_pin_swap {*}$legal_repair_args
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement {*}$legalize_args
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion_repair.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations {*}$route_congestion_args -congestion_report_file $build/reports/5_1_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing $build/reports/5_1_grt_timing.txt
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 {*}$route_congestion_args
 check_antennas -report_file $build/reports/5_1_antenna.txt
 
 # FILL

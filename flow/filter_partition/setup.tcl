@@ -22,8 +22,10 @@ set macro_strap_pitch 20.0
 # PLACEMENT
 set signal_layers Metal2-Metal5
 set place_density 0.60
+set global_place_args {}
 
 # REPAIR
+set pin_buffers {}
 set max_wire_length 400
 set legal_repair_args {}
 set legalize_args {}
@@ -50,6 +52,10 @@ set route_slew_margin 10
 set route_cap_margin 10
 set eco_setup_margin 0.05
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05}   ;# Metal5 overflowed by one track in the bank pin channel at 0.1
+set route_congestion_iterations 100
+set route_congestion_args {}
+set route_first_args {}
+set route_round_args {}
 set route_bottom Metal1
 set route_top Metal5
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

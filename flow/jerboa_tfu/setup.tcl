@@ -42,14 +42,15 @@ set place_density 0.50
 # The placer's second timing-driven repair, kept at 20% overflow, made the
 # top's global placement diverge (HPWL from 4.7 to 21 m, first run of top 7).
 # The top takes only the first, at 64%.
-if {[info commands gpl_global_placement] eq ""} {
-  rename global_placement gpl_global_placement
-  proc global_placement {args} {
-    gpl_global_placement {*}$args -timing_driven_net_reweight_overflow {64}
-  }
-}
+set global_place_args {-timing_driven_net_reweight_overflow {64}}
 
 # REPAIR
+# The staging macros' outputs drove up to 91.6 fF against their 64 fF limit,
+# and their inputs saw slews up to 0.854 ns against 0.595 (top 11), so each of
+# their signal pins gets a buffer of its own in the channel in front of it,
+# 3 um beyond the halo.
+set pin_buffers [list [list $staging_master] sg13g2_buf_4 [expr {$staging_halo + 3.0}] {A_CLK A_DLY A_BIST_*}]
+
 # At 400 um, the long-wire repair put 10,145 buffers into top 8 (a fifth of
 # its logic), and the legalizer piled those meant for the stretches over the
 # partitions and staging macros in rows at the spine's edges: the rows in
@@ -63,13 +64,6 @@ set max_wire_length 1000
 # 0.88 ns on the global route. The top's repairs hold data slews to 1 ns at
 # the slow corner, a limit of the flow only.
 set data_max_slew 1.0
-if {[info commands flw_read_flow_constraints] eq ""} {
-  rename read_flow_constraints flw_read_flow_constraints
-  proc read_flow_constraints {sdc} {
-    flw_read_flow_constraints $sdc
-    set_max_transition $::data_max_slew [current_design]
-  }
-}
 # Setup repair strung up to 20 single buffers on the deal paths and then
 # failed on them. The chains are removed after the first repair of a stage,
 # and the later repairs only size and clone.
@@ -108,33 +102,11 @@ set clock_wire_layer Metal5
 # the tree had 139 of overflow after 3 iterations, 485 after 10 and 8,039
 # after 20, all but the first mostly over the partitions. The top's full
 # global routes stop after 3 iterations and leave what is left, all in the
-# spine, to the detailed router.
-if {[info commands grt_global_route] eq ""} {
-  rename global_route grt_global_route
-  proc global_route {args} {
-    set index [lsearch -exact $args -congestion_iterations]
-    if {$index >= 0} {
-      lset args [expr {$index + 1}] 3
-      if {"-allow_congestion" ni $args} {
-        lappend args -allow_congestion
-      }
-    }
-    grt_global_route {*}$args
-  }
-}
-
-# repair_antennas resets the router's congestion allowance unless it is given
-# again, and its incremental route then stops with GRT-0232 (fourth run of
-# top 7).
-if {[info commands grt_repair_antennas] eq ""} {
-  rename repair_antennas grt_repair_antennas
-  proc repair_antennas {args} {
-    if {"-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    grt_repair_antennas {*}$args
-  }
-}
+# spine, to the detailed router. repair_antennas resets the router's
+# congestion allowance unless it is given again, and its incremental route
+# then stops with GRT-0232 (fourth run of top 7).
+set route_congestion_iterations 3
+set route_congestion_args {-allow_congestion}
 # The spine's global-route overflow left the detailed router of top 7 with
 # 52,459 violations after its first iteration, 6,521 after its fourth and
 # 3,657 after its eighth, each iteration taking 11 to 16 minutes and removing
@@ -144,16 +116,8 @@ if {[info commands grt_repair_antennas] eq ""} {
 # diodes of its three antenna rounds brought 4,816, and three iterations a
 # round left 1,615. Each call now stops after ten iterations, so that a run
 # still ends within the working day when the router does not converge.
-set route_end_iterations {9 9}
-set route_calls 0
-if {[info commands drt_detailed_route] eq ""} {
-  rename detailed_route drt_detailed_route
-  proc detailed_route {args} {
-    set limit [lindex $::route_end_iterations [expr {min($::route_calls, 1)}]]
-    incr ::route_calls
-    drt_detailed_route {*}$args -droute_end_iter $limit
-  }
-}
+set route_first_args {-droute_end_iter 9}
+set route_round_args {-droute_end_iter 9}
 
 set route_setup_margin 0.15
 set route_slew_margin 10

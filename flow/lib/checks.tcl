@@ -92,6 +92,9 @@ proc check_supply {{mode ""}} {
 proc read_flow_constraints {sdc} {
   read_constraints $sdc
   unset_case_analysis [get_ports scan_en]
+  if {[info exists ::data_max_slew]} {
+    set_max_transition $::data_max_slew [current_design]
+  }
 }
 
 # repair_timing can string dozens of single-fanout buffers on a side path and

@@ -73,3 +73,75 @@ proc ports {pattern} {
   }
   return [lsort -dictionary $names]
 }
+
+# MACRO PIN BUFFERS
+# Each signal pin of the named macros gets a buffer of its own, placed a few
+# microns in front of the pin: an output then drives one short wire, and an
+# input sees the slew of a cell beside it rather than that of a distant
+# driver. Pins held by tie cells or driven from ports are left alone. The
+# buffers are marked dont_touch, because setup repair would otherwise take
+# them out again where they lie on a critical path.
+proc buffer_macro_pins {masters cell distance skip_pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set offset [expr {round($distance * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set skipped 0
+      foreach pattern $skip_pins {
+        if {[string match $pattern $pin]} {
+          set skipped 1
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$skipped || $driver eq "NULL"} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+
+      lassign [$iterm getAvgXY] found x y
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $offset}]
+      } else {
+        set y [expr {[$box yMax] + $offset}]
+      }
+      set name macro_pin_buffer_$count
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set sta_pin [sta::find_pin [$inst getName]/$pin]
+      if {[$iterm isInputSignal]} {
+        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list $sta_pin] -location $location \
+          -buffer_name $name -net_name ${name}_net
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      } else {
+        insert_buffer -buffer_cell $cell -net [$net getName] -location $location -buffer_name $name -net_name ${name}_net
+        set buffer ""
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getInst] ne $inst} {
+            set buffer [$load getInst]
+          }
+        }
+      }
+      if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell} {
+        utl::error FLW 91 "no buffer found at [$inst getName]/$pin after insertion"
+      }
+      set_dont_touch [get_cells [$buffer getName]]
+      incr count
+    }
+  }
+  utl::info FLW 90 "$count macro pins buffered"
+}
