@@ -20,10 +20,16 @@ UTILIZATION = (50.0, 54.0)            # 52% within two points, on the final plac
 HALO = 20.0                           # banks, on every edge but the pin edge
 PIN_CHANNEL = (80.0, 84.0)            # between the pin edges of a pair
 STAGING_CHANNEL = 80.0                # at least, between the staging rows
+STAGING_HALO = 10.0                   # staging macros, on every edge but the pin edge
+STAGING_GAP = 30.0                    # at least, on the centre line for the clock trunk
+ROW = 3.78
+PLACE_TOLERANCE = 0.5
 PARTITION_CHANNEL = 30.0              # between west and east partitions
 SPINE = 400.0                         # at least, for the staging rows and their strips
 ASPECT = (1.2, 1.4)
 ORIENT = {"u_partition_nw": "R0", "u_partition_ne": "MY", "u_partition_sw": "MX", "u_partition_se": "R180"}
+DIAGONALS = {("u_partition_nw", "u_partition_se"): ("north-west", "south-east"),
+             ("u_partition_ne", "u_partition_sw"): ("north-east", "south-west")}
 TOP_SIDES = {"left": [r"desc_"], "top": [r"fill_", r"req_"], "right": [r"pix_"],
              "bottom": [r"s_axi_", r"clk$", r"axi_clk$", r"rst_n$", r"axi_rst_n$", r"scan_", r"test_mode$"]}
 MAX_LAYER = {PARTITION: "Metal5", TOP: "TopMetal1"}
@@ -49,6 +55,28 @@ def side(box, die):
 def covers(blockage, rect):
     return (blockage[0] <= rect[0] + 1e-3 and blockage[1] <= rect[1] + 1e-3
             and blockage[2] >= rect[2] - 1e-3 and blockage[3] >= rect[3] - 1e-3)
+
+
+def covered(rect, blockages):
+    xs = sorted({rect[0], rect[2]} | {x for b in blockages for x in (b[0], b[2]) if rect[0] < x < rect[2]})
+    ys = sorted({rect[1], rect[3]} | {y for b in blockages for y in (b[1], b[3]) if rect[1] < y < rect[3]})
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if x1 - x0 < 1e-3 or y1 - y0 < 1e-3:
+                continue
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in blockages):
+                return False
+    return True
+
+
+def overlaps(rect, blockages):
+    return any(min(rect[2], b[2]) - max(rect[0], b[0]) > 1e-3 and min(rect[3], b[3]) - max(rect[1], b[1]) > 1e-3
+               for b in blockages)
+
+
+def corner(box, name):
+    return (box[2] if "east" in name else box[0], box[3] if "north" in name else box[1])
 
 
 def check_common(report, faults):
@@ -134,6 +162,7 @@ def check_partition(report, stage, faults):
 
 def check_top(report, path, faults):
     die = report["die"]
+    core = report["core"]
     width = die[2] - die[0]
     height = die[3] - die[1]
     if not ASPECT[0] <= width / height <= ASPECT[1]:
@@ -160,6 +189,17 @@ def check_top(report, path, faults):
         if centers[upper][1] <= centers[lower][1]:
             faults.append(f"{upper} is not above {lower}")
 
+    # Each diagonal pair spans the core from corner to corner, which also fixes
+    # the row and column pairs and leaves no strip of top logic outside the spine.
+    for pair, corners in DIAGONALS.items():
+        for name, place in zip(pair, corners):
+            if name not in boxes:
+                continue
+            x, y = corner(boxes[name], place)
+            core_x, core_y = corner(core, place)
+            if max(abs(x - core_x), abs(y - core_y)) > PLACE_TOLERANCE:
+                faults.append(f"{name} is {x - core_x:.2f}, {y - core_y:.2f} um off the core's {place} corner")
+
     for west, east in rows:
         channel = boxes[east][0] - boxes[west][2]
         if not 0.0 < channel <= PARTITION_CHANNEL:
@@ -172,10 +212,20 @@ def check_top(report, path, faults):
         if depth < SPINE:
             faults.append(f"spine of {depth:.2f} um on the {side_name} side")
 
+    # CHANNEL BLOCKAGES
+    # A channel is blocked from the core's edge to the spine edge of whichever
+    # partition of its row reaches further into the spine.
     hard = [b["box"] for b in report["blockages"] if not b["soft"]]
     for west, east in rows:
-        if not any(covers(b, [boxes[west][2], boxes[west][1], boxes[east][0], boxes[west][3]]) for b in hard):
-            faults.append(f"the channel between {west} and {east} is open to placement")
+        if boxes[east][0] <= boxes[west][2]:
+            continue
+        if west == "u_partition_nw":
+            low, high = min(boxes[west][1], boxes[east][1]), core[3]
+        else:
+            low, high = core[1], max(boxes[west][3], boxes[east][3])
+        if not covered([boxes[west][2], low, boxes[east][0], high], hard):
+            faults.append(f"the channel between {west} and {east} is open to placement "
+                          f"between y {low:.2f} and {high:.2f} um")
 
     # STAGING MACROS
     staging = [m for m in report["macros"] if m["master"] == STAGING]
@@ -184,37 +234,76 @@ def check_top(report, path, faults):
     columns = {}
     for macro in staging:
         columns.setdefault(round(macro["box"][0], 3), []).append(macro)
+    lower_row = set()
     for x, column in sorted(columns.items()):
         if len(column) != 2:
             faults.append(f"{len(column)} staging macros in the column at x {x:.2f} um, expected 2")
             continue
         lower, upper = sorted(column, key=lambda m: m["box"][1])
+        lower_row.add(lower["name"])
         for macro, orient in ((lower, "MX"), (upper, "R0")):
             if macro["orient"] != orient:
                 faults.append(f"{macro['name']} is {macro['orient']}, expected {orient}")
         gap = upper["box"][1] - lower["box"][3]
         if gap < STAGING_CHANNEL:
             faults.append(f"staging pin channel of {gap:.2f} um at x {x:.2f} um")
+        channel = [max(lower["box"][0], upper["box"][0]), lower["box"][3],
+                   min(lower["box"][2], upper["box"][2]), upper["box"][1]]
+        if overlaps(channel, hard):
+            faults.append(f"a hard blockage lies in the staging pin channel at x {x:.2f} um")
 
+    # Each row sits against its spine edge, with less than a cell row between
+    # the halo and the partitions.
     for macro in staging:
-        center = (macro["box"][0] + macro["box"][2]) / 2
+        x0, y0, x1, y1 = macro["box"]
+        lower = macro["name"] in lower_row
+        if lower:
+            halo = [x0 - STAGING_HALO, y0 - STAGING_HALO, x1 + STAGING_HALO, y1]
+        else:
+            halo = [x0 - STAGING_HALO, y0, x1 + STAGING_HALO, y1 + STAGING_HALO]
+        if not covered(halo, hard):
+            faults.append(f"{macro['name']} lacks its {STAGING_HALO:.0f} um halo")
+
+        center = (x0 + x1) / 2
         side_name = "west" if center < (die[0] + die[2]) / 2 else "east"
         if side_name not in spine:
             continue
         bottom, top = spine[side_name]
-        if macro["box"][1] < bottom or macro["box"][3] > top:
+        if y0 < bottom or y1 > top:
             faults.append(f"{macro['name']} is outside the spine on the {side_name} side")
+            continue
+        strip = halo[1] - bottom if lower else top - halo[3]
+        if strip >= ROW:
+            faults.append(f"{strip:.2f} um between {macro['name']}'s halo and the spine's edge")
+
+    # Both columns keep clear of the core's centre line, where the clock trunk runs.
+    if len(columns) == 2:
+        west, east = (column for x, column in sorted(columns.items()))
+        left = max(m["box"][2] for m in west)
+        right = min(m["box"][0] for m in east)
+        centre = (core[0] + core[2]) / 2
+        if right - left < STAGING_GAP or not left < centre < right:
+            faults.append(f"gap from x {left:.2f} to {right:.2f} um between the staging columns, "
+                          f"expected at least {STAGING_GAP:.0f} um across the centre line at {centre:.2f} um")
 
     # FILL PINS
-    inner_path = path.parent.parent.parent / PARTITION / "reports" / "3_place.json"
+    # The partition's report of the same stage gives the pins, and its die must
+    # match the partitions the top placed.
+    inner_path = path.parent.parent.parent / PARTITION / "reports" / path.name
     fill = []
     if inner_path.exists():
         inner = json.loads(inner_path.read_text())
         fill = [p["box"] for p in inner["pins"] if re.match(r"bcast_", p["name"])]
         if not fill:
-            faults.append("the partition's placed report has no bcast_ pins")
+            faults.append(f"the partition's {path.stem} report has no bcast_ pins")
+        inner_size = (inner["die"][2] - inner["die"][0], inner["die"][3] - inner["die"][1])
+        for name, box in boxes.items():
+            size = (box[2] - box[0], box[3] - box[1])
+            if max(abs(size[0] - inner_size[0]), abs(size[1] - inner_size[1])) > 1e-3:
+                faults.append(f"{name} is {size[0]:.2f} x {size[1]:.2f} um, the partition's {path.stem} report "
+                              f"{inner_size[0]:.2f} x {inner_size[1]:.2f} um")
     else:
-        faults.append("the partition's placed report is missing")
+        faults.append(f"the partition's {path.stem} report is missing")
 
     # Pin offsets are taken from the partition's own die box, which need not start at 0.
     if fill and staging:

@@ -46,6 +46,25 @@ def staging_macro(pair, index, orient, x, y):
             "master": "RM_IHPSG13_1P_256x64_c2_bm_bist", "orient": orient, "box": [x, y, x + 784.48, y + 118.78]}
 
 
+def staging_halos(macros, halo=10.0):
+    blockages = []
+    for macro in macros:
+        if macro["master"] != "RM_IHPSG13_1P_256x64_c2_bm_bist":
+            continue
+        x0, y0, x1, y1 = macro["box"]
+        if macro["orient"] == "MX":
+            blockages.append({"box": [x0 - halo, y0 - halo, x1 + halo, y1], "soft": False})
+        else:
+            blockages.append({"box": [x0 - halo, y0, x1 + halo, y1 + halo], "soft": False})
+    return blockages
+
+
+def move_staging(report, indices, dx, dy):
+    for index in indices:
+        shift(report["macros"][index], dx, dy)
+    report["blockages"] = report["blockages"][:2] + staging_halos(report["macros"])
+
+
 def placed_top():
     macros = [
         partition_macro("u_partition_nw", "R0", 4.8, 1855.98),
@@ -58,7 +77,7 @@ def placed_top():
         staging_macro(1, 1, "R0", 1926.66, 1723.68),
     ]
     blockages = [{"box": [1896.0, 3.78, 1925.76, 1190.7], "soft": False},
-                 {"box": [1896.0, 1855.98, 1925.76, 3042.9], "soft": False}]
+                 {"box": [1896.0, 1855.98, 1925.76, 3042.9], "soft": False}] + staging_halos(macros)
     pins = [
         {"name": "desc_data[0]", "layer": "Metal3", "box": [0.0, 1212.86, 1.0, 1213.06]},
         {"name": "fill_data[0]", "layer": "TopMetal1", "box": [215.14, 3043.4, 216.78, 3046.68]},
@@ -69,7 +88,8 @@ def placed_top():
     ]
     chains = [{"in": f"scan_in[{i}]", "out": f"scan_out[{i}]", "flops": 0, "last_is_sync_first_stage": False}
               for i in range(20)]
-    return {"design": "jerboa_tfu", "die": [0.0, 0.0, 3821.76, 3046.68], "utilization_pct": 55.46,
+    return {"design": "jerboa_tfu", "die": [0.0, 0.0, 3821.76, 3046.68], "core": [4.8, 3.78, 3816.96, 3042.9],
+            "utilization_pct": 55.46,
             "signal_layers": "Metal2-TopMetal1", "macros": macros, "blockages": blockages, "pins": pins,
             "chains": chains}
 
@@ -97,15 +117,17 @@ def run(report, stage="3_place"):
     return subprocess.run([sys.executable, str(SCRIPT), str(path)], capture_output=True, text=True)
 
 
-def run_top(report, partition, stage="3_place"):
+def run_top(report, partition, stage="3_place", other_stages=None):
     build = pathlib.Path(tempfile.mkdtemp())
     path = build / "jerboa_tfu" / "reports" / f"{stage}.json"
     path.parent.mkdir(parents=True)
     path.write_text(json.dumps(report))
-    if partition is not None:
-        inner = build / "filter_partition" / "reports" / "3_place.json"
-        inner.parent.mkdir(parents=True)
-        inner.write_text(json.dumps(partition))
+    inner = {stage: partition} if partition is not None else {}
+    inner.update(other_stages or {})
+    for inner_stage, inner_report in inner.items():
+        inner_path = build / "filter_partition" / "reports" / f"{inner_stage}.json"
+        inner_path.parent.mkdir(parents=True, exist_ok=True)
+        inner_path.write_text(json.dumps(inner_report))
     return subprocess.run([sys.executable, str(SCRIPT), str(path)], capture_output=True, text=True)
 
 
@@ -223,7 +245,7 @@ class CheckFloorplanTest(unittest.TestCase):
     def test_missing_partition_report_fails(self):
         result = run_top(placed_top(), None)
         self.assertEqual(result.returncode, 1)
-        self.assertIn("partition's placed report is missing", result.stdout)
+        self.assertIn("partition's 3_place report is missing", result.stdout)
 
     def test_narrow_east_staging_channel_fails(self):
         report = placed_top()
@@ -315,6 +337,125 @@ class CheckFloorplanTest(unittest.TestCase):
         report = placed_top()
         report["die"][2] = 3046.68
         self.assertIn("aspect ratio 1.00", run_top(report, partition_pins()).stdout)
+
+    # PARTITION CORNERS
+    def test_staggered_partition_rows_fail(self):
+        report = placed_top()
+        for partition in report["macros"][2:4] + report["blockages"][:1]:
+            shift(partition, -20.0, 0.0)
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_partition_sw is -20.00, 0.00 um off the core's south-west corner", result.stdout)
+        self.assertIn("u_partition_se is -20.00, 0.00 um off the core's south-east corner", result.stdout)
+
+    def test_partition_below_core_fails(self):
+        report = placed_top()
+        shift(report["macros"][3], 0.0, -100.0)
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_partition_se is 0.00, -100.00 um off the core's south-east corner", result.stdout)
+        self.assertNotIn("u_partition_nw is", result.stdout)
+
+    # CHANNEL BLOCKAGES
+    def test_channel_open_beside_east_partition_fails(self):
+        report = placed_top()
+        shift(report["macros"][3], 0.0, 30.0)
+        move_staging(report, [5], 0.0, 30.0)
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("between u_partition_sw and u_partition_se is open to placement between y 3.78 and 1220.70 um",
+                      result.stdout)
+
+    def test_channel_blockage_short_of_core_edge_fails(self):
+        report = placed_top()
+        report["blockages"][0]["box"][1] = 50.0
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("between u_partition_sw and u_partition_se is open to placement between y 3.78 and 1190.70 um",
+                      result.stdout)
+
+    def test_channel_blocked_in_two_pieces_passes(self):
+        report = placed_top()
+        report["blockages"][1]["box"][3] = 2500.0
+        report["blockages"].append({"box": [1896.0, 2500.0, 1925.76, 3042.9], "soft": False})
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    # STAGING HALOS
+    def test_missing_staging_halo_fails(self):
+        report = placed_top()
+        report["blockages"].pop(2)
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn(f"{report['macros'][4]['name']} lacks its 10 um halo", result.stdout)
+
+    def test_narrow_staging_halo_fails(self):
+        report = placed_top()
+        report["blockages"] = report["blockages"][:2] + staging_halos(report["macros"], halo=5.0)
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertEqual(result.stdout.count("lacks its 10 um halo"), 4)
+
+    def test_soft_staging_halo_fails(self):
+        report = placed_top()
+        report["blockages"][5]["soft"] = True
+        self.assertIn(f"{report['macros'][7]['name']} lacks its 10 um halo", run_top(report, partition_pins()).stdout)
+
+    def test_blocked_staging_channel_fails(self):
+        report = placed_top()
+        report["blockages"].append({"box": [1500.0, 1400.0, 1600.0, 1500.0], "soft": False})
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("a hard blockage lies in the staging pin channel at x 1111.62 um", result.stdout)
+
+    def test_staging_row_away_from_spine_edge_fails(self):
+        report = placed_top()
+        move_staging(report, [4, 5], 0.0, 20.0)
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn(f"21.34 um between {report['macros'][4]['name']}'s halo and the spine's edge", result.stdout)
+        self.assertIn(f"21.34 um between {report['macros'][5]['name']}'s halo and the spine's edge", result.stdout)
+
+    def test_narrow_staging_gap_fails(self):
+        report = placed_top()
+        move_staging(report, [5, 7], -10.0, 0.0)
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("gap from x 1896.10 to 1916.66 um between the staging columns", result.stdout)
+
+    def test_staging_gap_off_centre_line_fails(self):
+        report = placed_top()
+        move_staging(report, [4, 5, 6, 7], 20.0, 0.0)
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("gap from x 1916.10 to 1946.66 um between the staging columns", result.stdout)
+        self.assertNotIn("fill pins", result.stdout)
+
+    # FILL PINS OF THE CHECKED STAGE
+    def test_fill_pins_come_from_checked_stage(self):
+        moved = partition_pins()
+        for pin in moved["pins"][1:3]:
+            pin["box"][0] += 200.0
+            pin["box"][2] += 200.0
+        result = run_top(placed_top(), moved, stage="6_final", other_stages={"3_place": partition_pins()})
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_partition_nw's fill pins lie within", result.stdout)
+
+        result = run_top(placed_top(), partition_pins(), stage="6_final", other_stages={"3_place": moved})
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_partition_report_of_checked_stage_missing_fails(self):
+        result = run_top(placed_top(), None, stage="6_final", other_stages={"3_place": partition_pins()})
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("the partition's 6_final report is missing", result.stdout)
+
+    def test_partition_report_of_other_outline_fails(self):
+        partition = partition_pins()
+        partition["die"][3] = 1100.0
+        result = run_top(placed_top(), partition)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("u_partition_se is 1891.20 x 1186.92 um, the partition's 3_place report 1891.20 x 1100.00 um",
+                      result.stdout)
 
 
 if __name__ == "__main__":
