@@ -79,8 +79,10 @@ proc ports {pattern} {
 # microns in front of the pin: an output then drives one short wire, and an
 # input sees the slew of a cell beside it rather than that of a distant
 # driver. Pins held by tie cells or driven from ports are left alone. The
-# buffers are marked dont_touch, because setup repair would otherwise take
-# them out again where they lie on a critical path.
+# short net between buffer and pin is marked dont_touch, because setup repair
+# would otherwise take the buffer out again where it lies on a critical path.
+# A dont_touch buffer would also stop the design repair from buffering the
+# net that drives it (RSZ-3006).
 proc buffer_macro_pins {masters cell distance skip_pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -139,7 +141,7 @@ proc buffer_macro_pins {masters cell distance skip_pins} {
       if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell} {
         utl::error FLW 91 "no buffer found at [$inst getName]/$pin after insertion"
       }
-      set_dont_touch [get_cells [$buffer getName]]
+      [$iterm getNet] setDoNotTouch 1
       incr count
     }
   }
