@@ -47,11 +47,20 @@ sky130-timing: $(SKY130_BUILD)/$(TOP)/reports/timing_typical.txt
 
 # PORT MAP
 # Every SRAM and clock gate of the sky130 netlists is paired with its IHP
-# counterpart through the wrapper instance that holds it.
-port-map: sky130-synth $(PARTITION_DIR)/synth.v $(TOP_DIR)/synth.v
+# counterpart through the wrapper instance that holds it. Both port results
+# read the routed IHP netlists unless these name others (a synthesized
+# netlist, or a build folder of its own). They are never prerequisites, so
+# neither result starts the flow, and a missing netlist fails.
+PORT_NETLIST_PARTITION ?= $(PARTITION_DIR)/6_final.v
+PORT_NETLIST_TOP ?= $(TOP_DIR)/6_final.v
+
+port-map: sky130-synth
+	@for netlist in $(PORT_NETLIST_PARTITION) $(PORT_NETLIST_TOP); do \
+	  test -s $$netlist || { echo "FAIL: $$netlist is missing"; exit 1; }; \
+	done
 	scripts/port_map.py --output runs/port_map.rst \
-	  --level $(PARTITION) $(SKY130_BUILD)/$(PARTITION)/synth.v $(PARTITION_DIR)/synth.v \
-	  --level $(TOP) $(SKY130_BUILD)/$(TOP)/synth.v $(TOP_DIR)/synth.v
+	  --level $(PARTITION) $(SKY130_BUILD)/$(PARTITION)/synth.v $(PORT_NETLIST_PARTITION) \
+	  --level $(TOP) $(SKY130_BUILD)/$(TOP)/synth.v $(PORT_NETLIST_TOP)
 
 port-map-test:
 	python3 scripts/test_port_map.py

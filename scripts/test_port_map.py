@@ -44,6 +44,28 @@ def netlist(kit, cells):
             "endmodule\n")
 
 
+def routed_netlist(cells, extra=""):
+    """A flat netlist as OpenROAD writes it after routing, with fill, diode, clock-tree and scan cells."""
+    body = "".join(f" {cell} \\{'g_bank[0].u_fetch/' if level == 'fetch' else ''}{name}  (.CLK(clknet_leaf_1_clk),\n"
+                   "    .GCLK(gated));\n" for cell, name, wrapper, level in cells)
+    return ("module block (clk);\n"
+            " input clk;\n\n"
+            " wire gated;\n\n"
+            " sg13g2_fill_2 FILLER_0_0 ();\n"
+            " sg13g2_decap_8 FILLER_0_2 ();\n"
+            " sg13g2_antennanp ANTENNA_1 (.A(gated));\n"
+            " sg13g2_buf_16 clkbuf_0_clk (.A(clk),\n"
+            "    .X(clknet_0_clk));\n"
+            " sg13g2_buf_8 \\clkbuf_1_0__f_g_bank[0].u_fetch/u_read_gate.gated_clk  (.A(gated),\n"
+            "    .X(gated_leaf));\n"
+            " sg13g2_sdfrbpq_1 \\u_blend.u_entry_gate.data$_DFF_P_  (.Q(q),\n"
+            "    .CLK(gated_leaf),\n"
+            "    .SCE(scan_en));\n"
+            " filter_partition u_partition (.clk(clk));\n"
+            f"{body}{extra}"
+            "endmodule\n")
+
+
 def sky130_cells():
     return [
         (SKY130_SRAM, "u_bank.u_macro", "bank_memory", "fetch"),
@@ -65,10 +87,10 @@ def ihp_cells():
     ]
 
 
-def run(sky130, ihp):
+def run(sky130, ihp, ihp_text=None):
     folder = pathlib.Path(tempfile.mkdtemp())
     (folder / "sky130.v").write_text(netlist("sky130", sky130))
-    (folder / "ihp.v").write_text(netlist("ihp", ihp))
+    (folder / "ihp.v").write_text(ihp_text or netlist("ihp", ihp))
     output = folder / "port_map.rst"
     result = subprocess.run([sys.executable, str(SCRIPT), "--output", str(output),
                              "--level", "block", str(folder / "sky130.v"), str(folder / "ihp.v")],
@@ -110,6 +132,31 @@ class PortMapTest(unittest.TestCase):
         result, _ = run(cells, ihp_cells())
         self.assertEqual(result.returncode, 1)
         self.assertIn("is not inside a sky130 wrapper", result.stdout)
+
+    def test_gate_named_as_another_wrapper_fails(self):
+        cells = sky130_cells() + [(SKY130_GATE, "u_blend.u_loose_gate.u_macro", "clock_gate", "top")]
+        result, _ = run(cells, ihp_cells())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("its instance name is not that wrapper's cell", result.stdout)
+
+    def test_routed_netlist_passes(self):
+        result, output = run(sky130_cells(), None, routed_netlist(ihp_cells()))
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("block: 1 bank_memory, 3 clock_gate, 1 staging_memory", result.stdout)
+        self.assertIn("``g_bank[0].u_fetch.u_read_gate``", output.read_text())
+
+    def test_routed_netlist_with_cloned_gate_fails(self):
+        clone = f" {IHP_GATE} clone_12 (.CLK(clknet_leaf_1_clk),\n    .GCLK(gated));\n"
+        result, _ = run(sky130_cells(), None, routed_netlist(ihp_cells(), clone))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn(f"ihp: {IHP_GATE} clone_12 is not inside a ihp wrapper", result.stdout)
+
+    def test_routed_netlist_without_a_macro_fails(self):
+        cells = [cell for cell in ihp_cells() if cell[0] != IHP_STAGING]
+        result, _ = run(sky130_cells(), None, routed_netlist(cells))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("staging_memory u_staging.g_pair[0].u_memory", result.stdout)
+        self.assertIn("has no ihp counterpart", result.stdout)
 
 
 if __name__ == "__main__":
