@@ -12,7 +12,7 @@ SKY130_SHARED := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common
 SKY130_PARTITION_RTL := $(SKY130_SHARED) $(sort $(wildcard rtl/partition/*.sv))
 SKY130_TOP_RTL := $(SKY130_SHARED) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: sky130-synth sky130-timing port-map port-map-test port-compare port-compare-test
+.PHONY: sky130-synth sky130-timing port-map port-map-test port-compare-scan port-compare port-compare-test
 
 # SYNTHESIS
 SKY130_SYNTH = env DESIGN=$(1) OUT_DIR=$(SKY130_BUILD)/$(1) CELL_LIB=$(SKY130_CELL_LIB) CLOCK_PERIOD_NS=7.482 \
@@ -66,10 +66,10 @@ port-map-test:
 	python3 scripts/test_port_map.py
 
 # NETLIST COMPARISON
-# The top bench runs on both kits' synthesized netlists, top and partition, with
-# cell models read from each kit's Liberty. A monitor bound into jerboa_tfu prints
-# a digest of every output port, and the two kits' digests must be equal. The
-# netlists are variables so that the final netlists can be compared as well.
+# The top bench runs on the sky130 reference netlists and on the IHP routed
+# netlists, top and partition, with cell models read from each kit's Liberty. A
+# monitor bound into jerboa_tfu prints a digest of every output port, and the
+# two kits' digests must be equal.
 COMPARE_DIR ?= $(SKY130_BUILD)/compare
 COMPARE_RUNS ?= tb/runs.txt
 COMPARE_BENCH := $(BENCH_FILES) tb/compare/port_trace_monitor.sv
@@ -79,7 +79,7 @@ COMPARE_LIB_ihp := $(CELL_LIB)
 COMPARE_MODELS_sky130 := $(COMPARE_DIR)/sky130/cells.v $(COMPARE_DIR)/sky130/sram_model.v tb/sky130_fd_sc_hd__sdlclkp_1.v
 COMPARE_MODELS_ihp := $(COMPARE_DIR)/ihp/cells.v $(BENCH_MODELS)
 COMPARE_NETLISTS_sky130 ?= $(SKY130_BUILD)/$(PARTITION)/synth.v $(SKY130_BUILD)/$(TOP)/synth.v
-COMPARE_NETLISTS_ihp ?= $(PARTITION_DIR)/synth.v $(TOP_DIR)/synth.v
+COMPARE_NETLISTS_ihp ?= $(PORT_NETLIST_PARTITION) $(PORT_NETLIST_TOP)
 
 # Clock gates have no function in Liberty, so read_liberty leaves them out and
 # the bench's own models take their place.
@@ -93,17 +93,48 @@ $(COMPARE_DIR)/sky130/sram_model.v: $(SKY130_SRAM_MODEL)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
 
-$(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb: $(COMPARE_MODELS_sky130) $(COMPARE_NETLISTS_sky130) $(COMPARE_BENCH)
+# Rewritten only when the list of netlists changes, so that a build follows a
+# switch to older netlists as well.
+$(COMPARE_DIR)/%/netlists.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(COMPARE_NETLISTS_$*)' | cmp -s - $@ || echo '$(COMPARE_NETLISTS_$*)' > $@
+
+$(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb: $(COMPARE_MODELS_sky130) $(COMPARE_NETLISTS_sky130) $(COMPARE_BENCH) $(COMPARE_DIR)/sky130/netlists.txt
 	$(BENCH_VERILATOR) --Mdir $(@D) $(COMPARE_MODELS_sky130) $(COMPARE_NETLISTS_sky130) $(COMPARE_BENCH) \
 	  > $(COMPARE_DIR)/sky130/build.log 2>&1
 
-$(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb: $(COMPARE_MODELS_ihp) $(COMPARE_NETLISTS_ihp) $(COMPARE_BENCH)
+$(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb: $(COMPARE_MODELS_ihp) $(COMPARE_NETLISTS_ihp) $(COMPARE_BENCH) $(COMPARE_DIR)/ihp/netlists.txt
 	$(BENCH_VERILATOR) --Mdir $(@D) $(COMPARE_MODELS_ihp) $(COMPARE_NETLISTS_ihp) $(COMPARE_BENCH) \
 	  > $(COMPARE_DIR)/ihp/build.log 2>&1
 
+# SCAN IN THE COMPARISON
+# Scan muxes pass their data input only because the bench ties scan_en low and
+# every scan flop's enable comes from scan_en through buffers, which the chain
+# trace checks on the IHP netlists. A synthesized netlist has no chains, so
+# COMPARE_SCAN_LEVELS must leave out a level compared before scan insertion.
+COMPARE_SCAN_LEVELS ?= $(PARTITION) $(TOP)
+COMPARE_CHAINS_$(PARTITION) := 4
+COMPARE_CHAINS_$(TOP) := 20
+COMPARE_SCAN_NETLISTS_$(PARTITION) = $(PORT_NETLIST_PARTITION)
+COMPARE_SCAN_NETLISTS_$(TOP) = $(PORT_NETLIST_TOP) $(PORT_NETLIST_PARTITION)
+
+# $(call compare_scan,level)
+compare_scan = $(NETSIM_SCRIPT)/scan_chains.py $(NETSIM_LIBERTY_ARGS) --top $1 \
+  $(addprefix --netlist ,$(COMPARE_SCAN_NETLISTS_$1)) --chains $(COMPARE_CHAINS_$1) \
+  --lengths $(COMPARE_DIR)/ihp/chains.$1.hex --report $(COMPARE_DIR)/ihp/chains.$1.txt \
+  > $(COMPARE_DIR)/ihp/chains.$1.log || { cat $(COMPARE_DIR)/ihp/chains.$1.log; exit 1; }; \
+  echo "$1: $$(tail -1 $(COMPARE_DIR)/ihp/chains.$1.log)";
+
+port-compare-scan:
+	@grep -qE '^\s*\.scan_en\s*\(1.b0\)' tb/jerboa_tfu_tb.sv || { echo "FAIL: the bench does not tie scan_en low"; exit 1; }
+	@echo "bench: scan_en tied low"
+	@mkdir -p $(COMPARE_DIR)/ihp
+	@$(foreach level,$(COMPARE_SCAN_LEVELS),$(call compare_scan,$(level)))
+	@echo "scan enables not traced: $(or $(filter-out $(COMPARE_SCAN_LEVELS),$(PARTITION) $(TOP)),none)"
+
 # A run fails when its bench fails on either kit, when a kit prints no digest or
 # reports a clk edge out of step, or when the digests differ in any window.
-port-compare: port-compare-test $(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb $(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb
+port-compare: port-compare-test port-compare-scan $(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb $(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb
 	@failed=0; \
 	while read -r arguments; do \
 	  [ -n "$$arguments" ] || continue; \

@@ -185,6 +185,84 @@ Not checked
   clock-gate latches then see ``test_enable`` fall in the same time slot as the clock rises. Both
   kits agree today, but the order is up to the simulator.
 
+Routed netlists
+---------------
+
+Both port results now read the routed IHP netlists (``6_final.v`` of each level) unless
+``PORT_NETLIST_PARTITION`` and ``PORT_NETLIST_TOP`` name others. Neither target starts the flow, and a
+missing netlist fails. The sky130 side stays the synthesized reference.
+
+A routed netlist has no source attributes, so the port map finds each wrapper from its cell type and
+instance name (``u_macro`` for the memories, ``u_cell`` for the clock gate). On a synthesized netlist
+the instance name must agree with the source file as well. Fill, decap, diode, clock-tree and scan
+cells are none of the watched cells, and a clock gate that the flow added or renamed has no wrapper
+name and fails the map. ``make port-map-test`` covers both netlist styles.
+
+In the comparison no instance is removed from the netlists. read_liberty writes the fill and decap
+cells as modules without pins and the antenna diode as a module with one input, so they are kept and
+do nothing. The clock gate is the only cell without a function, and the bench's model stands in for
+it. Scan is held off as follows:
+
+- The bench ties ``scan_en`` low, and the chain trace of ``make scan-sim`` checks that every scan
+  flop's enable comes from ``scan_en`` through buffers only, so every scan mux passes its data input.
+  ``make port-compare-scan`` runs both checks on the levels in ``COMPARE_SCAN_LEVELS``. It fails on a
+  bench that drives ``scan_en`` from ``test_mode`` and on the partition's synthesized netlist, whose
+  chains are not stitched.
+- ``test_mode`` is raised only in the test-mode reset runs, where it opens the clock gates and passes
+  the reset pins through the synchronizers on both kits. ``scan_out`` is not compared.
+
+Partition run
+~~~~~~~~~~~~~
+
+The top's routed netlist does not exist yet, so we compared the partition's routed netlist
+(partition 7, whose RTL has not changed since ``7a801fb``) under the top's synthesized netlist, with
+the RTL of commit ``9113161`` on both kits::
+
+    make sky130-synth
+    make port-map PORT_NETLIST_TOP=build/jerboa_tfu/synth.v
+    make port-compare PORT_NETLIST_TOP=build/jerboa_tfu/synth.v COMPARE_SCAN_LEVELS=filter_partition
+
+The map passes with 4 banks and 97 gates in the partition and 4 staging pairs and 263 gates at the
+top. All twelve runs give equal digests::
+
+    filter_partition: PASS: 4 chains traced in filter_partition
+    scan enables not traced: jerboa_tfu
+    SAME    +test=workload_two +latency_min=8 +latency_max=8
+    SAME    +test=workload_two,rotate,zoom_out_tri +core_reset=4 +plain_replay=1 +latency_min=200 +latency_max=260 +seed=19
+    PORT COMPARE PASS
+
+=============================================  ==================================  ==========  ===========
+Verilator build                                Instances                           Wall time   Peak memory
+=============================================  ==================================  ==========  ===========
+sky130, both levels synthesized                45,292 + 45,771                     7 min 19 s  2.36 GB
+IHP, partition routed, top synthesized         293,306 (59,831 logic) + 101,302    6 min 24 s  3.38 GB
+=============================================  ==================================  ==========  ===========
+
+The builds ran with ``-j 2``, one after the other. The partition is one module instantiated four
+times, and 233,475 of its instances are fill, decap and diode cells. The twelve runs took 97.3 s on
+sky130 and 59.2 s on IHP (1.1 to 23.2 s and 0.9 to 10.8 s a run), and the whole target 2 min 55 s
+with its checks.
+
+To see the comparison fail on a routed netlist, we replaced the output buffer of ``res_data[0]`` in a
+copy of the partition's netlist with an inverter and ran the first three runs. The IHP bench failed
+and every run differed from the first window::
+
+    ihp        1.7 s  bench FAIL  PORT TRACE END cycle 4359 digest 8c5848dc5fe04d81 pixel cycles 1968
+    DIFFER  +test=workload_two +latency_min=8 +latency_max=8, first window: < PORT TRACE cycle 2048 ...
+    PORT COMPARE FAIL
+
+Still open
+~~~~~~~~~~
+
+- The top's routed netlist, and the scan trace at the top, wait for the top run now in progress.
+  The commands are ``make port-map`` and ``make port-compare`` with the defaults once
+  ``build/jerboa_tfu/6_final.v`` exists.
+- The IHP build of the whole routed design will also hold the top's fill cells. Its time and
+  memory have not been measured.
+- ``make port-compare-scan`` traces the netlists named by ``PORT_NETLIST_PARTITION`` and
+  ``PORT_NETLIST_TOP``, so a run that sets ``COMPARE_NETLISTS_ihp`` alone is traced on other
+  netlists than it simulates.
+
 Timing estimate
 ---------------
 
