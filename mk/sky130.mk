@@ -12,7 +12,7 @@ SKY130_SHARED := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common
 SKY130_PARTITION_RTL := $(SKY130_SHARED) $(sort $(wildcard rtl/partition/*.sv))
 SKY130_TOP_RTL := $(SKY130_SHARED) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: sky130-synth sky130-timing port-map port-map-test port-compare-scan port-compare port-compare-test
+.PHONY: sky130-synth sky130-timing port-map port-map-test port-sources port-compare-scan port-compare port-compare-test
 
 # SYNTHESIS
 SKY130_SYNTH = env DESIGN=$(1) OUT_DIR=$(SKY130_BUILD)/$(1) CELL_LIB=$(SKY130_CELL_LIB) CLOCK_PERIOD_NS=7.482 \
@@ -107,6 +107,37 @@ $(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb: $(COMPARE_MODELS_ihp) $(COMPARE_NETLISTS_
 	$(BENCH_VERILATOR) --Mdir $(@D) $(COMPARE_MODELS_ihp) $(COMPARE_NETLISTS_ihp) $(COMPARE_BENCH) \
 	  > $(COMPARE_DIR)/ihp/build.log 2>&1
 
+# KIT SOURCES
+# Both kits must synthesize the same RTL files but the wrappers, which sit in
+# rtl/ihp and rtl/sky130 under the same names and with the same ports. The IHP
+# list must also be the one in design.json, which the bench and sign-off read.
+# $(call kit_sources,level,IHP files,sky130 files)
+define kit_sources
+	@mkdir -p $(COMPARE_DIR)/sources
+	@printf '%s\n' $2 | sort -u > $(COMPARE_DIR)/sources/$1.ihp
+	@printf '%s\n' $3 | sort -u > $(COMPARE_DIR)/sources/$1.sky130
+	@echo "$1: IHP files against sky130 files"
+	@{ diff $(COMPARE_DIR)/sources/$1.ihp $(COMPARE_DIR)/sources/$1.sky130 || true; } | sed 's/^/  /'
+	@! grep -q '^rtl/sky130/' $(COMPARE_DIR)/sources/$1.ihp || { echo "FAIL: $1 reads a sky130 file on IHP"; exit 1; }
+	@! grep -q '^rtl/ihp/' $(COMPARE_DIR)/sources/$1.sky130 || { echo "FAIL: $1 reads an IHP file on sky130"; exit 1; }
+	@diff <(sed 's#^rtl/ihp/#rtl/KIT/#' $(COMPARE_DIR)/sources/$1.ihp | sort) \
+	  <(sed 's#^rtl/sky130/#rtl/KIT/#' $(COMPARE_DIR)/sources/$1.sky130 | sort) || \
+	  { echo "FAIL: $1 differs between the kits in more than the wrappers"; exit 1; }
+	@for wrapper in $$(sed -n 's#^rtl/ihp/##p' $(COMPARE_DIR)/sources/$1.ihp); do \
+	  diff <(sed -n '/^module/,/);/p' rtl/ihp/$$wrapper) <(sed -n '/^module/,/);/p' rtl/sky130/$$wrapper) > /dev/null || \
+	    { echo "FAIL: $$wrapper has other ports on sky130"; exit 1; }; \
+	done
+	@echo "$1: $$(grep -vc '^rtl/ihp/' $(COMPARE_DIR)/sources/$1.ihp) files shared, \
+	  $$(grep -c '^rtl/ihp/' $(COMPARE_DIR)/sources/$1.ihp) wrappers per kit with equal ports"
+endef
+
+port-sources:
+	$(call kit_sources,$(PARTITION),$(RTL_PARTITION),$(SKY130_PARTITION_RTL))
+	$(call kit_sources,$(TOP),$(RTL_TOP) $(RTL_BLACKBOX),$(SKY130_TOP_RTL) $(RTL_BLACKBOX))
+	@diff <(printf '%s\n' $(BENCH_RTL) | sort -u) $(COMPARE_DIR)/sources/$(TOP).ihp || \
+	  { echo "FAIL: design.json does not list the IHP files of both levels"; exit 1; }
+	@echo "design.json: the IHP files of both levels"
+
 # SCAN IN THE COMPARISON
 # Scan muxes pass their data input only because the bench ties scan_en low and
 # every scan flop's enable comes from scan_en through buffers, which the chain
@@ -134,7 +165,7 @@ port-compare-scan:
 
 # A run fails when its bench fails on either kit, when a kit prints no digest or
 # reports a clk edge out of step, or when the digests differ in any window.
-port-compare: port-compare-test port-compare-scan $(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb $(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb
+port-compare: port-compare-test port-sources port-compare-scan $(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb $(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb
 	@failed=0; \
 	while read -r arguments; do \
 	  [ -n "$$arguments" ] || continue; \

@@ -211,6 +211,18 @@ it. Scan is held off as follows:
 - ``test_mode`` is raised only in the test-mode reset runs, where it opens the clock gates and passes
   the reset pins through the synchronizers on both kits. ``scan_out`` is not compared.
 
+``make port-sources`` lists each level's RTL files for both kits from the make variables that feed
+the two syntheses and diffs the lists. It fails unless they differ only in the wrappers, each wrapper
+has the same ports on both kits, and design.json lists the IHP files of both levels.
+``make port-compare`` runs it first::
+
+    filter_partition: 8 files shared, 4 wrappers per kit with equal ports
+    jerboa_tfu: 16 files shared, 4 wrappers per kit with equal ports
+    design.json: the IHP files of both levels
+
+It failed, as it should, on a sky130 top list without ``skid_buffer.sv``, on a sky130 clock gate with
+a renamed port and on a design.json list of one file.
+
 Partition run
 ~~~~~~~~~~~~~
 
