@@ -42,6 +42,7 @@ $(SKY130_BUILD)/$(TOP)/reports/timing_typical.txt: sky130-synth
 	  NETLISTS="$(SKY130_BUILD)/$(PARTITION)/synth.v $(SKY130_BUILD)/$(TOP)/synth.v" \
 	  sta -no_init -exit -threads 1 flow/sky130/timing.tcl > $@ 2>&1
 	grep -E '^(SRAMS|wns|tns)' $@
+	@echo "estimates only: the sky130 SRAM has a typical view alone"
 
 sky130-timing: $(SKY130_BUILD)/$(TOP)/reports/timing_typical.txt
 

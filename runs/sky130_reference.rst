@@ -14,7 +14,7 @@ in progress), because the RTL changed while the first netlists were built:
 - ``make sky130-synth`` and ``make synth-partition synth-top`` for IHP.
 - ``make port-map`` (runs/port_map.rst).
 - ``make port-compare`` on the twelve runs of tb/runs.txt.
-- ``make sky130-timing`` (OpenSTA, typical corner, ideal clocks).
+- ``make sky130-timing`` (OpenSTA, typical corner, ideal clocks), which gives estimates only.
 
 Wrappers
 --------
@@ -27,7 +27,8 @@ staging read registers in fill_broadcast) is clocked through a gate that opens o
 after a read.
 
 Note that the model's 3 ns read delay after the falling edge only fits a period above 6 ns, so a
-gate-level bench of the sky130 netlist must not run faster than that.
+gate-level bench of the sky130 netlist must not run faster than that. Both delays are typical
+figures of a model that has no other corner, so the 6 ns bound is an estimate.
 
 Synthesis
 ---------
