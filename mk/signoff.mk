@@ -67,7 +67,7 @@ ci:
 # Both levels are rebuilt to GDS from the committed files, the sign-off command judges each level, and
 # the project's own checks run on the final netlists and layouts. Every step runs even after a failure,
 # and the count of failed steps decides the exit status.
-SIGNOFF_STEPS := partition-gds partition-views top-gds top-views signoff-filter_partition signoff-jerboa_tfu \
+SIGNOFF_STEPS := partition-gds top-gds views signoff-filter_partition signoff-jerboa_tfu \
   floorplan-check-final flat-timing scan-sim reset-sim measure port-compare checks-test
 
 # Each of the project's own checks, shown failing on its bad inputs.
