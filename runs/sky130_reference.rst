@@ -264,6 +264,23 @@ and every run differed from the first window::
     DIFFER  +test=workload_two +latency_min=8 +latency_max=8, first window: < PORT TRACE cycle 2048 ...
     PORT COMPARE FAIL
 
+Placed top
+~~~~~~~~~~
+
+The top run now in progress placed the same RTL (``3_place.odb``, scan stitched). We wrote its
+netlist with ``scripts/netlist/write_netlist.tcl`` into a folder of our own and ran both results on it
+with the partition's routed netlist, which also traced the top's scan enables::
+
+    make port-compare PORT_NETLIST_TOP=build/placed/jerboa_tfu.v
+    jerboa_tfu: PASS: 20 chains traced in jerboa_tfu
+    scan enables not traced: none
+    PORT COMPARE PASS
+
+``scripts/port_map.py`` passed on the placed top with 263 gates and 4 staging pairs. The placed top
+holds 69,860 instances against 101,302 in synthesis, since placement removes the mapping buffers.
+The IHP build took about 5.5 min and the whole target 8 min 51 s, with 3.22 GB at most. The runs took
+106.3 s on sky130 and 71.0 s on IHP. Each run ends with the same digest as in the partition run.
+
 Still open
 ~~~~~~~~~~
 
