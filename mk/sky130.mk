@@ -50,8 +50,8 @@ sky130-timing: $(SKY130_BUILD)/$(TOP)/reports/timing_typical.txt
 # Every SRAM and clock gate of the sky130 netlists is paired with its IHP
 # counterpart through the wrapper instance that holds it. Both port results
 # read the routed IHP netlists unless these name others (a synthesized
-# netlist, or a build folder of its own). They are never prerequisites, so
-# neither result starts the flow, and a missing netlist fails.
+# netlist, or a build folder of its own). No rule builds them, so neither
+# result starts the flow, and a missing netlist fails.
 PORT_NETLIST_PARTITION ?= $(PARTITION_DIR)/6_final.v
 PORT_NETLIST_TOP ?= $(TOP_DIR)/6_final.v
 
@@ -95,7 +95,8 @@ $(COMPARE_DIR)/sky130/sram_model.v: $(SKY130_SRAM_MODEL)
 	grep -q 'parameter VERBOSE = 0 ;' $@
 
 # Rewritten only when the list of netlists changes, so that a build follows a
-# switch to older netlists as well.
+# switch to older netlists as well. A Verilator build whose C++ has not changed
+# can leave the binary older than its inputs, so the rules touch it.
 $(COMPARE_DIR)/%/netlists.txt: FORCE
 	@mkdir -p $(@D)
 	@echo '$(COMPARE_NETLISTS_$*)' | cmp -s - $@ || echo '$(COMPARE_NETLISTS_$*)' > $@
@@ -103,10 +104,12 @@ $(COMPARE_DIR)/%/netlists.txt: FORCE
 $(COMPARE_DIR)/sky130/obj/Vjerboa_tfu_tb: $(COMPARE_MODELS_sky130) $(COMPARE_NETLISTS_sky130) $(COMPARE_BENCH) $(COMPARE_DIR)/sky130/netlists.txt
 	$(BENCH_VERILATOR) --Mdir $(@D) $(COMPARE_MODELS_sky130) $(COMPARE_NETLISTS_sky130) $(COMPARE_BENCH) \
 	  > $(COMPARE_DIR)/sky130/build.log 2>&1
+	touch $@
 
 $(COMPARE_DIR)/ihp/obj/Vjerboa_tfu_tb: $(COMPARE_MODELS_ihp) $(COMPARE_NETLISTS_ihp) $(COMPARE_BENCH) $(COMPARE_DIR)/ihp/netlists.txt
 	$(BENCH_VERILATOR) --Mdir $(@D) $(COMPARE_MODELS_ihp) $(COMPARE_NETLISTS_ihp) $(COMPARE_BENCH) \
 	  > $(COMPARE_DIR)/ihp/build.log 2>&1
+	touch $@
 
 # KIT SOURCES
 # Both kits must synthesize the same RTL files but the wrappers, which sit in

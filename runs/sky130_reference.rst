@@ -287,8 +287,10 @@ Still open
 - The top's routed netlist, and the scan trace at the top, wait for the top run now in progress.
   The commands are ``make port-map`` and ``make port-compare`` with the defaults once
   ``build/jerboa_tfu/6_final.v`` exists.
-- The IHP build of the whole routed design will also hold the top's fill cells. Its time and
-  memory have not been measured.
+- The IHP build of the whole routed design will also hold the top's fill cells. We added 500,000
+  ``sg13g2_fill_2`` instances to a copy of the placed top and built it: 5 min 56 s and 3.82 GB,
+  against 5 min 33 s and 3.22 GB without them, and the first run gave the same digest. The top's
+  real fill count is not known yet.
 - ``make port-compare-scan`` traces the netlists named by ``PORT_NETLIST_PARTITION`` and
   ``PORT_NETLIST_TOP``, so a run that sets ``COMPARE_NETLISTS_ihp`` alone is traced on other
   netlists than it simulates.
