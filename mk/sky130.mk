@@ -56,9 +56,7 @@ PORT_NETLIST_PARTITION ?= $(PARTITION_DIR)/6_final.v
 PORT_NETLIST_TOP ?= $(TOP_DIR)/6_final.v
 
 port-map: sky130-synth
-	@for netlist in $(PORT_NETLIST_PARTITION) $(PORT_NETLIST_TOP); do \
-	  test -s $$netlist || { echo "FAIL: $$netlist is missing"; exit 1; }; \
-	done
+	$(call netsim_require,$(PORT_NETLIST_PARTITION) $(PORT_NETLIST_TOP))
 	scripts/port_map.py --output runs/port_map.rst \
 	  --level $(PARTITION) $(SKY130_BUILD)/$(PARTITION)/synth.v $(PORT_NETLIST_PARTITION) \
 	  --level $(TOP) $(SKY130_BUILD)/$(TOP)/synth.v $(PORT_NETLIST_TOP)
@@ -161,6 +159,7 @@ compare_scan = $(NETSIM_SCRIPT)/scan_chains.py $(NETSIM_LIBERTY_ARGS) --top $1 \
   echo "$1: $$(tail -1 $(COMPARE_DIR)/ihp/chains.$1.log)";
 
 port-compare-scan:
+	$(call netsim_require,$(PORT_NETLIST_PARTITION) $(PORT_NETLIST_TOP) $(COMPARE_NETLISTS_ihp))
 	@grep -qE '^\s*\.scan_en\s*\(1.b0\)' tb/jerboa_tfu_tb.sv || { echo "FAIL: the bench does not tie scan_en low"; exit 1; }
 	@echo "bench: scan_en tied low"
 	@mkdir -p $(COMPARE_DIR)/ihp
