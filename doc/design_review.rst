@@ -123,7 +123,7 @@ Second review
      - An asynchronous reset of one domain changes values that the other domain samples, untimed.
      - high
      - Cross-domain registers take a timed synchronous reset. Minimum reset lengths of 8 ``clk`` and 4 ``axi_clk`` cycles.
-     - ``+core_reset=4``, ``+axi_reset=4`` and ``+joint_reset=1`` runs, at minimum length from a random start and in each cycle of a register transfer, sign-off clock-domain crossing check (not yet run)
+     - ``+core_reset=4``, ``+axi_reset=4`` and ``+joint_reset=1`` runs, at minimum length from a random start and in each cycle of a register transfer, sign-off clock-domain crossing check (passed in top 9's whole run)
      - fixed
 
 Protocol model

@@ -195,7 +195,7 @@ The reset value is the value while the port's own domain is in reset.
      -
      - Chains 4k to 4k+3 run through partition k (NW 0, NE 1, SW 2, SE 3), chains 16 to 19 are the top's own
 
-The AXI4-Lite port has no PROT signals. ``desc_ready`` and ``fill_ready`` are driven straight from registers. The parameter ``REORDER_DEPTH`` (2 to 8, default 4) changes no port and no behaviour seen at the ports other than area.
+The AXI4-Lite port has no PROT signals. ``desc_ready`` and ``fill_ready`` are driven straight from registers. The parameter ``REORDER_DEPTH`` (2 to 8, default 2) changes no port and no behaviour seen at the ports other than area.
 
 Partition ports
 ---------------
@@ -406,7 +406,7 @@ DESCRIPTOR_COUNT     31:0    ``count``           Counts 1 per accepted descripto
 TILE_COUNT           31:0    ``count``           Counts 1 per accepted request, wraps. A write loads it.
 ===================  ======  ==================  ============================================================
 
-LEVEL, WIDTH and HEIGHT reach the core only through its shadow copy. The shadow is reset by ``rst_n`` to 0, 1920 and 1080 and loads from the registers only when a ``frame_start`` descriptor is at the dealer and the block is drained. The counters and STATUS live in the ``clk`` domain and are read over a timed path, so a read returns all 32 bits from one ``clk`` cycle. Each counter is kept as two 16-bit halves with a registered carry, and a read still returns the exact 32-bit count.
+LEVEL, WIDTH and HEIGHT reach the core only through its shadow copy. The shadow is reset by ``rst_n`` to 0, 1920 and 1080 and loads from the registers only when a ``frame_start`` descriptor is at the dealer and the block is drained. The counters and STATUS live in the ``clk`` domain and are read over a timed path, so a read returns all 32 bits from one ``clk`` cycle. Each counter carries byte by byte from registered flags, and a read still returns the exact 32-bit count.
 
 Reset behaviour at the ports
 ----------------------------

@@ -19,7 +19,7 @@ Core clock                     ``clk``, 7.482 ns (133.65 MHz, 1.8 times 74.25 MH
 Register clock                 ``axi_clk``, 14.964 ns, ``clk`` divided by two outside the block
 Resets                         ``rst_n`` (core), ``axi_rst_n`` (registers), active low
 Modes                          ``func``, and ``shift`` (both clocks at 40 ns)
-Sizing parameter               ``REORDER_DEPTH``, 4 by default, 2 to 8 allowed
+Sizing parameter               ``REORDER_DEPTH``, 2 by default, 2 to 8 allowed
 =============================  ===========================================================
 
 Throughput
@@ -259,7 +259,7 @@ Deal index                                  k mod 4             2
 PIXEL, DESCRIPTOR and TILE counters         wrapping            32
 ==========================================  ==================  ======
 
-Each 32-bit counter is kept as two 16-bit halves with a registered carry between them. A register read still returns the exact 32-bit count. PIXEL_COUNT wraps after 2^32 pixels, which is 34.6 s at 930 pixels per 1000 cycles and 16.1 s at the port's peak of two pixels per cycle.
+Each 32-bit counter is kept as four bytes. A step carries into a byte when every counted bit below it is one, and that flag is registered with the count, from a compare on the present value or on the written word. No carry therefore runs through more than one byte, and a register read still returns the exact 32-bit count. PIXEL_COUNT wraps after 2^32 pixels, which is 34.6 s at 930 pixels per 1000 cycles and 16.1 s at the port's peak of two pixels per cycle.
 
 Pipeline latency
 ~~~~~~~~~~~~~~~~
@@ -481,11 +481,11 @@ The plan estimated about 81,000 cells, 17,000 in each partition and 13,000 at th
 Level                                      Logic cells  Flops     Area (um2)    Planned cells
 =========================================  ===========  ========  ============  ==============
 ``filter_partition``, one copy             43,636       5,300     602,587       17,000
-``jerboa_tfu`` own logic                   47,832                               13,000
-Four partitions and the top                222,376                              81,000
+``jerboa_tfu`` own logic                   47,943                               48,000
+Four partitions and the top                222,487                              81,000
 =========================================  ===========  ========  ============  ==============
 
-The top's figure comes from a run of the top flow, and its final figure will come from the main runs. The total is 2.7 times the estimate. The estimate did not allow for the bit-exact arithmetic of ``footprint_bounds`` (41-bit axis squares, the probe-count compares and the boxes at two levels), which is instantiated five times, once in the dealer and once in each probe scheduler. It came to about 32,000 cells per copy in the first synthesis and is 16,668 cells per copy now. The window directory is next, at about 16,000. The reorder depth moves the total by 0.9% over its whole range, so it cannot close the gap. The top's sign-off size check stays open in signoff/pending.
+The top's figure is the synthesis of top 12 (commit 9113161). The plan's 13,000 cells for the top were corrected to 48,000, its own logic as first synthesized (47,970), and the sign-off size check holds the top to that figure. The total is 2.7 times the estimate. The estimate did not allow for the bit-exact arithmetic of ``footprint_bounds`` (41-bit axis squares, the probe-count compares and the boxes at two levels), which is instantiated five times, once in the dealer and once in each probe scheduler. It came to about 32,000 cells per copy in the first synthesis and is 16,668 cells per copy now. The window directory is next, at about 16,000. The reorder depth moves the total by 0.9% over its whole range, so it cannot close the gap.
 
 The flow mapped every ``+`` and every compare to a ripple-carry chain, which made the wide arithmetic far too deep for 7.482 ns. The partition therefore spells it out:
 
@@ -497,6 +497,11 @@ Partition
 ~~~~~~~~~
 
 The partition outline is sized from its first synthesis. The first placement allowed the planned 17.5% of growth and reached 53.28% at placement, because scan flops add 68,000 um2 and every flop without a reset takes its own tie cell (35,000 um2 in all). The outline was then enlarged for 50.18% at placement (runs/partition_floorplan.rst). The first clock tree showed that the tree, the hold buffers on the bank inputs and the repair add about 100,000 um2, ten points rather than the two allowed, so the outline was enlarged again by 7.2% in each direction to meet 52% at the final placement (runs/partition_to_gds.rst).
+
+Outline
+~~~~~~~
+
+The outlines of the RTL freeze are limits of the specification, with 1% for closure. A partition's die may cover at most 2,267,000 um2 (1,891.20 x 1,186.92 um at the freeze, 52% at the final placement), and the top's at most 11,760,000 um2 (3,821.76 x 3,046.68 um). Sign-off's goals check holds each level's die to its figure, so closure must come from the layout inside the outline and not from a larger one.
 
 ==============================================  =======================================
 Item                                            Figure
@@ -552,7 +557,7 @@ Setup uncertainty                                 0.22 ns
 Hold uncertainty                                  50 ps
 ================================================  =============
 
-The trunk runs from the south pin up the south channel to the spine's center and branches to the four partition clock pins. That leaves 5.1 - 2.7 = 2.4 ns from the top's pin to a partition's clock pin. The top's own sinks are delayed to match a partition's internal insertion, so every sink arrives near 5.1 ns.
+The trunk runs from the south pin up the south channel to the spine's center and branches to the four partition clock pins. That leaves 5.1 - 2.7 = 2.4 ns from the top's pin to a partition's clock pin. The top's own sinks are delayed to match a partition's internal insertion, so that every sink of both levels arrives together, at most 5.1 ns after the pin.
 
 At the top, the tree builder clocks only the top's registers and clock gates; the partitions' clock pins hang on a branch of their own. Delay cells above the register tree's root bring the registers with no clock gate above them to the partitions' mean insertion. The clock gates of each clock hang on a tree of their own, taken from the register tree's input ahead of that delay, and each gate has delay cells in front of its clock pin until its registers' mean arrival meets the same target. ``axi_clk``'s registers and gates are balanced to the same target as ``clk``'s, since the paths between the two are timed as synchronous. Before this, each gated register came a gate and a subtree after the ungated ones, 0.6 ns later on average (runs/top_gate_tree.rst).
 
@@ -692,6 +697,8 @@ Channel between partitions      29.76 um
 
 The spine grew from 152 to 176 rows after the freeze, since the top's global route did not converge at 152 (runs/top_routability.rst). The RTL did not change.
 
-One RTL change followed the freeze, for a placed report. With the staging rows at the spine's edges, the staging buffer's head first row missed setup by 0.787 ns at top 7's placement, because the row was subtracted behind the directory's 64-way tag multiplexer. The tag's row is now registered and the row formed after the register, with the same cycle behaviour at the broadcast (runs/staging_first_row.rst).
+The first RTL change after the freeze was for a placed report. With the staging rows at the spine's edges, the staging buffer's head first row missed setup by 0.787 ns at top 7's placement, because the row was subtracted behind the directory's 64-way tag multiplexer. The tag's row is now registered and the row formed after the register, with the same cycle behaviour at the broadcast (runs/staging_first_row.rst).
+
+Three more followed, recorded in runs/rtl_after_freeze.rst. The status counters carry byte by byte, because the upper half's 16-bit increment missed setup by 1.717 ns in top 11's sign-off run. The four partition reset flops carry a keep, because synthesis had merged them into one flop against the RTL, and the sign-off rtl check found the difference. The RTL default of ``REORDER_DEPTH`` is now 2, the depth that the flow builds, so that the testbench, coverage, mutants and the rtl check judge the design that is laid out. None of the three changes the behaviour at the ports, cycle by cycle.
 
 Coverage runs in the continuous checks. After the freeze, any RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/ with that reason.

@@ -164,26 +164,35 @@ pictures: $(PARTITION_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 # CLOCK TREE, ROUTING, ECO AND GDS
 # The same stages serve both levels. Each reads the database of the stage
 # before it and reruns when that database, the constraints or the scripts change.
-# The partition's ECO stage repairs the routed layout on its extracted wires
-# and routes it again, and its final stage reads the result. The top's final
-# stage reads its detailed route.
+# The ECO stage repairs the routed layout of each level on its extracted
+# wires, with the level's own repairs, and routes again only what it touched.
+# A stage reads its level's settings and, where the level has one, its own
+# file for the stage.
 STAGE_INPUTS_eco := flow/parasitics.tcl
 STAGE_INPUTS_final := flow/parasitics.tcl
+LEVEL_FILE_clock := clock_tree.tcl
+LEVEL_FILE_route_global := diodes.tcl
+LEVEL_FILE_eco := eco.tcl
 
 define later_stage
 $$(BUILD)/$(1)/$(2).stamp: $$(BUILD)/$(1)/$(3).odb FORCE
-	$$(call stamp,$$< $$($(4)) $$(VIEWS) $$(FLOW_LIBRARY) flow/$(5).tcl $$(STAGE_INPUTS_$(5)) $$(wildcard flow/$(1)/*.tcl))
+	$$(call stamp,$$< $$($(4)) $$(VIEWS) $$(FLOW_LIBRARY) flow/$(5).tcl $$(STAGE_INPUTS_$(5)) flow/$(1)/setup.tcl \
+	  $$(wildcard $$(addprefix flow/$(1)/,$$(LEVEL_FILE_$(5)))))
 
 $$(BUILD)/$(1)/$(2).odb: $$(BUILD)/$(1)/$(2).stamp
+	$$(call STAGE_FIRST_$(5),$(1),$$($(4)),$$(BUILD)/$(1)/$(3).odb)
 	$$(call OPENROAD,$(1),$$($(4)),flow/$(5).tcl,$(2),INPUT_DB=$$(BUILD)/$(1)/$(3).odb)
 endef
+
+# The ECO reads the routed layout's extraction, made in a session before it.
+STAGE_FIRST_eco = $(call OPENROAD,$1,$2,flow/eco.tcl,5_3_extract,ECO_EXTRACTION=1)
 
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),4_cts,3_place,$(level)_SDC,clock)))
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_1_grt,4_cts,$(level)_SDC,route_global)))
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_2_route,5_1_grt,$(level)_SDC,route_detail)))
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_3_eco,5_2_route,$(level)_SDC,eco)))
 FINAL_INPUT_PARTITION := 5_3_eco
-FINAL_INPUT_TOP := 5_2_route
+FINAL_INPUT_TOP := 5_3_eco
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),6_final,$(FINAL_INPUT_$(level)),$(level)_SDC,final)))
 
 PARTITION_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds

@@ -51,6 +51,7 @@ set route_setup_margin 0.15
 set route_slew_margin 10
 set route_cap_margin 10
 set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05}   ;# Metal5 overflowed by one track in the bank pin channel at 0.1
 set route_congestion_iterations 100
 set route_congestion_args {}

@@ -123,5 +123,6 @@ set route_setup_margin 0.15
 set route_slew_margin 10
 set route_cap_margin 10
 set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -188,6 +188,24 @@ proc arrivals {pin transition} {
   return [dict filter $found script {clock times} { expr {[dict size $times] == 2} }]
 }
 
+# The last clock gate on a sink's clock path, or none, for the table of
+# insertion by sink group.
+proc gate_above {pin transition} {
+  set gate none
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator $transition max]
+  if {[$paths has_next]} {
+    foreach step [[$paths next] pins] {
+      set cell [get_cells -quiet -of_objects $step]
+      if {$cell ne "" && [string match *lgcp* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        set gate [get_full_name $cell]
+      }
+    }
+  }
+  $paths finish
+  return $gate
+}
+
 proc active_edge {pin} {
   set vertex [lindex [$pin vertices] 0]
   set edges [$vertex out_edge_iterator]
@@ -225,12 +243,16 @@ set file [open $report a]
 set unclocked 0
 foreach {pins counted} [list $registers 1 $memory_pins 0] {
   foreach pin $pins {
-    set found [arrivals $pin [active_edge $pin]]
+    set edge [active_edge $pin]
+    set found [arrivals $pin $edge]
     if {![dict size $found]} {
       incr unclocked $counted
     }
     dict for {clock times} $found {
       puts $file "sink $clock [ns [dict get $times min]] [ns [dict get $times max]] [get_full_name $pin]"
+    }
+    if {[dict size $found]} {
+      puts $file "gate [gate_above $pin $edge] [get_full_name $pin]"
     }
   }
 }

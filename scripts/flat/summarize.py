@@ -38,6 +38,7 @@ PATTERNS = {
     ],
     "sinks": [
         ("sink", rf"sink (\S+) {NUMBER} {NUMBER} (.+)"),
+        ("gate", r"gate (\S+) (.+)"),
         ("unclocked", r"unclocked registers (\d+)"),
         ("root", rf"root (\S+) (\S+) {NUMBER} {NUMBER} (.+)"),
         ("entry", rf"entry (\S+) (\S+) {NUMBER} {NUMBER} (.+)"),
@@ -240,6 +241,26 @@ def judge(session, instances, limits, path_count):
     if not any(name.startswith("insertion partitions") for _, name, _ in session.items):
         session.item(False, "insertion partitions", "no clock reaches a partition sink through its clock pin")
 
+    # INSERTION BY SINK GROUP
+    # Partition sinks by instance, memory clock pins, and the top's registers
+    # by clock, by unit and by whether a clock gate lies above them.
+    gates = {pin: gate for gate, pin in sinks.get("gate", [])}
+    groups = {}
+    for clock, times in arrivals.items():
+        for time, pin in times:
+            owner = next((name for name in instances if pin.startswith(name + "/")), None)
+            if owner:
+                group = f"{owner} {clock}"
+            elif pin.endswith("/A_CLK") or pin.endswith("/B_CLK"):
+                group = f"staging macros {clock}"
+            else:
+                unit = pin.split("/")[0].split(".")[0] if "." in pin.split("/")[0] else "top level"
+                kind = "ungated" if gates.get(pin, "none") == "none" else "gated"
+                group = f"{unit} {kind} {clock}"
+            groups.setdefault(group, []).append(time)
+    session.figures["groups"] = {group: (min(times), sum(times) / len(times), max(times), len(times))
+                                 for group, times in groups.items()}
+
     for clock, times in sorted(arrivals.items()):
         latest, latest_pin = max(times)
         earliest, earliest_pin = min(times)
@@ -299,6 +320,22 @@ def main():
                     worst[name] = (value, session.label)
     for name, (value, label) in sorted(worst.items()):
         lines.append(f"worst {name}: {value:.3f} ns in {label}")
+
+    # Insertion by sink group, one column of min / mean / max for each corner of each mode
+    for mode in arguments.modes:
+        columns = [session for session in sessions if session.mode == mode and "groups" in session.figures]
+        if not columns:
+            continue
+        names = sorted({group for session in columns for group in session.figures["groups"]})
+        lines.append("")
+        lines.append(f"insertion by sink group, {mode} mode, ns (min / mean / max, sinks)")
+        lines.append(f"{'group':<40}" + "".join(f"{session.corner:>26}" for session in columns))
+        for group in names:
+            cells = []
+            for session in columns:
+                entry = session.figures["groups"].get(group)
+                cells.append(f"{entry[0]:.3f} / {entry[1]:.3f} / {entry[2]:.3f} {entry[3]:>5}" if entry else "-")
+            lines.append(f"{group:<40}" + "".join(f"{cell:>26}" for cell in cells))
 
     failed = any(verdict == "FAIL" for session in sessions for verdict, _, _ in session.items)
     lines.append("")
