@@ -196,8 +196,9 @@ proc gate_above {pin transition} {
   set paths [$vertex path_iterator $transition max]
   if {[$paths has_next]} {
     foreach step [[$paths next] pins] {
+      # A port's pin gives every cell on its net, an instance's pin its own.
       set cell [get_cells -quiet -of_objects $step]
-      if {$cell ne "" && [string match *lgcp* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      if {[llength $cell] == 1 && [string match *lgcp* [get_property $cell ref_name]]} {
         set gate [get_full_name $cell]
       }
     }

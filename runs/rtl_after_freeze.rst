@@ -1,0 +1,70 @@
+RTL changes after the freeze
+============================
+
+Three RTL changes followed top 11's sign-off run (commit 9113161). Each has a
+report or a finding behind it, and none changes the behaviour at the ports.
+The testbench passes all twelve runs on the new RTL (``make bench``), with the
+same rate figures as before: 951.4 pixels per 1000 cycles at two probes, 500.2
+at four, 999.2 on the copy, 223.6 on the rotation and 497.4 on the zoom-out.
+``signoff run --only lock,design,bench,coverage,mutants`` passes at the top.
+
+Status counters
+---------------
+
+Top 11's sign-off slack check failed at the slow corner on the register
+file's descriptor counter (extracted, top 11's final stage)::
+
+    u_register_file.counter_value[48]$_SDFFE_PN0P_/CLK    4.293
+    ...                                                  (21 cells of ripple carry)
+    u_register_file.counter_value[63]$_SDFFE_PN0P_/D     12.827
+    clock network delay (propagated)                     3.895
+    slack (VIOLATED)                                     -1.717
+
+Each counter was kept as two 16-bit halves with a registered carry between
+them, so the upper half's increment still ran through 16 bits, and its capture
+clock arrived 0.4 ns before its launch clock. The counters now carry byte by
+byte. A step carries into byte k when every counted bit below it is one, and
+that flag is registered with the count, from a compare on the present value
+(all ones but the lowest counted bit) or, on a write, on the written word. No
+carry runs through more than eight bits. The testbench's ``wrap`` run writes
+values just below the 32-bit wrap and checks every counter after traffic,
+which covers the carries into all three upper bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst path into the counters, slow corner
+     - slack
+   * - top 11, final (extracted)
+     - ``counter_value[48]`` to ``counter_value[63]``, 16-bit increment
+     - -1.717 ns
+   * - top 12, global route (estimated)
+     - ``counter_write_seen[1]`` to ``counter_value[63]``, the write load
+     - +0.891 ns
+
+Top 12's figure is from the global route, read with the flow's own settings
+(``report_checks -to u_register_file.counter_value*/D`` on 5_1_grt.odb); its
+extracted figure comes with its sign-off run.
+
+Partition reset flops
+---------------------
+
+Top 11's rtl check found 717 of 8,541 registers unmatched or different from
+the RTL. Among them, the four ``partition_reset_q`` flops, one per partition
+and meant to sit at each partition's ``rst_n`` pin, were one flop in the
+netlist: Yosys merges registers with equal inputs. Their ``always_ff`` blocks
+now carry ``(* keep *)``, which read_slang hands to the flops and which keeps
+them apart through mapping. On a four-flop test module, Yosys
+kept one flop with the keep on the variable and four with it on the
+``always_ff`` blocks. The rest of the rtl check's list was not
+traced here; top 12's sign-off run gives the new count.
+
+Reorder depth
+-------------
+
+The RTL's default ``REORDER_DEPTH`` was 4, and the flow synthesized with 2
+through a define. The testbench, coverage, mutants and the rtl check, which
+read the RTL's default, therefore judged a different design from the one laid
+out. The default is now 2, the depth the flow builds. The depth runs keep
+their own builds: ``make bench-depth2`` and ``make bench-depth8``.
