@@ -8,7 +8,8 @@ source flow/$::env(DESIGN)/setup.tcl
 set_thread_count $::env(THREADS)
 
 read_views
-read_db $build/5_2_route.odb
+set stage $::env(STAGE)
+read_db $::env(INPUT_DB)
 
 # EXTRACTION
 # The extractor drops the router's minimum-area patches from the wires it
@@ -17,7 +18,7 @@ read_db $build/5_2_route.odb
 if {[info exists ::env(ECO_EXTRACTION)]} {
   define_process_corner -ext_model_index 0 typical
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $build/5_3_eco_before.spef
+  write_spef $build/${stage}_before.spef
   exit
 }
 set ::clock_tree_built 1
@@ -30,10 +31,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # after global routing cannot see them. This stage times the routed layout
 # on its own extraction, scaled as sign-off scales it, makes the level's own
 # repairs (flow/LEVEL/eco.tcl), and routes again only the nets whose pins
-# the repairs touched.
-read_corner_spefs $build/5_3_eco_before.spef
-report_stage_timing $build/reports/5_3_eco_before.txt
-report_check_types -max_slew -max_capacitance -violators >> $build/reports/5_3_eco_before.txt
+# the repairs touched. The new routes of those nets can again miss, so the
+# stage runs twice, the second time on the first one's layout.
+read_corner_spefs $build/${stage}_before.spef
+report_stage_timing $build/reports/${stage}_before.txt
+report_check_types -max_slew -max_capacitance -violators >> $build/reports/${stage}_before.txt
 
 # The signature of a net: each pin with its cell, place and orientation.
 proc net_signatures {} {
@@ -121,23 +123,23 @@ foreach name [dict keys $rerouted] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_3_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${stage}_congestion.rpt
 
 # Every net keeps the guides of the first route, so that the router can rip
 # up a kept wire where a new one needs its track. Without them it left 122
 # shorts against kept wires unmended.
-set route_args [list -output_drc $build/reports/5_3_route_drc.rpt -save_guide_updates -verbose 1]
+set route_args [list -output_drc $build/reports/${stage}_route_drc.rpt -save_guide_updates -verbose 1]
 detailed_route {*}$route_args {*}$route_round_args
 
 # ANTENNAS
 set round 1
-while {[check_antennas -report_file $build/reports/5_3_antenna_$round.txt] && $round <= 3} {
+while {[check_antennas -report_file $build/reports/${stage}_antenna_$round.txt] && $round <= 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 20 {*}$route_congestion_args
   detailed_route {*}$route_args {*}$route_round_args
   incr round
 }
-check_antennas -report_file $build/reports/5_3_antenna.txt
+check_antennas -report_file $build/reports/${stage}_antenna.txt
 filler_placement $fill_cells
 global_connect
 check_placement
-write_db $build/5_3_eco.odb
+write_db $build/$stage.odb

@@ -180,20 +180,19 @@ $$(BUILD)/$(1)/$(2).stamp: $$(BUILD)/$(1)/$(3).odb FORCE
 	  $$(wildcard $$(addprefix flow/$(1)/,$$(LEVEL_FILE_$(5)))))
 
 $$(BUILD)/$(1)/$(2).odb: $$(BUILD)/$(1)/$(2).stamp
-	$$(call STAGE_FIRST_$(5),$(1),$$($(4)),$$(BUILD)/$(1)/$(3).odb)
-	$$(call OPENROAD,$(1),$$($(4)),flow/$(5).tcl,$(2),INPUT_DB=$$(BUILD)/$(1)/$(3).odb)
+	$$(call STAGE_FIRST_$(5),$(1),$$($(4)),$$(BUILD)/$(1)/$(3).odb,$(2))
+	$$(call OPENROAD,$(1),$$($(4)),flow/$(5).tcl,$(2),INPUT_DB=$$(BUILD)/$(1)/$(3).odb STAGE=$(2))
 endef
 
-# The ECO reads the routed layout's extraction, made in a session before it.
-STAGE_FIRST_eco = $(call OPENROAD,$1,$2,flow/eco.tcl,5_3_extract,ECO_EXTRACTION=1)
+# An ECO round reads the layout's extraction, made in a session before it.
+STAGE_FIRST_eco = $(call OPENROAD,$1,$2,flow/eco.tcl,$4_extract,INPUT_DB=$3 STAGE=$4 ECO_EXTRACTION=1)
 
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),4_cts,3_place,$(level)_SDC,clock)))
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_1_grt,4_cts,$(level)_SDC,route_global)))
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_2_route,5_1_grt,$(level)_SDC,route_detail)))
 $(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_3_eco,5_2_route,$(level)_SDC,eco)))
-FINAL_INPUT_PARTITION := 5_3_eco
-FINAL_INPUT_TOP := 5_3_eco
-$(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),6_final,$(FINAL_INPUT_$(level)),$(level)_SDC,final)))
+$(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),5_4_eco,5_3_eco,$(level)_SDC,eco)))
+$(foreach level,PARTITION TOP,$(eval $(call later_stage,$($(level)),6_final,5_4_eco,$(level)_SDC,final)))
 
 PARTITION_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 TOP_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(PARTITION_DIR)/6_final.gds
@@ -217,11 +216,11 @@ $(eval $(call gds_rule,$(TOP),$(TOP_LEFS),$(TOP_GDS)))
 .PHONY: partition-cts partition-route partition-eco partition-final partition-gds top-cts top-route top-eco top-final top-gds
 partition-cts: $(PARTITION_DIR)/4_cts.odb
 partition-route: $(PARTITION_DIR)/5_2_route.odb
-partition-eco: $(PARTITION_DIR)/5_3_eco.odb
+partition-eco: $(PARTITION_DIR)/5_4_eco.odb
 partition-final: $(PARTITION_DIR)/6_final.odb
 partition-gds: $(PARTITION_DIR)/6_final.gds
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_2_route.odb
-top-eco: $(TOP_DIR)/5_3_eco.odb
+top-eco: $(TOP_DIR)/5_4_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
