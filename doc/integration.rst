@@ -455,7 +455,7 @@ There is no capture mode. A capture at the shift rate runs with ``scan_en`` low 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout (``make partition-gds partition-views`` and ``make top-gds top-views``, all part of ``make signoff``). Each is delivered for ``filter_partition`` and for ``jerboa_tfu``, under build/LEVEL/.
+``make views`` (part of ``make signoff``) builds every view from a clean checkout and copies each level's views into build/views/LEVEL/, for ``filter_partition`` and for ``jerboa_tfu``. It fails when a view is missing or empty, or when a view that the flow writes is older than the level's final database.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +475,7 @@ The Makefile builds every view from a clean checkout (``make partition-gds parti
      - OpenROAD's timing model, a path-based abstract at one corner each (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C), each written by an OpenROAD run of its own because with several corners loaded the fast view gets the slow clock-to-output. It models the ``func`` mode only, with the clock port's driving cell left out and zero source latency. The insertion appears as the clock pins' minimum and maximum clock tree path. It has no power data and no supply pin groups (``VDD`` and ``VSS`` are plain inputs), no slew or load limits on its pins, and no arcs for ``scan_en`` and ``test_mode``. The top's view reads the partitions through their own views, so its arcs through a partition rest on an abstract.
    * - Netlist
      - ``6_final.v``, ``6_final_power.v``
-     - The top's netlist names ``filter_partition`` as a cell, so the partition's netlist must be read with it. ``6_final_power.v`` adds the supply connections. Both include filler cells and antenna diodes.
+     - The top's netlist names ``filter_partition`` as a cell, so the partition's netlist must be read with it. Neither has supply pins; ``6_final_power.v`` in the build folder adds the supply connections but is not among the copied views. Both include filler cells and antenna diodes.
    * - SPEF
      - ``6_final.spef``, ``6_final_slow.spef``, ``6_final_typ.spef``, ``6_final_fast.spef``
      - One extraction with the kit's rules. The corner files scale only its capacitance (1.12 at slow, 0.88 at fast), not its resistance. The ``signoff`` runs extract each corner on their own (build/signoff/LEVEL/parasitics/), and flat timing reads those. The top's SPEF stops at the partitions' pins.
@@ -491,7 +491,7 @@ Timing figures that rest on an abstract, or on the sky130 typical-only SRAM mode
 Port map
 --------
 
-runs/port_map.rst pairs every memory and clock-gate instance of the sky130 reference netlist with its IHP counterpart. It is written by scripts/port_map.py (``make port-map``) from each level's synthesized netlists on both kits, and says so in its first line. The script takes every leaf instance of an SRAM or clock-gate cell of either kit (``sky130_sram_*``, ``sky130_fd_sc_hd__sdlclkp_*``, ``RM_IHPSG13_*``, ``sg13g2_slgcp_*`` and their variants without a test enable), finds the wrapper that holds it from the synthesis source attribute, and pairs the two kits through the wrapper's instance in the core RTL. It fails and writes no map when a cell sits outside a wrapper, a wrapper instance exists on one kit only or is a different wrapper on the other, or a wrapper holds other cells than expected.
+runs/port_map.rst pairs every memory and clock-gate instance of the sky130 reference netlist with its IHP counterpart in the routed netlist. It is written by scripts/port_map.py (``make port-map``) from the sky130 synthesized netlists and, by default, the IHP routed netlists of both levels (``PORT_NETLIST_PARTITION`` and ``PORT_NETLIST_TOP`` choose others), and says so in its first line. The script takes every leaf instance of an SRAM or clock-gate cell of either kit (``sky130_sram_*``, ``sky130_fd_sc_hd__sdlclkp_*``, ``RM_IHPSG13_*``, ``sg13g2_slgcp_*`` and their variants without a test enable), finds the wrapper that holds it (from the synthesis source attribute, or in a routed netlist, which carries none, from the cell type and the instance name ``u_macro`` or ``u_cell``), and pairs the two kits through the wrapper's instance in the core RTL. It fails and writes no map when a cell sits outside a wrapper, a wrapper instance exists on one kit only or is a different wrapper on the other, or a wrapper holds other cells than expected.
 
 The summary has one row per level and wrapper.
 

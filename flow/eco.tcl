@@ -66,6 +66,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The second round mends the paths that the first round's new routes spoiled
+# by sizing and cloning alone. On the partition, rebuffering a net that the
+# first round had built stopped its repair (RSZ-0074, a global route that
+# reached one of the net's two pins), and taking out a buffer crashed it in
+# the same wire trees.
+set eco_repair_args [expr {$stage eq "5_3_eco" ? {} : {-skip_buffering -skip_buffer_removal}}]
+
 remove_fillers
 global_route -start_incremental
 source flow/$::env(DESIGN)/eco.tcl
