@@ -25,15 +25,25 @@ set place_density 0.60
 set global_place_args {}
 
 # REPAIR
+# The flow's macro pin buffers are not used here. They are dont_touch, and
+# repair_design stopped on the first long net into one (RSZ-3006 at the
+# shared B_ADDR[7] of banks 0 and 1). Each bank address pin gets a register of
+# its own in the RTL instead.
 set pin_buffers {}
 set max_wire_length 400
-set legal_repair_args {}
+# Setup read 0.46 ns worse at global route than after the tree (partition 7),
+# so the last repairs of placement and of the clock stage keep the route's
+# margin as well.
+set legal_repair_args {-setup_margin 0.15}
 set legalize_args {}
 
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-set cts_buffer_distance 100
+# Buffers every 100 um made each 100 um of trunk cost about 0.11 ns, and the
+# sinks reached 2.4 to 2.9 ns (partition 7). Every 350 um the estimate gives
+# 2.0 to 2.3 ns on partition 7's placement.
+set cts_buffer_distance 350
 set cts_cluster_diameter 60
 set hold_margin 0.1
 # The tree's wires carry no non-default rule: under the builder's rule the
@@ -44,7 +54,10 @@ set clock_setup_passes 50
 set hold_buffer_percent 20
 set clock_max_slew 0.2               ;# slow corner, for 150 ps at typical
 set clock_layers Metal2-Metal5
-set clock_wire_layer Metal3           ;# estimate for the tree, between the layers it takes
+# On a Metal3 estimate the tree was balanced, but on the global routes its
+# long wires to the clock gates came out 0.2 ns faster and the sinks spread
+# over 0.6 ns at the slow corner (partition 9). A Metal4 estimate left 0.41.
+set clock_wire_layer Metal4
 
 # ROUTING
 set route_setup_margin 0.15

@@ -287,9 +287,17 @@ module address_unit
     .gated_clk   (fetch_clk)
   );
 
+  // The level bit and the row bits of the read address are equal in several
+  // banks. The keep holds one register per bank, so that no bank address pin
+  // shares its net with another bank.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_fetch_address
+    (* keep *) always_ff @(posedge fetch_clk) begin
+      fetch_address[bank] <= {texture_level[0], bank_y[bank][2:1], bank_x[bank][5:1]};
+    end
+  end
+
   always_ff @(posedge fetch_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      fetch_address[bank] <= {texture_level[0], bank_y[bank][2:1], bank_x[bank][5:1]};
       fetch_tag[bank] <= {texture_level[3:1], bank_y[bank][11:3], bank_x[bank][11:6]};
       fetch_select[bank] <= 32'd1 << {texture_level[0], bank_y[bank][2:1], bank_x[bank][5:4]};
     end
