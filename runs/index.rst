@@ -186,7 +186,27 @@ Runs
      - 34 (detailed router), none in ``signoff``'s routing check; ``drc`` not run
      - 1,277,600 (``signoff``)
 
-Records: ``top_gate_tree.rst`` (tops 9 to 11: long-wire buffers, the clock
+   * - partition 9 (flow ``f2b433f``, partition settings of ``29ed5f1``; RTL of ``29ed5f1`` from the second try)
+     - ``filter_partition``
+     - detailed placement stopped (RSZ-3006, macro pin buffers); then clock tree and global route on a Metal3 clock estimate
+     - -0.022 on the global route
+     - -0.022
+     - 0.000
+     - 0
+     - not run
+     - 895,298 after the tree (51.08%)
+   * - partition 10 (commit ``29ed5f1``)
+     - ``filter_partition``
+     - detailed route; ``signoff --only slack,clocks,electrical`` on the routed layout, no ECO
+     - +0.153 placed, +0.176 after the tree, -0.080 on the global route, -0.194 routed (own extraction and ``signoff``, slow)
+     - -0.101 on the global route, -2.287 (``signoff``)
+     - +0.007 (``signoff``, fast)
+     - 0
+     - 0 (detailed router), 0 antenna violations
+     - 890,800 after the tree (50.82%)
+
+Records: ``partition_clock_tree.rst`` (partitions 9 and 10: the partition's own clock
+tree, one address register per bank), ``top_gate_tree.rst`` (tops 9 to 11: long-wire buffers, the clock
 gates' trees, the spine's route), ``top_first_route.rst`` (tops 7 and 8 to their first routed layout),
 ``staging_first_row.rst`` (the RTL change after the freeze, top 8's
 placement), ``partition_eco_reroute.rst`` (partition 8), ``top_routability.rst`` (tops 6 and 7, the causes of the failed
