@@ -32,8 +32,9 @@ long-wire repair right after them stopped on the shared net, whose driver sat
 The address unit now writes each bank's address in a loop of its own under
 ``(* keep *)``, as the top does for its partition reset flops, and synthesis
 keeps all 32 registers (44,156 logic cells against 44,035). The flow's pin
-buffers stay off at this level. Behaviour is unchanged; only a Verilator lint
-of the partition's RTL was run on the new file, not the testbench.
+buffers stay off at this level. Behaviour is unchanged: ``signoff run
+--only design,bench`` passes on the new RTL with the same rates (951.4, 500.2,
+999.2, 223.6 and 497.4 pixels per 1000 cycles).
 
 ``fill_texel[56]`` drives one register in bank 1's fetch unit, 400 um away,
 and its scan successor. Its 395.3 fF came from a detour in partition 7's
@@ -288,7 +289,9 @@ Results
      - clocks and electrical pass
 
 The detailed route took 46 minutes and converged in five iterations (17,710,
-5,902, 5,462, 108 and 0 violations).
+5,902, 5,462, 108 and 0 violations). On the same routed layout ``signoff
+--only placement,routing,antenna`` passes (cell area 902,980 um2, wire
+length 2.54 m).
 
 Not run or unchecked
 --------------------
@@ -296,9 +299,12 @@ Not run or unchecked
 * No ECO, final stage, GDS or views were run on partition 10; its database
   stops at ``5_2_route.odb``, for the ECO that routes only the touched nets.
   The ECO stage of commit ``f2b433f`` would reroute the whole layout.
-* Only ``slack``, ``clocks`` and ``electrical`` of ``signoff`` ran. Bench,
-  equivalence, rtl and the other checks did not run on the new synthesis;
-  only a Verilator lint of the partition's RTL did.
+* On the routed layout ``signoff`` also passes ``placement``, ``routing``,
+  ``antenna``, ``size``, ``structure``, ``equiv``, ``crossings``, ``rtl``,
+  ``sdc``, ``constrained``, ``exceptions``, ``macros``, ``grid``, ``corners``
+  and ``parasitics`` (each run with ``--only``), and ``design`` and ``bench``
+  pass on the new RTL. Gatesim, coverage, mutants, power, ir, drc and lvs did
+  not run on the new synthesis or layout; there is no GDS.
 * Flat timing with the top, and so the skew over both levels and the
   insertion from the top's driver, was not measured. The partition's own
   spread (0.36 ns at the slow corner) leaves the top 0.34 ns of the 0.7 ns.
