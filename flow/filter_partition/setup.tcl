@@ -33,8 +33,9 @@ set pin_buffers {}
 set max_wire_length 400
 # Setup read 0.46 ns worse at global route than after the tree (partition 7),
 # so the last repairs of placement and of the clock stage keep the route's
-# margin as well.
-set legal_repair_args {-setup_margin 0.15}
+# margin as well. The global route's repair takes its margin from here too,
+# since these arguments come last on its command line.
+set legal_repair_args {-setup_margin 0.3}
 set legalize_args {}
 
 # CLOCK TREE
@@ -60,7 +61,10 @@ set clock_layers Metal2-Metal5
 set clock_wire_layer Metal4
 
 # ROUTING
-set route_setup_margin 0.15
+# The stall path from fetch_select read +0.03 ns on the global routes and
+# -0.194 ns after the detailed route, where two weak cells in bank 2's fetch
+# unit drove routed wires far longer than their estimate (partition 10).
+set route_setup_margin 0.3
 set route_slew_margin 10
 set route_cap_margin 10
 set eco_setup_margin 0.05
