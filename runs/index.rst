@@ -205,7 +205,17 @@ Runs
      - 0 (detailed router), 0 antenna violations
      - 890,800 after the tree (50.82%)
 
-Records: ``partition_clock_tree.rst`` (partitions 9 and 10: the partition's own clock
+   * - partition 11 (commit ``92c06cc``)
+     - ``filter_partition``
+     - detailed route; ``signoff --only slack,clocks,electrical`` on the routed layout, no ECO
+     - +0.305 placed, +0.220 after the tree, +0.020 on the global route, -0.202 (``signoff``, slow)
+     - 0.000 on the global route, -1.264 (``signoff``)
+     - +0.006 (``signoff``, fast)
+     - 0
+     - 0 (detailed router), 0 antenna violations
+     - 890,954 after the tree (50.83%)
+
+Records: ``partition_clock_tree.rst`` (partitions 9 to 11: the partition's own clock
 tree, one address register per bank), ``top_gate_tree.rst`` (tops 9 to 11: long-wire buffers, the clock
 gates' trees, the spine's route), ``top_first_route.rst`` (tops 7 and 8 to their first routed layout),
 ``staging_first_row.rst`` (the RTL change after the freeze, top 8's

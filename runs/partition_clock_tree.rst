@@ -1,5 +1,5 @@
-Partitions 9 and 10: the partition's own clock tree and bank address registers
-==============================================================================
+Partitions 9 to 11: the partition's own clock tree and bank address registers
+=============================================================================
 
 Partition 7's whole sign-off run stayed open on setup (-0.199 ns), on clock
 slew at the blend registers (168.9 ps against 150 at the typical corner) and
@@ -10,7 +10,8 @@ settings and ``flow/filter_partition/clock_tree.tcl`` of commit ``29ed5f1``,
 at six threads, in a build folder of their own. Partition 9's first try
 started from the main build's synthesis; from its second try on, both runs
 use the RTL of commit ``29ed5f1`` (one kept address register per bank),
-synthesized again. Partition 10 is the one routed.
+synthesized again. Partitions 10 and 11 are routed; partition 11 differs
+only in its setup margins (commit ``92c06cc``).
 
 Bank address pins
 -----------------
@@ -293,13 +294,70 @@ The detailed route took 46 minutes and converged in five iterations (17,710,
 --only placement,routing,antenna`` passes (cell area 902,980 um2, wire
 length 2.54 m).
 
+Partition 11: a wider margin into the route
+-------------------------------------------
+
+The repair after global routing takes its margin from ``legal_repair_args``,
+which comes last on its command line, so partition 10's route repair kept
+0.15 ns. Partition 11 (``setup.tcl`` of commit ``92c06cc``, in a build folder of its
+own) raises both margins to 0.3 ns. Its placement closes at
++0.305 ns and its clock stage at +0.220 ns, with the same tree (sinks 1.809
+/ 1.913 / 2.099 ns at the slow corner on the estimate). Its global route
+reads +0.020 ns at the slow corner, the input paths from ``res_ready``
+leading it and every internal endpoint at +0.2 ns or more
+(``u_address.position_v[7]`` at +0.29 ns), with hold met after two hold
+buffers and no overflow. The sinks read 1.809 / 1.962 / 2.257 ns there (slow),
+1.210 / 1.317 / 1.563 (typical) and 0.863 / 0.950 / 1.171 (fast).
+
+The route does not keep it. The detailed route (no violation after one
+antenna round with two diodes) reads the same path at -0.20 ns on the flow's
+extraction and in ``signoff``, through the same two cells in bank 2's fetch
+unit, whose routed loads are about three times their global-route estimate::
+
+    0.157    0.806    0.746    3.228 v g_bank[2].u_fetch/fanout15767/X (sg13g2_buf_1)
+    0.061    0.789    0.653    4.531 ^ g_bank[2].u_fetch/_1784_/Y (sg13g2_nor2_1)
+
+.. list-table:: ``signoff --only slack,clocks,electrical`` on the routed layouts, no ECO
+   :header-rows: 1
+
+   * - item
+     - partition 10
+     - partition 11
+   * - setup, slow corner
+     - -0.194 ns, 55 endpoints, TNS -2.287 ns
+     - -0.202 ns, 34 endpoints, TNS -1.264 ns
+   * - hold, fast corner
+     - +0.007 ns
+     - +0.006 ns
+   * - mean clock arrival, slow / typical / fast
+     - 1.937 / 1.248 / 0.860 ns
+     - 1.921 / 1.237 / 0.853 ns
+   * - clock skew (sign-off figure)
+     - 0.363 ns
+     - 0.351 ns
+   * - port registers from the mean, slow
+     - 0.235 ns
+     - 0.226 ns
+   * - clock slew, typical corner
+     - 51.6 ps
+     - 54.0 ps
+   * - electrical
+     - passes
+     - passes
+
+Partition 11 leaves fewer endpoints for the ECO and is the one to continue
+from. Its slowest sink reads 2.147 ns at the slow corner on the flow's
+extraction.
+
 Not run or unchecked
 --------------------
 
-* No ECO, final stage, GDS or views were run on partition 10; its database
-  stops at ``5_2_route.odb``, for the ECO that routes only the touched nets.
-  The ECO stage of commit ``f2b433f`` would reroute the whole layout.
-* On the routed layout ``signoff`` also passes ``placement``, ``routing``,
+* No ECO, final stage, GDS or views were run on partitions 10 and 11; their
+  databases stop at ``5_2_route.odb``, for the ECO that routes only the
+  touched nets. The ECO stage of commit ``f2b433f`` would reroute the whole
+  layout.
+* The extra sign-off checks listed below ran on partition 10's layout only.
+* On partition 10's routed layout ``signoff`` also passes ``placement``, ``routing``,
   ``antenna``, ``size``, ``structure``, ``equiv``, ``crossings``, ``rtl``,
   ``sdc``, ``constrained``, ``exceptions``, ``macros``, ``grid``, ``corners``
   and ``parasitics`` (each run with ``--only``), and ``design`` and ``bench``
