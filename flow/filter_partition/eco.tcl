@@ -78,7 +78,7 @@ global_route -end_incremental -allow_congestion
 global_route -start_incremental
 
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 30 -skip_pin_swap {*}$legal_repair_args \
+repair_timing -setup {*}$legal_repair_args -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 30 -skip_pin_swap \
   {*}$eco_repair_args
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 
