@@ -215,7 +215,40 @@ Runs
      - 0 (detailed router), 0 antenna violations
      - 890,954 after the tree (50.83%)
 
-Records: ``partition_clock_tree.rst`` (partitions 9 to 11: the partition's own clock
+   * - partition 11, ECO (commit ``27037fc``)
+     - ``filter_partition``
+     - two ECO rounds with the incremental reroute, final, GDS, views; whole ``signoff`` run started
+     - 0.000 final (own extraction, slow); the first round's repair ended at +0.081 before its reroute, and the second found no setup endpoint under its 0.05 ns margin (two hold buffers)
+     - 0.000 final (own extraction)
+     - 0.000 final (own extraction)
+     - 0
+     - 0 after each round (detailed router)
+     - 51.59% (floorplan check, final)
+   * - partition 7, ECO experiments (runs 1 to 6 and a second round)
+     - ``filter_partition``
+     - ECO repair and incremental reroute on partition 7's routed layout (see ``incremental_eco.rst``)
+     - -0.299 after run 6, -0.043 after a second round (own extraction, slow)
+     - -1.353 after run 6, -0.068 after the second round
+     - 0.000
+     - not measured
+     - 0 after run 6 and after the second round
+     - not measured
+   * - top 12 (RTL ``9113161``, flow ``24015ce``, partition 7's views)
+     - ``jerboa_tfu``
+     - built by ``make`` from synthesis; detailed route, final by hand without the ECO;
+       ``signoff --only rtl,slack,clocks,electrical,routing``
+     - -0.415 placed, -0.590 after the tree, -0.764 on the global route, -1.824 final and ``signoff``
+     - -149.1 (``signoff``)
+     - -0.147 (``signoff``, fast)
+     - 55 on the global route
+     - 987 (detailed router), 161 in ``signoff``'s routing check
+     - not measured
+
+Records: ``rtl_after_freeze.rst`` (the status counters, the partition reset
+flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
+reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
+buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),
+``partition_clock_tree.rst`` (partitions 9 to 11: the partition's own clock
 tree, one address register per bank), ``top_gate_tree.rst`` (tops 9 to 11: long-wire buffers, the clock
 gates' trees, the spine's route), ``top_first_route.rst`` (tops 7 and 8 to their first routed layout),
 ``staging_first_row.rst`` (the RTL change after the freeze, top 8's

@@ -11,124 +11,123 @@ bilinear, then trilinear, then across the probes. The block is implemented on IH
 
 ![Routed top](runs/pictures/jerboa_tfu_route.png)
 
-The picture is top 11 after its detailed route, with the four partitions around the spine (`runs/pictures/`,
-written by `scripts/layout_picture.tcl`); `runs/pictures/filter_partition_route.png` is the routed partition 6.
+The picture is top 12 after its detailed route, with the four partitions around the spine (`runs/pictures/`,
+written by `scripts/layout_picture.tcl`); `runs/pictures/filter_partition_route.png` is the routed partition 11.
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and
 the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The partition's figures come from its whole `signoff` run on partition 7 (`runs/signoff.csv`, power
-98.65 mW), last repeated on the RTL of commit `7a801fb`. The top's come from top 11: the RTL of commit
-`7a801fb` with the top's flow of commit `5001445` from detailed placement on, against partition 7's views. Its
-`signoff` run left out `drc` (and the RTL-only `bench`, `coverage` and `mutants`, which passed on the same RTL),
-so the top's `drc` figure and its row in `runs/signoff.csv` come from the whole run on top 9 (flow of commit
-`c2bb8f9`), with setup -2.671 ns, hold -0.023 ns and power 489.27 mW (`runs/top_gate_tree.rst`). Other rows
-name their runs in [runs/index.rst](runs/index.rst). Nothing is signed off: every run named here ends OPEN or
-FAIL, with its open items listed below and in `signoff/pending`.
+Nothing is signed off. The figures come from these runs, each named in [runs/index.rst](runs/index.rst):
+
+- Partition 11: the partition RTL of commit `29ed5f1` (one kept read address register per bank), its own clock
+  tree and 0.3 ns margins (commit `510bd45`), and the two-round ECO of commit `27037fc`, built by `make` to GDS
+  and views (`runs/partition_clock_tree.rst`, `runs/incremental_eco.rst`).
+- Top 12: the RTL of commit `9113161` and the flow of commit `24015ce`, built by `make` from synthesis in a
+  clean clone against partition 7's views, routed, with its final stage run by hand on the detailed route
+  (no ECO), and judged by `signoff run --only rtl,slack,clocks,electrical,routing` (`runs/top_rebuild.rst`).
+- Flat timing, skew, insertion from the top's pin and the layout measurements were not run again: they are top
+  11's with partition 7 (RTL `7a801fb`, `runs/top_gate_tree.rst`), and so is the top's row in `runs/signoff.csv`
+  (top 9's whole run).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed | WNS no worse than -0.37 ns | 0.000 ns (partition), -0.077 ns (top) | partition 6, top 11 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition setup -0.199 ns (slow, 96 endpoints), hold +0.050 ns; top setup -1.717 ns (slow, 826 endpoints), hold -0.129 ns (fast, 111 endpoints) | `signoff` partition 7, top 11 |
+| core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.415 ns (top, `scan_out[10]` from a partition pin with ideal clocks) | partition 11, top 12 |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup 0.000 ns and hold met on the flow's own extraction after the ECO; `signoff` on the routed layout before the ECO -0.202 ns (34 endpoints). Top: setup -1.824 ns (slow, 642 endpoints), hold -0.147 ns (fast, 104 endpoints), without the ECO | partition 11, top 12 |
 | flat timing across both levels | WNS 0, hold 0 | setup -1.717 ns (slow, 1,220 endpoints), hold -0.195 ns (slow), -0.149 ns (typical), -0.129 ns (fast) | `make flat-timing`, top 11 |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
-| cells, four partitions and the top | about 81,000 | 223,977 (partition 44,035 each, top 47,837) | synthesis, tops 8 to 11 |
-| partition utilization | 52% within two points (final placement) | 52.30% | `make measure`, partition 7 |
+| cells, four partitions and the top | about 81,000 | 224,567 (partition 44,156 each, top 47,943) | synthesis, partition 11 and top 12 |
+| top's own logic | 48,000 planned | 47,943; `signoff`'s `size` passes | top 12 |
+| partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
 | channels between partitions | at most 30 um | 29.76 um | `make measure`, top 11 |
-| partition clock insertion | at most 2.7 ns | 3.06 ns (slow), 2.01 ns (typical), 1.45 ns (fast) | `make flat-timing`, top 11 |
+| partition clock insertion | at most 2.7 ns | 1.81 to 2.15 ns (slow) from the partition's clock pin, mean 1.92 ns, spread 0.35 ns; 3.06 ns (slow) from the top's driver in flat timing with partition 7 | partition 11, top 11 |
 | top clock insertion | at most 5.1 ns | 4.67 ns (slow) | `make flat-timing`, top 11 |
 | skew, both levels together | at most 0.7 ns | 1.46 ns (slow), 0.94 ns (typical), 0.64 ns (fast) over 31,068 sinks; `axi_clk` 0.18 ns | `make flat-timing`, top 11 |
 | static IR drop | 3% per rail, both levels together | 0.27% (VDD), 0.22% (VSS) | `make measure`, top 11 |
 | grid current density | the technology LEF's limits | at most 25.8% of the limit | `make measure`, top 11 |
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 11 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 11 |
-| top detailed route | no violation | 34 router violations (24 shorts, 10 spacing), no antenna violation; `signoff` finds no routing violation | top 11 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN (25 checks pass; open: slack, clocks, electrical). Top 11, without `drc`: SIGNOFF FAIL (17 pass, `antenna` among them; `routing` fails only because nothing is left under its pending row, so no routing violation; `clocks` fails on four port registers 0.646 ns from the mean against 0.5, and `goals` because the run measured no bench figures; open: size, rtl, lvs, slack, electrical, levels). Top 9, whole run: SIGNOFF FAIL (19 pass; `antenna` fails on one net, `clocks` on a pending row with nothing left under it; open: size, rtl, routing, drc with 69 markers, lvs, slack, electrical, levels) | `signoff` partition 7, tops 9 and 11 |
+| detailed route | no violation | partition: none, none after each ECO round. Top: 987 router violations after three antenna rounds, 976 of them in one pocket; `signoff`'s routing check finds 161 | partition 11, top 12 |
+| sign-off | SIGNOFF PASS at both levels | partition 11: whole run in progress at this commit (see `runs/index.rst`). Top 12, partial: `electrical` passes; `clocks` open on 3 counter clock pins at 196.8 ps against 150; `rtl` open on 98 registers in the dealer's bounds unit; `routing` fails (161); `slack` open | partition 11, top 12 |
 
 ## Closed and open
 
 Closed:
 - Specification, interface, review table (R1 to R12, the second review's cases and the release fault found
-  by the protocol model) and integration notes.
+  by the protocol model) and integration notes (pins by edge, clocks and insertion, port budgets by mode,
+  resets, supply, reader latency, fill envelope, scan, hand-off views and the port map).
 - Both Murphi models pass under `make model` (outside CI).
 - Full RTL of both levels, the bit-exact Python model (`model/`) and its generated cases (`tests/cases/`).
-  The RTL is frozen with the outline in the specification (RTL freeze). One change followed, for a placed
-  report: the staging buffer registers the directory's tag row before its first-row subtract
-  (`runs/staging_first_row.rst`), with the same cycle behaviour.
+  The RTL is frozen with the outline in the specification (RTL freeze); the changes after the freeze are
+  recorded with their reports (`runs/staging_first_row.rst`, `runs/rtl_after_freeze.rst`,
+  `runs/partition_clock_tree.rst`). None changes the behaviour at the ports.
 - The testbench passes all 12 runs; `signoff` passes `lock`, `design`, `bench`, `coverage` and `mutants` at
-  both levels. The survivors of the current draws are kinds listed with their reasons in the
-  specification's verification section.
-- Both levels place within the -0.37 ns goal at the slow corner: the partition at 0.000 ns and top 11 at
-  -0.077 ns.
-- The partition is taken from RTL to GDS and hand-off views (LEF, Liberty at the slow, typical and fast
-  corners each in a session of its own, netlist, SPEF) by `make partition-gds partition-views`. Its ECO stage
-  on the routed layout removes surplus hold delay cells, upsizes buffers into macro inputs, repairs on the
-  extraction read with sign-off's corner scaling (1.12 and 0.88 times the capacitance) and reroutes; it ends
-  with no routing or antenna violation (partition 7, `runs/partition_extraction_corners.rst`).
-- The top routes. The long-wire repair no longer piles buffers at the spine's edges (1,000 um instead of
-  400), its global route leaves 13 to 22 of overflow where top 8 left 570, and top 11's detailed route ends
-  with 34 violations and no antenna violation; `signoff`'s `routing` check finds none, and its `antenna`
-  check passes (`runs/top_gate_tree.rst`).
-- The top's clock gates hang on trees of their own and are delayed to the register trees' target, `axi_clk`
-  is balanced to `clk`'s target, and no clock net drives more than eight pins. The top's clock slew and
-  `axi_clk`'s port skew now pass `signoff`, and `axi_clk`'s skew is 0.18 ns.
-- The top's hand-off views (LEF abstract, Liberty at the slow, typical and fast corners each in a session of
-  its own) are written by `make top-views`, with the netlist and SPEF of its final stage.
-- Whole `signoff` runs of the top finished on top 8 and top 9 (`runs/top_first_route.rst`,
-  `runs/top_gate_tree.rst`); top 9's is the top's row in `runs/signoff.csv`.
-- The project's own checks ran on the final layouts of both levels (top 11 with partition 7): flat timing
-  (fails, below), the scan shift through all 24 chains and the four-state reset run, and the layout
-  measurements. Each is seen to fail on bad inputs (`make checks-test`).
-- The sky130 reference synthesis, the port map (every memory and clock-gate wrapper mapped) and the
-  cross-kit comparison: `make port-compare` found the two kits' netlists cycle-identical on all twelve runs
-  with the RTL of commit `7a801fb`.
+  both levels on the current RTL. The survivors of the current draws are kinds listed with their reasons in
+  the specification's verification section.
+- The RTL's default `REORDER_DEPTH` is 2, the depth that is laid out, so every check judges the layout's design.
+- The status counters carry byte by byte: the 16-bit increment that missed by 1.717 ns (top 11) is gone,
+  and the worst path into the counters had +0.891 ns at top 12's global route.
+- The top's `rtl` check went from 717 unmatched registers to 98, all in one unit; the four partition reset
+  flops are kept apart.
+- The top's own logic meets its corrected planned size (`size` passes, 47,943 logic cells).
+- Each staging macro pin has a buffer of its own in front of it; the top's `electrical` check passes (top 12).
+- The partition has a clock tree of its own (`flow/filter_partition/clock_tree.tcl`): mean insertion 1.92 ns
+  at the slow corner against 2.72 for partition 7, clock slew 54 ps against 150, port registers within
+  0.226 ns of the mean, and one read address register per bank, so `clocks` and `electrical` pass on its
+  routed layout.
+- The ECO stage reroutes only what it touched, in two rounds, each on an extraction made in a session of its
+  own, with every untouched wire and guide kept. On partition 11 it took setup from -0.202 ns (sign-off on the
+  routed layout) to 0.000 ns on the flow's extraction, with no routing violation (`runs/incremental_eco.rst`).
+- `make` rebuilds the top from synthesis in a clean clone (top 12). The stage scripts hold every level's
+  settings; the top's five wrappers are gone, and each level has its own setup, floorplan, clock and ECO
+  files. A stage reruns when its inputs' content changes, and hashes only the level files it reads.
+- The floorplan check holds the diagonal pairs, the channel blockages over their full height, the staging
+  macros' halos and pin channel, and takes the fill pins from the partition report of the checked stage;
+  each is seen to fail on a bad input.
+- The sky130 reference synthesis, the port map and the cross-kit comparison run on the routed IHP netlists
+  by default; with the RTL of commit `9113161`, the routed partition and the top's placed netlist,
+  `make port-compare` finds both kits cycle-identical on all twelve runs (`runs/sky130_reference.rst`), and
+  `make port-sources` shows that both kits read the same RTL files apart from the four wrappers.
+- `make views` writes both levels' hand-off views into `build/views/LEVEL` (`runs/handoff_views.rst`).
+- Flat timing tables the insertion of each sink group (each partition, the staging macros, the top's units
+  gated and ungated, `axi_clk`) at every corner.
 
 Open:
-- The partition's whole `signoff` run (partition 7) is OPEN on three items, listed in `signoff/pending`:
-  setup -0.199 ns at the slow corner on 96 endpoints, clock slew 168.9 ps against 150 at 12 blend
-  registers, and slew 0.696 ns against 0.595 on one bank address net shared by two banks, with one fill
-  register's load at 395.3 fF against 300. The ECO's repair stops at -0.003 ns and its full reroute then
-  costs about 0.2 ns. Splitting the shared bank nets and wider margins (partition 8,
-  `runs/partition_eco_reroute.rst`) removed the slew and load items but lost 0.63 ns in the reroute, so
-  they are not in the flow. The partition's insertion reads 3.06 ns against 2.7 in flat timing.
-- Top 11's timing: setup -1.717 ns at the slow corner on 826 endpoints (the register file's descriptor
-  counter, bits 16 to 31 of its 32-bit increment in 21 gates of ripple carry, with the capture clock 0.4 ns early), hold -0.129 ns at the fast
-  corner on 111 endpoints (the dealer's bounds pipeline). Within each gate's subtree and across the tree
-  builder's own register tree the top's registers still spread by about 0.9 ns, so flat skew is 1.46 ns at
-  the slow corner against 0.7, and four port registers sit 0.646 ns from the mean against 0.5.
-- Top 11 has no `drc` run. Top 9's whole run found 69 markers on 7 rules (M2.b 36, M5.b 15, M4.b 12, M3.b 2,
-  NW.b1 2, M5.e 1, TM1.b 1) where its detailed route ended with 1,615 violations after three short antenna
-  rounds; the two NW.b1 markers at the spine's south staging pair were also in top 8 and are not traced.
-- Top 11's `lvs` finds one short, between the diodes beside two partition pins (`partition_diode_734` and
-  `_736`, near (2,860, 1,200) um), and wires that touch a partition's inner Metal3 at two points of its
-  spine-facing edge ((2,702, 1,857) and (2,719, 1,190) um). Not looked into further.
-- The top's `electrical` check: the staging macros' outputs drive up to 91.6 fF against their 64 fF limit
-  (14 pins), and their address and data inputs see slews up to 0.854 ns against 0.595 (13 pins).
-- The top's `rtl` check finds 717 of 8,541 registers unmatched or different from the RTL, while `equiv`
-  against the synthesis and `gatesim` pass on the same netlist. Synthesis merges registers that the RTL
-  keeps apart: the four partition reset flops (one per partition, meant to sit at each partition's pin) are
-  one flop in the netlist, and 421 RTL registers have no partner. Not traced further, and not changed.
-- The antenna rounds of the top's detailed route each send the router back to its first passes; with ten
-  iterations a round they reconverge (top 11), but a round costs about 15 minutes.
-- Five workarounds sit in the top's own settings because the shared stage scripts feed the finished
-  partition's stamps. The top wraps `global_placement` (one timing-driven repair), `global_route` (three
-  iterations, congestion allowed), `repair_antennas` (congestion allowed), `detailed_route` (ten iterations
-  a call) and `read_flow_constraints` (a 1 ns data slew limit). They belong in the stage scripts when the
-  partition is next rebuilt.
-- The floorplan check does not compare partitions on a diagonal, checks the channel blockage only over the
-  west partition's height, does not check the blockages around the staging macros, and takes the fill
-  pins from the partition's placed report whatever stage the top is checked at.
-- The design is far above its cell estimate (223,977 against 81,000). `footprint_bounds` is instantiated
-  five times and dominates; `REORDER_DEPTH` moves the total by under 1% and is set to 2. The top's own logic
-  is over its `size` limit (pending).
+- Partition 11's whole `signoff` run had not finished at this commit. Its routed layout before the ECO passed
+  `clocks`, `electrical`, placement, routing, antenna and eleven other checks (`runs/partition_clock_tree.rst`).
+  The `filter_partition` rows in `signoff/pending` still describe partition 7.
+- Top 12 was timed on partition 7's views. Its tree balances to partition 7's insertion, 0.8 ns more than
+  partition 11's, so the top must be rebuilt on partition 11's views with its tree retargeted.
+- Top 12's timing without the ECO stage: setup -1.824 ns on the counters' carry-flag write term, through
+  two hold delay cells and a nor2_1 on 0.102 pF that the ECO would take out and size; the AND of the written
+  word ahead of the flags could be registered in the `axi_clk` domain. Hold -0.147 ns at the fast corner on
+  104 endpoints (directory tag rows into the staging stream's scan inputs). The top's ECO stage exists but has
+  not run on a top.
+- Top 12's route: 987 router violations, 976 of them in one pocket of the spine's north-west corner between
+  the west staging macro's halo and the north-west partition, where the status counters were placed (34 in
+  the same place in top 11). `signoff`'s routing check finds 161 there and one TopMetal1 short at the south
+  edge.
+- Top 12's clock slew: 196.8 ps against 150 at three counter clock pins. Flat skew (1.46 ns in top 11) is not
+  measured on top 12; the tree still balances with delay cells, whose delay scales differently across corners
+  from the tree's buffers.
+- The top's `rtl` check: 98 registers of the dealer's `footprint_bounds` instance unmatched, different or
+  undecided; not traced.
+- No `drc` or `lvs` run on top 12. Top 9 had 69 `drc` markers, top 11 one `lvs` short between two partition
+  pin diodes and top wires touching a partition's inner Metal3.
+- The design is far above its cell estimate (224,567 against 81,000); `footprint_bounds` is instantiated five
+  times and dominates.
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
-  fall below 930 because each row the band drifts costs a whole two-row tile (second review, case 4).
-- Tops 9 to 11 were built stage by stage in build folders of their own from top 8's synthesis and global
-  placement; the main build folder holds neither, so `make` rebuilds the top from synthesis.
+  (at scale 1, level L alone; 1.0 degree at 1.1 x 1.04 with both levels) fall below 930 because each row the
+  band drifts costs a whole two-row tile (second review, case 4).
+- The port map and the cross-kit comparison have not run on the top's routed netlist, and the top's views
+  not on top 12.
+- The floorplan check still holds the staging pin channel to 80 um and the spine to 400 um, the first plan's
+  figures, where the specification now gives about 400 um and 665.28 um.
+- The ECO's second round repairs by sizing and cloning only: rebuffering a first-round net stopped the
+  resizer (RSZ-0074) and removing a buffer crashed it on partition 7's layout.
 
 ## Building and testing
 
@@ -143,9 +142,10 @@ check and the tests of the floorplan check and the measurements, and ends with a
 | `make bench` | every testbench run, with the rate figures |
 | `make bench-depth2`, `make bench-depth8` | the two-probe workload with `REORDER_DEPTH` 2 and 8 |
 | `make model` | both Murphi models (rumur) |
-| `make partition-gds partition-views`, `make top-gds` | synthesis, scan, floorplan, grid, placement, clock tree, routing and GDS of each level |
+| `make partition-gds partition-views`, `make top-gds` | synthesis, scan, floorplan, grid, placement, clock tree, routing, the ECO rounds and GDS of each level |
+| `make views` | the hand-off views of both levels in `build/views/LEVEL`: routed GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, routed netlist, SDC of each mode |
 | `make floorplan-check` | the floorplan and scan targets on a placed level |
-| `make port-map`, `make port-compare` | the sky130 port map and the cross-kit netlist comparison |
+| `make port-map`, `make port-compare`, `make port-sources` | the sky130 port map and the cross-kit comparison on the routed IHP netlists, and both kits' RTL file sets |
 
 Tools: the sign-off command `signoff` (its verdict is the project's sign-off, and only SIGNOFF PASS counts as
 signed off), Yosys with read_slang, OpenROAD and OpenSTA, KLayout's Python module, Verilator 5, Icarus
