@@ -559,6 +559,8 @@ Hold uncertainty                                  50 ps
 
 The trunk runs from the south pin up the south channel to the spine's center and branches to the four partition clock pins. That leaves 5.1 - 2.7 = 2.4 ns from the top's pin to a partition's clock pin. The top's own sinks are delayed to match a partition's internal insertion, so that every sink of both levels arrives together, at most 5.1 ns after the pin.
 
+Inside a partition the clock pin sits at the inner end of the spine edge, under the bank column, 2.85 mm from the farthest register, and the tree must reach every sink within 2.7 ns at the slow corner with room for the top to balance to it. A buffer step of 100 um costs about 0.11 ns, so the tree takes a buf_16 beside the pin and buffers every 350 um, estimated on Metal4, where the estimate and the global routes agree within 0.03 ns. The builder clusters the 97 clock gates within 300 um in groups of eight, and no root drives more than eight buffers. Registers more than 200 um from their leaf get a buf_8 of their own. Whole buffers, not delay cells, then balance the ungated registers, each gate and each early group of registers to the mean, so that the balance holds at every corner. In partition 11 the sinks span 0.35 ns up to 2.15 ns at the slow corner, with a mean of 1.92 ns, which leaves the top about 0.35 ns of the 0.7 ns of skew (runs/partition_clock_tree.rst). The structure is in the partition's own clock file (flow/filter_partition/clock_tree.tcl).
+
 At the top, the tree builder clocks only the top's registers and clock gates; the partitions' clock pins hang on a branch of their own. Delay cells above the register tree's root bring the registers with no clock gate above them to the partitions' mean insertion. The clock gates of each clock hang on a tree of their own, taken from the register tree's input ahead of that delay, and each gate has delay cells in front of its clock pin until its registers' mean arrival meets the same target. ``axi_clk``'s registers and gates are balanced to the same target as ``clk``'s, since the paths between the two are timed as synchronous. Before this, each gated register came a gate and a subtree after the ungated ones, 0.6 ns later on average (runs/top_gate_tree.rst).
 
 Port budgets count from the mean clock arrival at the registers and apply to both directions of an interface.

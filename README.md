@@ -43,7 +43,7 @@ Nothing is signed off. The figures come from these runs, each named in [runs/ind
 | top's own logic | 48,000 planned | 47,943; `signoff`'s `size` passes | top 12 |
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
 | channels between partitions | at most 30 um | 29.76 um | `make measure`, top 11 |
-| partition clock insertion | at most 2.7 ns | 1.81 to 2.15 ns (slow) from the partition's clock pin, mean 1.92 ns, spread 0.35 ns; 3.06 ns (slow) from the top's driver in flat timing with partition 7 | partition 11, top 11 |
+| partition clock insertion | at most 2.7 ns | up to 2.15 ns (slow) from the partition's clock pin, mean 1.92 ns, spread 0.35 ns; 3.06 ns (slow) from the top's driver in flat timing with partition 7 | partition 11, top 11 |
 | top clock insertion | at most 5.1 ns | 4.67 ns (slow) | `make flat-timing`, top 11 |
 | skew, both levels together | at most 0.7 ns | 1.46 ns (slow), 0.94 ns (typical), 0.64 ns (fast) over 31,068 sinks; `axi_clk` 0.18 ns | `make flat-timing`, top 11 |
 | static IR drop | 3% per rail, both levels together | 0.27% (VDD), 0.22% (VSS) | `make measure`, top 11 |
