@@ -281,19 +281,37 @@ holds 69,860 instances against 101,302 in synthesis, since placement removes the
 The IHP build took about 5.5 min and the whole target 8 min 51 s, with 3.22 GB at most. The runs took
 106.3 s on sky130 and 71.0 s on IHP. Each run ends with the same digest as in the partition run.
 
-Still open
-~~~~~~~~~~
+Routed top
+----------
 
-- The top's routed netlist, and the scan trace at the top, wait for the top run now in progress.
-  The commands are ``make port-map`` and ``make port-compare`` with the defaults once
-  ``build/jerboa_tfu/6_final.v`` exists.
-- The IHP build of the whole routed design will also hold the top's fill cells. We added 500,000
-  ``sg13g2_fill_2`` instances to a copy of the placed top and built it: 5 min 56 s and 3.82 GB,
-  against 5 min 33 s and 3.22 GB without them, and the first run gave the same digest. The top's
-  real fill count is not known yet.
+Top 12's routed netlist (RTL of commit 9113161, its final stage run by hand on the detailed route)
+with partition 7's routed netlist, both scan-stitched, from the top's clean clone at commit
+cbe8352 (``make port-map port-compare``):
+
+- ``make port-compare``: both levels' scan chains traced (4 in the partition, 20 at the top, every
+  scan enable from ``scan_en``), then ``SAME`` on all twelve runs and ``PORT COMPARE PASS``. The runs
+  took 86.4 s on sky130 and 55.3 s on IHP.
+- ``make port-map`` fails on the routed top::
+
+      UNMAPPED jerboa_tfu: clock_gate clone_1_u_dealer.g_link[1].u_link_gate (sg13g2_slgcp_1) has no sky130 counterpart
+      UNMAPPED jerboa_tfu: clock_gate clone_1_u_dealer.g_link[3].u_link_gate (sg13g2_slgcp_1) has no sky130 counterpart
+      UNMAPPED jerboa_tfu: clock_gate clone_1_u_reorder.u_output.u_main_gate (sg13g2_slgcp_1) has no sky130 counterpart
+      UNMAPPED jerboa_tfu: clock_gate clone_1_u_reorder.u_output.u_spill_gate (sg13g2_slgcp_1) has no sky130 counterpart
+      PORT MAP FAIL (4 errors)
+
+  The top's timing repair cloned four clock gates, splitting their registers between the gate and
+  its copy. The copies behave as the gate does (the comparison above passes), but they lie outside
+  the wrapper, and the map rejects them as it was written to. The flow should keep clock gates from
+  being cloned; that is not done, so runs/port_map.rst still holds the map of the routed partition
+  and the top's synthesized netlist.
+
+Still open
+----------
+
 - ``make port-compare-scan`` traces the netlists named by ``PORT_NETLIST_PARTITION`` and
   ``PORT_NETLIST_TOP``, so a run that sets ``COMPARE_NETLISTS_ihp`` alone is traced on other
   netlists than it simulates.
+- The comparison has not run on partition 11's routed netlist with a top built on it.
 
 Timing estimate
 ---------------

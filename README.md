@@ -88,8 +88,8 @@ Closed:
   macros' halos and pin channel, and takes the fill pins from the partition report of the checked stage;
   each is seen to fail on a bad input.
 - The sky130 reference synthesis, the port map and the cross-kit comparison run on the routed IHP netlists
-  by default; with the RTL of commit `9113161`, the routed partition and the top's placed netlist,
-  `make port-compare` finds both kits cycle-identical on all twelve runs (`runs/sky130_reference.rst`), and
+  by default. With the RTL of commit `9113161`, `make port-compare` finds both kits cycle-identical on all
+  twelve runs on top 12's routed netlist with partition 7's (`runs/sky130_reference.rst`), and
   `make port-sources` shows that both kits read the same RTL files apart from the four wrappers.
 - `make views` writes both levels' hand-off views into `build/views/LEVEL` (`runs/handoff_views.rst`).
 - Flat timing tables the insertion of each sink group (each partition, the staging macros, the top's units
@@ -122,8 +122,10 @@ Open:
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
   (at scale 1, level L alone; 1.0 degree at 1.1 x 1.04 with both levels) fall below 930 because each row the
   band drifts costs a whole two-row tile (second review, case 4).
-- The port map and the cross-kit comparison have not run on the top's routed netlist, and the top's views
-  not on top 12.
+- The port map fails on top 12's routed netlist: the top's timing repair cloned four clock gates
+  (`clone_1_u_dealer.g_link[1].u_link_gate` and three more), which lie outside their wrappers. The flow
+  should keep clock gates from being cloned. `runs/port_map.rst` holds the map of the routed partition and the
+  top's synthesized netlist. `make views` has not run on top 12.
 - The floorplan check still holds the staging pin channel to 80 um and the spine to 400 um, the first plan's
   figures, where the specification now gives about 400 um and 665.28 um.
 - The ECO's second round repairs by sizing and cloning only: rebuffering a first-round net stopped the
