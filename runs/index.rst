@@ -217,13 +217,13 @@ Runs
 
    * - partition 11, ECO (commit ``27037fc``)
      - ``filter_partition``
-     - two ECO rounds with the incremental reroute, final, GDS, views; whole ``signoff`` run started
-     - 0.000 final (own extraction, slow); the first round's repair ended at +0.081 before its reroute, and the second found no setup endpoint under its 0.05 ns margin (two hold buffers)
-     - 0.000 final (own extraction)
-     - 0.000 final (own extraction)
+     - two ECO rounds with the incremental reroute, final, GDS, views; whole ``signoff`` run: 29 checks pass (``drc`` and ``lvs`` among them), ``record`` fails on the csv's partition 7 figures
+     - 0.000 final (own extraction, slow), +0.080 (``signoff``); the first round's repair ended at +0.081 before its reroute, and the second found no setup endpoint under its 0.05 ns margin (two hold buffers)
+     - 0.000 final (own extraction and ``signoff``)
+     - +0.031 (``signoff``)
      - 0
      - 0 after each round (detailed router)
-     - 51.59% (floorplan check, final)
+     - 904,220 (``signoff``), 51.59% (floorplan check, final)
    * - partition 7, ECO experiments (runs 1 to 6 and a second round)
      - ``filter_partition``
      - ECO repair and incremental reroute on partition 7's routed layout (see ``incremental_eco.rst``)

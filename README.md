@@ -19,22 +19,26 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Nothing is signed off. The figures come from these runs, each named in [runs/index.rst](runs/index.rst):
+Nothing is signed off. Partition 11's whole `signoff` run passed 29 checks, `drc` with no marker and setup
+and hold met at every corner, and failed only `record`, because `runs/signoff.csv` still held partition 7's
+figures; the file now holds partition 11's, and the whole run has not been repeated. The figures come from
+these runs, each named in [runs/index.rst](runs/index.rst):
 
 - Partition 11: the partition RTL of commit `29ed5f1` (one kept read address register per bank), its own clock
   tree and 0.3 ns margins (commit `510bd45`), and the two-round ECO of commit `27037fc`, built by `make` to GDS
-  and views (`runs/partition_clock_tree.rst`, `runs/incremental_eco.rst`).
+  and views (`runs/partition_clock_tree.rst`, `runs/incremental_eco.rst`), with its whole `signoff` run
+  (power 97.33 mW from the two-probe workload).
 - Top 12: the RTL of commit `9113161` and the flow of commit `24015ce`, built by `make` from synthesis in a
   clean clone against partition 7's views, routed, with its final stage run by hand on the detailed route
   (no ECO), and judged by `signoff run --only rtl,slack,clocks,electrical,routing` (`runs/top_rebuild.rst`).
 - Flat timing, skew, insertion from the top's pin and the layout measurements were not run again: they are top
   11's with partition 7 (RTL `7a801fb`, `runs/top_gate_tree.rst`), and so is the top's row in `runs/signoff.csv`
-  (top 9's whole run).
+  (top 9's whole run, power 489.27 mW).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.415 ns (top, `scan_out[10]` from a partition pin with ideal clocks) | partition 11, top 12 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup 0.000 ns and hold met on the flow's own extraction after the ECO; `signoff` on the routed layout before the ECO -0.202 ns (34 endpoints). Top: setup -1.824 ns (slow, 642 endpoints), hold -0.147 ns (fast, 104 endpoints), without the ECO | partition 11, top 12 |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner); -0.202 ns on the routed layout before the ECO. Top: setup -1.824 ns (slow, 642 endpoints), hold -0.147 ns (fast, 104 endpoints), without the ECO | partition 11, top 12 |
 | flat timing across both levels | WNS 0, hold 0 | setup -1.717 ns (slow, 1,220 endpoints), hold -0.195 ns (slow), -0.149 ns (typical), -0.129 ns (fast) | `make flat-timing`, top 11 |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
@@ -51,7 +55,7 @@ Nothing is signed off. The figures come from these runs, each named in [runs/ind
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 11 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 11 |
 | detailed route | no violation | partition: none, none after each ECO round. Top: 987 router violations after three antenna rounds, 976 of them in one pocket; `signoff`'s routing check finds 161 | partition 11, top 12 |
-| sign-off | SIGNOFF PASS at both levels | partition 11: whole run in progress at this commit (see `runs/index.rst`). Top 12, partial: `electrical` passes; `clocks` open on 3 counter clock pins at 196.8 ps against 150; `rtl` open on 98 registers in the dealer's bounds unit; `routing` fails (161); `slack` open | partition 11, top 12 |
+| sign-off | SIGNOFF PASS at both levels | partition 11, whole run: SIGNOFF FAIL on `record` alone (29 pass, `drc` and `lvs` among them; four not applicable). Top 12, partial: `electrical` passes; `clocks` open on 3 counter clock pins at 196.8 ps against 150; `rtl` open on 98 registers in the dealer's bounds unit; `routing` fails (161); `slack` open | partition 11, top 12 |
 
 ## Closed and open
 
@@ -79,8 +83,8 @@ Closed:
   0.226 ns of the mean, and one read address register per bank, so `clocks` and `electrical` pass on its
   routed layout.
 - The ECO stage reroutes only what it touched, in two rounds, each on an extraction made in a session of its
-  own, with every untouched wire and guide kept. On partition 11 it took setup from -0.202 ns (sign-off on the
-  routed layout) to 0.000 ns on the flow's extraction, with no routing violation (`runs/incremental_eco.rst`).
+  own, with every untouched wire and guide kept. On partition 11 it took setup from -0.202 ns to +0.080 ns in
+  sign-off, with no routing violation (`runs/incremental_eco.rst`).
 - `make` rebuilds the top from synthesis in a clean clone (top 12). The stage scripts hold every level's
   settings; the top's five wrappers are gone, and each level has its own setup, floorplan, clock and ECO
   files. A stage reruns when its inputs' content changes, and hashes only the level files it reads.
@@ -96,9 +100,9 @@ Closed:
   gated and ungated, `axi_clk`) at every corner.
 
 Open:
-- Partition 11's whole `signoff` run had not finished at this commit. Its routed layout before the ECO passed
-  `clocks`, `electrical`, placement, routing, antenna and eleven other checks (`runs/partition_clock_tree.rst`).
-  The `filter_partition` rows in `signoff/pending` still describe partition 7.
+- Partition 11's whole `signoff` run failed only `record`: `runs/signoff.csv` held partition 7's setup slack
+  and wire length. The file was updated from that run's figures, and the whole run was not repeated, so the
+  partition is not signed off. `signoff/pending` has no partition row.
 - Top 12 was timed on partition 7's views. Its tree balances to partition 7's insertion, 0.8 ns more than
   partition 11's, so the top must be rebuilt on partition 11's views with its tree retargeted.
 - Top 12's timing without the ECO stage: setup -1.824 ns on the counters' carry-flag write term, through
