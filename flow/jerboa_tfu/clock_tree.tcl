@@ -41,6 +41,19 @@ proc before_clock_tree {} {
   set ::staging_clock_pins [hold_back_clock_pins $::staging_master A_CLK]
   set ::partition_clock_pins [hold_back_clock_pins $::partition_master clk]
   utl::info FLW 61 "[expr {[llength $::staging_clock_pins] / 2}] staging and [expr {[llength $::partition_clock_pins] / 2}] partition clock pins held back from the tree"
+  # The tree builder clones a clock gate whose sinks lie far apart and puts the
+  # clones outside the gate's wrapper (top 12: four gates of the dealer and the
+  # reorder buffer), which leaves them out of the port map. It leaves fixed
+  # gates alone, so the gates stay fixed while it runs; the gate trees of
+  # after_clock_tree reach their far sinks instead.
+  set ::fixed_clock_gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend ::fixed_clock_gates $inst
+    }
+  }
+  utl::info FLW 96 "[llength $::fixed_clock_gates] clock gates fixed while the tree is built"
 }
 
 # Disconnects the clock pin of every instance of master; returns {iterm net ...}.
@@ -200,6 +213,9 @@ proc delay_above_root {root_input clock target} {
 
 proc after_clock_tree {} {
   set block [ord::get_db_block]
+  foreach inst $::fixed_clock_gates {
+    $inst setPlacementStatus PLACED
+  }
   set clocks {clk axi_clk}
   foreach clock $clocks {
     set roots($clock) [tree_root_input $clock]

@@ -59,6 +59,57 @@ set channel_urx [expr {round($east_llx * $dbu)}]
 odb::dbBlockage_create $block $channel_llx [expr {round($core_lly * $dbu)}] $channel_urx [expr {round($spine_lly * $dbu)}]
 odb::dbBlockage_create $block $channel_llx [expr {round($spine_ury * $dbu)}] $channel_urx [expr {round($core_ury * $dbu)}]
 
+# PIN FAN-OUT STRIPS
+# In top 12 the north-west partition's edge brought 186 pins out over 200 um,
+# and the cells placed under them (repair buffers, the diodes of
+# flow/jerboa_tfu/diodes.tcl and the status counters) filled the spine there
+# to 73%: 976 of the detailed router's 987 violations lay in that pocket. No
+# cell is placed within pin_keepout of a partition's edge along each run of its
+# pins, so that their wires can turn into the spine before they meet cells.
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set north [expr {[$box yMin] >= round($spine_ury * $dbu) - 1}]
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+    }
+  }
+  set xs [lsort -integer $xs]
+  set gap [expr {round($pin_run_gap * $dbu)}]
+  set runs {}
+  set first [lindex $xs 0]
+  set last $first
+  foreach x [lrange $xs 1 end] {
+    if {$x - $last > $gap} {
+      lappend runs [list $first $last]
+      set first $x
+    }
+    set last $x
+  }
+  if {[llength $xs]} {
+    lappend runs [list $first $last]
+  }
+  set reach [expr {round($pin_keepout * $dbu)}]
+  set side [expr {round($pin_run_margin * $dbu)}]
+  foreach run $runs {
+    lassign $run low high
+    set llx [expr {max($low - $side, round($core_llx * $dbu))}]
+    set urx [expr {min($high + $side, round($core_urx * $dbu))}]
+    if {$north} {
+      odb::dbBlockage_create $block $llx [expr {[$box yMin] - $reach}] $urx [$box yMin]
+    } else {
+      odb::dbBlockage_create $block $llx [$box yMax] $urx [expr {[$box yMax] + $reach}]
+    }
+  }
+  utl::info FLW 97 "[$inst getName]: [llength $xs] pins in [llength $runs] runs, each kept clear for $pin_keepout um"
+}
+
 # STAGING
 # Two rows face their pins across a channel at the centre of the spine, with
 # a gap on the centre line for the clock trunk.

@@ -20,6 +20,10 @@ set staging_gap 30.24
 # TopMetal1, and 616 nets crossed the west pair after the tree.
 set staging_channel 400.0
 set staging_halo 10.0
+# Pin fan-out strips in front of the partitions' pin runs (floorplan.tcl).
+set pin_keepout 15.12                  ;# four rows
+set pin_run_gap 30.0                   ;# pins closer than this form one run
+set pin_run_margin 10.0                ;# the strip reaches this far beyond a run's end pins
 # Over the partitions the global router finds about one free TopMetal1 track
 # in each gcell column. With the north and south pins 1,400 um apart, the
 # ports overflowed into gcells of no horizontal capacity (7,664 after 100

@@ -70,6 +70,8 @@ module register_file (
   logic        data_held;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
+  logic [3:0]  write_byte_ones;              // written byte k is all ones
+  logic        write_low_ones;               // written bits 7:1 are all ones
   logic        address_take;
   logic        data_take;
   logic        write_execute;
@@ -123,9 +125,16 @@ module register_file (
     write_address <= s_axi_awaddr[11:2];
   end
 
+  // The counters' carry flags after a write need to know which written bytes
+  // are all ones; that compare is registered here with the word, so it does
+  // not run in the core clock's cycle behind the write data.
   always_ff @(posedge data_clk) begin
     write_data <= s_axi_wdata;
     write_strobe <= s_axi_wstrb;
+    for (int lane = 0; lane < 4; lane++) begin
+      write_byte_ones[lane] <= &s_axi_wdata[8*lane +: 8];
+    end
+    write_low_ones <= &s_axi_wdata[7:1];
   end
 
   // CONFIGURATION REGISTERS
@@ -219,15 +228,30 @@ module register_file (
     logic [31:0] value;
     logic [3:1]  carry_in;                   // the next step carries into byte k
     logic [3:1]  carry_in_next;
+    logic [2:0]  merged_ones;                // byte k of the merged word is all ones (byte 0 from bit STEP_SHIFT)
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       assign merged[8*lane +: 8] = write_strobe[lane] ? write_data[8*lane +: 8] : value[8*lane +: 8];
     end
 
+    for (genvar lane = 0; lane < 3; lane++) begin : g_ones
+      logic value_ones;
+      logic data_ones;
+      if (lane == 0) begin : g_low
+        assign value_ones = &value[7:STEP_SHIFT];
+        assign data_ones = STEP_SHIFT == 1 ? write_low_ones : write_byte_ones[0];
+      end else begin : g_byte
+        assign value_ones = &value[8*lane +: 8];
+        assign data_ones = write_byte_ones[lane];
+      end
+      assign merged_ones[lane] = write_strobe[lane] ? data_ones : value_ones;
+    end
+
     // After a step, bits STEP_SHIFT to 8k-1 are all ones exactly when they now read all ones
-    // but the lowest; after a write, when the written value has them all ones.
+    // but the lowest; after a write, when the written value has them all ones, that is when
+    // every merged byte below k is all ones.
     for (genvar lane = 1; lane < 4; lane++) begin : g_carry
-      assign carry_in_next[lane] = counter_load[index] ? &merged[8*lane-1:STEP_SHIFT]
+      assign carry_in_next[lane] = counter_load[index] ? &merged_ones[lane-1:0]
                                                        : !value[STEP_SHIFT] && &value[8*lane-1:STEP_SHIFT+1];
     end
 
