@@ -60,18 +60,64 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-set before [net_signatures]
-set masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
 # The second round mends the paths that the first round's new routes spoiled
 # by sizing and cloning alone. On the partition, rebuffering a net that the
 # first round had built stopped its repair (RSZ-0074, a global route that
 # reached one of the net's two pins), and taking out a buffer crashed it in
 # the same wire trees.
 set eco_repair_args [expr {$stage eq "5_3_eco" ? {} : {-skip_buffering -skip_buffer_removal}}]
+
+# SURPLUS DELAY CELLS
+# The hold repair after global routing sees the clock wires as estimated, and
+# leaves delay cells on some paths that hold no longer needs once the layout
+# is extracted. On each failing setup path, the delay cell with the most hold
+# slack through it goes while that slack stays above the margin without the
+# cell's delay (at most 0.35 ns at the fast corner), one cell a path a round.
+# Each level's ECO file calls this ahead of its repairs.
+proc remove_surplus_delay_cells {hold_margin} {
+  set removed_delay_cells 0
+  for {set round 0} {$round < 4} {incr round} {
+    set block [ord::get_db_block]
+    set surplus {}
+    # Timing queries free the path objects, so the paths are read first.
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      set names {}
+      foreach pin [[$path_end path] pins] {
+        lappend names [get_full_name $pin]
+      }
+      lappend paths $names
+    }
+    foreach names $paths {
+      set best ""
+      set best_slack [expr {0.35 + $hold_margin}]
+      foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [$block findInst [file dirname $name]]
+        if {$inst eq "NULL" || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack > $best_slack} {
+          set best [file dirname $name]
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} {
+        dict set surplus $best 1
+      }
+    }
+    if {[dict size $surplus] == 0} {
+      break
+    }
+    remove_buffers {*}[dict keys $surplus]
+    incr removed_delay_cells [dict size $surplus]
+  }
+  utl::info FLW 71 "$removed_delay_cells delay cells removed from failing setup paths"
+}
 
 remove_fillers
 global_route -start_incremental

@@ -66,9 +66,14 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 synth-partition: $(PARTITION_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
 
+# The floorplan stage reads its level's settings and floorplan file; the
+# level's files for later stages are hashed by those stages alone.
+FLOORPLAN_INPUTS_$(PARTITION) := flow/$(PARTITION)/setup.tcl flow/$(PARTITION)/floorplan.tcl
+FLOORPLAN_INPUTS_$(TOP) := flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl
+
 # PARTITION
 $(PARTITION_DIR)/2_floorplan.stamp: $(PARTITION_DIR)/synth.v FORCE
-	$(call stamp,$< $(PARTITION_SDC) $(VIEWS) $(FLOW_LIBRARY) flow/floorplan.tcl $(wildcard flow/$(PARTITION)/*.tcl))
+	$(call stamp,$< $(PARTITION_SDC) $(VIEWS) $(FLOW_LIBRARY) flow/floorplan.tcl $(FLOORPLAN_INPUTS_$(PARTITION)))
 
 $(PARTITION_DIR)/2_floorplan.odb: $(PARTITION_DIR)/2_floorplan.stamp
 	$(call OPENROAD,$(PARTITION),$(PARTITION_SDC),flow/floorplan.tcl,2_floorplan)
@@ -120,7 +125,7 @@ partition-views: $(PARTITION_DIR)/$(PARTITION).lef
 # TOP
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/synth.v $(PARTITION_DIR)/$(PARTITION).lef FORCE
 	$(call stamp,$(TOP_DIR)/synth.v $(PARTITION_DIR)/$(PARTITION).lef $(wildcard $(PARTITION_DIR)/$(PARTITION)_*.lib) \
-	  $(TOP_SDC) $(VIEWS) $(FLOW_LIBRARY) flow/floorplan.tcl $(wildcard flow/$(TOP)/*.tcl))
+	  $(TOP_SDC) $(VIEWS) $(FLOW_LIBRARY) flow/floorplan.tcl $(FLOORPLAN_INPUTS_$(TOP)))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
 	$(call OPENROAD,$(TOP),$(TOP_SDC),flow/floorplan.tcl,2_floorplan)

@@ -1,3 +1,8 @@
+# Top 12's worst setup path after routing ran through two hold delay cells
+# that the repair after global routing had put on the status counters' write
+# term (1.94 ns of its -1.824 ns miss), so the surplus ones go first.
+remove_surplus_delay_cells $eco_hold_margin
+
 # REPAIR ON THE EXTRACTION
 # The staging pin buffers are dont_touch, so the repair buffers ahead of them
 # and leaves them where they stand.
