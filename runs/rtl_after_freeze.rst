@@ -68,3 +68,39 @@ through a define. The testbench, coverage, mutants and the rtl check, which
 read the RTL's default, therefore judged a different design from the one laid
 out. The default is now 2, the depth the flow builds. The depth runs keep
 their own builds: ``make bench-depth2`` and ``make bench-depth8``.
+
+Written bytes' all-ones flags
+-----------------------------
+
+Top 12's worst setup path after routing (runs/top_rebuild.rst) ended in the
+carry flags' write term: after an AXI write to a counter, each flag was the
+AND of up to 31 bits of the merged word, each bit a multiplexer between the
+written byte and the count under the byte's strobe::
+
+    u_register_file.write_strobe[1]$_DFF_P_/CLK (axi_clk)    4.041
+    hold30394/X (sg13g2_dlygate4sd3_1)                        6.032   +1.243
+    hold30481/X (sg13g2_dlygate4sd3_1)                        8.269   +0.699
+    _183152_/Y (sg13g2_nor2_1, 0.102 pF, slew 1.303)         12.376   +1.074
+    u_register_file.g_counter[1].carry_in[3]$_SDFF_PN0_/D    12.407
+    slack (VIOLATED)                                         -1.824
+
+Most of that miss is the two hold delay cells and a weak gate on a detoured
+wire, which the ECO stage now takes off (the top's ECO file removes surplus
+delay cells first). The compare itself also sat in the ``clk`` cycle behind
+the write data, and its cone added to the crowded cells of the register file
+at the north-west partition's pins. The write channel now registers, with
+the word and its strobes, whether each written byte is all ones, and whether
+bits 7 to 1 are (the pixel counter counts from bit 1)::
+
+    write_byte_ones[lane] <= &s_axi_wdata[8*lane +: 8];
+    write_low_ones <= &s_axi_wdata[7:1];
+
+After a write, byte k carries when every merged byte below it is all ones,
+each merged byte's flag taken from the written flag or from the count under
+its strobe. That is the same function as the AND over the merged word, so
+the counters read the same values cycle by cycle; ``write_byte_ones[3]`` is
+unread and synthesis drops it. The top's logic went from 47,943 cells and
+8,517 flops (top 12) to 47,886 cells and 8,521 flops (top 13's synthesis).
+The testbench passes all twelve runs with the same rates (``make bench`` on
+commit 7a95be8); the ``wrap`` runs load the counters near the wrap with all
+four strobes and step them across it.

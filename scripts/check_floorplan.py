@@ -19,13 +19,13 @@ LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "T
 UTILIZATION = (50.0, 54.0)            # 52% within two points, on the final placement
 HALO = 20.0                           # banks, on every edge but the pin edge
 PIN_CHANNEL = (80.0, 84.0)            # between the pin edges of a pair
-STAGING_CHANNEL = 80.0                # at least, between the staging rows
+STAGING_CHANNEL = 400.0               # at least, between the staging rows (about 400 um)
 STAGING_HALO = 10.0                   # staging macros, on every edge but the pin edge
 STAGING_GAP = 30.0                    # at least, on the centre line for the clock trunk
 ROW = 3.78
 PLACE_TOLERANCE = 0.5
 PARTITION_CHANNEL = 30.0              # between west and east partitions
-SPINE = 400.0                         # at least, for the staging rows and their strips
+SPINE = 665.28                        # at least, 176 rows for the staging rows and the top's logic
 ASPECT = (1.2, 1.4)
 ORIENT = {"u_partition_nw": "R0", "u_partition_ne": "MY", "u_partition_sw": "MX", "u_partition_se": "R180"}
 DIAGONALS = {("u_partition_nw", "u_partition_se"): ("north-west", "south-east"),
@@ -209,7 +209,7 @@ def check_top(report, path, faults):
     for side_name, (upper, lower) in sides.items():
         spine[side_name] = (boxes[lower][3], boxes[upper][1])
         depth = boxes[upper][1] - boxes[lower][3]
-        if depth < SPINE:
+        if depth < SPINE - 1e-3:
             faults.append(f"spine of {depth:.2f} um on the {side_name} side")
 
     # CHANNEL BLOCKAGES
