@@ -224,6 +224,15 @@ Runs
      - 0
      - 0 after each round (detailed router)
      - 904,220 (``signoff``), 51.59% (floorplan check, final)
+   * - partition 11, whole ``signoff`` run again (clean clone of commit ``dc92e00``)
+     - ``filter_partition``
+     - SIGNOFF PASS, 30 checks pass (``partition_signoff.rst``)
+     - +0.080 (``signoff``)
+     - 0.000
+     - +0.031 (``signoff``)
+     - 0
+     - 0 markers (``drc``)
+     - 904,220 (``signoff``)
    * - partition 7, ECO experiments (runs 1 to 6 and a second round)
      - ``filter_partition``
      - ECO repair and incremental reroute on partition 7's routed layout (see ``incremental_eco.rst``)
@@ -244,7 +253,7 @@ Runs
      - 987 (detailed router), 161 in ``signoff``'s routing check
      - not measured
 
-Records: ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),
