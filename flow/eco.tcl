@@ -73,8 +73,10 @@ set eco_repair_args [expr {$stage eq "5_3_eco" ? {} : {-skip_buffering -skip_buf
 # is extracted. On each failing setup path, the delay cell with the most hold
 # slack through it goes while that slack stays above the margin without the
 # cell's delay (at most 0.35 ns at the fast corner), one cell a path a round.
-# Each level's ECO file calls this ahead of its repairs.
-proc remove_surplus_delay_cells {hold_margin} {
+# Each level's ECO file calls this ahead of its repairs. Outside the
+# incremental global route, clear_routes drops the stored wires and guides of
+# each merged net, so that the router later takes it as a new net.
+proc remove_surplus_delay_cells {hold_margin {clear_routes 0}} {
   set removed_delay_cells 0
   for {set round 0} {$round < 4} {incr round} {
     set block [ord::get_db_block]
@@ -113,8 +115,21 @@ proc remove_surplus_delay_cells {hold_margin} {
     if {[dict size $surplus] == 0} {
       break
     }
+    set merged {}
+    foreach name [dict keys $surplus] {
+      lappend merged [[[$block findInst $name] findITerm A] getNet]
+    }
     remove_buffers {*}[dict keys $surplus]
     incr removed_delay_cells [dict size $surplus]
+    if {$clear_routes} {
+      foreach net $merged {
+        $net clearGuides
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
   }
   utl::info FLW 71 "$removed_delay_cells delay cells removed from failing setup paths"
 }

@@ -1,7 +1,13 @@
 # Top 12's worst setup path after routing ran through two hold delay cells
 # that the repair after global routing had put on the status counters' write
-# term (1.94 ns of its -1.824 ns miss), so the surplus ones go first.
-remove_surplus_delay_cells $eco_hold_margin
+# term (1.94 ns of its -1.824 ns miss), so the surplus ones go first. Inside
+# the incremental global route, remove_buffers stopped on the top with
+# GRT-0703 (no route segment reaches a pin of the merged net), even with the
+# net's wires and guides dropped first, so the incremental route is closed
+# around the removal and the merged nets start with no route.
+global_route -end_incremental -allow_congestion
+remove_surplus_delay_cells $eco_hold_margin 1
+global_route -start_incremental
 
 # REPAIR ON THE EXTRACTION
 # The staging pin buffers are dont_touch, so the repair buffers ahead of them
