@@ -46,14 +46,43 @@ proc before_clock_tree {} {
   # reorder buffer), which leaves them out of the port map. It leaves fixed
   # gates alone, so the gates stay fixed while it runs; the gate trees of
   # after_clock_tree reach their far sinks instead.
+  # A gate stays where the placer put it, beside its enable logic, which can
+  # be far from its registers: in top 13 the dealer's gated registers were
+  # clocked up to 0.86 ns after the target, their gates driving a wire of up
+  # to 900 um to their tree's root. Each gate first moves to the centre of its
+  # registers' box, where the tree builder roots their tree.
   set ::fixed_clock_gates {}
+  set moved 0
+  set distance 0.0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_clock_gate $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend ::fixed_clock_gates $inst
+    if {![is_clock_gate $inst] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
     }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      lassign [$inst getLocation] old_x old_y
+      set distance [expr {$distance + abs($x - $old_x) + abs($y - $old_y)}]
+      $inst setLocation $x $y
+      incr moved
+    }
+    lappend ::fixed_clock_gates $inst
   }
-  utl::info FLW 96 "[llength $::fixed_clock_gates] clock gates fixed while the tree is built"
+  detailed_placement {*}$::legalize_args
+  foreach inst $::fixed_clock_gates {
+    $inst setPlacementStatus FIRM
+  }
+  utl::info FLW 96 [format "%d clock gates moved to their registers' centre (%.0f um on average) and fixed while the tree is built" \
+    $moved [expr {$moved ? $distance / $moved / 1000.0 : 0.0}]]
 }
 
 # Disconnects the clock pin of every instance of master; returns {iterm net ...}.
