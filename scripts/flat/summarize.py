@@ -329,13 +329,13 @@ def main():
         names = sorted({group for session in columns for group in session.figures["groups"]})
         lines.append("")
         lines.append(f"insertion by sink group, {mode} mode, ns (min / mean / max, sinks)")
-        lines.append(f"{'group':<40}" + "".join(f"{session.corner:>26}" for session in columns))
+        lines.append(f"{'group':<40}" + "".join(f"  {session.corner:>30}" for session in columns))
         for group in names:
             cells = []
             for session in columns:
                 entry = session.figures["groups"].get(group)
                 cells.append(f"{entry[0]:.3f} / {entry[1]:.3f} / {entry[2]:.3f} {entry[3]:>5}" if entry else "-")
-            lines.append(f"{group:<40}" + "".join(f"{cell:>26}" for cell in cells))
+            lines.append(f"{group:<40}" + "".join(f"  {cell:>30}" for cell in cells))
 
     failed = any(verdict == "FAIL" for session in sessions for verdict, _, _ in session.items)
     lines.append("")
