@@ -252,8 +252,35 @@ Runs
      - 55 on the global route
      - 987 (detailed router), 161 in ``signoff``'s routing check
      - not measured
+   * - top 13 (RTL ``7a95be8``, flow ``98e50ac``, partition 11's views)
+     - ``jerboa_tfu``
+     - built by ``make`` from synthesis to GDS with both ECO rounds; ``signoff`` without bench, coverage, mutants (``drc`` on its own); flat timing (``top13.rst``)
+     - -0.257 placed, -0.430 after the tree, -0.368 on the global route, -2.355 routed before the ECO, -2.401 final and ``signoff``
+     - -19.55 (``signoff``)
+     - -0.281 (``signoff``, slow), -0.038 (fast)
+     - 6, 19 after the repair
+     - 0 (detailed router); ``signoff``: three opens, one short
+     - 1,331,600 (``signoff``)
+   * - top 14 (top 13's placement, gates to their registers' median, seven threads)
+     - ``jerboa_tfu``
+     - global route (``top13.rst``)
+     - -0.506 after the tree, -0.343 on the global route
+     - -2.012
+     - -0.141 (fast)
+     - 24, 55 after the repair
+     - not run
+     - not measured
+   * - top 15 (top 13's placement, gates to their registers' box centre, flow ``2db2853``, seven threads)
+     - ``jerboa_tfu``
+     - both ECO rounds and final, no GDS; ``signoff --only slack,clocks,electrical,routing,parasitics,antenna`` (``top13.rst``)
+     - -0.549 after the tree, -0.388 on the global route, -1.712 routed before the ECO, -1.128 final (own extraction)
+     - -6.079 final
+     - 0.000 final (own extraction)
+     - 14, 32 after the repair
+     - 0 (detailed router)
+     - not measured
 
-Records: ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),

@@ -270,3 +270,37 @@ gate moves of tops 14 and 15 address. The full table is in the run's
 summary (``build/flat/top13/summary.txt``); its sink group table lost the
 space between a corner's sink count and the next corner's minimum, which
 ``scripts/flat/summarize.py`` now puts back.
+
+Top 15 to its final stage
+-------------------------
+
+Top 15 (gates at their registers' box centre, the flow of commit 2db2853, seven
+threads in a scratch clone) went on through both ECO rounds and the final
+stage; no GDS was written. The final stage's own extraction read -1.128 ns
+(TNS -6.079 ns) and met hold. ``signoff run --only
+slack,clocks,electrical,routing,parasitics,antenna`` on it::
+
+    PASS  antenna      1 of 1 items passed
+    FAIL  electrical   15 of 19 items passed     5 slews up to 3.189 ns (2.507), one load 659 fF (600)
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        41 of 42 items passed     setup -1.1614 ns, 18 endpoints, 7.18 ns in all;
+                                                 worst scan_in[10] into u_partition_sw's scan input
+    FAIL  routing      6 of 7 items passed       every rule passes; the pending row has nothing under it
+    OPEN  clocks       13 of 16 items passed     port skew 0.551 ns (121 of 353 clk port registers),
+                                                 clock slew 305.6 ps on 21 counter clock pins
+    figures: wire_length_um=6.5235e+06 setup_slack_ns=-1.1614 hold_slack_ns=0.034482
+
+Against top 13, setup goes from -2.401 to -1.161 ns, hold from -0.281 to
++0.034 ns, and the routing check from three opens and a short to none. Its
+drc, lvs and flat timing were not run. Since top 15 was built at seven
+threads, ``make`` at its pinned eight threads will not repeat it exactly.
+
+Cross-kit results on top 13
+---------------------------
+
+``make port-map`` on top 13's and partition 11's routed netlists pairs
+every sky130 memory and clock gate: PORT MAP PASS, 263 top clock gates and
+97 partition clock gates, none cloned (``runs/port_map.rst``).
+``make port-compare`` on the same netlists: all twelve bench runs give the
+same trace digest on the IHP netlists and the sky130 reference, PORT COMPARE
+PASS.
