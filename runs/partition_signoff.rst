@@ -32,3 +32,16 @@ Power (97.334 mW) is sign-off's figure from the two-probe workload's
 activity. The run judges the partition RTL at commit dc92e00; the partition
 RTL has not changed since (commit 7a95be8 changes only the top's register
 file).
+
+Top 13's ``levels`` check counted that run as stale, because it reads
+``rtl/top/register_file.sv`` as well, which commit 7a95be8 changed after it.
+The whole run was repeated on a clean clone of commit 2db2853 (the same
+partition layout, ``signoff run signoff/filter_partition.toml -j 3``)::
+
+    PASS  drc          3 of 3 items passed
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS filter_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/jerboa_tfu.toml --only levels`` on top 13 then found
+the partition's verdict current; it failed only on the pending row that had
+nothing left under it, which is removed.

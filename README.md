@@ -25,7 +25,8 @@ from these runs, each named in [runs/index.rst](runs/index.rst):
 
 - Partition 11: the partition RTL of commit `29ed5f1`, its own clock tree and 0.3 ns margins (commit `510bd45`)
   and the two-round ECO of commit `27037fc`, built by `make` to GDS and views; its whole `signoff` run on a clean
-  clone of commit `dc92e00` (SIGNOFF PASS, power 97.33 mW from the two-probe workload).
+  clone of commit `dc92e00` (SIGNOFF PASS, power 97.33 mW from the two-probe workload), repeated on commit
+  `2db2853` after the top's register file changed (SIGNOFF PASS again; the top's `levels` check then passes).
 - Top 13: the RTL of commit `7a95be8` and the flow of commit `98e50ac`, built by `make` from synthesis in a clean
   clone on partition 11's views, through both ECO rounds to GDS; `signoff run --only` all checks but `drc`,
   bench, coverage and mutants, `drc` in a run of its own, and `make flat-timing` on sign-off's netlists and
@@ -54,7 +55,7 @@ from these runs, each named in [runs/index.rst](runs/index.rst):
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 11 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 11 |
 | detailed route | no violation | partition: none. Top: none from the router after its antenna rounds and after each ECO round; `signoff`'s routing check finds three open nets and one TopMetal1 short | partition 11, top 13 |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 13: SIGNOFF FAIL, 15 pass; fail `antenna` (one net), `parasitics` (three open nets), `electrical` (loads up to 903 fF); open `slack`, `clocks`, `routing`, `lvs`, `rtl`, `levels`; `drc` not ended when this was written | partition 11, top 13 |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 13: SIGNOFF FAIL, 15 pass; fail `antenna` (one net), `parasitics` (three open nets), `electrical` (loads up to 903 fF); open `slack`, `clocks`, `routing`, `lvs`, `rtl`, and `levels` (stale partition run, since passed); `drc` not ended when this was written | partition 11, top 13 |
 
 ## Closed and open
 
@@ -120,9 +121,6 @@ Open:
 - Clock slew 231.9 ps against 150 on 19 status counter clock pins; port skew 0.765 ns (one `clk` port register)
   and 0.543 ns (32 `axi_clk` port registers) against 0.5.
 - The top's `rtl` check: 98 registers of the dealer's `footprint_bounds` instance; not traced.
-- The top's `levels` check: the partition's SIGNOFF PASS run predates the register file change of commit
-  `7a95be8`, whose file it also reads. The partition's whole run on the current RTL had not ended when this
-  was written.
 - The design is far above its cell estimate (224,510 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
