@@ -56,6 +56,22 @@ if {$corner eq "slow" && [info exists partition_master]} {
   close $file
   set clearance 1.5                     ;# pins reach 1 um into the block
   set text [regsub {(\n\s*SIZE [^\n]*)} $text "\\1\n  SYMMETRY X Y ;"]
+  # Only the layers that carry pins open at the pin edge. The partition's own
+  # wires on the other layers reach into that band too, and top 15's wires
+  # ran there: 15 of the 16 points where a top wire touched a partition's
+  # inner shapes were on Metal3 at its pin edge (sign-off's lvs check).
+  set pin_layers {}
+  set in_pin 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*PIN\s} $line]} {
+      set in_pin 1
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set in_pin 0
+    }
+    if {$in_pin && [regexp {^\s*LAYER (\S+) ;} $line -> pin_layer] && $pin_layer ni $pin_layers} {
+      lappend pin_layers $pin_layer
+    }
+  }
   set edited {}
   set in_obstruction 0
   set layer ""
@@ -68,7 +84,7 @@ if {$corner eq "slow" && [info exists partition_master]} {
     if {$in_obstruction && $layer eq "TopMetal1" && [regexp {^\s*(LAYER|RECT)\s} $line]} {
       continue
     }
-    if {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+) 0 (\S+ \S+ ;)$} $line -> head llx tail]} {
+    if {$in_obstruction && $layer in $pin_layers && [regexp {^(\s*RECT\s+)(\S+) 0 (\S+ \S+ ;)$} $line -> head llx tail]} {
       set line "$head$llx $clearance $tail"
     }
     lappend edited $line

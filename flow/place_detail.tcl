@@ -13,7 +13,13 @@ set_parasitics
 set_routing_layers -signal $signal_layers
 
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+# A level that sets port_buffer_cell keeps a buffer of that cell at each port.
+if {[info exists port_buffer_cell]} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+  keep_port_buffers
+} else {
+  buffer_ports -inputs -outputs
+}
 if {[llength $pin_buffers]} {
   buffer_macro_pins {*}$pin_buffers
 }

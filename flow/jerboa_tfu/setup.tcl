@@ -62,6 +62,12 @@ set pin_buffers [list [list $staging_master] sg13g2_buf_4 [expr {$staging_halo +
 # router's violations lay there. The resizer gives 1,471 um as the length
 # below which buffers only add delay.
 set max_wire_length 1000
+# Most north and south ports lie over a partition, so their buffers are
+# legalized into the spine up to 1.3 mm from the port, and the setup repair
+# took some of them out: top 15's worst setup path began on scan_in[10],
+# whose port drove 659 fF (1.01 ns) to a buffer 1.6 mm away, and req_ready's
+# drove 427 fF. Each signal port gets a buf_8 of its own that stays.
+set port_buffer_cell sg13g2_buf_8
 # With long wires allowed, weak gates drove them unbuffered: in top 9 a
 # nor3_1 on the deal loop drove 155 fF at a 2.98 ns slew (the library allows
 # 2.5 ns), and the loop missed setup by 2.67 ns after extraction, against

@@ -238,6 +238,11 @@ module footprint_bounds
   logic               major_wide;
   logic [45:0]        nine_sum;
   logic [45:0]        nine_carry;
+  // The probe count is data (copied into count_5 and decoded there), not a
+  // state machine: synthesis keeps its binary code, so that the netlist's
+  // registers stay those of the RTL (re-encoded one-hot, they had no partner
+  // in the comparison of registers with the RTL).
+  (* fsm_encoding = "none" *)
   logic [2:0]         count_4;
   logic [39:0]        width2;
   logic signed [19:0] major_u_4;
