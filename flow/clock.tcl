@@ -49,7 +49,7 @@ read_flow_constraints $::env(SDC)
 set_max_transition $clock_max_slew -clock_path [all_clocks]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns 100 -max_passes $clock_setup_passes -skip_pin_swap
+repair_timing -setup -repair_tns 100 -max_passes $clock_setup_passes -skip_pin_swap {*}$first_repair_args
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement {*}$legalize_args
 remove_buffer_chains 8

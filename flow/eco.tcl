@@ -66,6 +66,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # reached one of the net's two pins), and taking out a buffer crashed it in
 # the same wire trees.
 set eco_repair_args [expr {$stage eq "5_3_eco" ? {} : {-skip_buffering -skip_buffer_removal}}]
+set eco_repair_args [lmap flag $eco_repair_args {expr {$flag in $legal_repair_args ? [continue] : $flag}}]
 
 # SURPLUS DELAY CELLS
 # The hold repair after global routing sees the clock wires as estimated, and

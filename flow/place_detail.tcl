@@ -13,13 +13,7 @@ set_parasitics
 set_routing_layers -signal $signal_layers
 
 estimate_parasitics -placement
-# A level that sets port_buffer_cell keeps a buffer of that cell at each port.
-if {[info exists port_buffer_cell]} {
-  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-  keep_port_buffers
-} else {
-  buffer_ports -inputs -outputs
-}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 if {[llength $pin_buffers]} {
   buffer_macro_pins {*}$pin_buffers
 }
@@ -29,7 +23,7 @@ if {[llength $pin_buffers]} {
 # buffered whatever their load.
 repair_design -max_wire_length $max_wire_length
 
-repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap
+repair_timing -setup -repair_tns 100 -max_passes 50 -skip_pin_swap {*}$first_repair_args
 detailed_placement
 
 # Legalization moves a few upsized cells far enough to matter, so setup is

@@ -36,6 +36,9 @@ set gate_tree_buffer sg13g2_buf_8
 set gate_tree_fanout 8
 set gate_balance_rounds 4
 set gate_balance_tolerance 0.04       ;# ns, slow corner
+# The most the target may rise above the partitions' mean insertion, in ns
+# at the slow corner, which keeps the latest sink under 5.1 ns.
+set clock_target_raise 1.2
 
 proc before_clock_tree {} {
   set ::staging_clock_pins [hold_back_clock_pins $::staging_master A_CLK]
@@ -204,29 +207,38 @@ proc tree_root_input {clock} {
   return [lindex $roots 0]
 }
 
-# Puts delay cells above the root of a clock's register tree until its
-# registers with no clock gate above them meet target on average.
-proc delay_above_root {root_input clock target} {
-  set root [[$root_input getInst] getName]
-  lassign [[$root_input getInst] getLocation] x y
-  set missing [clock_balance $target $clock]
-  utl::info FLW 66 [format "%s register tree %.3f ns early of the partitions' mean insertion" $clock $missing]
+# Puts delay cells in front of load_iterm, each at the load, until the
+# command measure (the ns still missing, at the slow corner) reaches zero. A
+# cell that overshoots becomes the smaller cell that leaves least off the
+# target, and is taken out again if even that is further off than before.
+proc delay_in_front {load_iterm measure prefix} {
+  set load [[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]
+  lassign [[$load_iterm getInst] getLocation] x y
+  set missing [{*}$measure]
   set count 0
   while {$missing > 0 && $count < 16} {
-    set net [[$root_input getNet] getName]
-    set name ${clock}_delay_$count
-    insert_buffer -buffer_cell [lindex $::clock_delay_cells 0] -net $net -load_pins [list $root/A] \
+    set net [[$load_iterm getNet] getName]
+    set name ${prefix}_$count
+    insert_buffer -buffer_cell [lindex $::clock_delay_cells 0] -net $net -load_pins [list $load] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
     # With a single load, insert_buffer ignores the names given, so the new
-    # cell is found as the driver of the root's input.
-    set inst [[[$root_input getNet] getFirstOutput] getInst]
-    set left [clock_balance $target $clock]
-    foreach cell [lrange $::clock_delay_cells 1 end] {
-      if {abs($left) < $missing} {
-        break
+    # cell is found as the driver of the load's input.
+    set inst [[[$load_iterm getNet] getFirstOutput] getInst]
+    set left [{*}$measure]
+    if {$left < 0} {
+      # It overshoots: the smaller cell that leaves least off the target.
+      set best [lindex $::clock_delay_cells 0]
+      set best_left $left
+      foreach cell [lrange $::clock_delay_cells 1 end] {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set left [{*}$measure]
+        if {abs($left) < abs($best_left)} {
+          set best $cell
+          set best_left $left
+        }
       }
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-      set left [clock_balance $target $clock]
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      set left $best_left
     }
     utl::info FLW 67 [format "%s %s: %.3f ns left" $name [[$inst getMaster] getName] $left]
     if {abs($left) >= $missing} {
@@ -238,6 +250,56 @@ proc delay_above_root {root_input clock target} {
     set missing $left
     incr count
   }
+}
+
+# Puts delay cells above the root of a clock's register tree until its
+# registers with no clock gate above them meet target on average.
+proc delay_above_root {root_input clock target} {
+  utl::info FLW 66 [format "%s register tree %.3f ns early of the target" $clock [clock_balance $target $clock]]
+  delay_in_front $root_input [list clock_balance $target $clock] ${clock}_delay
+}
+
+# How much earlier than target one partition's registers are clocked on
+# average: the arrival at its clock pin plus its mean insertion.
+proc partition_missing {target pin_name} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk slow]} {
+    utl::error FLW 63 "no slow clock arrival at $pin_name"
+  }
+  return [expr {$target - [sta::time_sta_ui [dict get $arrival clk slow]] - [partition_insertion]}]
+}
+
+# Delays each partition's clock branch, in front of the buffer at its clock
+# pin, until its registers meet target on average.
+proc delay_partition_branches {target} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::partition_master} {
+      continue
+    }
+    set name [$inst getName]
+    set buffer [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 82 "$name/clk has no driver"
+    }
+    set input [[$buffer getInst] findITerm A]
+    utl::info FLW 83 [format "%s: clock branch %.3f ns early of the target" $name [partition_missing $target $name/clk]]
+    delay_in_front $input [list partition_missing $target $name/clk] ${name}_clk_delay
+  }
+}
+
+# The latest mean arrival of any clock gate's registers, in ns at the slow corner.
+proc latest_gate_mean {clocks} {
+  set latest 0.0
+  foreach clock $clocks {
+    set means [dict values [gated_arrivals $clock]]
+    if {[llength $means]} {
+      set latest [expr {max($latest, [tcl::mathfunc::max {*}$means])}]
+    }
+  }
+  return $latest
 }
 
 proc after_clock_tree {} {
@@ -270,9 +332,26 @@ proc after_clock_tree {} {
   # register tree's input before the delay above it.
   foreach clock $clocks {
     build_gate_tree [$roots($clock) getNet] $clock
-    delay_above_root $roots($clock) $clock $target
   }
   split_wide_clock_nets
+
+  # RAISED TARGET
+  # Delay can only be added, so a gate whose registers are clocked after the
+  # partitions' mean stays late: top 15's routed gate groups came to 2.96 to
+  # 3.91 ns against partitions at 2.73 to 2.79 (flat skew 1.456 ns). The
+  # target is the latest gate group's mean, at most clock_target_raise ns
+  # above the partitions', and each partition's branch is delayed to it.
+  set latest [latest_gate_mean $clocks]
+  set raised [expr {min($latest, $target + $::clock_target_raise)}]
+  utl::info FLW 81 [format "target %.3f ns from the partitions, latest gate group %.3f ns: target %.3f ns" \
+    $target $latest [expr {max($target, $raised)}]]
+  if {$raised > $target} {
+    set target $raised
+    delay_partition_branches $target
+  }
+  foreach clock $clocks {
+    delay_above_root $roots($clock) $clock $target
+  }
   foreach clock $clocks {
     balance_gates $target $clock
   }

@@ -66,8 +66,11 @@ set max_wire_length 1000
 # legalized into the spine up to 1.3 mm from the port, and the setup repair
 # took some of them out: top 15's worst setup path began on scan_in[10],
 # whose port drove 659 fF (1.01 ns) to a buffer 1.6 mm away, and req_ready's
-# drove 427 fF. Each signal port gets a buf_8 of its own that stays.
+# drove 427 fF. Each signal port gets a buf_8, and no setup repair of the
+# top takes out buffers (dont_touch on the port buffers stopped
+# repair_design with RSZ-3006, inserting ahead of a dont_touch load).
 set port_buffer_cell sg13g2_buf_8
+set first_repair_args -skip_buffer_removal
 # With long wires allowed, weak gates drove them unbuffered: in top 9 a
 # nor3_1 on the deal loop drove 155 fF at a 2.98 ns slew (the library allows
 # 2.5 ns), and the loop missed setup by 2.67 ns after extraction, against
@@ -76,8 +79,9 @@ set port_buffer_cell sg13g2_buf_8
 set data_max_slew 1.0
 # Setup repair strung up to 20 single buffers on the deal paths and then
 # failed on them. The chains are removed after the first repair of a stage,
-# and the later repairs only size and clone.
-set legal_repair_args -skip_buffering
+# and the later repairs only size and clone. No setup repair of the top
+# takes out a buffer (see the port buffers above).
+set legal_repair_args {-skip_buffering -skip_buffer_removal}
 
 # The spine beside the staging macros fills up with the tree's buffers, and
 # the legalizer's default reach of 500 sites and 100 rows left 11 cells
@@ -104,7 +108,13 @@ set clock_setup_passes 10
 set hold_buffer_percent 5
 set clock_max_slew 0.2               ;# slow corner, for 150 ps at typical
 set clock_layers Metal2-TopMetal1
-set clock_wire_layer Metal5
+# The tree's wires are estimated on Metal4. On Metal5, whose capacitance
+# the platform gives as half the other layers', top 15's balance step saw
+# its gated registers 0.51 to 1.11 ns (0.67 on average) earlier than they
+# were once routed and extracted; on Metal4 it read the same placement 0.07
+# to 0.53 ns (0.19) early, with the spread of the gate groups' means as
+# routed (runs/top16.rst).
+set clock_wire_layer Metal4
 
 # ROUTING
 # Over the partitions the global router's overflow iterations push the port

@@ -148,26 +148,3 @@ proc buffer_macro_pins {masters cell distance skip_pins} {
   utl::info FLW 90 "$count macro pins buffered"
 }
 
-# Marks the buffer that buffer_ports put on each signal port dont_touch, so
-# that no later repair takes it out or shrinks it: in top 15 the setup repair
-# took out the buffers of ports across a partition, and the port itself then
-# drove 1.3 to 1.6 mm of wire (scan_in[10]: 659 fF, 1.01 ns at the port).
-proc keep_port_buffers {} {
-  set block [ord::get_db_block]
-  set kept 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $::port_buffer_cell
-          && [string match {[io][nu]tput*} [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr kept
-      }
-    }
-  }
-  utl::info FLW 98 "$kept port buffers ($::port_buffer_cell) kept from later repairs"
-}

@@ -7,6 +7,12 @@ set ::sram_corner(slow) slow_1p08V_125C
 set ::sram_corner(fast) fast_1p32V_m55C
 set ::sram_corner(typ) typ_1p20V_25C
 
+# Defaults that a level's setup.tcl may override: the cell that buffer_ports
+# puts at each signal port, and arguments for the first setup repair of the
+# placement and clock-tree stages.
+set ::port_buffer_cell sg13g2_buf_1
+set ::first_repair_args {}
+
 proc read_views {{corners {slow fast}}} {
   read_lef $::platform_dir/lef/sg13g2_tech.lef
   read_lef $::platform_dir/lef/sg13g2_stdcell.lef
