@@ -229,19 +229,19 @@ proc delay_in_front {load_iterm measure prefix} {
       # It overshoots: the smaller cell that leaves least off the target.
       set best [lindex $::clock_delay_cells 0]
       set best_left $left
-      # replace_cell, not odb's swapMaster: after swapMaster, inserting
-      # the next cell on the swapped cell's output net stopped top 16's first
-      # clock-tree run with EST-0104 (inconsistent parasitics state).
       foreach cell [lrange $::clock_delay_cells 1 end] {
-        replace_cell [$inst getName] $cell
+        $inst swapMaster [[ord::get_db] findMaster $cell]
         set left [{*}$measure]
         if {abs($left) < abs($best_left)} {
           set best $cell
           set best_left $left
         }
       }
-      replace_cell [$inst getName] $best
-      set left $best_left
+      # Measured again after the last swap: inserting the next cell on the
+      # output net of a cell swapped since the last estimate stopped top 16's
+      # first clock-tree runs with EST-0104 (inconsistent parasitics state).
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      set left [{*}$measure]
     }
     utl::info FLW 67 [format "%s %s: %.3f ns left" $name [[$inst getMaster] getName] $left]
     if {abs($left) >= $missing} {
