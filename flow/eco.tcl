@@ -137,6 +137,7 @@ proc remove_surplus_delay_cells {hold_margin {clear_routes 0}} {
 
 remove_fillers
 global_route -start_incremental
+set eco_reroute_pinned 1
 source flow/$::env(DESIGN)/eco.tcl
 
 # LEGALIZATION
@@ -159,9 +160,11 @@ foreach inst $locked {
 # REROUTE
 # Only the nets whose pins the repairs changed or moved lose their wires and
 # get new guides from the incremental global route. The detailed router
-# starts from every other wire as it stands, but misreads the stored wires
-# that reach macro and port pins off its tracks (DRT-1010, a non-orthogonal
-# wire), so every net of a macro or port pin is routed again as well.
+# starts from every other wire as it stands. It once misread the stored
+# wires that reach macro and port pins off its tracks (DRT-1010, a
+# non-orthogonal wire), with the extraction in the same session. Unless the
+# level's ECO file sets eco_reroute_pinned to 0, every net of a macro or port
+# pin is routed again as well.
 set block [ord::get_db_block]
 set touched 0
 set rerouted {}
@@ -181,7 +184,7 @@ foreach net [$block getNets] {
       set pinned 1
     }
   }
-  if {$pinned} {
+  if {$pinned && $eco_reroute_pinned} {
     dict set rerouted [$net getName] 1
   }
 }

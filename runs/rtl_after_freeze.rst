@@ -104,3 +104,30 @@ unread and synthesis drops it. The top's logic went from 47,943 cells and
 The testbench passes all twelve runs with the same rates (``make bench`` on
 commit 7a95be8); the ``wrap`` runs load the counters near the wrap with all
 four strobes and step them across it.
+
+The probe count kept binary
+---------------------------
+
+Top 13's sign-off ``rtl`` check (commit 98e50ac) found 98 of 8,711 registers
+of the dealer's ``footprint_bounds`` instance differing, without a partner or
+undecided, and named its cause in two of its notes::
+
+    note: 5 registers of the RTL have no partner: u_dealer.u_bounds.spread_v[18],
+      u_dealer.u_bounds.spread_u[18], u_dealer.u_bounds.count_4[0], ...
+    note: 1 registers of the final netlist have no partner: u_dealer.u_bounds.count_4[3]
+
+The top's synthesis log shows why: Yosys took the three-bit probe count for
+a state machine and re-encoded it one-hot::
+
+    Found FSM state register jerboa_tfu.u_dealer.u_bounds.count_4.
+    Recoding FSM `$fsm$\u_dealer.u_bounds.count_4$3756' ... using `auto' encoding:
+      mapping auto encoding to `one-hot` for this FSM.
+
+``count_4`` is data, copied into ``count_5`` and decoded by the next stage,
+so its declaration now carries ``(* fsm_encoding = "none" *)``. The
+partition's synthesis had kept the same register binary (its netlist has
+``count_4[0]`` to ``[2]``). Top 16's synthesis (commit 25243fe) no longer
+reports the register as a state machine, and its netlist holds
+``count_4[0]`` to ``[2]``; the logic went from 47,886 to 48,020 cells with the
+same 8,521 flops. The attribute changes nothing in simulation. Whether the
+rtl check now passes is recorded with top 16's sign-off run (runs/top16.rst).

@@ -16,3 +16,12 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup {*}$legal_repair_args -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 30 -skip_pin_swap \
   {*}$eco_repair_args
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# The top's ECO routes only the nets it touched. Every round had routed each
+# port and macro net again, and top 15's port nets grew with each round
+# (scan_in[10] from 82 to 242 units of stored wire, req_ready from 77 to
+# 328). Its first round run again with the touched nets alone (1,957 nets
+# against 4,622) read the kept wires without DRT-1010, ended with the same
+# 132 router violations after its antenna rounds, and started the second
+# round at -2.233 ns against -2.181 (runs/top16.rst).
+set eco_reroute_pinned 0

@@ -1,0 +1,251 @@
+Top 16: ports buffered for good, the clock balanced to its latest group
+======================================================================
+
+Top 15 (runs/top13.rst) was read in full before top 16 was built: its
+GDS, a ``drc`` and an ``lvs`` run of sign-off, flat timing across both
+levels, and probes of its clock arrivals and port nets. Top 16 changes what
+those readings pointed at. Every figure below names the run that made it.
+
+What top 15 showed
+------------------
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing FLAT_RUN=top15`` on sign-off's netlist and extraction of
+top 15 (the partial sign-off run of commit 2db2853) with partition 11's
+(FAIL)::
+
+    func/slow  setup: WNS -1.128 ns, TNS -6.008 ns, 22 violating endpoints
+    func/slow  hold: WNS 0.000 ns
+    func/slow  insertion partitions clk: 2.115, 2.102, 2.109, 2.103 ns ... limit 2.7 ns
+    func/slow  insertion clk: 4.060 ns from the port to u_dealer.g_link[1].link_data[61]$_DFF_P_/CLK, limit 5.1 ns
+    func/slow  skew clk: 1.456 ns over 31145 sinks, 2.604 ns at u_partition_sw/schedule_step_v[19]$_DFF_P_/CLK, limit 0.7 ns
+    func/typical skew clk: 0.990 ns;  func/fast skew clk: 0.704 ns
+    func/slow  skew axi_clk: 0.232 ns over 124 sinks
+
+Against top 13 (skew 3.379 ns, top insertion 5.923 ns, hold -0.281 ns) the
+box-centre gates and the gate trees bring every figure but setup and skew
+within its limit. Insertion by sink group, func mode, slow corner (min /
+mean / max, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - slow
+     - fast
+   * - partitions (each of the four)
+     - 5,686
+     - 2.604-2.661 / 2.731-2.788 / 2.955-3.012
+     - 1.120-1.171 / 1.185-1.237 / 1.308-1.359
+   * - top level ungated ``clk``
+     - 38
+     - 3.116 / 3.221 / 3.341
+     - 1.319 / 1.372 / 1.452
+   * - dealer gated
+     - 2,075
+     - 2.978 / 3.335 / 4.060
+     - 1.287 / 1.444 / 1.824
+   * - dealer ungated
+     - 2,137
+     - 3.016 / 3.242 / 3.556
+     - 1.281 / 1.389 / 1.577
+   * - broadcast gated
+     - 356
+     - 3.190 / 3.468 / 3.721
+     - 1.412 / 1.550 / 1.659
+   * - register file gated ``clk``
+     - 105
+     - 3.298 / 3.377 / 3.561
+     - 1.449 / 1.496 / 1.619
+   * - directory gated
+     - 2,258
+     - 2.952 / 3.083 / 3.264
+     - 1.269 / 1.338 / 1.443
+   * - staging gated
+     - 640
+     - 2.968 / 3.121 / 3.542
+     - 1.289 / 1.364 / 1.569
+   * - staging macros
+     - 4
+     - 3.107 / 3.199 / 3.258
+     - 1.343 / 1.360 / 1.397
+   * - top level gated ``axi_clk``
+     - 61
+     - 2.801 / 2.886 / 2.991
+     - 1.164 / 1.213 / 1.276
+
+The top's sinks sit 0.3 to 0.7 ns after the partitions' mean, and some gate
+groups reach 3.7 to 4.06 ns. Hold at the fast corner is met (0.048 ns at the
+partition boundary); the delay cells' cross-corner mismatch that left
+``axi_clk`` 1 ns early at top 13's global route no longer shows: slow over
+fast is 2.29 for the partitions, 2.33 for the top's ungated registers and
+2.31 for the dealer's gated ones.
+
+The estimate the tree was balanced on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step balances each gate group's mean arrival to a target on
+placement parasitics, with the clock wires estimated on one layer. A probe
+(clock arrivals by gate, the flow's own procedures) read top 15's routed and
+extracted layout (the ECO stage's extraction with sign-off's scaling) and,
+for the same clock tree, the estimate on the layer the flow used (Metal5)
+and on Metal4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - routed minus estimated, gate groups' means
+     - ungated ``clk`` mean
+     - gate groups' means
+   * - routed and extracted
+     -
+     - 3.240 ns
+     - 2.955 to 3.910 ns
+   * - Metal5 (the flow's setting)
+     - 0.510 to 1.106 ns, 0.674 on average
+     - 2.730 ns
+     - 2.381 to 2.942 ns
+   * - Metal4
+     - 0.074 to 0.525 ns, 0.188 on average
+     - 3.158 ns
+     - 2.816 to 3.686 ns
+
+The platform's resistance and capacitance table gives Metal5 0.086 fF/um,
+half of Metal2 to Metal4, so the balance step saw every long clock wire too
+fast, the more so the longer the wire, and the late groups looked on time.
+The latest group, ``u_dealer.g_link[2]``'s 121 registers, came to 3.910 ns
+with no delay cell in front of its gate; no delay can make it earlier.
+
+Its largest single spread is inside ``u_dealer.g_link[1]`` (3.309 to 4.060
+ns): the link registers span the spine's whole width (x 676 to 3,645 um), and
+the tree builder hung the eastern ones on a leaf buffer at x 1,655 um, with
+three repeaters of the clock-net repair on the 2 mm in between.
+
+Port nets and the ECO's reroutes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 15's worst setup path (-1.161 ns in sign-off) began at ``scan_in[10]``,
+whose port drove 659 fF at a 0.98 ns slew: the pin lies on the south edge at
+x 2,789 um, over the south-east partition, and the port's first buffer stood
+1.6 mm away in the spine. The placement stage had put a buffer at every port
+(``buffer_ports``), but the legalizer moved those of ports over a partition
+into the spine, and the setup repairs later took some out (``req_ready``'s
+input buffer stood at 3,577, 1,839 um after placement and was gone in the
+final layout, whose port drove 427 fF). The ECO's rounds route every port
+and macro net again, and the stored wire of those nets grew in each round
+(wire length as odb stores it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - routed
+     - after ECO round 1
+     - after ECO round 2
+   * - ``scan_in[10]`` (port)
+     - 82
+     - 170
+     - 242
+   * - ``req_ready`` (port)
+     - 77
+     - 353
+     - 328
+   * - ``_011585_`` (counter carry, driver resized in round 1)
+     - 352
+     - 772
+     - 772
+   * - ``_015439_`` (driver resized in round 1)
+     - 524
+     - 722
+     - 722
+
+``_011585_`` is the net of top 15's electrical failures (5 slews up to
+3.189 ns) and of its third-worst setup path (a nand2_2 on 577 fF). Round 1
+starts from -1.712 ns and round 2 from -2.181 ns: the first round's reroutes
+cost more than its repairs gained on the worst path.
+
+The ECO's first round with the touched nets alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ECO round routes each port and macro net again, because the detailed
+router once stopped on DRT-1010 (a non-orthogonal wire) reading back the
+stored wires at SRAM pins (runs/incremental_eco.rst, run 1). That run had
+the extraction in the same session, which drops the router's minimum-area
+patches from the wires in memory. Top 15's first ECO round was run again
+from its routed database (scratch clone of commit 2db2853, four threads)
+with only the touched nets routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first ECO round on top 15
+     - nets routed again
+     - router
+     - violations after the antenna rounds
+     - second round's start, slow
+   * - touched, port and macro nets (top 15)
+     - 4,622
+     - 20,594 after the first iteration
+     - 132
+     - -2.181 / -26.158 ns
+   * - touched nets alone
+     - 1,957
+     - 15,209 after the first iteration, no DRT-1010
+     - 132, at the same places
+     - -2.233 / -26.002 ns
+
+The 132 are the same in both reports (114 shorts, 18 spacing), such as the
+port net ``fill_data[125]`` against the north-east partition's Metal5
+obstruction; top 15's sign-off routing check found none of them. The
+touched nets alone give the same result at less than half the reroute, and
+leave every untouched port and macro net as first routed, so the top's ECO
+file now routes only the touched nets (``eco_reroute_pinned 0``). The
+touched nets still come back long: ``scan_in[10]`` (touched by a hold
+buffer) read 216 units after the round, ``_011585_`` 852.
+
+Partition edges (lvs)
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``lvs`` on top 15's GDS (``--only lvs``) found no short and no
+open, and 16 points where a top wire touches a partition's inner Metal2 (1)
+or Metal3 (15), all at y 1,856.40 um, the north partitions' pin edge. The
+abstract left a 1.5 um band open at the pin edge on every layer, so that the
+pins stay reachable; the partition's own Metal3 reaches into that band.
+
+What top 16 changes
+-------------------
+
+- A buf_8 at every signal port (``port_buffer_cell``), and no setup repair of
+  the top takes out a buffer (``-skip_buffer_removal``). Marking the port
+  buffers dont_touch instead stopped the placement's ``repair_design`` on the
+  first net that ended in one::
+
+      [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output22250/A' is dont_touch. Cannot insert a buffer.
+      [ERROR RSZ-3006] Failed to insert buffer before loads for net fill_ready7273
+
+- The clock wires are estimated on Metal4 (``clock_wire_layer``).
+- The target is the latest gate group's mean, at most 1.2 ns above the
+  partitions' (``clock_target_raise``), and each partition's branch gets
+  delay cells in front of the buffer at its clock pin. A delay cell that
+  overshoots is replaced by the smaller cell that leaves least off the target.
+  On top 15's placement (a clock-tree run of the new step alone, stopped in
+  its setup repair)::
+
+      [INFO FLW-0081] target 2.619 ns from the partitions, latest gate group 3.694 ns: target 3.694 ns
+      [INFO FLW-0083] u_partition_ne: clock branch 0.805 ns early of the target
+      [INFO FLW-0077] clk: 741 gate delay cells; gated registers' gate means 3.641 to 3.767 ns against 3.694
+      [INFO FLW-0077] axi_clk: 7 gate delay cells; gated registers' gate means 3.684 to 3.772 ns against 3.694
+
+- The partition's abstract opens the pin-edge band only on the pin layers
+  (Metal2, Metal4), so Metal1, Metal3 and Metal5 stay obstructed to the edge.
+- ``count_4`` of the bounds pipeline stays binary in synthesis
+  (runs/rtl_after_freeze.rst).
+
+- The top's ECO routes only the nets it touched.
+
+Not changed: the tree builder's far leaf in ``g_link[1]``, and the detours
+of the nets the ECO touches.
