@@ -138,6 +138,7 @@ proc remove_surplus_delay_cells {hold_margin {clear_routes 0}} {
 remove_fillers
 global_route -start_incremental
 set eco_reroute_pinned 1
+set eco_guide_growth 0
 source flow/$::env(DESIGN)/eco.tcl
 
 # LEGALIZATION
@@ -189,13 +190,81 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 70 "$touched nets touched by the ECO, [dict size $rerouted] nets routed again"
+# The guides of each net routed again, before the incremental global route
+# replaces them: {layer via-layer box congested to-term ...} and their length.
+set old_guides {}
 foreach name [dict keys $rerouted] {
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  set guides {}
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] $box [$guide isCongested] [$guide isConnectedToTerm]]
+    incr length [expr {[$box dx] + [$box dy]}]
+  }
+  if {[llength $guides]} {
+    dict set old_guides $name [list $length $guides]
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/${stage}_congestion.rpt
+
+# GUIDES KEPT
+# The incremental global route can send a touched net far round the full
+# spine: in top 16's first round, a hold buffer on one load of net26735 took
+# its guides from 11 boxes to 111 and its wire to 3.25 times the length, and
+# the net's driver then saw 0.855 pF (2.0 ns). Where a level's ECO file sets
+# eco_guide_growth, a touched net whose new guides are longer than that many
+# times its old ones gets its old guides back, as long as they still cover
+# every one of its pins.
+proc guides_cover_pins {net guides} {
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set covered 0
+    foreach guide $guides {
+      set box [lindex $guide 2]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      return 0
+    }
+  }
+  return 1
+}
+if {$eco_guide_growth > 0} {
+  set kept 0
+  set grown 0
+  dict for {name entry} $old_guides {
+    lassign $entry old_length guides
+    set net [$block findNet $name]
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [expr {[$box dx] + [$box dy]}]
+    }
+    if {$length <= $eco_guide_growth * $old_length} {
+      continue
+    }
+    incr grown
+    if {![guides_cover_pins $net $guides]} {
+      continue
+    }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested to_term
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsConnectedToTerm $to_term
+    }
+    incr kept
+  }
+  utl::info FLW 99 "$grown nets' guides grew more than $eco_guide_growth times; $kept of them keep their old guides"
+}
 
 # Every net keeps the guides of the first route, so that the router can rip
 # up a kept wire where a new one needs its track. Without them it left 122

@@ -249,3 +249,104 @@ What top 16 changes
 
 Not changed: the tree builder's far leaf in ``g_link[1]``, and the detours
 of the nets the ECO touches.
+
+Top 16, stage by stage
+----------------------
+
+Top 16 is built by ``make THREADS=8 top-gds`` from synthesis in a clean clone
+on partition 11's views with the abstract of commit 25243fe (the pin-edge
+band obstructed on Metal1, Metal3 and Metal5), the RTL of commit 25243fe
+and the flow of commit c87343b. Its first two clock-tree runs stopped with
+EST-0104 in the new delay step (fixed in commits 37f8003 and d88acdf, see
+below); the third ran through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top 15 (seven threads, scratch clone)
+     - top 16 (``make``, eight threads)
+   * - synthesis
+     - 47,886 logic cells, 8,521 flops
+     - 48,020 logic cells, 8,521 flops (``count_4`` binary)
+   * - placed, setup WNS / TNS, slow
+     - -0.257 / -0.484 ns (top 13's placement)
+     - -0.266 / -1.071 ns; 320 input and 145 output ports on buf_8
+   * - clock tree
+     - -0.549 / -3.485 ns; gate means 2.381 to 2.942 ns against 2.430 (Metal5 estimate)
+     - -0.676 / -9.157 ns; gate means 3.640 to 3.765 ns against 3.696 (Metal4 estimate, target raised from 2.619)
+   * - global route
+     - -0.388 / -2.525 ns, hold -0.255 ns, overflow 14, 32 after the repair
+     - -0.923 / -9.629 ns, hold -0.026 ns, overflow 3, 21 after the repair
+   * - detailed route
+     - 0 violations after the antenna rounds
+     - 41,527 after the first iteration, 0 after eight; antenna rounds 3 nets, then 0
+   * - routed, extracted, before the ECO
+     - -1.712 / -36.532 ns, hold -0.143 ns (fast)
+     - -1.605 / -55.190 ns, hold -0.151 ns (fast)
+   * - second ECO round's start
+     - -2.181 / -26.158 ns
+     - -2.470 / -378.298 ns
+   * - final (the final stage's own extraction)
+     - -1.128 / -6.079 ns, hold met
+     - -2.116 / -100.454 ns, hold met
+
+The global route's worst path was a launch on a gated register (4.062 ns)
+captured by an ungated one (3.476 ns). Before the ECO the worst path had
+its clocks together (4.001 ns launch on ``axi_clk``, 3.946 ns capture) and
+ran 8.5 ns of logic from ``u_register_file.counter_write[2]`` through a hold
+delay cell (0.88 ns) and weak gates on 0.13 to 0.23 pF.
+
+The ECO's first round made top 16 worse: the second round started at
+-2.470 ns (TNS -378.3 ns) against -1.605 ns before the first. Its worst
+path::
+
+    u_dealer.local_level[0]$_DFF_P_/CLK                         4.253
+    u_dealer.local_level[0]$_DFF_P_/Q                            4.664
+    rebuffer26741/X (sg13g2_buf_16, 0.855 pF)                    4.855
+    place13687/X (sg13g2_buf_16)                                 6.856   +2.002
+    ...
+    u_directory.record_out[0]$_DFF_P_/D                         13.173
+    slack (VIOLATED)                                            -2.470
+
+The first round's hold repair put ``hold30062`` on one load of
+``net26735``, so the net counted as touched and was routed again. The
+incremental global route gave it 111 guide boxes against 11 before, and its
+stored wire grew from 465 to 1,512 units between ``place13687`` at x 1,703 um
+and its driver at x 2,401 um. The second round sized and cloned, and the
+final stage read -2.116 ns.
+
+Old guides for the detoured nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO frame now keeps each touched net's guides from before the
+incremental global route, and a level's ECO file can set
+``eco_guide_growth``: a touched net whose new guides are longer than that
+many times its old ones gets the old ones back, where they still cover all
+of its pins (FLW 99). Top 16's first ECO round was run again from its routed
+database with the factor 2.0 (scratch clone of commit c87343b with the new
+frame, four threads)::
+
+    [INFO FLW-0070] 1838 nets touched by the ECO, 1838 nets routed again
+    [INFO FLW-0099] 162 nets' guides grew more than 2.0 times; 11 of them keep their old guides
+
+.. list-table::
+   :header-rows: 1
+
+   * - top 16's first ECO round
+     - ``net26735`` after the round
+     - router violations after the antenna rounds
+     - second round's start, slow
+   * - new guides for every touched net (top 16)
+     - 111 guide boxes, 1,512 units of wire
+     - 89
+     - -2.470 / -378.298 ns, hold -0.009 ns
+   * - old guides where they grew over 2 times and cover the pins
+     - 9 guide boxes, 489 units
+     - 80
+     - -1.393 / -30.682 ns, hold -0.009 ns
+
+The top's ECO file sets the factor to 2.0. Top 16 itself was built before
+this change; no top has run both rounds and the final stage with it. 151 of
+the 162 grown nets did not keep their old guides, since a new or moved pin
+lay outside them.

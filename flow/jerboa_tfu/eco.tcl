@@ -25,3 +25,12 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 # 132 router violations after its antenna rounds, and started the second
 # round at -2.233 ns against -2.181 (runs/top16.rst).
 set eco_reroute_pinned 0
+
+# A touched net whose new guides are more than twice as long as its old ones
+# keeps the old ones where they still cover its pins (flow/eco.tcl). Top 16's
+# first round without it started the second round at -2.470 ns (TNS -378.3
+# ns), with net26735 rerouted round the spine at 0.855 pF; the same round
+# with it kept the old guides of 11 of the 162 nets whose guides had more
+# than doubled, net26735 among them, and the second round started at -1.393
+# ns (TNS -30.7 ns) (runs/top16.rst).
+set eco_guide_growth 2.0
