@@ -5,7 +5,7 @@ Jerboa-TFU sits between the warp engine, the frame-store reader and the video ou
 
 The layout figures come from top 11 (RTL of commit ``7a801fb``, top flow of commit ``5001445``) with partition 7's layout, a routed pair of runs/index.rst. The RTL changed once after them, in commit ``9113161``, where the register file's counters now carry byte by byte. That RTL passes the testbench but has not been laid out. Neither level is signed off, and a figure over a limit of the specification is marked open below.
 
-The latest routed pair is top 13 (RTL of commit ``7a95be8``, flow of commit ``98e50ac``) with partition 11, which is signed off (runs/top13.rst, runs/partition_signoff.rst). Its flat timing reads the partitions' insertion from the top's driver of their clock pins at 2.110 ns at the slow corner (1.379 typical, 0.972 fast), within 2.7 ns; the insertion from the block's ``clk`` pin at up to 5.923 ns at the slow corner, over 5.1 ns, at the dealer's gated link registers; ``clk`` skew over both levels at 3.379 ns; and ``axi_clk``'s insertion at up to 3.965 ns. Top 13's ``signoff`` run finds one ``clk`` port register 0.765 ns from the mean and 32 ``axi_clk`` port registers up to 0.543 ns from it, against 0.5. The tables below were not rewritten for top 13 and keep top 11's and partition 7's figures, named where they stand.
+The latest routed pair is top 16 (RTL of commit ``25243fe``, flow of commit ``c87343b``) with partition 11, which is signed off (runs/top16.rst, runs/partition_signoff.rst). Its flat timing reads the partitions' insertion from the top's driver of their clock pins at 2.112 ns at the slow corner (1.381 typical, 0.973 fast), within 2.7 ns; the insertion from the block's ``clk`` pin at up to 4.935 ns at the slow corner, within 5.1 ns, at the dealer's gated link registers; ``clk`` skew over both levels at 1.333 ns (slow), 0.919 ns (typical) and 0.668 ns (fast); and ``axi_clk``'s insertion at up to 3.952 ns. The top's tree delays each partition's branch so that the partitions' registers arrive with the top's (means 3.73 to 4.01 ns at the slow corner). Top 16's ``signoff`` run finds every port register within 0.5 ns of the mean. The tables below were not rewritten for top 16 and keep top 11's and partition 7's figures, named where they stand.
 
 Clocks
 ------

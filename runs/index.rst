@@ -280,7 +280,17 @@ Runs
      - 0 (detailed router)
      - not measured
 
-Records: ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+   * - top 16 (RTL ``25243fe``, flow ``c87343b``, partition 11's views)
+     - ``jerboa_tfu``
+     - built by ``make`` from synthesis to GDS with both ECO rounds; ``signoff`` without bench, coverage, mutants and ``drc``; flat timing; port map and comparison (``top16.rst``)
+     - -0.266 placed, -0.676 after the tree, -0.923 on the global route, -1.605 routed before the ECO, -2.470 after the first round, -2.116 final and ``signoff``
+     - -98.71 (``signoff``)
+     - +0.008 (``signoff``)
+     - 3, 21 after the repair
+     - 0 (detailed router); ``signoff``: four opens, TopMetal1 shorts of two port nets
+     - 1,310,200 (``signoff``)
+
+Records: ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),

@@ -45,3 +45,19 @@ partition layout, ``signoff run signoff/filter_partition.toml -j 3``)::
 ``signoff run signoff/jerboa_tfu.toml --only levels`` on top 13 then found
 the partition's verdict current; it failed only on the pending row that had
 nothing left under it, which is removed.
+
+Commit 25243fe changed ``rtl/common/footprint_bounds.sv``, which the
+partition also reads (the ``count_4`` register's ``fsm_encoding``
+attribute), and regenerated the partition's abstract from the same layout
+(the pin-edge band obstructed on Metal1, Metal3 and Metal5). The whole run
+was repeated on a clean clone of commit c87343b, on the same partition 11
+layout (``signoff run signoff/filter_partition.toml -j 4``, about 80
+minutes)::
+
+    PASS  rtl          6 of 6 items passed, 2672 s
+    PASS  drc          3 of 3 items passed, 4808 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS filter_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures (setup +0.080 ns, hold +0.031 ns, power 97.334 mW).
+Top 16's ``levels`` check passed on it.

@@ -350,3 +350,165 @@ The top's ECO file sets the factor to 2.0. Top 16 itself was built before
 this change; no top has run both rounds and the final stage with it. 151 of
 the 162 grown nets did not keep their old guides, since a new or moved pin
 lay outside them.
+
+Sign-off on top 16
+------------------
+
+``signoff run signoff/jerboa_tfu.toml -j 6 --only`` every check but
+``drc``, bench, coverage and mutants, on the clean clone of commit c87343b
+(top 16's build), with partition 11's whole run of the same commit beside it
+(SIGNOFF PASS, runs/partition_signoff.rst)::
+
+    SIGNOFF FAIL jerboa_tfu (not signed off): 17 passed; failed: rtl, antenna; open: routing, lvs,
+      parasitics, slack, clocks, electrical
+
+- Passed: lock, design, size, placement, structure, crossings, equiv, grid,
+  macros, corners, exceptions, constrained, sdc, power (487 mW), ir,
+  gatesim, levels.
+- ``rtl`` and ``antenna`` fail only on their pending rows, which now cover
+  nothing: the comparison of registers with the RTL passes (top 13: 98
+  registers of ``u_bounds``), and no antenna ratio is over. The ``rtl``
+  check notes that 10 of 28,419 compare points (``u_dealer.u_bounds``:
+  ``box_x_lo_1[11]``, ``box_y_lo_1[11]``, ``high_u[23]`` and 7 more) rest
+  on 20,000 random cycles and not on a proof.
+- slack: setup -2.1158 ns at the slow corner (145 of 18,643 endpoints, 98.71
+  ns in all), from ``u_dealer.local_level[0]`` through the detoured
+  ``net26735``; hold met (+0.008 ns). The shift mode's ``scan_out[2]`` from
+  the north-west partition misses its output budget by 0.411 ns (5
+  endpoints).
+- electrical: one slew, ``place13687/A`` 2.552 ns against 2.507, on
+  ``net26735``; no load over its limit (top 15: 5 slews up to 3.189 ns and
+  659 fF).
+- clocks: every port register within 0.5 ns of the mean (top 15: 0.551
+  ns); clock slew 383.85 ps against 150 at the typical corner on 11 status
+  counter clock pins. ``u_register_file.counter_value[23]`` hangs on a leaf
+  buffer 740 um away (x 1,258 against 1,998 um), the same kind of far leaf as
+  in ``g_link[1]``.
+- routing and parasitics: four open nets (``_018664_``, ``_018671_``,
+  ``_018678_``, ``u_register_file.counter_write[2]``: a Metal1 pin not
+  reached after the ECO's reroutes), and TopMetal1 shorts of the port nets
+  ``fill_data[122]`` and ``fill_data[44]`` with the partitions' supply
+  straps over the north partitions, with four Metal5 shorts of
+  ``fill_data[122]`` against the north-east partition. Top 15, whose ECO
+  routed every port net again, had none.
+- lvs: the four opens; two shorts (the supplies with ``fill_data[122]`` at
+  ``ANTENNA_184``, and ``partition_diode_882`` with ``partition_diode_873``
+  near 2,730, 1,230 um, as in top 13); six points where a top wire touches
+  a partition's inner Metal2 or Metal4 at its pin edge (top 15: 16, 15 of
+  them on Metal3, now obstructed).
+
+Flat timing on top 16
+---------------------
+
+``make flat-timing FLAT_RUN=top16`` on sign-off's netlist and extraction of
+top 16 and partition 11 (FAIL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, func mode
+     - top 15
+     - top 16
+   * - setup WNS, slow
+     - -1.128 ns (22 endpoints)
+     - -2.116 ns (152 endpoints)
+   * - hold, every corner
+     - met
+     - met
+   * - skew ``clk``, slow / typical / fast (limit 0.7)
+     - 1.456 / 0.990 / 0.704 ns
+     - 1.333 / 0.919 / 0.668 ns
+   * - top insertion, slow (limit 5.1)
+     - 4.060 ns
+     - 4.935 ns
+   * - partition insertion, slow (limit 2.7)
+     - 2.115 ns
+     - 2.112 ns
+   * - skew ``axi_clk``, slow
+     - 0.232 ns
+     - 0.268 ns
+
+Insertion by sink group, slow corner (min / mean / max, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - top 15
+     - top 16
+   * - partitions
+     - 2.604 to 3.012, means 2.731 to 2.788
+     - 3.602 to 4.235, means 3.729 (south-east) to 4.011
+   * - top level ungated ``clk``
+     - 3.116 / 3.221 / 3.341
+     - 3.883 / 4.045 / 4.212
+   * - dealer gated
+     - 2.978 / 3.335 / 4.060
+     - 3.855 / 4.041 / 4.935
+   * - dealer ungated
+     - 3.016 / 3.242 / 3.556
+     - 3.900 / 4.086 / 4.440
+   * - directory gated
+     - 2.952 / 3.083 / 3.264
+     - 3.784 / 3.936 / 4.151
+   * - broadcast gated
+     - 3.190 / 3.468 / 3.721
+     - 3.935 / 4.153 / 4.296
+   * - register file gated ``clk``
+     - 3.298 / 3.377 / 3.561
+     - 4.082 / 4.146 / 4.312
+   * - staging gated
+     - 2.968 / 3.121 / 3.542
+     - 3.771 / 3.895 / 4.251
+   * - top level gated ``axi_clk``
+     - 2.801 / 2.886 / 2.991
+     - 3.684 / 3.759 / 3.838
+
+The group means now lie within 0.55 ns of each other (3.729 to 4.273 ns)
+against 0.74 ns in top 15, and the skew falls by 0.12 ns. What is left is
+the spread inside groups: the dealer's link registers reach 4.935 ns through
+the tree builder's far leaves, the south-east partition's branch ends 0.2 ns
+early (its second delay cell, a buf_4, overshot and was taken out again:
+``u_partition_se_clk_delay_1 taken out again: 0.012 ns left``, while the
+routed branch read 0.2 ns less than estimated), and the partitions' own
+spread is 0.42 ns. The fast corner passes (0.668 ns); the slow and typical do
+not.
+
+Port results on top 16
+----------------------
+
+In the clone of top 16: ``make port-map`` pairs every sky130 memory and
+clock gate with top 16's and partition 11's routed netlists::
+
+    filter_partition: 4 bank_memory, 97 clock_gate
+    jerboa_tfu: 263 clock_gate, 4 staging_memory
+    PORT MAP PASS
+
+and ``make port-compare`` finds all twelve bench runs the same on both
+kits' netlists (``PORT COMPARE PASS``, 12 runs ``SAME``), with the sky130
+reference synthesized again from the RTL of commit 25243fe.
+
+DRC on top 15
+-------------
+
+``signoff run --only drc`` on top 15's GDS (scratch clone of commit
+2db2853, four jobs) had not ended when this was written: one extra deck was
+still running after more than four hours. The decks that ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - markers
+     - where, and the step that made them
+   * - wells
+     - NW.b1: 2
+     - y 1,321.0 to 1,322.6 um along the top edge of both south staging macros (x 1,111 to 1,897 and 1,926 to 2,712 um): the floorplan puts no halo on the channel side of the staging macros, and the first row there brings its NWell within 1.8 um of the macro's. Not fixed.
+   * - metal (back end)
+     - M2.b: 6, M4.b: 3
+     - y 1,189.5 to 1,190.6 um and 1,857.0 um, at the partitions' pin edges on the pin layers, where the abstract leaves a 1.5 um band open: top wires beside the partition's own Metal2 and Metal4 there. Not fixed.
+   * - extra decks 1, 2, 5
+     - none
+     -
+
+Top 9 had 69 markers on 7 rules. Top 16 had no ``drc`` run.

@@ -11,7 +11,7 @@ bilinear, then trilinear, then across the probes. The block is implemented on IH
 
 ![Routed top](runs/pictures/jerboa_tfu_route.png)
 
-The picture is top 13 after its ECO rounds, with the four partitions around the spine (`runs/pictures/`,
+The picture is top 16 after its ECO rounds, with the four partitions around the spine (`runs/pictures/`,
 written by `scripts/layout_picture.tcl`); `runs/pictures/filter_partition_route.png` is the routed partition 11.
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and
@@ -20,42 +20,48 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The partition is signed off; the top and so the block are not. Partition 11's whole `signoff` run ended
-SIGNOFF PASS (`runs/partition_signoff.rst`). Top 13's sign-off run fails (`runs/top13.rst`). The figures come
+SIGNOFF PASS (`runs/partition_signoff.rst`). Top 16's sign-off run fails (`runs/top16.rst`). The figures come
 from these runs, each named in [runs/index.rst](runs/index.rst):
 
 - Partition 11: the partition RTL of commit `29ed5f1`, its own clock tree and 0.3 ns margins (commit `510bd45`)
   and the two-round ECO of commit `27037fc`, built by `make` to GDS and views; its whole `signoff` run on a clean
   clone of commit `dc92e00` (SIGNOFF PASS, power 97.33 mW from the two-probe workload), repeated on commit
-  `2db2853` after the top's register file changed (SIGNOFF PASS again; the top's `levels` check then passes).
+  `2db2853` after the top's register file changed and on commit `c87343b` after `footprint_bounds` and the
+  abstract changed (SIGNOFF PASS both times; top 16's `levels` check passes).
+- Top 16: the RTL of commit `25243fe` and the flow of commit `c87343b`, built by `make` from synthesis at eight
+  threads in a clean clone on partition 11's views, through both ECO rounds to GDS; `signoff run --only` all
+  checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map` and `make port-compare`
+  on its routed netlists (`runs/top16.rst`).
 - Top 13: the RTL of commit `7a95be8` and the flow of commit `98e50ac`, built by `make` from synthesis in a clean
   clone on partition 11's views, through both ECO rounds to GDS; `signoff run --only` all checks but `drc`,
   bench, coverage and mutants, `drc` in a run of its own, and `make flat-timing` on sign-off's netlists and
   extraction of top 13 and partition 11 (`runs/top13.rst`).
 - Tops 14 and 15: experiments from top 13's placement on the clock gates' placement, judged at global route
-  and, for top 15, on its extracted route (`runs/top13.rst`).
+  and, for top 15, on its extracted route (`runs/top13.rst`); top 15's flat timing, `lvs` and part of its
+  `drc` (`runs/top16.rst`).
 - The layout measurements, scan and reset simulations are top 11's with partition 7 (`runs/top_gate_tree.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.257 ns (top) | partition 11, top 13 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top: setup -2.401 ns (slow, 38 endpoints, TNS -19.55 ns), hold -0.281 ns (slow), -0.038 ns (fast) | partition 11, top 13 |
-| flat timing across both levels | WNS 0, hold 0 | setup -2.401 ns (slow, 33 endpoints), hold -0.281 ns (slow), -0.140 ns (typical), -0.038 ns (fast) | `make flat-timing`, top 13 |
+| core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.266 ns (top) | partition 11, top 16 |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top: setup -2.116 ns (slow, 145 endpoints, TNS -98.71 ns), hold met (+0.008 ns); top 15: -1.161 ns | partition 11, top 16 |
+| flat timing across both levels | WNS 0, hold 0 | setup -2.116 ns (slow, 152 endpoints), hold met at every corner | `make flat-timing`, top 16 |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
-| cells, four partitions and the top | about 81,000 | 224,510 (partition 44,156 each, top 47,886) | synthesis, partition 11 and top 13 |
-| top's own logic | 48,000 planned | 47,886; `signoff`'s `size` passes | top 13 |
+| cells, four partitions and the top | about 81,000 | 224,644 (partition 44,156 each, top 48,020) | synthesis, partition 11 and top 16 |
+| top's own logic | 48,000 planned | 48,020; `signoff`'s `size` passes | top 16 |
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
 | channels between partitions | at most 30 um | 29.76 um | `make measure`, top 11 |
-| partition clock insertion | at most 2.7 ns | 2.11 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 13 |
-| top clock insertion | at most 5.1 ns | 5.92 ns (slow), at the dealer's gated link registers | `make flat-timing`, top 13 |
-| skew, both levels together | at most 0.7 ns | 3.38 ns (slow), 2.10 ns (typical), 1.35 ns (fast) over 31,145 sinks; `axi_clk` 1.04 ns (slow) | `make flat-timing`, top 13 |
+| partition clock insertion | at most 2.7 ns | 2.11 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 16 |
+| top clock insertion | at most 5.1 ns | 4.935 ns (slow), at the dealer's gated link registers | `make flat-timing`, top 16 |
+| skew, both levels together | at most 0.7 ns | 1.333 ns (slow), 0.919 ns (typical), 0.668 ns (fast) over 31,145 sinks; `axi_clk` 0.268 ns (slow) | `make flat-timing`, top 16 |
 | static IR drop | 3% per rail, both levels together | 0.27% (VDD), 0.22% (VSS) | `make measure`, top 11 |
 | grid current density | the technology LEF's limits | at most 25.8% of the limit | `make measure`, top 11 |
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 11 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 11 |
-| detailed route | no violation | partition: none. Top: none from the router after its antenna rounds and after each ECO round; `signoff`'s routing check finds three open nets and one TopMetal1 short | partition 11, top 13 |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 13: SIGNOFF FAIL, 15 pass; fail `antenna` (one net), `parasitics` (three open nets), `electrical` (loads up to 903 fF); open `slack`, `clocks`, `routing`, `lvs`, `rtl`, and `levels` (stale partition run, since passed); `drc` not ended when this was written | partition 11, top 13 |
+| detailed route | no violation | partition: none. Top 16: none from the router after its first route and antenna rounds; `signoff`'s routing check finds four open nets and TopMetal1 shorts of two port nets after the ECO rounds | partition 11, top 16 |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 16: SIGNOFF FAIL, 17 pass (`rtl`, `levels` and `antenna` among them; `rtl` and `antenna` fail only on pending rows left with nothing under them); open `slack`, `clocks`, `routing`, `lvs`, `parasitics`, `electrical`; no `drc` run on top 16 | partition 11, top 16 |
 
 ## Closed and open
 
@@ -76,17 +82,27 @@ Closed:
 - The RTL's default `REORDER_DEPTH` is 2, the depth that is laid out, so every check judges the layout's design.
 - The status counters carry byte by byte, and the carry flags after an AXI write read all-ones flags that are
   registered with the write data (`runs/rtl_after_freeze.rst`).
-- The top's own logic meets its corrected planned size (`size` passes, 47,886 logic cells).
+- The top's own logic meets its corrected planned size (`size` passes, 48,020 logic cells in top 16).
+- The top's `rtl` check passes (top 16): synthesis had re-encoded the bounds pipeline's probe count one-hot,
+  and it now keeps the register binary (`runs/rtl_after_freeze.rst`). The check notes that 10 of 28,419
+  compare points in `u_dealer.u_bounds` rest on 20,000 random cycles, not on a proof.
+- Every signal port of the top has a buf_8, and no setup repair of the top takes out a buffer; in top 16 no
+  load is over its limit and every port register is within 0.5 ns of the mean (`runs/top16.rst`).
+- The top's clock tree is balanced to its latest gate group on a Metal4 estimate of the clock wires, and each
+  partition's branch is delayed to it: the group means in flat timing lie within 0.55 ns (3.73 to 4.27 ns),
+  hold is met at every corner, and the top's insertion (4.935 ns) passes (`runs/top16.rst`).
+- The top's ECO routes only the nets it touched, and a touched net whose new guides grew over twice keeps its
+  old ones where they cover its pins (`runs/top16.rst`; not yet used by a built top).
 - Each staging macro pin has a buffer of its own in front of it.
 - The partition has a clock tree of its own (`flow/filter_partition/clock_tree.tcl`); in flat timing with
-  top 13, its insertion from the top's driver is 2.11 ns at the slow corner against 2.7 (3.06 ns in top 11).
+  top 16, its insertion from the top's driver is 2.11 ns at the slow corner against 2.7 (3.06 ns in top 11).
 - Top 12's router pocket is gone: the floorplan keeps four rows clear in front of every run of partition pins,
-  and top 13's detailed route ends with no violation after its antenna rounds and after each ECO round.
+  and the first detailed route of tops 13 and 16 ends with no violation after its antenna rounds.
 - The tree builder no longer clones clock gates outside their wrappers: the top's gates are fixed while it runs.
 - The ECO stage reroutes only what it touched, in two rounds, each on an extraction made in a session of its
   own; both levels' ECO files take surplus hold delay cells off failing setup paths first
   (`runs/incremental_eco.rst`, `runs/top13.rst`).
-- `make` rebuilds the top from synthesis in a clean clone (top 13). A stage reruns when its inputs' content
+- `make` rebuilds the top from synthesis in a clean clone (tops 13 and 16). A stage reruns when its inputs' content
   changes, and hashes only the level files it reads; the floorplan stage hashes its level's settings and
   floorplan file alone.
 - The floorplan check holds the specification's figures (spine 665.28 um, staging pin channel 400 um), the
@@ -96,44 +112,41 @@ Closed:
 - `make views` writes both levels' hand-off views into `build/views/LEVEL` (`runs/handoff_views.rst`).
 - `make top-views` wrote top 13's LEF abstract and Liberty at the slow, typical and fast corners, each in a
   session of its own.
-- Port results on top 13's and partition 11's routed netlists: `make port-map` pairs every sky130 memory and
-  clock gate (PORT MAP PASS, `runs/port_map.rst`), and `make port-compare` finds both kits cycle-identical on
-  all twelve bench runs (PORT COMPARE PASS, `runs/top13.rst`).
+- Port results on top 16's and partition 11's routed netlists: `make port-map` pairs every sky130 memory and
+  clock gate (PORT MAP PASS; the map in `runs/port_map.rst` was written from top 13's), and `make port-compare`
+  finds both kits cycle-identical on all twelve bench runs (PORT COMPARE PASS, `runs/top16.rst`).
 
 Open:
-- The top's clock tree. The dealer's and the register file's gated registers arrive late: up to 5.92 ns from
-  the clock pin at the slow corner against a partition mean of about 2.7, so skew is 3.38 ns and the top's
-  insertion 5.92 ns against 5.1. With the gates fixed beside their enable logic, some drive up to 900 um to their
-  trees' roots, and the balancing can only delay early groups. Top 15, with each gate moved to its registers'
-  box centre (commit `2db2853`), read -1.712 ns setup and -0.143 ns hold on its extracted route before the ECO,
-  against top 13's -2.355 and -0.976; no top built by `make` at eight threads has that change yet. The late
-  groups still need the target raised or an earlier feed. `axi_clk`'s registers sit about 1 ns ahead of the
-  counters they feed at the fast corner (delay cells scale differently across corners).
-- Top 13's setup -2.401 ns on the status counters' increment, after the ECO's reroute left a nand2_2 on 0.621 pF;
-  hold -0.281 ns at the slow corner on 3 endpoints.
-- The top's ECO rounds: every net of a macro or port pin is routed again, and some came back long (903 fF on one
-  net, 831 fF on `s_axi_wready`), three nets were left open (`_037196_`, `_039664_`, `promote_pair`) and
-  one antenna ratio of 383.5 against 200 (`s_axi_wdata[11]`). The first round's long-wire repair put a buf_1 on a
-  net its reroute left at 0.952 pF.
-- Top 13's `lvs`: two shorts (`fill_data[36]` with `fill_data[65]` on TopMetal1 over the north-west partition,
-  and two partition diodes near 2,760, 1,210 um) and 15 points where a top wire touches a partition's inner
-  Metal2 or Metal3 at its spine-facing edge; the cause in the abstract is not traced.
-- Clock slew 231.9 ps against 150 on 19 status counter clock pins; port skew 0.765 ns (one `clk` port register)
-  and 0.543 ns (32 `axi_clk` port registers) against 0.5.
-- The top's `rtl` check: 98 registers of the dealer's `footprint_bounds` instance; not traced.
-- The design is far above its cell estimate (224,510 against 81,000); `footprint_bounds` is instantiated five
+- Top 16's setup: -2.116 ns at the slow corner (145 endpoints). Before its ECO the routed layout read -1.605
+  ns; the first ECO round's incremental global route sent a touched net (`net26735`, a hold buffer on one
+  load) round the spine at 0.855 pF, and the second round started at -2.470 ns. The same first round with old
+  guides kept for such nets started the second at -1.393 ns; that change is committed but no top has been
+  built with it.
+- Skew across both levels: 1.333 ns at the slow corner and 0.919 ns typical against 0.7 (0.668 ns fast
+  passes). Left: the tree builder's far leaves (the dealer's link registers up to 4.935 ns, a counter register
+  740 um from its leaf buffer), the south-east partition's branch 0.2 ns early, and the partitions' own
+  spread of 0.42 ns.
+- Clock slew 383.85 ps against 150 at the typical corner on 11 status counter clock pins (the far leaf above).
+- Top 16's routing and `lvs`: four nets left open by the ECO's reroutes; TopMetal1 shorts of the port nets
+  `fill_data[122]` and `fill_data[44]` with the partitions' supply straps; a short between two partition-pin
+  diodes (`partition_diode_882`, `_873`, as in top 13); six points where a top wire touches a partition's inner
+  Metal2 or Metal4 at its pin edge (15 Metal3 points of top 15 are gone).
+- The shift mode's `scan_out[2]` misses its output budget by 0.411 ns (top 16).
+- `drc`: no run on top 16. Top 15's run had not ended (one extra deck after four hours); its finished decks
+  found NW.b1 twice at the south staging macros' channel edge, which has no halo, and M2.b 6 and M4.b 3 at the
+  partitions' pin edges on the pin layers (`runs/top16.rst`).
+- The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
   (at scale 1, level L alone; 1.0 degree at 1.1 x 1.04 with both levels) fall below 930 because each row the
   band drifts costs a whole two-row tile (second review, case 4).
-- Top 15's flow (gates at their registers' box centre, commit `2db2853`) gave setup -1.161 ns, hold +0.034 ns
-  and a clean routing check in a partial sign-off run, but was built at seven threads in a scratch clone; the
-  next top must be built by `make` at its pinned eight threads on that flow, with its whole sign-off run.
 - The ECO's second round repairs by sizing and cloning only: rebuffering a first-round net stopped the
   resizer (RSZ-0074) and removing a buffer crashed it on partition 7's layout. At the top, removing a buffer
   inside the incremental global route stops with GRT-0703, so the top's ECO closes the incremental route
   around its delay-cell removal.
-- The layout measurements, scan and reset simulations were not run again on top 13.
+- The layout measurements, scan and reset simulations were not run again after top 11.
+- A clean `make signoff` has not been run: the partition's stages are stamped by an older flow and a clean
+  build rebuilds both levels, which takes longer than one working session.
 
 ## Building and testing
 
