@@ -290,6 +290,16 @@ Runs
      - 0 (detailed router); ``signoff``: four opens, TopMetal1 shorts of two port nets
      - 1,310,200 (``signoff``)
 
+   * - top 16b (top 16's route, both ECO rounds with old guides kept: the ECO files of commit ``66d0227`` in a clone of ``c87343b``, four threads)
+     - ``jerboa_tfu``
+     - final stage, no GDS; ``signoff --only slack,electrical,routing,parasitics,clocks,antenna`` (``top16.rst``)
+     - -1.393 at the second round's start, -0.874 final and ``signoff``
+     - -12.44 (``signoff``)
+     - met (``signoff``)
+     - as top 16
+     - ``signoff``: four opens, TopMetal1 shorts of two port nets
+     - not measured
+
 Records: ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin

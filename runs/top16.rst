@@ -347,9 +347,48 @@ frame, four threads)::
      - -1.393 / -30.682 ns, hold -0.009 ns
 
 The top's ECO file sets the factor to 2.0. Top 16 itself was built before
-this change; no top has run both rounds and the final stage with it. 151 of
-the 162 grown nets did not keep their old guides, since a new or moved pin
-lay outside them.
+this change. 151 of the 162 grown nets did not keep their old guides, since
+a new or moved pin lay outside them.
+
+Top 16b is that scratch run carried on: its second ECO round (8 of 335
+touched nets grown over twice, none of them kept) and the final stage with
+the same flow, then ``signoff run --only
+slack,electrical,routing,parasitics,clocks,antenna`` (eight jobs). It was not
+built by ``make`` and has no GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - top 15
+     - top 16
+     - top 16b (old guides kept)
+   * - setup, slow
+     - -1.161 ns, 18 endpoints
+     - -2.1158 ns, 145 endpoints, 98.71 ns in all
+     - -0.8741 ns, 37 endpoints, 12.44 ns in all
+   * - worst path
+     - ``scan_in[10]`` into a partition
+     - through ``net26735``
+     - ``u_directory.generator_empty`` to ``req_data[15]``
+   * - hold
+     - met
+     - met
+     - met
+   * - electrical
+     - 5 slews, one load
+     - one slew (``net26735``)
+     - passes (fails only on its pending row)
+   * - routing
+     - passes
+     - four opens, port-net shorts on TopMetal1
+     - the same four opens and shorts
+
+The four open nets and the shorts of ``fill_data[122]`` and ``fill_data[44]``
+with the supply straps come from the first ECO round in both runs; their
+cause was not traced. ``req_data[15]``'s path is the one that led top 16's
+global route (a gated launch at 4.06 ns against an ungated capture at 3.48
+ns there).
 
 Sign-off on top 16
 ------------------

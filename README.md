@@ -119,9 +119,10 @@ Closed:
 Open:
 - Top 16's setup: -2.116 ns at the slow corner (145 endpoints). Before its ECO the routed layout read -1.605
   ns; the first ECO round's incremental global route sent a touched net (`net26735`, a hold buffer on one
-  load) round the spine at 0.855 pF, and the second round started at -2.470 ns. The same first round with old
-  guides kept for such nets started the second at -1.393 ns; that change is committed but no top has been
-  built with it.
+  load) round the spine at 0.855 pF, and the second round started at -2.470 ns. Both ECO rounds run again
+  from top 16's route with old guides kept for such nets (top 16b, scratch clone, no GDS) end at -0.874 ns
+  (37 endpoints) with `electrical` passing; that change is committed, and no top has been built with it by
+  `make`.
 - Skew across both levels: 1.333 ns at the slow corner and 0.919 ns typical against 0.7 (0.668 ns fast
   passes). Left: the tree builder's far leaves (the dealer's link registers up to 4.935 ns, a counter register
   740 um from its leaf buffer), the south-east partition's branch 0.2 ns early, and the partitions' own
