@@ -147,7 +147,7 @@ Open:
   around its delay-cell removal.
 - The layout measurements, scan and reset simulations were not run again after top 11.
 - A clean `make signoff` has not been run: the partition's stages are stamped by an older flow and a clean
-  build rebuilds both levels, which takes longer than one working session.
+  build rebuilds both levels and runs both whole sign-off runs, more than eight hours of machine time.
 
 ## Building and testing
 
