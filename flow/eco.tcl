@@ -129,10 +129,37 @@ proc remove_surplus_delay_cells {hold_margin {clear_routes 0}} {
         if {$wire ne "NULL"} {
           odb::dbWire_destroy $wire
         }
+        lappend ::eco_merged_nets [$net getName]
       }
     }
   }
   utl::info FLW 71 "$removed_delay_cells delay cells removed from failing setup paths"
+}
+
+# A net whose wires and guides were dropped outside the incremental global
+# route is routed by it only if something marks it changed. Top 16 lost
+# three such merged nets whose pins no later repair touched: they were left
+# without a wire (sign-off's routing and lvs: open, a Metal1 pin not
+# reached). Disconnecting and connecting one pin again inside the
+# incremental route marks each as changed.
+set ::eco_merged_nets {}
+proc reroute_merged_nets {} {
+  set block [ord::get_db_block]
+  set marked 0
+  foreach name [lsort -unique $::eco_merged_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+  utl::info FLW 72 "$marked merged nets marked for the incremental global route"
 }
 
 remove_fillers

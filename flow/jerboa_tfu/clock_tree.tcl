@@ -31,7 +31,12 @@ set cts_extra_args {-no_insertion_delay -obstruction_aware}
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set staging_clock_buffer sg13g2_buf_8
 set partition_clock_buffer sg13g2_buf_16
-set partition_branch_wire 1000
+# Longest clock wire between two buffers, in um. At 1,000 um, a leaf net of
+# the tree builder's (u_register_file's counter gate) drove its registers
+# over 740 um and gave their clock pins 383.85 ps of slew at the typical
+# corner against 150 (top 16's sign-off); the clock-net repair now splits
+# every clock wire longer than this, the partitions' branches too.
+set clock_net_wire 400
 set gate_tree_buffer sg13g2_buf_8
 set gate_tree_fanout 8
 set gate_balance_rounds 4
@@ -325,7 +330,7 @@ proc after_clock_tree {} {
   detailed_placement {*}$::legalize_args
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  repair_clock_nets -max_wire_length $::partition_branch_wire
+  repair_clock_nets -max_wire_length $::clock_net_wire
   set target [expr {[partition_pin_arrival] + [partition_insertion]}]
 
   # GATE TREES AND THE DELAY ABOVE THE REGISTER TREES
@@ -599,7 +604,7 @@ proc build_gate_tree {tap clock} {
   utl::info FLW 75 "$clock: [llength $items] clock gates moved to a tree of $count buffers in $depth levels from [$tap getName]; $idle idle cells of the register tree removed"
   detailed_placement {*}$::legalize_args
   estimate_parasitics -placement
-  repair_clock_nets -max_wire_length $::partition_branch_wire
+  repair_clock_nets -max_wire_length $::clock_net_wire
 }
 
 # The cell library limits every net to a fanout of 8, but the tree builder
