@@ -159,7 +159,7 @@ proc reroute_merged_nets {} {
     $iterm connect $net
     incr marked
   }
-  utl::info FLW 72 "$marked merged nets marked for the incremental global route"
+  utl::info FLW 85 "$marked merged nets marked for the incremental global route"
 }
 
 remove_fillers

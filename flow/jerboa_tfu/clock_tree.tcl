@@ -31,12 +31,8 @@ set cts_extra_args {-no_insertion_delay -obstruction_aware}
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set staging_clock_buffer sg13g2_buf_8
 set partition_clock_buffer sg13g2_buf_16
-# Longest clock wire between two buffers, in um. At 1,000 um, a leaf net of
-# the tree builder's (u_register_file's counter gate) drove its registers
-# over 740 um and gave their clock pins 383.85 ps of slew at the typical
-# corner against 150 (top 16's sign-off); the clock-net repair now splits
-# every clock wire longer than this, the partitions' branches too.
-set clock_net_wire 400
+set clock_net_wire 1000
+set clock_sink_reach 400
 set gate_tree_buffer sg13g2_buf_8
 set gate_tree_fanout 8
 set gate_balance_rounds 4
@@ -342,6 +338,7 @@ proc after_clock_tree {} {
     build_gate_tree [$roots($clock) getNet] $clock
   }
   split_wide_clock_nets
+  hang_far_sinks
 
   # RAISED TARGET
   # Delay can only be added, so a gate whose registers are clocked after the
@@ -641,6 +638,87 @@ proc split_wide_clock_nets {} {
   }
   if {$split} {
     detailed_placement {*}$::legalize_args
+  }
+}
+
+# FAR SINKS
+# The tree builder can leave a leaf buffer far from some of its registers.
+# In top 16 a leaf of the status counters' gate drove counter_value[23] 750 um
+# away over 0.31 pF of wire, and the pin saw 384 ps of slew at the typical
+# corner against 150. The clock-net repair splits only wires over
+# clock_net_wire, and at 400 um it also lengthened the gate trees' paths, so
+# that the latest gate group came 1.08 ns later. Instead, sinks beyond
+# clock_sink_reach of their leaf get a buffer beside them, fed from the leaf
+# by repeaters at most that far apart.
+proc hang_far_sinks {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::gate_tree_buffer]
+  set reach [expr {$::clock_sink_reach * [$block getDbUnitsPerMicron]}]
+  set hung 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [[$inst findITerm X] getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match clkbuf_* [$load getName]] || [string match clkload* [$load getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set items [lmap iterm $far {take_sink $iterm}]
+    foreach group [split_by_place $items $::gate_tree_fanout] {
+      set sx 0
+      set sy 0
+      foreach item $group {
+        set sx [expr {$sx + [lindex $item 1]}]
+        set sy [expr {$sy + [lindex $item 2]}]
+      }
+      set cx [expr {$sx / [llength $group]}]
+      set cy [expr {$sy / [llength $group]}]
+      set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      set stages [expr {int(ceil(double($length) / $reach))}]
+      set from $net
+      for {set stage 1} {$stage <= $stages} {incr stage} {
+        # Along x first, then y
+        set along [expr {double($length) * $stage / $stages}]
+        set step_x [expr {min($along, abs($cx - $dx))}]
+        set x [expr {round($dx + ($cx >= $dx ? $step_x : -$step_x))}]
+        set y [expr {round($dy + ($cy >= $dy ? 1 : -1) * ($along - $step_x))}]
+        set name far_clk_${count}_$stage
+        set buffer [odb::dbInst_create $block $master ${name}_buf]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set from $output
+      }
+      foreach item $group {
+        [lindex $item 0] connect $from
+      }
+      incr hung [llength $group]
+      incr count
+    }
+  }
+  utl::info FLW 84 "$hung clock sinks beyond $::clock_sink_reach um of their leaf moved to $count buffers of their own"
+  if {$count} {
+    detailed_placement {*}$::legalize_args
+    estimate_parasitics -placement
   }
 }
 

@@ -37,7 +37,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 foreach net $port_nets {
   $net setDoNotTouch 0
 }
-utl::info FLW 73 "[llength $port_nets] port nets left to their first route"
+utl::info FLW 86 "[llength $port_nets] port nets left to their first route"
 
 # The top's ECO routes only the nets it touched. Every round had routed each
 # port and macro net again, and top 15's port nets grew with each round
