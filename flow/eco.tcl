@@ -166,6 +166,7 @@ remove_fillers
 global_route -start_incremental
 set eco_reroute_pinned 1
 set eco_guide_growth 0
+set eco_keep_port_guides 0
 source flow/$::env(DESIGN)/eco.tcl
 
 # LEGALIZATION
@@ -246,7 +247,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # the net's driver then saw 0.855 pF (2.0 ns). Where a level's ECO file sets
 # eco_guide_growth, a touched net whose new guides are longer than that many
 # times its old ones gets its old guides back, as long as they still cover
-# every one of its pins.
+# every one of its pins. Where it sets eco_keep_port_guides, every touched
+# net of a port does the same.
 proc guides_cover_pins {net guides} {
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
@@ -264,7 +266,7 @@ proc guides_cover_pins {net guides} {
   }
   return 1
 }
-if {$eco_guide_growth > 0} {
+if {$eco_guide_growth > 0 || $eco_keep_port_guides} {
   set kept 0
   set grown 0
   dict for {name entry} $old_guides {
@@ -275,7 +277,8 @@ if {$eco_guide_growth > 0} {
       set box [$guide getBox]
       incr length [expr {[$box dx] + [$box dy]}]
     }
-    if {$length <= $eco_guide_growth * $old_length} {
+    set port [expr {$eco_keep_port_guides && [llength [$net getBTerms]] > 0}]
+    if {!$port && ($eco_guide_growth <= 0 || $length <= $eco_guide_growth * $old_length)} {
       continue
     }
     incr grown
@@ -290,7 +293,7 @@ if {$eco_guide_growth > 0} {
     }
     incr kept
   }
-  utl::info FLW 99 "$grown nets' guides grew more than $eco_guide_growth times; $kept of them keep their old guides"
+  utl::info FLW 99 "$grown port nets or nets whose guides grew more than $eco_guide_growth times; $kept of them keep their old guides"
 }
 
 # Every net keeps the guides of the first route, so that the router can rip

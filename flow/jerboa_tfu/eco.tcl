@@ -10,23 +10,6 @@ remove_surplus_delay_cells $eco_hold_margin 1
 global_route -start_incremental
 reroute_merged_nets
 
-# PORT NETS
-# The port nets keep the wires of the first route. Their routes cross the
-# partitions on TopMetal1 between the supply straps, one free track in a
-# gcell column. In top 16's first round a hold buffer on fill_data[122]
-# made it a touched net; the incremental global route sent it across the
-# north-east partition in steps, and the router left it shorted to the
-# straps on TopMetal1 and to the partition on Metal5 (sign-off's routing
-# check). The repairs leave the port nets alone and buffer behind them.
-set port_nets {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend port_nets $net
-  }
-}
-
 # REPAIR ON THE EXTRACTION
 # The staging pin buffers are dont_touch, so the repair buffers ahead of them
 # and leaves them where they stand.
@@ -34,10 +17,6 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup {*}$legal_repair_args -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 30 -skip_pin_swap \
   {*}$eco_repair_args
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-foreach net $port_nets {
-  $net setDoNotTouch 0
-}
-utl::info FLW 86 "[llength $port_nets] port nets left to their first route"
 
 # The top's ECO routes only the nets it touched. Every round had routed each
 # port and macro net again, and top 15's port nets grew with each round
@@ -56,3 +35,14 @@ set eco_reroute_pinned 0
 # than doubled, net26735 among them, and the second round started at -1.393
 # ns (TNS -30.7 ns) (runs/top16.rst).
 set eco_guide_growth 2.0
+
+# A port net keeps its old guides whenever they cover its pins. The port nets
+# cross the partitions on TopMetal1 between the supply straps, one free track
+# in a gcell column. In top 16's first round a hold buffer on fill_data[122]
+# made it a touched net, the incremental global route sent it across the
+# north-east partition in steps, and the router left it shorted to the
+# straps on TopMetal1 and to the partition on Metal5 (sign-off's routing
+# check). Marking the port nets dont_touch during the repairs changed
+# nothing, since the hold repair does not read the mark (the same 323 hold
+# buffers and 1,838 touched nets in a rerun of that round).
+set eco_keep_port_guides 1
