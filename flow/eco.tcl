@@ -167,6 +167,7 @@ global_route -start_incremental
 set eco_reroute_pinned 1
 set eco_guide_growth 0
 set eco_keep_port_guides 0
+set eco_guide_reach 50.0
 source flow/$::env(DESIGN)/eco.tcl
 
 # LEGALIZATION
@@ -246,25 +247,46 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # its guides from 11 boxes to 111 and its wire to 3.25 times the length, and
 # the net's driver then saw 0.855 pF (2.0 ns). Where a level's ECO file sets
 # eco_guide_growth, a touched net whose new guides are longer than that many
-# times its old ones gets its old guides back, as long as they still cover
-# every one of its pins. Where it sets eco_keep_port_guides, every touched
-# net of a port does the same.
-proc guides_cover_pins {net guides} {
+# times its old ones gets its old guides back, as long as every one of its
+# pins lies within eco_guide_reach um of them. Where it sets
+# eco_keep_port_guides, every touched net of a port does the same.
+# The old guides with a bridge to each pin they miss, or nothing where a pin
+# lies more than reach from them. A bridge spans the nearest old guide and
+# the pin's surroundings on the three lowest layers. Top 16's hold buffer on
+# fill_data[122] stood 30 um from the gcell of the port buffer it fed, so
+# the old guides alone missed it.
+proc guides_reaching_pins {net guides reach} {
+  set tech [ord::get_db_tech]
+  set bridges {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
-    set covered 0
+    set nearest ""
+    set nearest_distance 1e18
     foreach guide $guides {
       set box [lindex $guide 2]
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set covered 1
-        break
+      set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+      set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+      if {$dx + $dy < $nearest_distance} {
+        set nearest $box
+        set nearest_distance [expr {$dx + $dy}]
       }
     }
-    if {!$covered} {
-      return 0
+    if {$nearest_distance == 0} {
+      continue
+    }
+    if {$nearest eq "" || $nearest_distance > $reach} {
+      return {}
+    }
+    set half [expr {max([$nearest dx], [$nearest dy]) / 2}]
+    set bridge [odb::Rect]
+    $bridge init [expr {min([$nearest xMin], $x - $half)}] [expr {min([$nearest yMin], $y - $half)}] \
+      [expr {max([$nearest xMax], $x + $half)}] [expr {max([$nearest yMax], $y + $half)}]
+    foreach name {Metal1 Metal2 Metal3} {
+      set layer [$tech findLayer $name]
+      lappend bridges [list $layer $layer $bridge 0 0]
     }
   }
-  return 1
+  return [concat $guides $bridges]
 }
 if {$eco_guide_growth > 0 || $eco_keep_port_guides} {
   set kept 0
@@ -282,7 +304,8 @@ if {$eco_guide_growth > 0 || $eco_keep_port_guides} {
       continue
     }
     incr grown
-    if {![guides_cover_pins $net $guides]} {
+    set guides [guides_reaching_pins $net $guides [expr {$eco_guide_reach * [$block getDbUnitsPerMicron]}]]
+    if {![llength $guides]} {
       continue
     }
     $net clearGuides
