@@ -251,8 +251,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # pins lies within eco_guide_reach um of them. Where it sets
 # eco_keep_port_guides, every touched net of a port does the same.
 # The old guides with a bridge to each pin they miss, or nothing where a pin
-# lies more than reach from them. A bridge spans the nearest old guide and
-# the pin's surroundings on the three lowest layers. Top 16's hold buffer on
+# lies more than reach from them. A bridge runs from the nearest point of
+# the nearest old guide to the pin, on every layer from Metal1 up to that
+# guide's and at least to Metal3. Top 16's hold buffer on
 # fill_data[122] stood 30 um from the gcell of the port buffer it fed, so
 # the old guides alone missed it.
 proc guides_reaching_pins {net guides reach} {
@@ -268,6 +269,7 @@ proc guides_reaching_pins {net guides reach} {
       set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
       if {$dx + $dy < $nearest_distance} {
         set nearest $box
+        set nearest_level [[lindex $guide 0] getRoutingLevel]
         set nearest_distance [expr {$dx + $dy}]
       }
     }
@@ -277,12 +279,14 @@ proc guides_reaching_pins {net guides reach} {
     if {$nearest eq "" || $nearest_distance > $reach} {
       return {}
     }
-    set half [expr {max([$nearest dx], [$nearest dy]) / 2}]
+    set half [expr {min([$nearest dx], [$nearest dy]) / 2}]
+    set near_x [expr {min(max($x, [$nearest xMin]), [$nearest xMax])}]
+    set near_y [expr {min(max($y, [$nearest yMin]), [$nearest yMax])}]
     set bridge [odb::Rect]
-    $bridge init [expr {min([$nearest xMin], $x - $half)}] [expr {min([$nearest yMin], $y - $half)}] \
-      [expr {max([$nearest xMax], $x + $half)}] [expr {max([$nearest yMax], $y + $half)}]
-    foreach name {Metal1 Metal2 Metal3} {
-      set layer [$tech findLayer $name]
+    $bridge init [expr {min($near_x, $x) - $half}] [expr {min($near_y, $y) - $half}] \
+      [expr {max($near_x, $x) + $half}] [expr {max($near_y, $y) + $half}]
+    for {set level 1} {$level <= max(3, $nearest_level)} {incr level} {
+      set layer [$tech findRoutingLayer $level]
       lappend bridges [list $layer $layer $bridge 0 0]
     }
   }
