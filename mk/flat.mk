@@ -99,3 +99,50 @@ flat-timing-test:
 	$(call flat_export,$(FLAT_TOP_DATABASE),RM_IHPSG13_1P_256x64_c2_bm_bist,$(PARTITION_DIR)/$(PARTITION).lef,$(FLAT_TEST)/inputs/$(TOP).v,$(FLAT_TEST)/inputs/$(TOP).spef)
 	python3 scripts/flat/test_flat_timing.py $(FLAT_TEST) --make "$(MAKE)" --top $(TOP) --partition $(PARTITION) \
 	  --instances $(FLAT_INSTANCES)
+
+# BOUNDARY TIMING
+# The top timed on the partition's Liberty view against flat timing, pin by
+# pin at the partition boundary. In BOUNDARY_LIBERTY a % stands for the
+# corner as the views name it (slow, typ, fast).
+BOUNDARY_RUN ?= final
+BOUNDARY_RUN_DIR = $(FLAT_DIR)/boundary/$(BOUNDARY_RUN)
+BOUNDARY_MODE := func
+BOUNDARY_CORNERS ?= slow fast
+BOUNDARY_LIBERTY ?= $(PARTITION_DIR)/$(PARTITION)_%.lib
+BOUNDARY_VIEWS_slow := slow
+BOUNDARY_VIEWS_typical := typ
+BOUNDARY_VIEWS_fast := fast
+BOUNDARY_SUPPLIES := VDD VSS
+BOUNDARY_TRACE ?= 2
+BOUNDARY_WORST ?= 3
+
+BOUNDARY_SESSIONS := $(foreach corner,$(BOUNDARY_CORNERS),boundary-session-top.$(corner) boundary-session-flat.$(corner))
+
+.PHONY: boundary-timing boundary-summary boundary-timing-test
+
+boundary-timing:
+	rm -rf $(BOUNDARY_RUN_DIR)
+	mkdir -p $(BOUNDARY_RUN_DIR)
+	$(MAKE) --no-print-directory $(BOUNDARY_SESSIONS)
+	$(MAKE) --no-print-directory boundary-summary
+
+boundary-summary:
+	python3 scripts/flat/boundary.py $(BOUNDARY_RUN_DIR) --corners $(BOUNDARY_CORNERS) \
+	  --instances $(FLAT_INSTANCES) --worst $(BOUNDARY_WORST)
+
+boundary-session-%:
+	mkdir -p $(BOUNDARY_RUN_DIR)/$*
+	env BOUNDARY_VIEW=$(basename $*) FLAT_MODE=$(BOUNDARY_MODE) FLAT_CORNER=$(subst .,,$(suffix $*)) \
+	  FLAT_OUT=$(BOUNDARY_RUN_DIR)/$* FLAT_SDC=constraints/$(TOP).$(BOUNDARY_MODE).sdc \
+	  FLAT_LIBERTY="$(call flat_liberty,$(subst .,,$(suffix $*)))" \
+	  BOUNDARY_LIBERTY=$(subst %,$(BOUNDARY_VIEWS_$(subst .,,$(suffix $*))),$(BOUNDARY_LIBERTY)) \
+	  FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+	  FLAT_PARTITION_CLOCK=$(FLAT_PARTITION_CLOCK) BOUNDARY_SUPPLIES="$(BOUNDARY_SUPPLIES)" BOUNDARY_TRACE=$(BOUNDARY_TRACE) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  FLAT_TOP_SPEF=$(subst %,$(FLAT_CELLS_$(subst .,,$(suffix $*))),$(FLAT_TOP_SPEF)) \
+	  FLAT_PARTITION_SPEF=$(subst %,$(FLAT_CELLS_$(subst .,,$(suffix $*))),$(FLAT_PARTITION_SPEF)) \
+	  sta -no_init -no_splash -threads 1 -exit scripts/flat/boundary_timing.tcl \
+	  > $(BOUNDARY_RUN_DIR)/$*/sta.log 2>&1; echo $$? > $(BOUNDARY_RUN_DIR)/$*/status
+
+boundary-timing-test:
+	python3 scripts/flat/test_boundary.py $(FLAT_DIR)/boundary/test
