@@ -300,6 +300,16 @@ Runs
      - ``signoff``: four opens, TopMetal1 shorts of two port nets
      - not measured
 
+   * - boundary timing (top 16 with partition 11, commit ``a0d0fe7``)
+     - ``jerboa_tfu``
+     - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
+     - -0.412 top alone, -0.541 flat, worst partition pin (``scan_out[2]``, slow); the view up to 0.427 optimistic into the partitions
+     - not summed
+     - +0.203 top alone, +0.212 flat, worst partition pin (fast); the view up to 0.410 optimistic (``desc_ready``, slow)
+     - not run
+     - not run
+     - not measured
+
 Records: ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
