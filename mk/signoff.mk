@@ -42,7 +42,7 @@ ci-checks-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$*.ci
 
 CI_STEPS := ci-checks-filter_partition ci-checks-jerboa_tfu partition-gpl early-filter_partition early-jerboa_tfu floorplan-check \
-  floorplan-check-test measure-test
+  floorplan-check-test measure-test boundary-timing-test
 
 # Runs every step even after a failure and ends with the count of each.
 define run_steps
@@ -71,7 +71,7 @@ SIGNOFF_STEPS := partition-gds top-gds views signoff-filter_partition signoff-je
   floorplan-check-final flat-timing scan-sim reset-sim measure port-compare checks-test
 
 # Each of the project's own checks, shown failing on its bad inputs.
-CHECK_TESTS := floorplan-check-test measure-test flat-timing-test scan-sim-test reset-sim-test port-compare-test
+CHECK_TESTS := floorplan-check-test measure-test flat-timing-test boundary-timing-test scan-sim-test reset-sim-test port-compare-test
 
 .PHONY: signoff floorplan-check-final checks-test
 

@@ -24,7 +24,7 @@ and 8 out in flat, slow corner).
 The run
 -------
 
-Top 16 with partition 11, on commit ``a0d0fe7``::
+Top 16 with partition 11, on commit ``9c2d4d5``::
 
     make -j2 boundary-timing BOUNDARY_RUN=top16 FLAT_TOP_NETLIST=... FLAT_TOP_SPEF=... \
       FLAT_PARTITION_NETLIST=... FLAT_PARTITION_SPEF=... BOUNDARY_LIBERTY=...
@@ -302,6 +302,6 @@ What was not run or checked
   ``paths.rpt`` holds the full paths of the two worst pins of each check and
   direction in each session.
 - ``make boundary-timing-test`` passes (the good sessions and nine damaged
-  copies, each failing with its cause). It runs on its own and is not yet in
-  ``make checks-test``.
+  copies, each failing with its cause). It is one of ``make checks-test``'s
+  steps and of ``make ci``'s.
 - Nothing here is a sign-off figure.

@@ -300,7 +300,7 @@ Runs
      - ``signoff``: four opens, TopMetal1 shorts of two port nets
      - not measured
 
-   * - boundary timing (top 16 with partition 11, commit ``a0d0fe7``)
+   * - boundary timing (top 16 with partition 11, commit ``9c2d4d5``)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
      - -0.412 top alone, -0.541 flat, worst partition pin (``scan_out[2]``, slow); the view up to 0.427 optimistic into the partitions

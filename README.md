@@ -154,7 +154,8 @@ Open:
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 the partition flow through global placement (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), `signoff run --early` on both levels, the floorplan
-check and the tests of the floorplan check and the measurements, and ends with a line `N passed, M failed`.
+check and the tests of the floorplan check, the measurements and the boundary timing comparison, and ends with
+a line `N passed, M failed`.
 
 | command | what it does |
 |---|---|
@@ -165,6 +166,7 @@ check and the tests of the floorplan check and the measurements, and ends with a
 | `make partition-gds partition-views`, `make top-gds` | synthesis, scan, floorplan, grid, placement, clock tree, routing, the ECO rounds and GDS of each level |
 | `make views` | the hand-off views of both levels in `build/views/LEVEL`: routed GDS, LEF abstract, Liberty and SPEF at the slow, typical and fast corners, routed netlist, SDC of each mode |
 | `make floorplan-check` | the floorplan and scan targets on a placed level |
+| `make boundary-timing` | the top timed on the partition's Liberty view against flat timing, pin by pin at the partition edge (func mode, slow and fast) |
 | `make port-map`, `make port-compare`, `make port-sources` | the sky130 port map and the cross-kit comparison on the routed IHP netlists, and both kits' RTL file sets |
 
 Tools: the sign-off command `signoff` (its verdict is the project's sign-off, and only SIGNOFF PASS counts as
