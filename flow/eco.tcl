@@ -68,6 +68,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 set eco_repair_args [expr {$stage eq "5_3_eco" ? {} : {-skip_buffering -skip_buffer_removal}}]
 set eco_repair_args [lmap flag $eco_repair_args {expr {$flag in $legal_repair_args ? [continue] : $flag}}]
 
+# Drops a merged net's wires and guides and lists it for the incremental
+# global route.
+proc drop_routes {net} {
+  $net clearGuides
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend ::eco_merged_nets [$net getName]
+}
+
 # SURPLUS DELAY CELLS
 # The hold repair after global routing sees the clock wires as estimated, and
 # leaves delay cells on some paths that hold no longer needs once the layout
@@ -124,16 +135,40 @@ proc remove_surplus_delay_cells {hold_margin {clear_routes 0}} {
     incr removed_delay_cells [dict size $surplus]
     if {$clear_routes} {
       foreach net $merged {
-        $net clearGuides
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-        lappend ::eco_merged_nets [$net getName]
+        drop_routes $net
       }
     }
   }
   utl::info FLW 71 "$removed_delay_cells delay cells removed from failing setup paths"
+}
+
+# BUFFER CHAINS
+# The repair after global routing leaves short chains of single-fanout
+# rebuffer cells on some paths. On top 16b's worst path (-0.874 ns) four
+# buf_1 in a row behind _091770_ took 0.54 ns. A level's ECO file can take
+# out chains of min_length or more before its repairs, outside the
+# incremental global route, as it does the surplus delay cells. A chain fed
+# straight from a port stays.
+proc remove_short_chains {min_length} {
+  set block [ord::get_db_block]
+  set names {}
+  set drivers {}
+  foreach chain [buffer_chains $min_length] {
+    set driver [driver_of [[[$block findInst [lindex $chain 0]] findITerm A] getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lappend names {*}$chain
+    lappend drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  foreach driver $drivers {
+    lassign $driver inst_name mterm_name
+    drop_routes [[[$block findInst $inst_name] findITerm $mterm_name] getNet]
+  }
+  utl::info FLW 87 "[llength $names] buffers in [llength $drivers] chains of $min_length or more removed"
 }
 
 # A net whose wires and guides were dropped outside the incremental global

@@ -7,6 +7,7 @@
 # around the removal and the merged nets start with no route.
 global_route -end_incremental -allow_congestion
 remove_surplus_delay_cells $eco_hold_margin 1
+remove_short_chains 3
 global_route -start_incremental
 reroute_merged_nets
 

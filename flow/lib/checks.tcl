@@ -97,10 +97,9 @@ proc read_flow_constraints {sdc} {
   }
 }
 
-# repair_timing can string dozens of single-fanout buffers on a side path and
-# then fail on it. Chains of at least min_length such buffers are removed, so
-# that the next repair starts from the plain net.
-proc remove_buffer_chains {min_length} {
+# Chains of at least min_length single-fanout rebuffer cells, each from its
+# first buffer.
+proc buffer_chains {min_length} {
   set block [ord::get_db_block]
   set chained {}
   foreach inst [$block getInsts] {
@@ -113,8 +112,7 @@ proc remove_buffer_chains {min_length} {
     }
     dict set chained [$inst getName] 1
   }
-  set names {}
-  set chains 0
+  set chains {}
   foreach name [dict keys $chained] {
     set inst [$block findInst $name]
     set input [[$inst findITerm A] getNet]
@@ -137,11 +135,19 @@ proc remove_buffer_chains {min_length} {
       set inst [$block findInst $load]
     }
     if {[llength $chain] >= $min_length} {
-      lappend names {*}$chain
-      incr chains
+      lappend chains $chain
     }
   }
-  utl::info FLW 30 "[llength $names] buffers in $chains chains of $min_length or more"
+  return $chains
+}
+
+# repair_timing can string dozens of single-fanout buffers on a side path and
+# then fail on it. Chains of at least min_length such buffers are removed, so
+# that the next repair starts from the plain net.
+proc remove_buffer_chains {min_length} {
+  set chains [buffer_chains $min_length]
+  set names [concat {*}$chains]
+  utl::info FLW 30 "[llength $names] buffers in [llength $chains] chains of $min_length or more"
   if {[llength $names] > 0} {
     remove_buffers {*}$names
   }
