@@ -68,15 +68,66 @@ foreach inst [[ord::get_db_block] getInsts] {
 set eco_repair_args [expr {$stage eq "5_3_eco" ? {} : {-skip_buffering -skip_buffer_removal}}]
 set eco_repair_args [lmap flag $eco_repair_args {expr {$flag in $legal_repair_args ? [continue] : $flag}}]
 
-# Drops a merged net's wires and guides and lists it for the incremental
-# global route.
-proc drop_routes {net} {
-  $net clearGuides
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Outside the incremental global route, a net merged by removing buffers gets
+# the guides of every net it was made of, which meet at the removed cells, and
+# loses its wires. The incremental route then starts from those guides. Top
+# 16's merged nets had their guides cleared instead, and three of them, which
+# no later repair touched, came out of the incremental route without guides
+# and were never routed (sign-off: open, a Metal1 pin not reached).
+# Disconnecting and connecting a pin of each in the incremental route did not
+# mend it (the same opens in a rerun of both rounds).
+proc merge_records {names} {
+  set block [ord::get_db_block]
+  set records {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set guides {}
+    set anchors {}
+    foreach mterm {A X} {
+      set net [[$inst findITerm $mterm] getNet]
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isConnectedToTerm]]
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] ni $names} {
+          lappend anchors [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    lappend records [list $anchors $guides]
   }
-  lappend ::eco_merged_nets [$net getName]
+  return $records
+}
+
+proc restore_merged_routes {records} {
+  set block [ord::get_db_block]
+  set merged {}
+  foreach record $records {
+    lassign $record anchors guides
+    if {![llength $anchors]} {
+      continue
+    }
+    lassign [lindex $anchors 0] inst_name mterm_name
+    set net [[[$block findInst $inst_name] findITerm $mterm_name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict lappend merged [$net getName] {*}$guides
+  }
+  dict for {name guides} $merged {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide [lsort -unique $guides] {
+      lassign $guide layer via_layer box congested to_term
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsConnectedToTerm $to_term
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $merged]
 }
 
 # SURPLUS DELAY CELLS
@@ -86,8 +137,8 @@ proc drop_routes {net} {
 # slack through it goes while that slack stays above the margin without the
 # cell's delay (at most 0.35 ns at the fast corner), one cell a path a round.
 # Each level's ECO file calls this ahead of its repairs. Outside the
-# incremental global route, clear_routes drops the stored wires and guides of
-# each merged net, so that the router later takes it as a new net.
+# incremental global route, clear_routes gives each merged net the guides of
+# the nets it was made of (merge_records).
 proc remove_surplus_delay_cells {hold_margin {clear_routes 0}} {
   set removed_delay_cells 0
   for {set round 0} {$round < 4} {incr round} {
@@ -127,16 +178,11 @@ proc remove_surplus_delay_cells {hold_margin {clear_routes 0}} {
     if {[dict size $surplus] == 0} {
       break
     }
-    set merged {}
-    foreach name [dict keys $surplus] {
-      lappend merged [[[$block findInst $name] findITerm A] getNet]
-    }
+    set records [merge_records [dict keys $surplus]]
     remove_buffers {*}[dict keys $surplus]
     incr removed_delay_cells [dict size $surplus]
     if {$clear_routes} {
-      foreach net $merged {
-        drop_routes $net
-      }
+      restore_merged_routes $records
     }
   }
   utl::info FLW 71 "$removed_delay_cells delay cells removed from failing setup paths"
@@ -152,50 +198,22 @@ proc remove_surplus_delay_cells {hold_margin {clear_routes 0}} {
 proc remove_short_chains {min_length} {
   set block [ord::get_db_block]
   set names {}
-  set drivers {}
+  set chains 0
   foreach chain [buffer_chains $min_length] {
-    set driver [driver_of [[[$block findInst [lindex $chain 0]] findITerm A] getNet]]
-    if {$driver eq "NULL"} {
+    if {[driver_of [[[$block findInst [lindex $chain 0]] findITerm A] getNet]] eq "NULL"} {
       continue
     }
     lappend names {*}$chain
-    lappend drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    incr chains
   }
+  set records [merge_records $names]
   if {[llength $names]} {
     remove_buffers {*}$names
   }
-  foreach driver $drivers {
-    lassign $driver inst_name mterm_name
-    drop_routes [[[$block findInst $inst_name] findITerm $mterm_name] getNet]
-  }
-  utl::info FLW 87 "[llength $names] buffers in [llength $drivers] chains of $min_length or more removed"
+  restore_merged_routes $records
+  utl::info FLW 87 "[llength $names] buffers in $chains chains of $min_length or more removed"
 }
 
-# A net whose wires and guides were dropped outside the incremental global
-# route is routed by it only if something marks it changed. Top 16 lost
-# three such merged nets whose pins no later repair touched: they were left
-# without a wire (sign-off's routing and lvs: open, a Metal1 pin not
-# reached). Disconnecting and connecting one pin again inside the
-# incremental route marks each as changed.
-set ::eco_merged_nets {}
-proc reroute_merged_nets {} {
-  set block [ord::get_db_block]
-  set marked 0
-  foreach name [lsort -unique $::eco_merged_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
-  }
-  utl::info FLW 85 "$marked merged nets marked for the incremental global route"
-}
 
 remove_fillers
 global_route -start_incremental

@@ -9,7 +9,6 @@ global_route -end_incremental -allow_congestion
 remove_surplus_delay_cells $eco_hold_margin 1
 remove_short_chains 3
 global_route -start_incremental
-reroute_merged_nets
 
 # REPAIR ON THE EXTRACTION
 # The staging pin buffers are dont_touch, so the repair buffers ahead of them
