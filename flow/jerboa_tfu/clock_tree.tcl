@@ -641,6 +641,24 @@ proc split_wide_clock_nets {} {
   }
 }
 
+# Splits items {iterm x y} into groups of at most size whose spread (width
+# and height together) is at most reach, halving along the longer side.
+proc split_by_reach {items size reach} {
+  set groups {}
+  foreach group [split_by_place $items $size] {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread <= $reach || [llength $group] == 1} {
+      lappend groups $group
+    } else {
+      lappend groups {*}[split_by_reach $group [expr {([llength $group] + 1) / 2}] $reach]
+    }
+  }
+  return $groups
+}
+
 # FAR SINKS
 # The tree builder can leave a leaf buffer far from some of its registers.
 # In top 16 a leaf of the status counters' gate drove counter_value[23] 750 um
@@ -649,7 +667,9 @@ proc split_wide_clock_nets {} {
 # clock_net_wire, and at 400 um it also lengthened the gate trees' paths, so
 # that the latest gate group came 1.08 ns later. Instead, sinks beyond
 # clock_sink_reach of their leaf get a buffer beside them, fed from the leaf
-# by repeaters at most that far apart.
+# by repeaters at most that far apart. Groups are split by spread as well as
+# by count: in top 17 one buffer took three far sinks at x 900 um and one at
+# 1,862 um, and the last saw 395 ps of slew at the typical corner.
 proc hang_far_sinks {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::gate_tree_buffer]
@@ -680,7 +700,7 @@ proc hang_far_sinks {} {
       continue
     }
     set items [lmap iterm $far {take_sink $iterm}]
-    foreach group [split_by_place $items $::gate_tree_fanout] {
+    foreach group [split_by_reach $items $::gate_tree_fanout $reach] {
       set sx 0
       set sy 0
       foreach item $group {
