@@ -5,7 +5,7 @@ Jerboa-TFU sits between the warp engine, the frame-store reader and the video ou
 
 The layout figures come from top 11 (RTL of commit ``7a801fb``, top flow of commit ``5001445``) with partition 7's layout, a routed pair of runs/index.rst. The RTL changed once after them, in commit ``9113161``, where the register file's counters now carry byte by byte. That RTL passes the testbench but has not been laid out. Neither level is signed off, and a figure over a limit of the specification is marked open below.
 
-The latest routed pair is top 16 (RTL of commit ``25243fe``, flow of commit ``c87343b``) with partition 11, which is signed off (runs/top16.rst, runs/partition_signoff.rst). Its flat timing reads the partitions' insertion from the top's driver of their clock pins at 2.112 ns at the slow corner (1.381 typical, 0.973 fast), within 2.7 ns; the insertion from the block's ``clk`` pin at up to 4.935 ns at the slow corner, within 5.1 ns, at the dealer's gated link registers; ``clk`` skew over both levels at 1.333 ns (slow), 0.919 ns (typical) and 0.668 ns (fast); and ``axi_clk``'s insertion at up to 3.952 ns. The top's tree delays each partition's branch so that the partitions' registers arrive with the top's (means 3.73 to 4.01 ns at the slow corner). Top 16's ``signoff`` run finds every port register within 0.5 ns of the mean. The tables below were not rewritten for top 16 and keep top 11's and partition 7's figures, named where they stand.
+The latest routed pair is top 17 (RTL of commit ``25243fe``, flow of commit ``5a5c2f6``) with partition 11, which is signed off (runs/top17.rst, runs/partition_signoff.rst). Its flat timing reads the partitions' insertion from the top's driver of their clock pins at 2.101 ns at the slow corner (1.373 typical, 0.967 fast), within 2.7 ns; the insertion from the block's ``clk`` pin at up to 4.806 ns at the slow corner, within 5.1 ns, at the dealer's gated link registers; ``clk`` skew over both levels at 1.327 ns (slow), 0.899 ns (typical) and 0.660 ns (fast); and ``axi_clk``'s insertion at up to 4.151 ns. The top's tree delays each partition's branch so that the partitions' registers arrive with the top's (means 3.61 to 3.78 ns at the slow corner, against 4.04 to 4.07 ns for the top's ungated registers). Top 17's ``signoff`` run finds every port register within 0.5 ns of the mean. The tables below were not rewritten for top 17 and keep top 11's and partition 7's figures, named where they stand.
 
 Clocks
 ------

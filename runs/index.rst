@@ -300,6 +300,26 @@ Runs
      - ``signoff``: four opens, TopMetal1 shorts of two port nets
      - not measured
 
+   * - top 16c (top 16's route, both ECO rounds with merged nets reconnected and port nets on old guides: the ECO of commit ``c4e4e98``, six threads)
+     - ``jerboa_tfu``
+     - final stage and GDS; ``signoff --only slack,electrical,routing,parasitics,clocks,lvs,antenna`` (``top17.rst``)
+     - -0.874 final and ``signoff``
+     - -12.35 (``signoff``)
+     - met (``signoff``)
+     - as top 16
+     - ``signoff``: the same four opens, TopMetal1 and Metal5 shorts of two port nets
+     - not measured
+
+   * - top 17 (RTL ``25243fe``, flow ``5a5c2f6``, partition 11's views)
+     - ``jerboa_tfu``
+     - built by ``make`` from the clock tree to GDS on top 16's placement; ``signoff`` without bench, coverage, mutants and ``drc``; flat timing; port map and comparison; measurements (``top17.rst``)
+     - -0.752 after the tree, -1.216 on the global route, -1.603 routed before the ECO, -1.136 after the first round, -1.121 final and ``signoff``
+     - -25.53 (``signoff``)
+     - +0.035 (``signoff``)
+     - 23 after the repair
+     - 0 (detailed router, every round); ``signoff`` routing passes
+     - 1,306,000 (``signoff``)
+
    * - boundary timing (top 16 with partition 11, commit ``9c2d4d5``)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
@@ -310,7 +330,7 @@ Runs
      - not run
      - not measured
 
-Records: ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),

@@ -148,3 +148,149 @@ buffer on ``fill_data[122]``, stood at (2,746, 1,807) um, 30 um from the gcell
 of the buffer it fed (the gcell is 7.2 um). Kept guides now get a bridge
 from the nearest point of the nearest old guide to each pin within 50 um, on
 every layer from Metal1 up to that guide's.
+
+Top 17, stage by stage
+----------------------
+
+Top 17 is built by ``make THREADS=8 top-gds`` in a clean clone that holds top
+16's build folder up to placement. The synthesis, floorplan and placement
+stamps matched, so ``make`` started at the clock tree (flow of commit
+``aed0cea``). Commits up to ``5a5c2f6`` were pulled into the clone while the
+route ran, and the ECO stages, whose stamps are taken when they start, ran
+with that commit's files. The chain search moved into a shared procedure in
+``373ec60`` with the same behaviour; the clock-tree to route stamps predate
+it, so a ``make`` at ``5a5c2f6`` would run those stages again. The RTL is
+commit ``25243fe``'s, as in top 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (slow corner)
+     - top 16
+     - top 17
+   * - clock tree
+     - -0.676 ns; target 3.694 ns
+     - -0.752 ns; target 3.722 ns; 111 far sinks under 45 buffers
+   * - global route
+     - -0.923 ns, hold -0.026 ns, overflow 21
+     - -1.216 ns (TNS -13.09), hold -0.063 ns, overflow 23
+   * - detailed route, first iteration
+     - 41,527, then none
+     - 41,283, then none
+   * - routed, before the first ECO round
+     - -1.605 ns (TNS -55.19), hold -0.151 ns
+     - -1.603 ns (TNS -237.3), hold -0.107 ns
+   * - first round
+     - 1,838 nets touched; router ends at 89
+     - 22 chain buffers out, 227 hold buffers, 1,740 nets touched, 85 of 92 port or grown nets on old guides; router ends at 0
+   * - before the second round
+     - -2.470 ns (TNS -378.3)
+     - -1.136 ns (TNS -20.31), hold met
+   * - second round
+     - 1,181 nets touched; router ends at 252
+     - 286 nets touched, 4 of 4 on old guides; router ends at 0
+   * - final
+     - -2.116 ns
+     - -1.121 ns (TNS -25.77)
+
+The clock-tree stage's far-sink step::
+
+    [INFO FLW-0084] 111 clock sinks beyond 400 um of their leaf moved to 45 buffers of their own
+    [INFO FLW-0081] target 2.619 ns from the partitions, latest gate group 3.722 ns: target 3.722 ns
+    [INFO FLW-0077] clk: 755 gate delay cells; gated registers' gate means 3.667 to 3.791 ns against 3.722
+
+The worst path from global route on is the one top 16b ended with:
+``u_directory``'s gated registers (``generator_empty``, ``record_valid``)
+through 7.3 ns of logic into the port register ``req_data[15]``, launched at
+4.23 ns and captured at 3.47 ns. The two rounds took it from -1.603 to
+-1.121 ns; the clock arrival difference of 0.76 ns is most of what is left.
+
+Sign-off on top 17
+------------------
+
+``signoff run signoff/jerboa_tfu.toml -j 6 --only`` every check but
+``drc``, bench, coverage and mutants, in top 17's clone, with partition 11's
+whole run beside it::
+
+    SIGNOFF FAIL jerboa_tfu (not signed off): 19 passed; failed: routing, parasitics, electrical; open: lvs, slack, clocks
+
+- ``routing``, ``parasitics`` and ``electrical`` fail only on their pending
+  rows, which cover nothing now: no open, no short, no slew or load over its
+  limit. The rows are removed.
+- slack: setup -1.1213 ns at the slow corner (68 of 18,643 endpoints, 25.53
+  ns in all), ``u_directory.record_valid`` to ``req_data[15]``; func-mode
+  output ``scan_out[1]`` -0.120 ns (3 endpoints); hold met (+0.035 ns).
+- clocks: 394.82 ps against 150 at the typical corner on 4 pins; every port
+  register within 0.5 ns of the mean. ``counter_value[23]``, the worst pin of
+  top 16 at 384 ps, now hangs on its own buffer at 22 ps. The worst pin now,
+  ``u_register_file.g_counter[1].carry_in[2]`` at (1,862, 1,563) um, shares a
+  far-sink buffer at (1,099, 1,797) um with three registers near x 900 um
+  (0.301 pF of wire): the far sinks had been grouped by count alone. They are
+  now split until a group spans at most 400 um (commit ``906653c``, not yet
+  built).
+- lvs: no open; one short between ``partition_diode_811`` (2,803, 1,242 um)
+  and ``partition_diode_809`` (2,852, 1,211 um), the same kind as tops 13 and
+  16; four points where a top wire touches a partition's inner Metal2 or
+  Metal4 at its pin edge (top 16: six).
+- Passed: lock, design, size, placement, structure, antenna, crossings, grid,
+  equiv, macros, corners, constrained, exceptions, sdc, power (487.24 mW), ir,
+  gatesim, rtl, levels.
+
+Flat timing, ports and measurements on top 17
+---------------------------------------------
+
+``make flat-timing FLAT_RUN=top17`` on sign-off's netlist and extraction of
+top 17 and partition 11 (FAIL): setup -1.121 ns at the slow corner (74
+endpoints), hold met at every corner, partition insertion 2.097 to 2.101 ns,
+top insertion 4.806 ns, ``clk`` skew 1.327 / 0.899 / 0.660 ns (slow /
+typical / fast), ``axi_clk`` skew 0.421 ns. Insertion by sink group, func
+mode, slow corner (min / mean / max, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - top 16
+     - top 17
+   * - partitions (the four means)
+     - 3.729 to 4.011
+     - 3.605 to 3.779
+   * - ``u_dealer`` gated
+     - 3.855 / 4.041 / 4.935
+     - 3.634 / 3.836 / 4.806
+   * - ``u_dealer`` ungated
+     - 3.900 / 4.086 / 4.440
+     - 3.951 / 4.069 / 4.431
+   * - ``u_directory`` gated
+     - 3.784 / 3.936 / 4.151
+     - 3.579 / 3.747 / 3.950
+   * - ``u_register_file`` gated ``clk``
+     - 4.082 / 4.146 / 4.312
+     - 3.825 / 3.908 / 4.327
+   * - top level ungated ``clk``
+     - 3.883 / 4.045 / 4.212
+     - 3.872 / 4.039 / 4.201
+   * - staging macros
+     - 4.011 / 4.127 / 4.337
+     - 4.012 / 4.116 / 4.332
+
+The gate groups and the partitions now sit near the 3.722 ns target, but the
+builder's register tree, which the target is taken from at placement, comes
+out 0.3 ns later once routed (4.04 to 4.07 ns on average), and the dealer's
+far link registers 1.1 ns later. Skew is that spread.
+
+``make port-map`` (PORT MAP PASS: 4 bank memories and 97 clock gates in the
+partition, 263 clock gates and 4 staging memories in the top) and ``make
+port-compare`` (PORT COMPARE PASS, twelve runs SAME on both kits) on top 17's
+routed netlist. ``make measure`` on top 17's layout and sign-off run: 0 of 8
+measurements failed (channels 29.76 um, fill path 5 cycles, IR drop 0.229% on
+VDD and 0.23% on VSS, current density at most 25.2% of the limit).
+
+Left open
+---------
+
+- The register tree's routed arrival against the placement estimate the
+  target is taken from (0.3 ns), and the dealer's far link registers.
+- ``req_data[15]``'s path, launched 0.76 ns after its capture clock.
+- The partition-pin diode short, the four edge touches on Metal2 and Metal4,
+  and the ``drc`` items of top 15 (no ``drc`` run on top 17).

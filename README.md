@@ -11,7 +11,7 @@ bilinear, then trilinear, then across the probes. The block is implemented on IH
 
 ![Routed top](runs/pictures/jerboa_tfu_route.png)
 
-The picture is top 16 after its ECO rounds, with the four partitions around the spine (`runs/pictures/`,
+The picture is top 17 after its ECO rounds, with the four partitions around the spine (`runs/pictures/`,
 written by `scripts/layout_picture.tcl`); `runs/pictures/filter_partition_route.png` is the routed partition 11.
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and
@@ -20,7 +20,7 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The partition is signed off; the top and so the block are not. Partition 11's whole `signoff` run ended
-SIGNOFF PASS (`runs/partition_signoff.rst`). Top 16's sign-off run fails (`runs/top16.rst`). The figures come
+SIGNOFF PASS (`runs/partition_signoff.rst`). Top 17's sign-off run fails (`runs/top17.rst`). The figures come
 from these runs, each named in [runs/index.rst](runs/index.rst):
 
 - Partition 11: the partition RTL of commit `29ed5f1`, its own clock tree and 0.3 ns margins (commit `510bd45`)
@@ -28,6 +28,10 @@ from these runs, each named in [runs/index.rst](runs/index.rst):
   clone of commit `dc92e00` (SIGNOFF PASS, power 97.33 mW from the two-probe workload), repeated on commit
   `2db2853` after the top's register file changed and on commit `c87343b` after `footprint_bounds` and the
   abstract changed (SIGNOFF PASS both times; top 16's `levels` check passes).
+- Top 17: the RTL of commit `25243fe` and the flow of commit `5a5c2f6`, built by `make` at eight threads from its
+  clock-tree stage, in a clean clone holding top 16's synthesis and placement, through both ECO rounds to GDS;
+  `signoff run --only` all checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map`,
+  `make port-compare` and `make measure` on its routed netlists and layout (`runs/top17.rst`).
 - Top 16: the RTL of commit `25243fe` and the flow of commit `c87343b`, built by `make` from synthesis at eight
   threads in a clean clone on partition 11's views, through both ECO rounds to GDS; `signoff run --only` all
   checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map` and `make port-compare`
@@ -39,29 +43,30 @@ from these runs, each named in [runs/index.rst](runs/index.rst):
 - Tops 14 and 15: experiments from top 13's placement on the clock gates' placement, judged at global route
   and, for top 15, on its extracted route (`runs/top13.rst`); top 15's flat timing, `lvs` and part of its
   `drc` (`runs/top16.rst`).
-- The layout measurements, scan and reset simulations are top 11's with partition 7 (`runs/top_gate_tree.rst`).
+- The layout measurements are top 17's with partition 11; the scan and reset simulations are top 11's with
+  partition 7 (`runs/top_gate_tree.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.266 ns (top) | partition 11, top 16 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top: setup -2.116 ns (slow, 145 endpoints, TNS -98.71 ns), hold met (+0.008 ns); top 15: -1.161 ns | partition 11, top 16 |
-| flat timing across both levels | WNS 0, hold 0 | setup -2.116 ns (slow, 152 endpoints), hold met at every corner | `make flat-timing`, top 16 |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top: setup -1.121 ns (slow, 68 endpoints, TNS -25.53 ns), hold met (+0.035 ns); top 16: -2.116 ns | partition 11, top 17 |
+| flat timing across both levels | WNS 0, hold 0 | setup -1.121 ns (slow, 74 endpoints), hold met at every corner | `make flat-timing`, top 17 |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
 | cells, four partitions and the top | about 81,000 | 224,644 (partition 44,156 each, top 48,020) | synthesis, partition 11 and top 16 |
 | top's own logic | 48,000 planned | 48,020; `signoff`'s `size` passes | top 16 |
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
-| channels between partitions | at most 30 um | 29.76 um | `make measure`, top 11 |
-| partition clock insertion | at most 2.7 ns | 2.11 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 16 |
-| top clock insertion | at most 5.1 ns | 4.935 ns (slow), at the dealer's gated link registers | `make flat-timing`, top 16 |
-| skew, both levels together | at most 0.7 ns | 1.333 ns (slow), 0.919 ns (typical), 0.668 ns (fast) over 31,145 sinks; `axi_clk` 0.268 ns (slow) | `make flat-timing`, top 16 |
-| static IR drop | 3% per rail, both levels together | 0.27% (VDD), 0.22% (VSS) | `make measure`, top 11 |
-| grid current density | the technology LEF's limits | at most 25.8% of the limit | `make measure`, top 11 |
-| fill path | at most 6 cycles | 5 cycles | `make measure`, top 11 |
+| channels between partitions | at most 30 um | 29.76 um | `make measure`, top 17 |
+| partition clock insertion | at most 2.7 ns | 2.10 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 17 |
+| top clock insertion | at most 5.1 ns | 4.806 ns (slow), at the dealer's gated link registers | `make flat-timing`, top 17 |
+| skew, both levels together | at most 0.7 ns | 1.327 ns (slow), 0.899 ns (typical), 0.660 ns (fast) over 31,145 sinks; `axi_clk` 0.421 ns (slow) | `make flat-timing`, top 17 |
+| static IR drop | 3% per rail, both levels together | 0.229% (VDD), 0.23% (VSS) | `make measure`, top 17 |
+| grid current density | the technology LEF's limits | at most 25.2% of the limit | `make measure`, top 17 |
+| fill path | at most 6 cycles | 5 cycles | `make measure`, top 17 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 11 |
-| detailed route | no violation | partition: none. Top 16: none from the router after its first route and antenna rounds; `signoff`'s routing check finds four open nets and TopMetal1 shorts of two port nets after the ECO rounds | partition 11, top 16 |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 16: SIGNOFF FAIL, 17 pass (`rtl`, `levels` and `antenna` among them; `rtl` and `antenna` fail only on pending rows left with nothing under them); open `slack`, `clocks`, `routing`, `lvs`, `parasitics`, `electrical`; no `drc` run on top 16 | partition 11, top 16 |
+| detailed route | no violation | partition: none. Top 17: none from the router after its first route and after each ECO round; `signoff`'s routing check passes | partition 11, top 17 |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 17: SIGNOFF FAIL, 19 pass; `routing`, `parasitics` and `electrical` fail only on pending rows left with nothing under them (the rows are now removed); open `slack`, `clocks`, `lvs`; no `drc` run on top 17; power 487.24 mW | partition 11, top 17 |
 
 ## Closed and open
 
@@ -89,10 +94,14 @@ Closed:
 - Every signal port of the top has a buf_8, and no setup repair of the top takes out a buffer; in top 16 no
   load is over its limit and every port register is within 0.5 ns of the mean (`runs/top16.rst`).
 - The top's clock tree is balanced to its latest gate group on a Metal4 estimate of the clock wires, and each
-  partition's branch is delayed to it: the group means in flat timing lie within 0.55 ns (3.73 to 4.27 ns),
-  hold is met at every corner, and the top's insertion (4.935 ns) passes (`runs/top16.rst`).
-- The top's ECO routes only the nets it touched, and a touched net whose new guides grew over twice keeps its
-  old ones where they cover its pins (`runs/top16.rst`; not yet used by a built top).
+  partition's branch is delayed to it: hold is met at every corner, and the top's insertion (4.806 ns in top
+  17) passes. Registers more than 400 um from their leaf buffer get a buffer of their own beside them
+  (`runs/top17.rst`).
+- The top's ECO routes only the nets it touched. A touched port net, or a net whose new guides grew over twice,
+  keeps its old guides with a bridge to any new pin within 50 um; a net merged by removing buffers gets the
+  guides of the nets it was made of; rebuffer chains of three or more go before the repairs. Top 17's ECO
+  rounds ended with no router violation, and its routing check passes (top 16: four opens and port-net
+  shorts, `runs/top17.rst`).
 - Each staging macro pin has a buffer of its own in front of it.
 - The partition has a clock tree of its own (`flow/filter_partition/clock_tree.tcl`); in flat timing with
   top 16, its insertion from the top's driver is 2.11 ns at the slow corner against 2.7 (3.06 ns in top 11).
@@ -112,30 +121,30 @@ Closed:
 - `make views` writes both levels' hand-off views into `build/views/LEVEL` (`runs/handoff_views.rst`).
 - `make top-views` wrote top 13's LEF abstract and Liberty at the slow, typical and fast corners, each in a
   session of its own.
-- Port results on top 16's and partition 11's routed netlists: `make port-map` pairs every sky130 memory and
+- Port results on top 17's and partition 11's routed netlists: `make port-map` pairs every sky130 memory and
   clock gate (PORT MAP PASS; the map in `runs/port_map.rst` was written from top 13's), and `make port-compare`
-  finds both kits cycle-identical on all twelve bench runs (PORT COMPARE PASS, `runs/top16.rst`).
+  finds both kits cycle-identical on all twelve bench runs (PORT COMPARE PASS, `runs/top17.rst`).
+- `make boundary-timing` times the top on the partition's Liberty view against flat timing, pin by pin at the
+  partition edge: on top 16 the view reads setup into the partitions up to 0.43 ns optimistic at the slow corner,
+  with the same failing pins and hold met in both (`runs/boundary_timing.rst`).
 
 Open:
-- Top 16's setup: -2.116 ns at the slow corner (145 endpoints). Before its ECO the routed layout read -1.605
-  ns; the first ECO round's incremental global route sent a touched net (`net26735`, a hold buffer on one
-  load) round the spine at 0.855 pF, and the second round started at -2.470 ns. Both ECO rounds run again
-  from top 16's route with old guides kept for such nets (top 16b, scratch clone, no GDS) end at -0.874 ns
-  (37 endpoints) with `electrical` passing; that change is committed, and no top has been built with it by
-  `make`.
-- Skew across both levels: 1.333 ns at the slow corner and 0.919 ns typical against 0.7 (0.668 ns fast
-  passes). Left: the tree builder's far leaves (the dealer's link registers up to 4.935 ns, a counter register
-  740 um from its leaf buffer), the south-east partition's branch 0.2 ns early, and the partitions' own
-  spread of 0.42 ns.
-- Clock slew 383.85 ps against 150 at the typical corner on 11 status counter clock pins (the far leaf above).
-- Top 16's routing and `lvs`: four nets left open by the ECO's reroutes; TopMetal1 shorts of the port nets
-  `fill_data[122]` and `fill_data[44]` with the partitions' supply straps; a short between two partition-pin
-  diodes (`partition_diode_882`, `_873`, as in top 13); six points where a top wire touches a partition's inner
-  Metal2 or Metal4 at its pin edge (15 Metal3 points of top 15 are gone).
-- The shift mode's `scan_out[2]` misses its output budget by 0.411 ns (top 16).
-- `drc`: no run on top 16. Top 15's run had not ended (one extra deck after four hours); its finished decks
-  found NW.b1 twice at the south staging macros' channel edge, which has no halo, and M2.b 6 and M4.b 3 at the
-  partitions' pin edges on the pin layers (`runs/top16.rst`).
+- Top 17's setup: -1.121 ns at the slow corner (68 endpoints, TNS -25.53 ns), from `u_directory` to the port
+  register `req_data[15]`, launched 0.76 ns after the port register's clock; the routed layout read -1.603 ns
+  before its ECO and -1.136 ns before the second round. Func-mode `scan_out[1]` misses its output budget by
+  0.120 ns (3 endpoints).
+- Skew across both levels: 1.327 ns at the slow corner and 0.899 ns typical against 0.7 (0.660 ns fast
+  passes). The dealer's gated link registers reach 4.806 ns, and the top's ungated registers average 4.04 to
+  4.07 ns against the partitions' 3.61 to 3.78 ns: the tree was balanced to 3.722 ns on the placement
+  estimate, which reads the register tree about 0.3 ns early.
+- Clock slew 394.82 ps against 150 at the typical corner on 4 status counter clock pins: one far-sink buffer
+  took registers 960 um apart. Far sinks are now grouped by spread too; no top has been built with it.
+- Top 17's `lvs`: a short between the diodes of two partition pins (`partition_diode_811` and `_809`; in
+  tops 13 and 16 another pair), and four points where a top wire touches a partition's inner Metal2 or Metal4
+  at its pin edge.
+- `drc`: no run on tops 16 and 17. Top 15's run had not ended (one extra deck after four hours); its finished
+  decks found NW.b1 twice at the south staging macros' channel edge, which has no halo, and M2.b 6 and M4.b 3
+  at the partitions' pin edges on the pin layers (`runs/top16.rst`).
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
@@ -145,7 +154,7 @@ Open:
   resizer (RSZ-0074) and removing a buffer crashed it on partition 7's layout. At the top, removing a buffer
   inside the incremental global route stops with GRT-0703, so the top's ECO closes the incremental route
   around its delay-cell removal.
-- The layout measurements, scan and reset simulations were not run again after top 11.
+- The scan and reset simulations were not run again after top 11.
 - A clean `make signoff` has not been run: the partition's stages are stamped by an older flow and a clean
   build rebuilds both levels and runs both whole sign-off runs, more than eight hours of machine time.
 
