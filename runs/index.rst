@@ -312,7 +312,7 @@ Runs
 
    * - top 17 (RTL ``25243fe``, flow ``5a5c2f6``, partition 11's views)
      - ``jerboa_tfu``
-     - built by ``make`` from the clock tree to GDS on top 16's placement; ``signoff`` without bench, coverage, mutants and ``drc``; flat timing; port map and comparison; measurements (``top17.rst``)
+     - built by ``make`` from the clock tree to GDS on top 16's placement; ``signoff`` without bench, coverage, mutants and ``drc``; flat timing; port map and comparison; measurements; scan and reset simulations (``top17.rst``)
      - -0.752 after the tree, -1.216 on the global route, -1.603 routed before the ECO, -1.136 after the first round, -1.121 final and ``signoff``
      - -25.53 (``signoff``)
      - +0.035 (``signoff``)

@@ -284,7 +284,11 @@ partition, 263 clock gates and 4 staging memories in the top) and ``make
 port-compare`` (PORT COMPARE PASS, twelve runs SAME on both kits) on top 17's
 routed netlist. ``make measure`` on top 17's layout and sign-off run: 0 of 8
 measurements failed (channels 29.76 um, fill path 5 cycles, IR drop 0.229% on
-VDD and 0.23% on VSS, current density at most 25.2% of the limit).
+VDD and 0.23% on VSS, current density at most 25.2% of the limit). ``make
+scan-sim`` shifts all 4 partition and 20 top chains (SCAN PASS, 6,110 shift
+cycles at the top), and ``make reset-sim`` finds 3 and 11 control outputs
+known for 400 cycles after reset (RESET PASS) on top 17's and partition 11's
+routed netlists.
 
 Left open
 ---------

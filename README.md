@@ -31,7 +31,8 @@ from these runs, each named in [runs/index.rst](runs/index.rst):
 - Top 17: the RTL of commit `25243fe` and the flow of commit `5a5c2f6`, built by `make` at eight threads from its
   clock-tree stage, in a clean clone holding top 16's synthesis and placement, through both ECO rounds to GDS;
   `signoff run --only` all checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map`,
-  `make port-compare` and `make measure` on its routed netlists and layout (`runs/top17.rst`).
+  `make port-compare`, `make measure`, `make scan-sim` and `make reset-sim` on its routed netlists and layout
+  (`runs/top17.rst`).
 - Top 16: the RTL of commit `25243fe` and the flow of commit `c87343b`, built by `make` from synthesis at eight
   threads in a clean clone on partition 11's views, through both ECO rounds to GDS; `signoff run --only` all
   checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map` and `make port-compare`
@@ -43,8 +44,7 @@ from these runs, each named in [runs/index.rst](runs/index.rst):
 - Tops 14 and 15: experiments from top 13's placement on the clock gates' placement, judged at global route
   and, for top 15, on its extracted route (`runs/top13.rst`); top 15's flat timing, `lvs` and part of its
   `drc` (`runs/top16.rst`).
-- The layout measurements are top 17's with partition 11; the scan and reset simulations are top 11's with
-  partition 7 (`runs/top_gate_tree.rst`).
+- The layout measurements, scan and reset simulations are top 17's with partition 11 (`runs/top17.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,7 +64,7 @@ from these runs, each named in [runs/index.rst](runs/index.rst):
 | static IR drop | 3% per rail, both levels together | 0.229% (VDD), 0.23% (VSS) | `make measure`, top 17 |
 | grid current density | the technology LEF's limits | at most 25.2% of the limit | `make measure`, top 17 |
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 17 |
-| scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 11 |
+| scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 17 |
 | detailed route | no violation | partition: none. Top 17: none from the router after its first route and after each ECO round; `signoff`'s routing check passes | partition 11, top 17 |
 | sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 17: SIGNOFF FAIL, 19 pass; `routing`, `parasitics` and `electrical` fail only on pending rows left with nothing under them (the rows are now removed); open `slack`, `clocks`, `lvs`; no `drc` run on top 17; power 487.24 mW | partition 11, top 17 |
 
@@ -154,7 +154,6 @@ Open:
   resizer (RSZ-0074) and removing a buffer crashed it on partition 7's layout. At the top, removing a buffer
   inside the incremental global route stops with GRT-0703, so the top's ECO closes the incremental route
   around its delay-cell removal.
-- The scan and reset simulations were not run again after top 11.
 - A clean `make signoff` has not been run: the partition's stages are stamped by an older flow and a clean
   build rebuilds both levels and runs both whole sign-off runs, more than eight hours of machine time.
 
