@@ -226,8 +226,12 @@ whole run beside it::
   ``u_register_file.g_counter[1].carry_in[2]`` at (1,862, 1,563) um, shares a
   far-sink buffer at (1,099, 1,797) um with three registers near x 900 um
   (0.301 pF of wire): the far sinks had been grouped by count alone. They are
-  now split until a group spans at most 400 um (commit ``906653c``, not yet
-  built).
+  now split until a group spans at most 400 um (commit ``906653c``). A
+  clock-tree stage run alone with it on top 17's placement (six threads)
+  gave 50 far-sink buffers, the widest group spanning 235 um (top 17's
+  stage: 45 buffers, 1,102 um), with the same gate means (3.667 to 3.791 ns
+  against 3.722) and the same -0.752 ns after its setup repair. No top has
+  been routed with it.
 - lvs: no open; one short between ``partition_diode_811`` (2,803, 1,242 um)
   and ``partition_diode_809`` (2,852, 1,211 um), the same kind as tops 13 and
   16; four points where a top wire touches a partition's inner Metal2 or
@@ -289,6 +293,55 @@ scan-sim`` shifts all 4 partition and 20 top chains (SCAN PASS, 6,110 shift
 cycles at the top), and ``make reset-sim`` finds 3 and 11 control outputs
 known for 400 cycles after reset (RESET PASS) on top 17's and partition 11's
 routed netlists.
+
+The tree step's estimate against the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock arrivals of top 17 by gate group were read twice at the slow
+corner: on the clock-tree stage's database with the clock wires estimated on
+Metal4, as the tree step sees them, and on the final database with the
+flow's own extraction (the probes of runs/top16.rst). Over the 260 gate
+groups of ``clk`` the routed mean is 0.016 ns later on average; the ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (gate)
+     - registers
+     - estimate, mean ns
+     - routed, mean ns
+   * - ungated register tree
+     - 2,390
+     - 3.953
+     - 4.066
+   * - ``u_broadcast.g_read_data[1].u_pair_gate``
+     - 128
+     - 3.696
+     - 4.039
+   * - ``u_dealer.g_link[3].u_link_gate``
+     - 121
+     - 3.706
+     - 4.016
+   * - ``u_dealer.g_link[1].u_link_gate``
+     - 121
+     - 3.764
+     - 4.052
+   * - ``u_dealer.u_summary.u_main_gate``
+     - 234
+     - 3.701
+     - 3.929
+   * - ``u_reorder.g_fifo[1].g_row[0].u_row_gate``
+     - 30
+     - 3.705
+     - 3.600
+
+The ungated register tree was already 0.23 ns past the 3.722 ns target on
+the stage's own estimate. The delay in front of its root overshot by 0.145
+ns (``FLW-0067] clk_delay_2 sg13g2_dlygate4sd3_1: -0.145 ns left``), and the
+steps after the balance added about 0.09 ns more; which of them (the staging
+clock buffers on its leaves, legalization, the setup repair) was not traced. The wide gate groups, whose
+registers span much of the spine, come out 0.2 to 0.35 ns later once
+routed, the others within 0.1 ns.
 
 Left open
 ---------

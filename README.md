@@ -138,7 +138,8 @@ Open:
   4.07 ns against the partitions' 3.61 to 3.78 ns: the tree was balanced to 3.722 ns on the placement
   estimate, which reads the register tree about 0.3 ns early.
 - Clock slew 394.82 ps against 150 at the typical corner on 4 status counter clock pins: one far-sink buffer
-  took registers 960 um apart. Far sinks are now grouped by spread too; no top has been built with it.
+  took registers 960 um apart. Far sinks are now grouped by spread too (widest group 235 um against 1,102 um
+  in a clock-tree run alone on top 17's placement); no top has been routed with it.
 - Top 17's `lvs`: a short between the diodes of two partition pins (`partition_diode_811` and `_809`; in
   tops 13 and 16 another pair), and four points where a top wire touches a partition's inner Metal2 or Metal4
   at its pin edge.
