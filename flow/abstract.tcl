@@ -61,6 +61,7 @@ if {$corner eq "slow" && [info exists partition_master]} {
   # ran there: 15 of the 16 points where a top wire touched a partition's
   # inner shapes were on Metal3 at its pin edge (sign-off's lvs check).
   set pin_layers {}
+  set edge_pins {}
   set in_pin 0
   foreach line [split $text "\n"] {
     if {[regexp {^\s*PIN\s} $line]} {
@@ -71,7 +72,31 @@ if {$corner eq "slow" && [info exists partition_master]} {
     if {$in_pin && [regexp {^\s*LAYER (\S+) ;} $line -> pin_layer] && $pin_layer ni $pin_layers} {
       lappend pin_layers $pin_layer
     }
+    if {$in_pin && [regexp {^\s*RECT\s+(\S+) 0 (\S+) \S+ ;} $line -> low high]} {
+      dict lappend edge_pins $pin_layer [list $low $high]
+    }
   }
+
+  # Inside the band, the partition's own wires run beside its pins, and top
+  # 15 and 16 routed beside them there (M2.b 6 and M4.b 3 in top 15's drc,
+  # six edge touches in top 16's lvs). The band is obstructed too, but for a
+  # window over each pin, a routing pitch wider on either side.
+  proc band_rects {pins low_x high_x clearance pitch} {
+    set rects {}
+    set from $low_x
+    foreach pin [lsort -real -index 0 $pins] {
+      lassign $pin low high
+      if {$low - $pitch > $from} {
+        lappend rects [format "     RECT  %.3f 0 %.3f %s ;" $from [expr {$low - $pitch}] $clearance]
+      }
+      set from [expr {max($from, $high + $pitch)}]
+    }
+    if {$high_x > $from} {
+      lappend rects [format "     RECT  %.3f 0 %.3f %s ;" $from $high_x $clearance]
+    }
+    return $rects
+  }
+
   set edited {}
   set in_obstruction 0
   set layer ""
@@ -84,8 +109,10 @@ if {$corner eq "slow" && [info exists partition_master]} {
     if {$in_obstruction && $layer eq "TopMetal1" && [regexp {^\s*(LAYER|RECT)\s} $line]} {
       continue
     }
-    if {$in_obstruction && $layer in $pin_layers && [regexp {^(\s*RECT\s+)(\S+) 0 (\S+ \S+ ;)$} $line -> head llx tail]} {
-      set line "$head$llx $clearance $tail"
+    if {$in_obstruction && $layer in $pin_layers && [regexp {^(\s*RECT\s+)(\S+) 0 ((\S+) \S+ ;)$} $line -> head llx tail urx]} {
+      set pitch [expr {double([[[ord::get_db_tech] findLayer $layer] getPitch]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+      lappend edited "$head$llx $clearance $tail" {*}[band_rects [expr {[dict exists $edge_pins $layer] ? [dict get $edge_pins $layer] : {}}] $llx $urx $clearance $pitch]
+      continue
     }
     lappend edited $line
   }

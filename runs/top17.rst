@@ -350,4 +350,8 @@ Left open
   target is taken from (0.3 ns), and the dealer's far link registers.
 - ``req_data[15]``'s path, launched 0.76 ns after its capture clock.
 - The partition-pin diode short, the four edge touches on Metal2 and Metal4,
-  and the ``drc`` items of top 15 (no ``drc`` run on top 17).
+  and the ``drc`` items of top 15 (no ``drc`` run on top 17). The partition's
+  abstract now obstructs the 1.5 um pin-edge band on Metal2 and Metal4 as
+  well, but for a window over each pin one routing pitch wider on either side
+  (157 band rectangles on each layer in an abstract session on partition 11;
+  commit after this record). No top has been built on that abstract.
