@@ -343,6 +343,20 @@ clock buffers on its leaves, legalization, the setup repair) was not traced. The
 registers span much of the spine, come out 0.2 to 0.35 ns later once
 routed, the others within 0.1 ns.
 
+NWell rules on top 17
+~~~~~~~~~~~~~~~~~~~~~
+
+Top 15's unfinished ``drc`` run had NW.b1 twice along the channel edge of the
+south staging macros. The kit's DRC script was run on top 17's whole GDS
+with the NWell table alone (``run_drc.py --table=nwell --no_beol
+--no_density --no_offgrid --no_angle --no_recommended
+--disable_extra_rules``, 773 s): rules NW.b, NW.b1, NW.f1 and NW.f1.digibnd
+ran, with no marker. The staging macros and their halos stand where they
+stood in top 15, but the cells beside them were placed again from top 16 on,
+so the markers may have come with top 15's placement; that was not traced,
+and the floorplan was not changed for them. This is not sign-off's ``drc``,
+which was not run on top 17, and the pending row stays.
+
 Left open
 ---------
 
@@ -353,5 +367,5 @@ Left open
   and the ``drc`` items of top 15 (no ``drc`` run on top 17). The partition's
   abstract now obstructs the 1.5 um pin-edge band on Metal2 and Metal4 as
   well, but for a window over each pin one routing pitch wider on either side
-  (157 band rectangles on each layer in an abstract session on partition 11;
-  commit after this record). No top has been built on that abstract.
+  (157 band rectangles on each layer in an abstract session on partition 11,
+  commit ``06cc7eb``).

@@ -145,8 +145,9 @@ Open:
   at its pin edge. The partition's abstract now obstructs that band except a window over each pin; no top has
   been built on it.
 - `drc`: no run on tops 16 and 17. Top 15's run had not ended (one extra deck after four hours); its finished
-  decks found NW.b1 twice at the south staging macros' channel edge, which has no halo, and M2.b 6 and M4.b 3
-  at the partitions' pin edges on the pin layers (`runs/top16.rst`).
+  decks found NW.b1 twice at the south staging macros' channel edge, and M2.b 6 and M4.b 3 at the partitions'
+  pin edges on the pin layers (`runs/top16.rst`). The kit's NWell table alone on top 17's GDS finds no marker
+  (`runs/top17.rst`).
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
