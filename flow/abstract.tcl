@@ -79,17 +79,21 @@ if {$corner eq "slow" && [info exists partition_master]} {
 
   # Inside the band, the partition's own wires run beside its pins, and top
   # 15 and 16 routed beside them there (M2.b 6 and M4.b 3 in top 15's drc,
-  # six edge touches in top 16's lvs). The band is obstructed too, but for a
-  # window over each pin, a routing pitch wider on either side.
-  proc band_rects {pins low_x high_x clearance pitch} {
+  # six edge touches in top 16's lvs). In top 17 the kit's Metal table found
+  # M2.b and M4.b where a top wire ran on the track beside a pin, one pitch
+  # off, inside the band and 0.175 um from the end of the partition's own
+  # wire there. The band is obstructed too, but for a window over each pin,
+  # the layer's minimum spacing wider on either side, so that only the pin's
+  # own track is open.
+  proc band_rects {pins low_x high_x clearance spacing} {
     set rects {}
     set from $low_x
     foreach pin [lsort -real -index 0 $pins] {
       lassign $pin low high
-      if {$low - $pitch > $from} {
-        lappend rects [format "     RECT  %.3f 0 %.3f %s ;" $from [expr {$low - $pitch}] $clearance]
+      if {$low - $spacing > $from} {
+        lappend rects [format "     RECT  %.3f 0 %.3f %s ;" $from [expr {$low - $spacing}] $clearance]
       }
-      set from [expr {max($from, $high + $pitch)}]
+      set from [expr {max($from, $high + $spacing)}]
     }
     if {$high_x > $from} {
       lappend rects [format "     RECT  %.3f 0 %.3f %s ;" $from $high_x $clearance]
@@ -110,8 +114,8 @@ if {$corner eq "slow" && [info exists partition_master]} {
       continue
     }
     if {$in_obstruction && $layer in $pin_layers && [regexp {^(\s*RECT\s+)(\S+) 0 ((\S+) \S+ ;)$} $line -> head llx tail urx]} {
-      set pitch [expr {double([[[ord::get_db_tech] findLayer $layer] getPitch]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-      lappend edited "$head$llx $clearance $tail" {*}[band_rects [expr {[dict exists $edge_pins $layer] ? [dict get $edge_pins $layer] : {}}] $llx $urx $clearance $pitch]
+      set spacing [expr {double([[[ord::get_db_tech] findLayer $layer] getSpacing]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+      lappend edited "$head$llx $clearance $tail" {*}[band_rects [expr {[dict exists $edge_pins $layer] ? [dict get $edge_pins $layer] : {}}] $llx $urx $clearance $spacing]
       continue
     }
     lappend edited $line

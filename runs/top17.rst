@@ -364,8 +364,17 @@ Left open
   target is taken from (0.3 ns), and the dealer's far link registers.
 - ``req_data[15]``'s path, launched 0.76 ns after its capture clock.
 - The partition-pin diode short, the four edge touches on Metal2 and Metal4,
-  and the ``drc`` items of top 15 (no ``drc`` run on top 17). The partition's
-  abstract now obstructs the 1.5 um pin-edge band on Metal2 and Metal4 as
-  well, but for a window over each pin one routing pitch wider on either side
-  (157 band rectangles on each layer in an abstract session on partition 11,
-  commit ``06cc7eb``).
+  and the ``drc`` items of top 15 (no ``drc`` run on top 17). The kit's Metal
+  table (``run_drc.py --table=metaln``, 372 s) on top 17's GDS found M2.b 5
+  and M4.b 6 (edge pairs), at y 1,190.4 to 1,190.6 um and 1,856.5 um, the
+  partitions' pin edges, and two at the die's south edge (x 1,092 um). At
+  (1,046.88, 1,190.5) um a top Metal2 wire ran on the track next to a
+  partition pin, inside the 1.5 um band, and ended 0.175 um from the Via2
+  pad of the partition's own wire on that track; at (1,068.96, 1,856.6) um
+  the same. The partition's abstract now obstructs the band on Metal2 and
+  Metal4 too, but for a window over each pin the layer's minimum spacing
+  wider on either side, so that only the pin's own track is open (158
+  rectangles on each layer in an abstract session on partition 11). A first
+  version of commit ``06cc7eb`` left a routing pitch on either side, which
+  would have kept both tracks above open. No top has been routed on the new
+  abstract.

@@ -142,8 +142,9 @@ Open:
   in a clock-tree run alone on top 17's placement); no top has been routed with it.
 - Top 17's `lvs`: a short between the diodes of two partition pins (`partition_diode_811` and `_809`; in
   tops 13 and 16 another pair), and four points where a top wire touches a partition's inner Metal2 or Metal4
-  at its pin edge. The partition's abstract now obstructs that band except a window over each pin; no top has
-  been built on it.
+  at its pin edge; the kit's Metal table finds M2.b 5 and M4.b 6 on top 17's GDS, top wires on the track
+  beside a partition pin inside the pin-edge band. The partition's abstract now obstructs that band except
+  the pin's own track; no top has been routed on it.
 - `drc`: no run on tops 16 and 17. Top 15's run had not ended (one extra deck after four hours); its finished
   decks found NW.b1 twice at the south staging macros' channel edge, and M2.b 6 and M4.b 3 at the partitions'
   pin edges on the pin layers (`runs/top16.rst`). The kit's NWell table alone on top 17's GDS finds no marker
