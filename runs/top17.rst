@@ -1,5 +1,5 @@
 Top 17: the ECO's opens and port shorts traced, far clock sinks rehung
-=====================================================================
+======================================================================
 
 Top 16 (runs/top16.rst) failed sign-off's ``routing`` and ``lvs`` on four
 open nets and on port nets shorted to the partitions' supply straps, and
