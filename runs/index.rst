@@ -320,6 +320,16 @@ Runs
      - 0 (detailed router, every round); ``signoff`` routing passes
      - 1,306,000 (``signoff``)
 
+   * - top 18 (RTL ``25243fe``, flow ``7cad7d1``, partition 11's layout with the new abstract)
+     - ``jerboa_tfu``
+     - global route (``top17.rst``)
+     - -1.036 on the global route
+     - -11.08
+     - -0.101
+     - 22 after the repair
+     - not run
+     - not measured
+
    * - boundary timing (top 16 with partition 11, commit ``9c2d4d5``)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)

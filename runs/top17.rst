@@ -378,3 +378,35 @@ Left open
   version of commit ``06cc7eb`` left a routing pitch on either side, which
   would have kept both tracks above open. No top has been routed on the new
   abstract.
+
+Top 18, started
+---------------
+
+Top 18 is ``make THREADS=8 top-gds`` at commit ``7cad7d1`` in a clean clone
+holding top 17's synthesis: the partition's views written again with the
+new abstract, then floorplan, placement, the clock tree with far sinks
+grouped by spread, and global route. Against top 17 at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner)
+     - top 17
+     - top 18
+   * - clock tree
+     - 45 far-sink buffers; gate means 3.667 to 3.791 ns
+     - 50 far-sink buffers; the same gate means
+   * - global route setup
+     - -1.216 ns (TNS -13.09)
+     - -1.036 ns (TNS -11.08)
+   * - global route hold
+     - -0.063 ns
+     - -0.101 ns
+   * - overflow after the repair
+     - 23
+     - 22
+
+The band obstructed but for the pins' own tracks left the global route's
+overflow where it was. Detailed routing had started when this record was
+written and had not ended.
+
