@@ -33,6 +33,9 @@ from these runs, each named in [runs/index.rst](runs/index.rst):
   `signoff run --only` all checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map`,
   `make port-compare`, `make measure`, `make scan-sim` and `make reset-sim` on its routed netlists and layout
   (`runs/top17.rst`).
+- Top 18: commit `7cad7d1` (the partition's pin-edge band obstructed but for the pins' own tracks, far clock
+  sinks grouped by spread), built by `make` from the partition's views through global route only
+  (-1.036 ns, overflow 22; `runs/top17.rst`).
 - Top 16: the RTL of commit `25243fe` and the flow of commit `c87343b`, built by `make` from synthesis at eight
   threads in a clean clone on partition 11's views, through both ECO rounds to GDS; `signoff run --only` all
   checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map` and `make port-compare`
