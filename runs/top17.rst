@@ -407,6 +407,12 @@ grouped by spread, and global route. Against top 17 at global route:
      - 22
 
 The band obstructed but for the pins' own tracks left the global route's
-overflow where it was. Detailed routing had started when this record was
-written and had not ended.
+overflow where it was. The first detailed route had run eight of its nine
+iterations when this record was written, close to top 17's (violations
+after each)::
+
+    top 18: 41,761  13,971  12,534  690  47  2  1  1
+    top 17: 41,283  13,807  12,274  425  43  16  2  2  0
+
+It had not ended, and no antenna round, ECO or sign-off has run on top 18.
 
