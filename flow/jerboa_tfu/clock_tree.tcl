@@ -37,9 +37,15 @@ set gate_tree_buffer sg13g2_buf_8
 set gate_tree_fanout 8
 set gate_balance_rounds 4
 set gate_balance_tolerance 0.04       ;# ns, slow corner
+set leaf_balance_cell sg13g2_buf_2
+set leaf_balance_rounds 6
+set leaf_balance_tolerance 0.05       ;# ns, slow corner
 # The most the target may rise above the partitions' mean insertion, in ns
-# at the slow corner, which keeps the latest sink under 5.1 ns.
-set clock_target_raise 1.2
+# at the slow corner, which keeps the latest sink under 5.1 ns. With the
+# sinks under each gate raised to the gate's latest, the latest gate group
+# comes later than before (top 19's first tree step: dealer link registers up
+# to 4.43 ns), and a target under it would leave that group late.
+set clock_target_raise 1.7
 
 proc before_clock_tree {} {
   set ::staging_clock_pins [hold_back_clock_pins $::staging_master A_CLK]
@@ -150,6 +156,20 @@ proc partition_pin_arrival {} {
 # Slow-corner clock arrival of each register of clock, in ns, listed by the
 # clock gate above it ("" for none): {gate-name {ns ...} ...}.
 proc arrivals_by_gate {clock} {
+  set found {}
+  foreach {iterm arrival} [sink_arrivals $clock] {
+    set gate [gate_above $iterm]
+    if {$gate ne ""} {
+      set gate [$gate getName]
+    }
+    dict lappend found $gate $arrival
+  }
+  return $found
+}
+
+# Slow-corner clock arrival of every sink of clock on the placement
+# estimate: {iterm ns ...}.
+proc sink_arrivals {clock} {
   estimate_parasitics -placement
   set found {}
   dict for {name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -157,14 +177,9 @@ proc arrivals_by_gate {clock} {
       continue
     }
     dict for {pin corners} $pins {
-      if {![dict exists $corners slow]} {
-        continue
+      if {[dict exists $corners slow]} {
+        lappend found [lindex [sta::sta_to_db_pin $pin] 0] [sta::time_sta_ui [dict get $corners slow]]
       }
-      set gate [gate_above [lindex [sta::sta_to_db_pin $pin] 0]]
-      if {$gate ne ""} {
-        set gate [$gate getName]
-      }
-      dict lappend found $gate [sta::time_sta_ui [dict get $corners slow]]
     }
   }
   return $found
@@ -210,8 +225,8 @@ proc tree_root_input {clock} {
 
 # Puts delay cells in front of load_iterm, each at the load, until the
 # command measure (the ns still missing, at the slow corner) reaches zero. A
-# cell that overshoots becomes the smaller cell that leaves least off the
-# target, and is taken out again if even that is further off than before.
+# cell that overshoots becomes a smaller one (see below), and is taken out
+# again if even that is further off than before.
 proc delay_in_front {load_iterm measure prefix} {
   set load [[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]
   lassign [[$load_iterm getInst] getLocation] x y
@@ -227,13 +242,22 @@ proc delay_in_front {load_iterm measure prefix} {
     set inst [[[$load_iterm getNet] getFirstOutput] getInst]
     set left [{*}$measure]
     if {$left < 0} {
-      # It overshoots: the smaller cell that leaves least off the target.
+      # It overshoots: the largest smaller cell that still leaves some delay
+      # missing, so that the next cells can finish; failing that, the cell
+      # that leaves least off the target. Taking the nearer of the two at
+      # once left top 18's register tree 0.145 ns late, where the second
+      # delay cell and a buffer after it would have come within 0.05 ns.
       set best [lindex $::clock_delay_cells 0]
       set best_left $left
       foreach cell [lrange $::clock_delay_cells 1 end] {
         $inst swapMaster [[ord::get_db] findMaster $cell]
         set left [{*}$measure]
-        if {abs($left) < abs($best_left)} {
+        if {$left >= 0 && $left < $missing} {
+          set best $cell
+          set best_left $left
+          break
+        }
+        if {$best_left < 0 && abs($left) < abs($best_left)} {
           set best $cell
           set best_left $left
         }
@@ -339,27 +363,6 @@ proc after_clock_tree {} {
   }
   split_wide_clock_nets
   hang_far_sinks
-
-  # RAISED TARGET
-  # Delay can only be added, so a gate whose registers are clocked after the
-  # partitions' mean stays late: top 15's routed gate groups came to 2.96 to
-  # 3.91 ns against partitions at 2.73 to 2.79 (flat skew 1.456 ns). The
-  # target is the latest gate group's mean, at most clock_target_raise ns
-  # above the partitions', and each partition's branch is delayed to it.
-  set latest [latest_gate_mean $clocks]
-  set raised [expr {min($latest, $target + $::clock_target_raise)}]
-  utl::info FLW 81 [format "target %.3f ns from the partitions, latest gate group %.3f ns: target %.3f ns" \
-    $target $latest [expr {max($target, $raised)}]]
-  if {$raised > $target} {
-    set target $raised
-    delay_partition_branches $target
-  }
-  foreach clock $clocks {
-    delay_above_root $roots($clock) $clock $target
-  }
-  foreach clock $clocks {
-    balance_gates $target $clock
-  }
   set root_input $roots(clk)
 
   # STAGING MACROS
@@ -406,9 +409,183 @@ proc after_clock_tree {} {
     utl::info FLW 69 "[[$iterm getInst] getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
     incr index
   }
+  detailed_placement {*}$::legalize_args
+
+  # LEAF BALANCE
+  # The tree builder's leaves of the register tree reach their registers over
+  # 0.5 ns apart (top 18 at the tree step: 3.76 to 4.26 ns, median 3.92 ns,
+  # the latest 119 behind a repeater that the clock-net repair put on a long
+  # leaf wire), and the routed top 17 kept that spread (3.87 to 4.43 ns). The
+  # delay above the root moves them all together, so the early leaves are
+  # first raised to the latest by buffers in front of them, while the tree
+  # still runs over 1 ns early of the target. The sinks under each clock gate
+  # likewise, to that gate's latest group, before the gates are balanced:
+  # the dealer's link gates reached their registers 3.77 to 4.43 ns (top 19's
+  # first tree step, without this).
+  balance_leaves clk
+
+  # RAISED TARGET
+  # Delay can only be added, so a gate whose registers are clocked after the
+  # partitions' mean stays late: top 15's routed gate groups came to 2.96 to
+  # 3.91 ns against partitions at 2.73 to 2.79 (flat skew 1.456 ns). The
+  # target is the latest gate group's mean, at most clock_target_raise ns
+  # above the partitions', and each partition's branch is delayed to it.
+  set latest [latest_gate_mean $clocks]
+  set raised [expr {min($latest, $target + $::clock_target_raise)}]
+  utl::info FLW 81 [format "target %.3f ns from the partitions, latest gate group %.3f ns: target %.3f ns" \
+    $target $latest [expr {max($target, $raised)}]]
+  if {$raised > $target} {
+    set target $raised
+    delay_partition_branches $target
+  }
+  # The gates first: their delay cells and the legalizing around them moved
+  # the register tree 0.105 ns later after it had met the target (top 19's
+  # tree step, 3.827 ns against 3.722).
+  foreach clock $clocks {
+    balance_gates $target $clock
+  }
+  foreach clock $clocks {
+    delay_above_root $roots($clock) $clock $target
+  }
+  set values {}
+  dict for {key found} [leaf_arrivals clk] {
+    if {[dict get $::leaf_gates $key] eq ""} {
+      lappend values {*}$found
+    }
+  }
+  utl::info FLW 89 [format "clk registers with no clock gate above them: %.3f to %.3f ns, mean %.3f ns against %.3f" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean_of $values] $target]
+
   global_connect
   estimate_parasitics -placement
   report_clock_latency -clocks clk -include_internal_latency
+}
+
+# Slow-corner clock arrivals of the sinks of clock, by the pin in front of
+# which their delay goes: the input of the
+# buffer that drives their clock pin if it drives nothing but sinks, else
+# their own clock pin (a tree buffer that also drives other buffers, or a
+# leaf that also feeds a far-sink chain, would delay those too). Each sink
+# keeps the pin that it was first given, so that the groups stay the same
+# while buffers go in: {pin {ns ...} ...}. ::leaf_gates gives the clock gate
+# above each pin ("" for none).
+proc leaf_arrivals {clock} {
+  set found {}
+  foreach {iterm arrival} [sink_arrivals $clock] {
+    set sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $::leaf_keys $sink]} {
+      set key $sink
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL" && [drives_only_sinks [$driver getInst]]} {
+        set key [[$driver getInst] getName]/A
+      }
+      set gate [gate_above $iterm]
+      dict set ::leaf_keys $sink $key
+      dict set ::leaf_gates $key [expr {$gate eq "" ? "" : [$gate getName]}]
+    }
+    dict lappend found [dict get $::leaf_keys $sink] $arrival
+  }
+  return $found
+}
+set leaf_keys {}
+set leaf_gates {}
+
+# Whether an instance's output drives only pins of cells that are neither
+# buffers, delay cells nor clock gates.
+proc drives_only_sinks {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || [is_clock_gate $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Raises each group of leaf_arrivals whose registers are clocked earlier on
+# average than the latest group's, less leaf_balance_tolerance, by buffers of
+# leaf_balance_cell in front of its pin, one a round. Buffers, not delay
+# cells: they scale across the corners as the tree's own buffers do.
+proc balance_leaves {clock} {
+  set block [ord::get_db_block]
+  set master $::leaf_balance_cell
+  set means [dict map {leaf values} [leaf_arrivals $clock] {mean_of $values}]
+  if {![dict size $means]} {
+    utl::error FLW 88 "no sink of $clock found"
+  }
+  # Each gate's groups are raised to that gate's latest, the ungated ones to theirs.
+  set tops {}
+  dict for {name mean} $means {
+    set gate [dict get $::leaf_gates $name]
+    if {![dict exists $tops $gate] || $mean > [dict get $tops $gate]} {
+      dict set tops $gate $mean
+    }
+  }
+  set values [leaf_spreads $means]
+  utl::info FLW 89 [format "%s: %d sink groups under %d gates and the register tree; widest spread under one gate %.3f ns, register tree %.3f to %.3f ns" \
+    $clock [dict size $means] [expr {[dict size $tops] - 1}] {*}$values]
+  set delay 0.09
+  set added 0
+  for {set round 0} {$round < $::leaf_balance_rounds} {incr round} {
+    set placed {}
+    dict for {name mean} $means {
+      set missing [expr {[dict get $tops [dict get $::leaf_gates $name]] - $mean}]
+      if {$missing < $::leaf_balance_tolerance || $missing < $delay / 2} {
+        continue
+      }
+      set split [string last / $name]
+      set pin [[$block findInst [string range $name 0 [expr {$split - 1}]]] findITerm [string range $name [expr {$split + 1}] end]]
+      lassign [$pin getAvgXY] found x y
+      set cell_name ${clock}_leaf_delay_${round}_[llength $placed]
+      insert_buffer -buffer_cell $master -net [[$pin getNet] getName] -load_pins [list $name] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $cell_name -net_name ${cell_name}_net
+      lappend placed $name $mean
+    }
+    if {![llength $placed]} {
+      break
+    }
+    incr added [expr {[llength $placed] / 2}]
+    detailed_placement {*}$::legalize_args
+    set means [dict map {leaf values} [leaf_arrivals $clock] {mean_of $values}]
+    set gains {}
+    foreach {name before} $placed {
+      if {[dict exists $means $name]} {
+        lappend gains [expr {[dict get $means $name] - $before}]
+      }
+    }
+    if {[llength $gains]} {
+      set delay [mean_of $gains]
+    }
+    utl::info FLW 89 [format "%s leaf balance round %d: %d buffers of %.3f ns; widest spread under one gate %.3f ns, register tree %.3f to %.3f ns" \
+      $clock $round [expr {[llength $placed] / 2}] $delay {*}[leaf_spreads $means]]
+  }
+  utl::info FLW 89 "$clock: $added leaf balance buffers"
+}
+
+# {widest spread of group means under one gate, register tree's least and greatest group mean}
+proc leaf_spreads {means} {
+  set low {}
+  set high {}
+  dict for {name mean} $means {
+    set gate [dict get $::leaf_gates $name]
+    if {![dict exists $low $gate] || $mean < [dict get $low $gate]} {
+      dict set low $gate $mean
+    }
+    if {![dict exists $high $gate] || $mean > [dict get $high $gate]} {
+      dict set high $gate $mean
+    }
+  }
+  set widest 0.0
+  dict for {gate value} $low {
+    if {$gate ne ""} {
+      set widest [expr {max($widest, [dict get $high $gate] - $value)}]
+    }
+  }
+  return [list $widest [dict get $low ""] [dict get $high ""]]
 }
 
 # Whether the path from net up to the register tree's root net passes only buffers.
