@@ -131,3 +131,44 @@ reports the register as a state machine, and its netlist holds
 ``count_4[0]`` to ``[2]``; the logic went from 47,886 to 48,020 cells with the
 same 8,521 flops. The attribute changes nothing in simulation. Whether the
 rtl check now passes is recorded with top 16's sign-off run (runs/top16.rst).
+
+The request fields formed beside the search
+-------------------------------------------
+
+Top 18's global route and top 19's clock-tree stage report the same worst
+setup path (``5_1_grt`` and ``4_cts`` timing reports, slow corner; -1.036 ns and -0.768 ns): from the
+directory's record buffer valid flag or the generator's empty flag, through
+the record select, the eight-group search and the first row's add, into the
+request skid buffer's data register::
+
+    u_directory.record_valid$_DFFE_PN0P_/CLK               4.349   (top 19, 4_cts)
+    _091376_/Y (sg13g2_nand2_2)  record_take, six buf_16 after it
+    ...  the eight-group search, row_offset, row_low add, carry select
+    _116606_/X (sg13g2_mux2_2)                             11.535
+    req_data[14]$_DFF_P_/D
+    slack (VIOLATED)                                       -0.768
+
+The data path alone is 7.06 ns against the 6.92 ns that a 7.482 ns cycle
+leaves after setup time and uncertainty, so the path misses with any clock
+tree. The tile generator formed the first row and the column after the
+search: the search's group index chose the row base, the row offset was
+added to its low bits, and the add's carry chose the precomputed upper bits.
+Now each of the eight groups forms its own first row and column beside the
+search, from its own lowest-row offset, upper flag and level (fixed for the
+group), and the search's one-hot result only ORs the chosen group's fields
+together; with no group filled the fields are those of group 0 with no
+offset, as before. The slot, pair and upper outputs keep the encoded search.
+
+Checks run on the change (commit named with the change):
+
+- ``make bench``: all twelve runs pass with the same rates (951.4, 500.2,
+  999.2, 223.6, 497.4 pixels per 1000 cycles).
+- Sequential equivalence of the old and new ``window_directory`` in Yosys
+  (``read_slang`` of both, ``proc; flatten``, ``async2sync``, ``equiv_make``,
+  ``equiv_simple -seq 2``, ``equiv_induct -seq 2``, ``equiv_status -assert``):
+  10,331 equivalence cells proven, 0 unproven. The same script on a faulted
+  copy (each group's column offset taken modulo 2 instead of 4) ends with 15
+  unproven cells on the request data and fails.
+
+The timing that the change gains is recorded with top 20, the first top
+built from it.

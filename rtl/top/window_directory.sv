@@ -424,7 +424,6 @@ module window_directory (
   logic             upper;
   logic             level_index;
   logic [11:0]      selected_row_base;
-  logic [7:0]       selected_column_base;
   logic [2:0]       written_row;
   logic [11:0]      first_row;
   logic [7:0]       column;
@@ -491,7 +490,6 @@ module window_directory (
   assign pair = |(group_first & group_pair);
   assign upper = |(group_first & group_upper);
   assign selected_row_base = source_row_base[level_index];
-  assign selected_column_base = source_column_base[level_index];
   assign written_row = selected_row_base[2:0] + row_offset;
   assign level = local_level + 4'(level_index);
 
@@ -501,8 +499,6 @@ module window_directory (
   logic [1:0][8:0] row_high_up;
   logic [1:0][8:0] row_high_down;
   logic [1:0][5:0] column_high_up;
-  logic [4:0]      row_low;
-  logic [2:0]      column_low;
 
   for (genvar index = 0; index < 2; index++) begin : g_carry
     logic [8:0] record_up;
@@ -524,19 +520,44 @@ module window_directory (
     assign column_high_up[index] = record_take ? record_column_up : working_column_up;
   end
 
-  assign row_low = {2'b00, selected_row_base[2:0]} + {2'b00, row_offset} - 5'(upper);
-  assign column_low = {1'b0, selected_column_base[1:0]} + {1'b0, group[1:0]};
 
-  always_comb begin
-    first_row = {selected_row_base[11:3], row_low[2:0]};
-    if (row_low[4]) begin
-      first_row[11:3] = row_high_down[level_index];
-    end else if (row_low[3]) begin
-      first_row[11:3] = row_high_up[level_index];
+  // The request's first row and column are formed for every group beside the search, and the
+  // search's one-hot result only picks one of them: formed after the search, the row's low-bit
+  // add and carry select came last on the top's worst setup path (u_directory.record_valid to
+  // req_data[15]). The slot, pair and upper outputs keep the encoded search above.
+  logic [7:0][11:0] group_first_row;
+  logic [7:0][7:0]  group_column;
+
+  for (genvar index = 0; index < 8; index++) begin : g_candidate
+    localparam int LEVEL = index / 4;
+    logic [4:0] low;
+    logic [2:0] column_carry;
+
+    assign low = {2'b00, source_row_base[LEVEL][2:0]} + {2'b00, group_offset[index]} - 5'(group_upper[index]);
+    assign column_carry = {1'b0, source_column_base[LEVEL][1:0]} + 3'(index % 4);
+
+    always_comb begin
+      group_first_row[index] = {source_row_base[LEVEL][11:3], low[2:0]};
+      if (low[4]) begin
+        group_first_row[index][11:3] = row_high_down[LEVEL];
+      end else if (low[3]) begin
+        group_first_row[index][11:3] = row_high_up[LEVEL];
+      end
     end
+
+    assign group_column[index] = {column_carry[2] ? column_high_up[LEVEL] : source_column_base[LEVEL][7:2],
+                                  column_carry[1:0]};
   end
 
-  assign column = {column_low[2] ? column_high_up[level_index] : selected_column_base[7:2], column_low[1:0]};
+  // With no group filled the fields are those of an empty search (group 0, no offset), as before.
+  always_comb begin
+    first_row = tile_available ? 12'd0 : source_row_base[0];
+    column = tile_available ? 8'd0 : source_column_base[0];
+    for (int index = 0; index < 8; index++) begin
+      first_row = first_row | (group_first[index] ? group_first_row[index] : 12'd0);
+      column = column | (group_first[index] ? group_column[index] : 8'd0);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
