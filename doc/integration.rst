@@ -233,9 +233,19 @@ The block is 3,821.76 um by 3,046.68 um. Signal pins sit on the edge that faces 
      - 1
      - Metal4
      - x 1,910.88
+   * - West, at the spine's ends
+     - ``scan_in`` and ``scan_out`` 0 to 3 (north end) and 8 to 11 (south end)
+     - 16
+     - Metal3 and Metal5 in turn
+     - 40 um from each end of the spine
+   * - East, at the spine's ends
+     - ``scan_in`` and ``scan_out`` 4 to 7 (north end) and 12 to 15 (south end)
+     - 16
+     - Metal3 and Metal5 in turn
+     - 40 um from each end of the spine
    * - South
-     - ``s_axi_*``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 151
+     - ``s_axi_*``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` 16 to 19
+     - 119
      - TopMetal1
      - x 218 to 3,604
 

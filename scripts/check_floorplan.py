@@ -30,8 +30,10 @@ ASPECT = (1.2, 1.4)
 ORIENT = {"u_partition_nw": "R0", "u_partition_ne": "MY", "u_partition_sw": "MX", "u_partition_se": "R180"}
 DIAGONALS = {("u_partition_nw", "u_partition_se"): ("north-west", "south-east"),
              ("u_partition_ne", "u_partition_sw"): ("north-east", "south-west")}
-TOP_SIDES = {"left": [r"desc_"], "top": [r"fill_", r"req_"], "right": [r"pix_"],
-             "bottom": [r"s_axi_", r"clk$", r"axi_clk$", r"rst_n$", r"axi_rst_n$", r"scan_", r"test_mode$"]}
+TOP_SIDES = {"left": [r"desc_", r"scan_(in|out)\[([0-3]|8|9|10|11)\]$"], "top": [r"fill_", r"req_"],
+             "right": [r"pix_", r"scan_(in|out)\[([4-7]|12|13|14|15)\]$"],
+             "bottom": [r"s_axi_", r"clk$", r"axi_clk$", r"rst_n$", r"axi_rst_n$", r"scan_en$",
+                        r"scan_(in|out)\[(16|17|18|19)\]$", r"test_mode$"]}
 MAX_LAYER = {PARTITION: "Metal5", TOP: "TopMetal1"}
 CHAINS = {PARTITION: 4, TOP: 20}
 

@@ -242,6 +242,12 @@ class CheckFloorplanTest(unittest.TestCase):
         report["pins"][0]["box"] = [300.0, 0.0, 300.2, 1.0]
         self.assertIn("desc_data[0] is on the bottom edge, expected left", run_top(report, partition_pins()).stdout)
 
+    def test_partition_scan_pin_on_south_edge_fails(self):
+        report = placed_top()
+        report["pins"][0]["name"] = "scan_out[1]"
+        report["pins"][0]["box"] = [1900.0, 0.0, 1900.2, 1.0]
+        self.assertIn("scan_out[1] is on the bottom edge, expected left", run_top(report, partition_pins()).stdout)
+
     def test_missing_partition_report_fails(self):
         result = run_top(placed_top(), None)
         self.assertEqual(result.returncode, 1)

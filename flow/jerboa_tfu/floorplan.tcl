@@ -182,11 +182,27 @@ while {$centre < $core_urx} {
 }
 set straps [lsort -unique $straps]
 
-place_pin_row [concat [ports desc_*]] left [expr {$spine_lly + 20.0}] [expr {$spine_ury - 20.0}] {Metal3 Metal5}
+# Scan chains 4k to 4k + 3 run straight through partition k (NW 0, NE 1, SW 2,
+# SE 3), whose scan pins lie at its outer end, 235 um from the die's side
+# edge. Their top pins go on that side edge, at the spine's end nearest the
+# partition: on the south edge's centre, chain 1's output crossed 3.5 mm and
+# missed the func budget by 0.186 ns in top 18's sign-off run.
+proc scan_pins {chains} {
+  set names {}
+  foreach chain $chains {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+place_pin_row [scan_pins {0 1 2 3}] left [expr {$spine_ury - 60.0}] [expr {$spine_ury - 20.0}] {Metal3 Metal5}
+place_pin_row [scan_pins {8 9 10 11}] left [expr {$spine_lly + 20.0}] [expr {$spine_lly + 60.0}] {Metal3 Metal5}
+place_pin_row [scan_pins {4 5 6 7}] right [expr {$spine_ury - 60.0}] [expr {$spine_ury - 20.0}] {Metal3 Metal5}
+place_pin_row [scan_pins {12 13 14 15}] right [expr {$spine_lly + 20.0}] [expr {$spine_lly + 60.0}] {Metal3 Metal5}
+place_pin_row [concat [ports desc_*]] left [expr {$spine_lly + 80.0}] [expr {$spine_ury - 80.0}] {Metal3 Metal5}
 place_pin_row [concat [ports pix_*]] right [expr {$spine_lly + 100.0}] [expr {$spine_ury - 100.0}] {Metal3 Metal5}
 place_pin_row [concat [ports fill_*] [ports req_*]] top [expr {$centre_x - $edge_pin_span / 2.0}] [expr {$centre_x + $edge_pin_span / 2.0}] TopMetal1 $straps
 place_pin_row clk bottom [expr {$centre_x - 2.0}] [expr {$centre_x + 2.0}] Metal4
-set south [concat [ports s_axi_*] [ports axi_clk] [ports *rst_n] [ports test_mode] [ports scan_*]]
+set south [concat [ports s_axi_*] [ports axi_clk] [ports *rst_n] [ports test_mode] [ports scan_en] [scan_pins {16 17 18 19}]]
 place_pin_row $south bottom [expr {$centre_x - $edge_pin_span / 2.0}] [expr {$centre_x + $edge_pin_span / 2.0}] TopMetal1 $straps
 
 # POWER GRID
