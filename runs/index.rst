@@ -322,13 +322,13 @@ Runs
 
    * - top 18 (RTL ``25243fe``, flow ``7cad7d1``, partition 11's layout with the new abstract)
      - ``jerboa_tfu``
-     - global route (``top17.rst``)
-     - -1.036 on the global route
-     - -11.08
-     - -0.101
+     - built by ``make`` from the partition's views to GDS in a clean clone holding top 17's synthesis; ``signoff`` without bench, coverage, mutants and ``drc``; flat timing; the kit's Metal table (``top17.rst``, ``top18.rst``)
+     - -1.036 on the global route, -2.141 routed before the ECO, -1.070 after the first round, -1.137 final and ``signoff``
+     - -18.46 (``signoff``)
+     - -0.0175 (``signoff``, removal of ``axi_rst_n``, shift, fast); func +0.048
      - 22 after the repair
-     - not run
-     - not measured
+     - 0 (detailed router, second round); ``signoff`` routing and ``lvs`` pass
+     - 1,309,600 (``signoff``)
 
    * - boundary timing (top 16 with partition 11, commit ``9c2d4d5``)
      - ``jerboa_tfu``

@@ -367,7 +367,9 @@ Left open
   and the ``drc`` items of top 15 (no ``drc`` run on top 17). The kit's Metal
   table (``run_drc.py --table=metaln``, 372 s) on top 17's GDS found M2.b 5
   and M4.b 6 (edge pairs), at y 1,190.4 to 1,190.6 um and 1,856.5 um, the
-  partitions' pin edges, and two at the die's south edge (x 1,092 um). At
+  partitions' pin edges (two M4.b markers first read here as lying at the
+  die's south edge, x 1,092 um, are the south-west partition's marker at
+  x 1,096.8 um reported in the partition cell's own frame; runs/top18.rst). At
   (1,046.88, 1,190.5) um a top Metal2 wire ran on the track next to a
   partition pin, inside the 1.5 um band, and ended 0.175 um from the Via2
   pad of the partition's own wire on that track; at (1,068.96, 1,856.6) um
@@ -416,3 +418,4 @@ after each)::
 
 It had not ended, and no antenna round, ECO or sign-off has run on top 18.
 
+Top 18's detailed route, ECO rounds and sign-off are in runs/top18.rst.
