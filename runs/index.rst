@@ -330,6 +330,36 @@ Runs
      - 0 (detailed router, second round); ``signoff`` routing and ``lvs`` pass
      - 1,309,600 (``signoff``)
 
+   * - top 19 (RTL ``25243fe``, flow ``4396516``: clock leaves balanced; top 18's synthesis and placement)
+     - ``jerboa_tfu``
+     - built by ``make`` from the clock tree (``top18.rst``)
+     - -0.768 after the tree, -1.100 on the global route
+     - -13.10 (global route)
+     - -0.089 (global route)
+     - 31 after the repair
+     - 0 (first detailed route and antenna rounds)
+     - not measured
+
+   * - top 20 (RTL ``fe1eec1``: the directory's request formed beside the search)
+     - ``jerboa_tfu``
+     - built by ``make`` from synthesis, stopped in the clock-tree stage (``top18.rst``)
+     - -0.545 placed
+     - -3.99 (placed)
+     - not timed
+     - not run
+     - not run
+     - not measured
+
+   * - top 21 (RTL ``fe1eec1``, flow ``a688e24``: scan pins at the spine's ends; top 20's synthesis)
+     - ``jerboa_tfu``
+     - built by ``make`` from the floorplan (``top18.rst``)
+     - 0.000 placed, -0.496 after the tree, -0.562 on the global route
+     - -4.34 (global route)
+     - -0.087 (global route)
+     - 49 after the repair
+     - not yet
+     - not measured
+
    * - boundary timing (top 16 with partition 11, commit ``9c2d4d5``)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)

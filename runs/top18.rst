@@ -142,7 +142,12 @@ percentile 4.104 to 4.194, mean 4.138), gate means 3.91 to 4.14 ns, the
 latest gated register 4.21 ns.
 
 Setup did not move with it: -0.768 ns after the tree (top 18: -0.752) and
--1.100 ns on the global route (top 18: -1.036; overflow 31 against 22).
+-1.100 ns on the global route (TNS -13.10, hold -0.089; top 18: -1.036;
+overflow 31 after the repair against 22). The first detailed route's
+violations by iteration, then after the antenna rounds::
+
+    42,700  14,593  12,950  528  81  37  16  16  0;   4,543  754  555  55  12  1  0
+
 The worst path is still ``u_directory.record_valid`` to ``req_data[14]``,
 now launched at 4.349 ns and captured at 3.766 ns: the register tree and
 the gate tree part 0.85 ns after the clock port, so the 5% on-chip
@@ -176,4 +181,34 @@ pins of the chains through each partition now sit on the die's side edge at
 the spine's end nearest it (commit ``a688e24``); the floorplan check holds
 them there and fails a ``scan_out[1]`` pin on the south edge. Top 21 is
 ``make THREADS=8 top-gds`` at that commit in a clean clone holding top 20's
-synthesis, run from the floorplan.
+synthesis, run from the floorplan. Against top 18 (slow corner, the flow's
+stage reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top 18
+     - top 21
+   * - placement
+     - -0.266 ns (TNS -1.07)
+     - 0.000 ns (TNS 0.000)
+   * - clock tree
+     - -0.752 ns (TNS -10.23)
+     - -0.496 ns (TNS -3.94)
+   * - global route
+     - -1.036 ns (TNS -11.08), hold -0.101 ns
+     - -0.562 ns (TNS -4.34), hold -0.087 ns
+   * - overflow after the repair
+     - 22
+     - 49
+
+Top 21's tree step: 3,000 leaf buffers, the widest spread of group means
+under one gate from 0.716 to 0.156 ns, the register tree's groups 2.491 to
+2.704 ns before the root's delay (some groups needed more than the six
+rounds allow), target 4.035 ns, gate means 3.961 to 4.105 ns, and the
+register tree's registers at 3.947 to 4.160 ns (mean 4.032 ns) at the end
+of the tree step: with the gates balanced first, the register tree now
+ends on its target. The worst path after the tree runs from the north-west
+partition's ``fetch_done`` to the directory's slot counters; on the global
+route, from the dealer's ``local_level`` to its summary registers.
