@@ -202,7 +202,7 @@ Beyond the envelope the block still filters every pixel correctly, but more slow
 Pins
 ----
 
-The block is 3,821.76 um by 3,046.68 um. Signal pins sit on the edge that faces each neighbour, along the spine (665.28 um at mid-height) that holds all of the top's logic. The table gives the port groups as top 11's abstract places them. The port list itself is in the interface specification.
+The block is 3,821.76 um by 3,046.68 um. Signal pins sit on the edge that faces each neighbour, along the spine (665.28 um at mid-height) that holds all of the top's logic. The table gives the port groups as top 21's floorplan places them. The port list itself is in the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ The block is 3,821.76 um by 3,046.68 um. Signal pins sit on the edge that faces 
      - ``desc_valid``, ``desc_ready``, ``desc_data``
      - 130
      - Metal3 and Metal5 in turn
-     - y 1,213 to 1,834
+     - y 1,273 to 1,774
    * - North
      - ``fill_valid``, ``fill_ready``, ``fill_data``, ``req_valid``, ``req_ready``, ``req_data``
      - 164
@@ -237,12 +237,12 @@ The block is 3,821.76 um by 3,046.68 um. Signal pins sit on the edge that faces 
      - ``scan_in`` and ``scan_out`` 0 to 3 (north end) and 8 to 11 (south end)
      - 16
      - Metal3 and Metal5 in turn
-     - 40 um from each end of the spine
+     - y 1,798 to 1,834 and 1,213 to 1,248
    * - East, at the spine's ends
      - ``scan_in`` and ``scan_out`` 4 to 7 (north end) and 12 to 15 (south end)
      - 16
      - Metal3 and Metal5 in turn
-     - 40 um from each end of the spine
+     - y 1,798 to 1,834 and 1,213 to 1,248
    * - South
      - ``s_axi_*``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` 16 to 19
      - 119
