@@ -561,7 +561,7 @@ The trunk runs from the south pin up the south channel to the spine's center and
 
 Inside a partition the clock pin sits at the inner end of the spine edge, under the bank column, 2.85 mm from the farthest register, and the tree must reach every sink within 2.7 ns at the slow corner with room for the top to balance to it. A buffer step of 100 um costs about 0.11 ns, so the tree takes a buf_16 beside the pin and buffers every 350 um, estimated on Metal4, where the estimate and the global routes agree within 0.03 ns. The builder clusters the 97 clock gates within 300 um in groups of eight, and no root drives more than eight buffers. Registers more than 200 um from their leaf get a buf_8 of their own. Whole buffers, not delay cells, then balance the ungated registers, each gate and each early group of registers to the mean, so that the balance holds at every corner. In partition 11 the sinks span 0.35 ns up to 2.15 ns at the slow corner, with a mean of 1.92 ns, which leaves the top about 0.35 ns of the 0.7 ns of skew (runs/partition_clock_tree.rst). The structure is in the partition's own clock file (flow/filter_partition/clock_tree.tcl).
 
-At the top, the tree builder clocks only the top's registers and clock gates; the partitions' clock pins hang on a branch of their own. Delay cells above the register tree's root bring the registers with no clock gate above them to the partitions' mean insertion. The clock gates of each clock hang on a tree of their own, taken from the register tree's input ahead of that delay, and each gate has delay cells in front of its clock pin until its registers' mean arrival meets the same target. ``axi_clk``'s registers and gates are balanced to the same target as ``clk``'s, since the paths between the two are timed as synchronous. Before this, each gated register came a gate and a subtree after the ungated ones, 0.6 ns later on average (runs/top_gate_tree.rst).
+At the top, the tree builder clocks only the top's registers and clock gates; the partitions' clock pins hang on a branch of their own. Delay cells above the register tree's root bring the registers with no clock gate above them to the partitions' mean insertion. The clock gates of each clock hang on a tree of their own, taken from the register tree's input ahead of that delay, and each gate has delay cells in front of its clock pin until its registers' mean arrival meets the same target. ``axi_clk``'s registers and gates are balanced to the same target as ``clk``'s, since the paths between the two are timed as synchronous. Before this, each gated register came a gate and a subtree after the ungated ones, 0.6 ns later on average (runs/top_gate_tree.rst). The target is the latest gate group's mean, at most 1.7 ns above the partitions' mean insertion, and each partition's branch is delayed to it. The tree builder's leaves reach their registers up to 0.5 ns apart, so before the gates and the root are balanced, every leaf group (the registers on one buffer that drives only sinks, or a single register elsewhere) is raised by whole buffers to the latest group under the same gate or of the register tree; in top 21's tree step the widest spread of group means under one gate fell from 0.72 to 0.16 ns, and the register tree's registers span 3.95 to 4.16 ns at a target of 4.035 ns (runs/top18.rst). The structure is in the top's own clock file (flow/jerboa_tfu/clock_tree.tcl).
 
 Port budgets count from the mean clock arrival at the registers and apply to both directions of an interface.
 
@@ -572,11 +572,11 @@ Descriptors                 west        3.0 ns
 Fill stream, requests       north       3.7 ns
 Pixels                      east        3.0 ns
 AXI4-Lite                   south       6.0 ns on ``axi_clk``
-Test pins                   south       3.0 ns in ``func``
+Test pins                   south, W/E  3.0 ns in ``func``
 Every port in ``shift``     all         10.0 ns
 ==========================  ==========  ============================
 
-Ports are driven by ``sg13g2_buf_4`` and loaded with 10 fF. In ``func`` the reset pins are not held to the 3.0 ns input budget. They enter the reset synchronizers asynchronously and are bounded by ``set_max_delay 4.2 -ignore_clock_latency`` with no hold check.
+The scan pins of the chains through each partition sit on the west or east edge at the spine's end nearest that partition's scan pins; the other test pins are on the south edge. Ports are driven by ``sg13g2_buf_4`` and loaded with 10 fF. In ``func`` the reset pins are not held to the 3.0 ns input budget. They enter the reset synchronizers asynchronously and are bounded by ``set_max_delay 4.2 -ignore_clock_latency`` with no hold check.
 
 The partition's own port budgets are derived from the top's floorplan and kept in its constraints. They are the time allowed outside the partition, out of the 7.262 ns left after the 0.22 ns setup uncertainty, counted from the mean clock arrival.
 
