@@ -332,13 +332,13 @@ Runs
 
    * - top 19 (RTL ``25243fe``, flow ``4396516``: clock leaves balanced; top 18's synthesis and placement)
      - ``jerboa_tfu``
-     - built by ``make`` from the clock tree (``top18.rst``)
-     - -0.768 after the tree, -1.100 on the global route
-     - -13.10 (global route)
-     - -0.089 (global route)
+     - built by ``make`` from the clock tree to GDS; ``signoff`` without bench, coverage, mutants and ``drc``; flat timing; the kit's Metal table (``top18.rst``)
+     - -0.768 after the tree, -1.100 on the global route, -1.886 routed before the ECO, -1.314 after the first round, -0.917 final and ``signoff``
+     - -12.70 (``signoff``)
+     - -0.038 (``signoff``, removal of ``axi_rst_n``, shift, fast); func +0.022
      - 31 after the repair
-     - 0 (first detailed route and antenna rounds)
-     - not measured
+     - 0 (detailed router, second round); ``signoff`` routing and ``lvs`` pass
+     - 1,334,400 (``signoff``)
 
    * - top 20 (RTL ``fe1eec1``: the directory's request formed beside the search)
      - ``jerboa_tfu``
@@ -352,12 +352,12 @@ Runs
 
    * - top 21 (RTL ``fe1eec1``, flow ``a688e24``: scan pins at the spine's ends; top 20's synthesis)
      - ``jerboa_tfu``
-     - built by ``make`` from the floorplan (``top18.rst``)
-     - 0.000 placed, -0.496 after the tree, -0.562 on the global route
-     - -4.34 (global route)
-     - -0.087 (global route)
+     - built by ``make`` from the floorplan through the first ECO round's repair (``top18.rst``)
+     - 0.000 placed, -0.496 after the tree, -0.562 on the global route, -0.687 after the first round's repair
+     - -7.0 (first round's repair)
+     - +0.050 (first round's repair)
      - 49 after the repair
-     - not yet
+     - 0 (first detailed route and antenna rounds)
      - not measured
 
    * - boundary timing (top 16 with partition 11, commit ``9c2d4d5``)

@@ -136,8 +136,10 @@ register tree's groups from 2.330 to 2.435 ns before the root's delay;
 target 3.993 ns (latest gate group); gate means 3.919 to 4.060 ns; the
 register tree within -0.029 ns of the target, its registers at 3.984 to
 4.090 ns (mean 4.023) at the end of the tree step. The same probe as above
-on top 19's clock-tree database (after the timing repairs that follow the
-tree): the register tree's registers at 4.10 to 4.21 ns (10th to 90th
+on the clock-tree database of a six-thread run of the same tree step from
+the same placement (the file before a rewrite of two procedures that left
+every figure of the log above unchanged), after the timing repairs that
+follow the tree: the register tree's registers at 4.10 to 4.21 ns (10th to 90th
 percentile 4.104 to 4.194, mean 4.138), gate means 3.91 to 4.14 ns, the
 latest gated register 4.21 ns.
 
@@ -155,6 +157,69 @@ variation of the SDC applies to about 3 ns of clock path on each side, and
 a path between a register of the tree and a gated register pays about
 0.3 ns for it whatever the balance. The data path alone is 7.06 ns, so the
 path misses with any tree.
+
+Top 19's ECO and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 19 ran on through both ECO rounds to GDS. Setup at the slow corner on
+the flow's own extraction: -1.886 ns routed before the ECO (TNS -81.71,
+hold -0.135), -1.314 ns at the end of the first round's repair, -2.170 ns
+at the second round's start, -0.865 ns at the end of its repair, and
+-0.917 ns in the final report (TNS -13.27). The first round's route ended
+with 36 violations, the second's with none.
+
+``signoff run --only`` every check but ``drc``, bench, coverage and
+mutants, in the clone (its pending rows still those of commit
+``4396516``): 20 pass. The clone held no copy of partition 11's own run and
+no lock to compare, so ``lvs`` (partition unjudged), ``levels`` and
+``lock`` were run again once both were in place (``--only
+lock,lvs,levels,power``): all four pass but for the pending rows left with
+nothing under them. Together:
+
+- ``slack`` (open): setup -0.9173 ns at the slow corner, 40 of 18,643
+  endpoints (TNS -12.70 ns), ``u_directory.record_valid`` to
+  ``req_data[15]``; func output ``scan_out[9]`` -0.167 ns (3 endpoints, the
+  south-west partition's chain through the south edge's centre); removal
+  of ``axi_rst_n`` in shift mode at the fast corner -0.038 ns (2
+  endpoints). Func hold +0.022 ns (fast).
+- ``clocks``: passes; clock slew 124.35 ps, the top's own clock skew 0.729
+  ns (top 18: 1.226 ns), port skew 0.347 ns, latency 4.30 ns (slow).
+- ``lvs``, ``levels``, ``lock``, ``routing``, ``electrical``,
+  ``antenna`` and the rest pass; power 494.08 mW, static IR drop 0.128%.
+
+The kit's Metal table alone on top 19's GDS (510 s): no marker.
+
+``make flat-timing FLAT_RUN=top19`` with partition 11 (FAIL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner unless named)
+     - top 18
+     - top 19
+   * - setup
+     - -1.137 ns, 61 endpoints
+     - -0.917 ns, 44 endpoints (TNS -13.33)
+   * - hold
+     - met but for two removal endpoints (shift, fast, -0.018 ns)
+     - the same two (-0.038 ns)
+   * - ``clk`` skew, slow / typical / fast
+     - 1.308 / 0.934 / 0.696 ns
+     - 0.864 / 0.648 / 0.495 ns
+   * - latest and earliest sink (slow)
+     - 4.848 ns (dealer link) and 3.540 ns (a partition)
+     - 4.797 ns (``u_dealer.g_link[1].link_data[58]``) and 3.934 ns (``u_partition_ne``)
+   * - partition insertion from the top's driver
+     - 2.100 to 2.109 ns
+     - 2.097 to 2.103 ns
+   * - ``axi_clk`` skew, insertion
+     - 0.427 ns, 4.179 ns
+     - 0.447 ns, 4.483 ns
+
+Skew now passes at the typical and fast corners. At the slow corner the
+latest sink, a dealer link register, is 0.86 ns after the earliest, a
+register of the north-east partition; the insertion of the other sink
+groups was not tabled for top 19.
 
 The directory's request (top 20)
 --------------------------------
@@ -211,4 +276,12 @@ register tree's registers at 3.947 to 4.160 ns (mean 4.032 ns) at the end
 of the tree step: with the gates balanced first, the register tree now
 ends on its target. The worst path after the tree runs from the north-west
 partition's ``fetch_done`` to the directory's slot counters; on the global
-route, from the dealer's ``local_level`` to its summary registers.
+route, from the dealer's ``local_level`` to its summary registers. The first
+detailed route's violations by iteration, then after the antenna rounds::
+
+    43,805  13,877  12,439  835  147  50  33  33  0;   3,717  656  466  25  7  7  0;   309  58  29  1  1  0
+
+The first ECO round's repair ended at -0.687 ns (22 endpoints, TNS -7.0 ns;
+top 18: -1.070 ns) with hold at +0.050 ns, its worst endpoint the dealer's
+``summary[167]``. The rest of top 21's run had not ended when this record
+was written; it has no sign-off run.

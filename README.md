@@ -20,8 +20,8 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The partition is signed off; the top and so the block are not. Partition 11's whole `signoff` run ended
-SIGNOFF PASS (`runs/partition_signoff.rst`). Top 18's sign-off run fails on setup only (`runs/top18.rst`). The
-figures come from these runs, each named in [runs/index.rst](runs/index.rst):
+SIGNOFF PASS (`runs/partition_signoff.rst`). The sign-off runs of tops 18 and 19 fail on setup and one shift-mode
+removal only (`runs/top18.rst`). The figures come from these runs, each named in [runs/index.rst](runs/index.rst):
 
 - Partition 11: the partition RTL of commit `29ed5f1`, its own clock tree and 0.3 ns margins (commit `510bd45`)
   and the two-round ECO of commit `27037fc`, built by `make` to GDS and views; its whole `signoff` run on a clean
@@ -38,6 +38,12 @@ figures come from these runs, each named in [runs/index.rst](runs/index.rst):
   holding top 17's synthesis, from the partition's views through both ECO rounds to GDS; `signoff run --only`
   all checks but `drc`, bench, coverage and mutants; `make flat-timing`; the kit's Metal table on its GDS
   (`runs/top18.rst`).
+- Top 19: the RTL of commit `25243fe` and the flow of commit `4396516` (clock leaves balanced), built by `make`
+  from the clock tree on top 18's placement to GDS; the same sign-off checks, `make flat-timing` and the kit's
+  Metal table (`runs/top18.rst`).
+- Top 21: the RTL of commit `fe1eec1` (the directory's request formed beside its search) and the flow of commit
+  `a688e24` (scan pins at the spine's ends), built by `make` from the floorplan on top 20's synthesis; its
+  stages to the first ECO round are recorded (`runs/top18.rst`); no sign-off run.
 - Top 16: the RTL of commit `25243fe` and the flow of commit `c87343b`, built by `make` from synthesis at eight
   threads in a clean clone on partition 11's views, through both ECO rounds to GDS; `signoff run --only` all
   checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map` and `make port-compare`
@@ -54,8 +60,8 @@ figures come from these runs, each named in [runs/index.rst](runs/index.rst):
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.266 ns (top) | partition 11, top 16 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top: setup -1.137 ns (slow, 49 endpoints, TNS -18.46 ns), removal -0.018 ns on `axi_rst_n` (shift, fast); top 17: -1.121 ns | partition 11, top 18 |
-| flat timing across both levels | WNS 0, hold 0 | setup -1.137 ns (slow, 61 endpoints), hold met but for the two `axi_rst_n` removal endpoints (-0.018 ns, shift, fast) | `make flat-timing`, top 18 |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top: setup -0.917 ns (slow, 40 endpoints, TNS -12.70 ns), removal -0.038 ns on `axi_rst_n` (shift, fast); top 18: -1.137 ns | partition 11, top 19 |
+| flat timing across both levels | WNS 0, hold 0 | setup -0.917 ns (slow, 44 endpoints), hold met but for the two `axi_rst_n` removal endpoints (-0.038 ns, shift, fast) | `make flat-timing`, top 19 |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
@@ -63,15 +69,15 @@ figures come from these runs, each named in [runs/index.rst](runs/index.rst):
 | top's own logic | 48,000 planned | 48,020; `signoff`'s `size` passes | top 16 |
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
 | channels between partitions | at most 30 um | 29.76 um | `make measure`, top 17 |
-| partition clock insertion | at most 2.7 ns | 2.11 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 18 |
-| top clock insertion | at most 5.1 ns | 4.848 ns (slow), at the dealer's gated link registers | `make flat-timing`, top 18 |
-| skew, both levels together | at most 0.7 ns | 1.308 ns (slow), 0.934 ns (typical), 0.696 ns (fast) over 31,145 sinks; `axi_clk` 0.427 ns (slow) | `make flat-timing`, top 18 |
+| partition clock insertion | at most 2.7 ns | 2.10 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 19 |
+| top clock insertion | at most 5.1 ns | 4.797 ns (slow), at the dealer's gated link registers | `make flat-timing`, top 19 |
+| skew, both levels together | at most 0.7 ns | 0.864 ns (slow), 0.648 ns (typical), 0.495 ns (fast) over 31,145 sinks; `axi_clk` 0.447 ns (slow); top 18: 1.308 ns (slow) | `make flat-timing`, top 19 |
 | static IR drop | 3% per rail, both levels together | 0.229% (VDD), 0.23% (VSS) | `make measure`, top 17 |
 | grid current density | the technology LEF's limits | at most 25.2% of the limit | `make measure`, top 17 |
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 17 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 17 |
-| detailed route | no violation | partition: none. Top 18: none from the router after its second ECO round (one short at a south pin after the first route, two after the first round); `signoff`'s routing check passes | partition 11, top 18 |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 18: SIGNOFF FAIL, 22 pass; `lvs` and `clocks` fail only on pending rows left with nothing under them (the rows are now removed); open `slack`; no `drc` run; power 487.50 mW | partition 11, top 18 |
+| detailed route | no violation | partition: none. Tops 18 and 19: none from the router after the second ECO round; `signoff`'s routing check passes | partition 11, tops 18 and 19 |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Tops 18 and 19: SIGNOFF FAIL; `lvs` and `clocks` fail only on pending rows left with nothing under them (the rows are now removed); open `slack`; no `drc` run; power 494.08 mW (top 19) | partition 11, tops 18 and 19 |
 
 ## Closed and open
 
@@ -99,8 +105,9 @@ Closed:
 - Every signal port of the top has a buf_8, and no setup repair of the top takes out a buffer; in top 16 no
   load is over its limit and every port register is within 0.5 ns of the mean (`runs/top16.rst`).
 - The top's clock tree is balanced to its latest gate group on a Metal4 estimate of the clock wires, and each
-  partition's branch is delayed to it: func hold is met at every corner, and the top's insertion (4.848 ns in
-  top 18) passes. Registers more than 400 um from their leaf buffer get a buffer of their own beside them,
+  partition's branch is delayed to it; the sinks under each gate and the register tree's leaves are first
+  raised to their latest group by buffers. Func hold is met at every corner, and the top's insertion (4.797 ns
+  in top 19) passes. Registers more than 400 um from their leaf buffer get a buffer of their own beside them,
   grouped by spread; top 18's clock slew is 130.84 ps against 150 and `clocks` passes (`runs/top18.rst`).
 - Top 18's `lvs` passes: the partition's abstract obstructs the pin-edge band on the pin layers but for each
   pin's window, which took away top 17's diode short and its four edge touches (`runs/top18.rst`).
@@ -136,22 +143,25 @@ Closed:
   with the same failing pins and hold met in both (`runs/boundary_timing.rst`).
 
 Open:
-- Top 18's setup: -1.137 ns at the slow corner (49 endpoints, TNS -18.46 ns), from `u_directory.record_valid`
+- Top 19's setup: -0.917 ns at the slow corner (40 endpoints, TNS -12.70 ns), from `u_directory.record_valid`
   to the port register `req_data[15]`: 7.06 ns of data path, and the 5% on-chip variation on about 3 ns of
   clock path that the register tree and the gate tree do not share. The directory now forms the request's row
-  and column beside its search (`runs/rtl_after_freeze.rst`); no top has been routed with it. Func-mode
-  `scan_out[1]` misses its output budget by 0.186 ns (its pin 3.5 mm from the partition's scan pins; the scan
-  pins now sit at the spine's ends, not yet routed), and two removal endpoints of `axi_rst_n` in shift mode at
-  the fast corner by 0.018 ns (`runs/top18.rst`).
-- Skew across both levels: 1.308 ns at the slow corner and 0.934 ns typical against 0.7 (0.696 ns fast
-  passes) in top 18. The tree builder's leaves differ by 0.5 ns; they are now raised to the latest leaf under
-  each gate and in the register tree before the gates and the root are balanced (top 19's tree step: the
-  register tree's registers within 0.11 ns on the placement estimate), not yet routed (`runs/top18.rst`).
-- `drc`: no whole run on tops 16 to 18. Top 15's run had not ended (one extra deck after four hours); its
+  and column beside its search (`runs/rtl_after_freeze.rst`): top 21, built with it and with the scan pins at
+  the spine's ends, placed at 0.000 ns and reached -0.562 ns on the global route (top 18: -1.036 ns) and
+  -0.687 ns after its first ECO round's repair; it has no sign-off run. Func-mode `scan_out[9]` misses its
+  output budget by 0.167 ns in top 19 (the pin on the south edge's centre, 3.5 mm from the partition's scan
+  pins), and two removal endpoints of `axi_rst_n` in shift mode at the fast corner by 0.038 ns: the reset
+  synchronizer is clocked after the mean arrival that the port's budget counts from (`runs/top18.rst`).
+- Skew across both levels: 0.864 ns at the slow corner against 0.7 in top 19 (typical 0.648 ns and fast
+  0.495 ns pass; top 18: 1.308 / 0.934 / 0.696 ns). The latest sink is a dealer link register at 4.797 ns,
+  the earliest a north-east partition register at 3.934 ns (`runs/top18.rst`).
+- `drc`: no whole run on tops 16 to 19. Top 15's run had not ended (one extra deck after four hours); its
   finished decks found NW.b1 twice at the south staging macros' channel edge, and M2.b 6 and M4.b 3 at the
   partitions' pin edges on the pin layers (`runs/top16.rst`). The kit's NWell table alone on top 17's GDS finds
-  no marker; its Metal table alone finds none on top 18's GDS (M2.b 5 and M4.b 6 on top 17's, at the
+  no marker; its Metal table alone finds none on the GDS of tops 18 and 19 (M2.b 5 and M4.b 6 on top 17's, at the
   partitions' pin edges).
+- The port map and the cross-kit comparison have not been run on the RTL of commit `fe1eec1` (the directory's
+  request); they pass on top 17's routed netlists of the RTL before it.
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
