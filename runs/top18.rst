@@ -285,3 +285,20 @@ The first ECO round's repair ended at -0.687 ns (22 endpoints, TNS -7.0 ns;
 top 18: -1.070 ns) with hold at +0.050 ns, its worst endpoint the dealer's
 ``summary[167]``. The rest of top 21's run had not ended when this record
 was written; it has no sign-off run.
+
+``axi_clk``'s leaves
+--------------------
+
+Top 19's two removal misses in shift mode at the fast corner
+(``axi_rst_n`` to ``u_axi_reset``, -0.038 ns) come from the synchronizer
+being clocked after the mean arrival of ``axi_clk``'s registers, from which
+the reset port's budget counts: it sits behind a far-sink buffer pair, and
+only ``clk``'s leaves were balanced. The top's clock file now balances
+``axi_clk``'s leaves the same way (commit named with this record). A tree
+step alone on top 21's placement at six threads (``make top-cts`` in a
+scratch clone): 35 sink groups under 4 gates and the register tree, the
+widest spread under one gate from 0.419 to 0.077 ns, the register tree's
+groups from 1.870 to 2.288 ns to 2.266 to 2.309 ns, 49 buffers; ``axi_clk``'s
+gate means 4.003 to 4.044 ns against the target of 4.035 ns. No top has
+been routed with it.
+

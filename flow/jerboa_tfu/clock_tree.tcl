@@ -422,7 +422,12 @@ proc after_clock_tree {} {
   # likewise, to that gate's latest group, before the gates are balanced:
   # the dealer's link gates reached their registers 3.77 to 4.43 ns (top 19's
   # first tree step, without this).
+  # axi_clk's too: in top 19 its reset synchronizer, behind a far-sink
+  # buffer pair, was clocked after the mean arrival that axi_rst_n's budget
+  # counts from, and missed removal in shift mode at the fast corner by
+  # 0.038 ns.
   balance_leaves clk
+  balance_leaves axi_clk
 
   # RAISED TARGET
   # Delay can only be added, so a gate whose registers are clocked after the
