@@ -353,11 +353,11 @@ Runs
    * - top 21 (RTL ``fe1eec1``, flow ``a688e24``: scan pins at the spine's ends; top 20's synthesis)
      - ``jerboa_tfu``
      - built by ``make`` from the floorplan through the first ECO round's repair (``top18.rst``)
-     - 0.000 placed, -0.496 after the tree, -0.562 on the global route, -0.687 after the first round's repair
+     - 0.000 placed, -0.496 after the tree, -0.562 on the global route, -1.554 routed before the ECO, -0.687 after the first round's repair, -1.650 at the second round's start
      - -7.0 (first round's repair)
      - +0.050 (first round's repair)
      - 49 after the repair
-     - 0 (first detailed route and antenna rounds)
+     - 0 (first detailed route and antenna rounds), 79 after the first ECO round
      - not measured
 
    * - boundary timing (top 16 with partition 11, commit ``9c2d4d5``)

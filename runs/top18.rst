@@ -281,10 +281,16 @@ detailed route's violations by iteration, then after the antenna rounds::
 
     43,805  13,877  12,439  835  147  50  33  33  0;   3,717  656  466  25  7  7  0;   309  58  29  1  1  0
 
-The first ECO round's repair ended at -0.687 ns (22 endpoints, TNS -7.0 ns;
-top 18: -1.070 ns) with hold at +0.050 ns, its worst endpoint the dealer's
-``summary[167]``. The rest of top 21's run had not ended when this record
-was written; it has no sign-off run.
+Routed before the ECO, on the flow's own extraction: -1.554 ns (TNS
+-289.51 ns), hold -0.115 ns (top 19: -1.886 ns, TNS -81.71). The first ECO
+round's repair ended at -0.687 ns (22 endpoints, TNS -7.0 ns; top 18:
+-1.070 ns) with hold at +0.050 ns, its worst endpoint the dealer's
+``summary[167]``. Its route ended with 79 violations (69 shorts, 10 metal
+spacing; top 19: 36), some of them on TopMetal1 and Metal5 over the
+north-east partition (x 2,153 to 2,157 um, y 2,937 to 2,939 um). The second
+round started at -1.650 ns (TNS -96.02 ns; top 19: -2.170 ns). The rest of
+top 21's run had not ended when this record was written; it has no
+sign-off run, and its route's violations were not traced.
 
 ``axi_clk``'s leaves
 --------------------

@@ -151,7 +151,9 @@ Open:
   -0.687 ns after its first ECO round's repair; it has no sign-off run. Func-mode `scan_out[9]` misses its
   output budget by 0.167 ns in top 19 (the pin on the south edge's centre, 3.5 mm from the partition's scan
   pins), and two removal endpoints of `axi_rst_n` in shift mode at the fast corner by 0.038 ns: the reset
-  synchronizer is clocked after the mean arrival that the port's budget counts from (`runs/top18.rst`).
+  synchronizer is clocked after the mean arrival that the port's budget counts from; `axi_clk`'s leaves are
+  now balanced too, not yet routed (`runs/top18.rst`). Top 21's first ECO round's route ended with 79
+  violations, some over the north-east partition, not yet traced.
 - Skew across both levels: 0.864 ns at the slow corner against 0.7 in top 19 (typical 0.648 ns and fast
   0.495 ns pass; top 18: 1.308 / 0.934 / 0.696 ns). The latest sink is a dealer link register at 4.797 ns,
   the earliest a north-east partition register at 3.934 ns (`runs/top18.rst`).
