@@ -20,8 +20,9 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The partition is signed off; the top and so the block are not. Partition 11's whole `signoff` run ended
-SIGNOFF PASS (`runs/partition_signoff.rst`). The sign-off runs of tops 18 and 19 fail on setup and one shift-mode
-removal only (`runs/top18.rst`). The figures come from these runs, each named in [runs/index.rst](runs/index.rst):
+SIGNOFF PASS (`runs/partition_signoff.rst`). The sign-off runs of tops 18 and 19 (all checks but `drc`, bench,
+coverage and mutants) leave only `slack` open: setup, one func output budget and one shift-mode removal
+(`runs/top18.rst`). The figures come from these runs, each named in [runs/index.rst](runs/index.rst):
 
 - Partition 11: the partition RTL of commit `29ed5f1`, its own clock tree and 0.3 ns margins (commit `510bd45`)
   and the two-round ECO of commit `27037fc`, built by `make` to GDS and views; its whole `signoff` run on a clean
