@@ -223,10 +223,13 @@ module descriptor_dealer (
   // LOCAL CONFIGURATION
   // The box summary works from its own copy of the shadow, which trails it by one cycle. No
   // descriptor reaches the summary within several cycles of a shadow load.
+  // The keep holds this copy apart from the window directory's copy of the same level in
+  // synthesis, which would otherwise merge the two and stretch one register's loads across the
+  // spine.
   logic [3:0]  local_level;
   logic [11:0] local_width;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     local_level <= cfg_level;
     local_width <= cfg_width;
   end

@@ -307,10 +307,12 @@ module window_directory (
   // LOCAL CONFIGURATION
   // The directory works from its own copy of the shadow, which trails it by one cycle. Nothing
   // is dealt within several cycles of a shadow load.
+  // The keep holds this copy apart from the dealer's copy of the same level in synthesis, which
+  // would otherwise merge the two and stretch one register's loads across the spine.
   logic [3:0]  local_level;
   logic [11:0] local_height;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     local_level <= cfg_level;
     local_height <= cfg_height;
   end
