@@ -171,13 +171,13 @@ pictures: $(PARTITION_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 # before it and reruns when that database, the constraints or the scripts change.
 # The ECO stage repairs the routed layout of each level on its extracted
 # wires, with the level's own repairs, and routes again only what it touched.
-# A stage reads its level's settings and, where the level has one, its own
-# file for the stage.
+# A stage reads its level's settings and, where the level has them, its own
+# files for the stage.
 STAGE_INPUTS_eco := flow/parasitics.tcl
 STAGE_INPUTS_final := flow/parasitics.tcl
-LEVEL_FILE_clock := clock_tree.tcl
+LEVEL_FILE_clock := clock_tree.tcl clock_balance.tcl
 LEVEL_FILE_route_global := diodes.tcl
-LEVEL_FILE_eco := eco.tcl
+LEVEL_FILE_eco := eco.tcl clock_balance.tcl
 
 define later_stage
 $$(BUILD)/$(1)/$(2).stamp: $$(BUILD)/$(1)/$(3).odb FORCE

@@ -172,3 +172,34 @@ Checks run on the change (commit named with the change):
 
 The timing that the change gains is recorded with top 20, the first top
 built from it.
+
+The configured level kept apart in the dealer and the directory
+---------------------------------------------------------------
+
+Top 21's global route (``5_1_grt`` timing report, slow corner) has its five
+worst setup paths from one register, ``u_dealer.local_level[0]``, into the
+dealer's summary buffer (-0.562 ns into ``summary[164]``), and the same
+register starts the worst paths before and after the first ECO round
+(-1.554 ns into ``u_summary.spill_data[96]``, -1.650 ns into ``summary[12]``).
+Its loads, traced through buffers on top 21's placement (a probe on
+``3_place.odb``)::
+
+    driver at x 3228 um, y 1690 um
+    buffers 49, leaves 266, x 1198..3568 um, y 1516..1814 um
+    leaves by 200 um bin:  78 at x 1200,  29 at x 1400,  12 at x 2000,
+                          ~150 at x 3000..3400
+
+The leaves at x 3000 to 3400 include the directory's ``last_row``
+registers: the dealer and the window directory each hold a copy of the
+configured level (``local_level <= cfg_level``), and Yosys had merged the
+two into the dealer's register (the netlist of top 21's synthesis has no
+``u_directory.local_level``). One register then served two units that the
+placement puts 2 mm apart on the spine. Both copies now carry a keep, as the
+four partition reset flops do; the RTL's logic is unchanged and simulation
+is the same. The synthesis of the change keeps both registers
+(``u_dealer.local_level[3:0]`` and ``u_directory.local_level[3:0]``, 8,525
+flops against 8,521 in top 20's synthesis, 48,590 logic cells against
+48,598).
+
+The timing that the change gains is recorded with top 23, the first top
+built from it.

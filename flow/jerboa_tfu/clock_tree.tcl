@@ -27,6 +27,8 @@
 # hangs afterwards on a buffer of its own beside a leaf buffer of the register
 # tree that no clock gate lies above.
 
+source flow/jerboa_tfu/clock_balance.tcl
+
 set cts_extra_args {-no_insertion_delay -obstruction_aware}
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set staging_clock_buffer sg13g2_buf_8
@@ -113,23 +115,6 @@ proc hold_back_clock_pins {master pin} {
   return $held
 }
 
-# The mid-point of the partition's min and max clock-tree paths (rise) in its
-# slow view: the mean internal insertion that the top's registers are
-# balanced to.
-proc partition_insertion {} {
-  set file [open [lindex $::macro_libs(slow) end]]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      utl::error FLW 62 "no ${kind}_clock_tree_path in the partition's slow view"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
 # Mean slow-corner clock arrival at the partitions' clock pins, in ns.
 proc partition_pin_arrival {} {
   sta::worst_slack_cmd max
@@ -165,28 +150,6 @@ proc arrivals_by_gate {clock} {
     dict lappend found $gate $arrival
   }
   return $found
-}
-
-# Slow-corner clock arrival of every sink of clock on the placement
-# estimate: {iterm ns ...}.
-proc sink_arrivals {clock} {
-  estimate_parasitics -placement
-  set found {}
-  dict for {name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    if {$name ne $clock} {
-      continue
-    }
-    dict for {pin corners} $pins {
-      if {[dict exists $corners slow]} {
-        lappend found [lindex [sta::sta_to_db_pin $pin] 0] [sta::time_sta_ui [dict get $corners slow]]
-      }
-    }
-  }
-  return $found
-}
-
-proc mean_of {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 # How much earlier than target the registers with no clock gate above them
@@ -287,32 +250,11 @@ proc delay_above_root {root_input clock target} {
   delay_in_front $root_input [list clock_balance $target $clock] ${clock}_delay
 }
 
-# How much earlier than target one partition's registers are clocked on
-# average: the arrival at its clock pin plus its mean insertion.
-proc partition_missing {target pin_name} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set pin [get_pins $pin_name]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrival clk slow]} {
-    utl::error FLW 63 "no slow clock arrival at $pin_name"
-  }
-  return [expr {$target - [sta::time_sta_ui [dict get $arrival clk slow]] - [partition_insertion]}]
-}
-
 # Delays each partition's clock branch, in front of the buffer at its clock
 # pin, until its registers meet target on average.
 proc delay_partition_branches {target} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $::partition_master} {
-      continue
-    }
-    set name [$inst getName]
-    set buffer [[[$inst findITerm clk] getNet] getFirstOutput]
-    if {$buffer eq "NULL"} {
-      utl::error FLW 82 "$name/clk has no driver"
-    }
-    set input [[$buffer getInst] findITerm A]
+  foreach {name buffer} [partition_clock_buffers] {
+    set input [$buffer findITerm A]
     utl::info FLW 83 [format "%s: clock branch %.3f ns early of the target" $name [partition_missing $target $name/clk]]
     delay_in_front $input [list partition_missing $target $name/clk] ${name}_clk_delay
   }
@@ -466,51 +408,6 @@ proc after_clock_tree {} {
   report_clock_latency -clocks clk -include_internal_latency
 }
 
-# Slow-corner clock arrivals of the sinks of clock, by the pin in front of
-# which their delay goes: the input of the
-# buffer that drives their clock pin if it drives nothing but sinks, else
-# their own clock pin (a tree buffer that also drives other buffers, or a
-# leaf that also feeds a far-sink chain, would delay those too). Each sink
-# keeps the pin that it was first given, so that the groups stay the same
-# while buffers go in: {pin {ns ...} ...}. ::leaf_gates gives the clock gate
-# above each pin ("" for none).
-proc leaf_arrivals {clock} {
-  set found {}
-  foreach {iterm arrival} [sink_arrivals $clock] {
-    set sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $::leaf_keys $sink]} {
-      set key $sink
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL" && [drives_only_sinks [$driver getInst]]} {
-        set key [[$driver getInst] getName]/A
-      }
-      set gate [gate_above $iterm]
-      dict set ::leaf_keys $sink $key
-      dict set ::leaf_gates $key [expr {$gate eq "" ? "" : [$gate getName]}]
-    }
-    dict lappend found [dict get $::leaf_keys $sink] $arrival
-  }
-  return $found
-}
-set leaf_keys {}
-set leaf_gates {}
-
-# Whether an instance's output drives only pins of cells that are neither
-# buffers, delay cells nor clock gates.
-proc drives_only_sinks {inst} {
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set load [$iterm getInst]
-    set master [[$load getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || [is_clock_gate $load]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # Raises each group of leaf_arrivals whose registers are clocked earlier on
 # average than the latest group's, less leaf_balance_tolerance, by buffers of
 # leaf_balance_cell in front of its pin, one a round. Buffers, not delay
@@ -612,25 +509,6 @@ proc ungated_to {net root} {
   return 0
 }
 
-
-# Takes a single-input buffer out of its net: its loads go back to its input net.
-proc take_out_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
-# Whether an instance is a clock gate.
-proc is_clock_gate {inst} {
-  return [string match *lgcp* [[$inst getMaster] getName]]
-}
 
 # Splits items {iterm x y} into groups of at most size, halving along the
 # longer side each time.
@@ -936,27 +814,6 @@ proc clock_port_above {net} {
       return ""
     }
     set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# The clock gate above a register's clock pin, or "" if only buffers lie between.
-proc gate_above {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[is_clock_gate $inst]} {
-      return $inst
-    }
-    set input [$inst findITerm A]
     if {$input eq "NULL"} {
       return ""
     }

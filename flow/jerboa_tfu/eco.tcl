@@ -5,10 +5,20 @@
 # GRT-0703 (no route segment reaches a pin of the merged net), even with the
 # net's wires and guides dropped first, so the incremental route is closed
 # around the removal and the merged nets start with no route.
+#
+# The clock tree is measured on the extraction first, and balanced again on
+# it (flow/jerboa_tfu/clock_balance.tcl): the late parts lose delay cells
+# outside the incremental global route, as the surplus data delay cells do,
+# and the early ones get buffers inside it, as the repairs insert theirs.
+source flow/jerboa_tfu/clock_balance.tcl
+set clock_estimate 0
+set clock_plan [plan_routed_balance]
 global_route -end_incremental -allow_congestion
 remove_surplus_delay_cells $eco_hold_margin 1
 remove_short_chains 3
+apply_routed_reductions $clock_plan
 global_route -start_incremental
+apply_routed_raises $clock_plan routed_clk_$stage
 
 # REPAIR ON THE EXTRACTION
 # The staging pin buffers are dont_touch, so the repair buffers ahead of them
@@ -46,3 +56,64 @@ set eco_guide_growth 2.0
 # nothing, since the hold repair does not read the mark (the same 323 hold
 # buffers and 1,838 touched nets in a rerun of that round).
 set eco_keep_port_guides 1
+
+# The old guides reach only pins within eco_guide_reach of them, and the hold
+# repair places its cell on a port net where it likes: in top 21's first
+# round hold33478 went onto fill_data[85] 144 um from the buffer that had
+# ended the net, the net lost its old guides, and its new route over the
+# north-west partition was left shorted to the TopMetal1 straps (fill_data[85]
+# and [90], 16 router shorts after the second round). Each new cell that a
+# port net now feeds, and any new cell behind it, therefore goes onto the old
+# cell that the chain ends in, so that the port net ends where it ended; the
+# legalization then moves it to the nearest free site.
+proc move_port_net_cells {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $::masters [$inst getName]]} {
+        continue
+      }
+      # Down the new cells to the first old one.
+      set chain [list $inst]
+      set place ""
+      for {set depth 0} {$depth < 8 && $place eq ""} {incr depth} {
+        set output [[lindex $chain end] getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          break
+        }
+        set next ""
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set load_inst [$load getInst]
+          if {[dict exists $::masters [$load_inst getName]]} {
+            set place [$load_inst getLocation]
+            break
+          }
+          set next $load_inst
+        }
+        if {$next eq ""} {
+          break
+        }
+        lappend chain $next
+      }
+      if {$place eq ""} {
+        continue
+      }
+      foreach cell $chain {
+        $cell setLocation {*}$place
+        $cell setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 135 "$moved new cells behind port nets moved onto the old cells that their chains end in"
+}
+move_port_net_cells
