@@ -186,8 +186,11 @@ set routed_raise_cell sg13g2_buf_2
 set routed_raise_step 0.1             ;# ns that one raise cell adds, slow corner
 # A partition's branch is raised by buf_4, which drives the buf_16 at the
 # clock pin: in a trial on top 21's first ECO round, a buf_2 there added about
-# 0.13 ns, not 0.1, on the placement estimate.
+# 0.13 ns, not 0.1, on the placement estimate. On the extraction of top 21e's
+# second round, the buf_4 chains of its first round had added 0.519 ns for
+# four, 0.448 ns for three and 0.575 ns for four.
 set routed_branch_cell sg13g2_buf_4
+set routed_branch_step 0.14           ;# ns, slow corner
 set routed_delay_cells {sg13g2_dlygate4sd3_1 0.572 sg13g2_dlygate4sd2_1 0.281 sg13g2_dlygate4sd1_1 0.203}
 
 # The delay cells in front of iterm that feed nothing else, nearest first.
@@ -365,7 +368,7 @@ proc plan_routed_balance {} {
     utl::info FLW 130 [format "%s: registers %.3f ns on average against %.3f" $name [expr {$target - $missing}] $target]
     set key [$buffer getName]/A
     if {$missing > $::routed_balance_tolerance} {
-      dict set raise $key [list [expr {round($missing / $::routed_raise_step)}] $::routed_branch_cell]
+      dict set raise $key [list [expr {round($missing / $::routed_branch_step)}] $::routed_branch_cell]
     } elseif {$missing < -$::routed_balance_tolerance} {
       dict set reduce $key [expr {-$missing}]
     }
