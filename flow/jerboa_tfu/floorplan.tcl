@@ -132,6 +132,11 @@ foreach inst $staging x [list $west_x $east_x $west_x $east_x] y [list $low_y $l
   set margin [expr {round($staging_halo * $dbu)}]
   if {$orient eq "MX"} {
     odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [$box yMax]
+    # The row on the channel side of the south pair: its n-well lay 1.565 um
+    # from the macros' own, against the kit's 1.8 um of p-well between n-wells
+    # of different nets (NW.b1, two markers along both south macros' channel
+    # edges in top 19's drc run). The north pair's channel edge has no marker.
+    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + round($row * $dbu)}]
   } else {
     odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
   }

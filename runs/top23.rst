@@ -1,0 +1,160 @@
+Tops 21 to 23: the directory's request signed off, the level copies kept apart, the clock balanced on the extraction
+=====================================================================================================================
+
+Top 21 to GDS
+-------------
+
+Top 21 (the RTL of commit ``fe1eec1``, the flow of commit ``a688e24``; its
+stages to the first ECO round are in ``top18.rst``) ran on through its second
+ECO round to GDS in the same clone (``make THREADS=8 top-gds``, resumed at the
+second round). The second round's repair, by sizing and cloning alone, took
+the slow corner from -1.650 ns to -1.003 ns (52 endpoints), and its hold
+repair added 12 buffers; it routed 473 touched nets again and ended with 16
+router shorts, all of ``fill_data[85]`` and ``fill_data[90]`` to the VDD and
+VSS straps on TopMetal1 over the north-west partition (x 1,763 to 1,885 um,
+y 2,873 to 2,938 um).
+
+Sign-off on top 21 (``signoff run --only`` all checks but ``drc``, bench,
+coverage and mutants, ``-j 4``, in the clone, its own ``--out``)::
+
+    FAIL  routing   fail shorts: 4 shorts: VSS to fill_data[85] on TopMetal1 at 1764.600 2910.000 um, ...
+    OPEN  lvs       fail shorts: 1 shorts: VDD ... with VSS ... with fill_data[85] [ANTENNA_100/A ...]
+    OPEN  slack     fail setup/func/slow_1p08V_125C: -1.3955 ns, u_dealer.summary[116]$_DFF_P_/Q to
+                    slot_conflict$_DFF_PN0_/D; 69 of 18643 endpoints miss, by 16.28 ns in all
+    OPEN  clocks    fail slew/func/typ_1p20V_25C: 245.29 ps (at most 150), u_dealer.summary[116]$_DFF_P_/CLK;
+                    5 of 8521 pins over
+    FAIL  levels    fail filter_partition: build/signoff/filter_partition/report.json says PASS, but
+                    changed since: rtl/top/window_directory.sv
+    figures: ... power_mw=499.13 ... setup_slack_ns=-1.3955 hold_slack_ns=0.04202
+    SIGNOFF FAIL jerboa_tfu (not signed off): 20 passed; failed: routing, levels; open: lvs, slack, clocks
+
+The other 20 checks pass (``lock``, ``design``, ``size``, ``placement``,
+``antenna``, ``structure``, ``grid``, ``crossings``, ``equiv``,
+``electrical``, ``parasitics``, ``corners``, ``exceptions``,
+``constrained``, ``sdc``, ``macros``, ``power``, ``rtl``, ``ir``,
+``gatesim``). The ``levels`` check holds the partition's whole run to the
+RTL it was made on, and the directory's request changed a file of that set:
+the partition needs a whole run again on the current RTL. On the same
+netlists and layout: ``make port-map`` PORT MAP PASS (263 clock gates and 4
+staging memories at the top, 97 clock gates and 4 bank memories in the
+partition), ``make port-compare`` PORT COMPARE PASS (12 of 12 runs the same
+on both kits), and the kit's Metal table alone on the GDS (574 s): no
+marker. ``make flat-timing`` with partition 11 (FLAT TIMING FAIL)::
+
+    func/slow  FAIL setup: WNS -1.395 ns, TNS -17.029 ns, 71 violating endpoints
+               PASS insertion partitions clk: 2.104, 2.101, 2.100, 2.099 ns
+               PASS insertion clk: 4.695 ns ... u_dealer.g_link[1].link_data[61]$_DFF_P_/CLK
+               FAIL skew clk: 0.876 ns over 31145 sinks, 3.819 ns at u_partition_sw/...
+               PASS skew axi_clk: 0.536 ns over 124 sinks
+               boundary setup -0.529 ns: head_valid$_DFFE_PN0P_/Q -> u_partition_se/u_scheduler.u_low_gate.u_cell/GATE
+    func/typical  PASS setup, PASS hold, PASS skew clk: 0.623 ns
+    func/fast     PASS setup, PASS hold, PASS skew clk: 0.452 ns
+
+So the directory's request took the old worst path away, but top 21 ended
+worse than top 19 (-0.917 ns): its worst paths after routing run from the
+dealer's summary registers into the directory's registered conflict flag and
+from the dealer's ``local_level`` into the summary buffer (below).
+
+The configured level kept apart
+-------------------------------
+
+The five worst paths of top 21's global route start at
+``u_dealer.local_level[0]``, whose 266 loads lay in two clusters 2 mm apart:
+synthesis had merged the directory's copy of the configured level into the
+dealer's (``rtl_after_freeze.rst``). Both copies now carry a keep (commit
+``f29242a``). Top 23 is ``make THREADS=8 top-gds`` at that commit in a clean
+clone holding top 21's partition views, from synthesis (48,590 logic cells,
+8,525 flops). Its two copies, traced through buffers on its placement: the
+dealer's drives 120 leaves within 140 um of it (21 buffers), the directory's
+149 leaves over x 2,392 to 3,659 um (27 buffers). Against top 21 (slow corner,
+the flow's stage reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top 21
+     - top 23
+   * - placement
+     - 0.000 ns
+     - +0.009 ns
+   * - clock tree
+     - -0.496 ns (TNS -3.94), target 4.035 ns
+     - -0.486 ns, target 3.770 ns
+   * - global route
+     - -0.562 ns (TNS -4.34), hold -0.087 ns
+     - -0.284 ns (TNS -0.41), hold -0.210 ns
+
+Top 23's worst path after the tree and on the global route is ``req_ready``
+into the register file's counter gate, a clock-gating check at the gate's
+clock pin, which the gate's own subtree places 1.43 ns before the mean
+arrival that the port's budget counts from; its worst hold on the global
+route is ``register_width[11]`` into the dealer's ``cfg_width[11]``
+(``axi_clk`` to ``clk``), which the hold repair there left at -0.310 ns.
+
+The clock balanced on the extraction
+------------------------------------
+
+The tree step balances on an estimate of the clock wires, and routing moves
+the parts apart. Measured on top 21's extraction before its second ECO
+round (the slow corner, sign-off's scaled capacitance), each partition's
+registers on average (the arrival at its clock pin plus its slow view's
+mean insertion), the means of the gates' registers, and the register tree's
+mean::
+
+    u_partition_ne 4.252 ns   u_partition_nw 3.997 ns   u_partition_se 4.028 ns   u_partition_sw 3.961 ns
+    gate means 3.979 to 4.519 ns                         register tree 4.361 ns
+
+The tree step had left the branches within 0.046 ns of its 4.035 ns target.
+The top's ECO file now (commit ``9005dfb``, ``flow/jerboa_tfu/clock_balance.tcl``)
+measures the tree on the extraction at the start of each round and moves
+each partition's branch and each clock gate to the register tree's mean:
+buffers in front of the buffer at a partition's clock pin or of a gate's
+clock pin where early, delay cells taken out or made smaller there where
+late; first, inside each part, the sink groups more than 0.2 ns early of the
+part's mean are raised to it. A first version raised the groups to each
+part's latest, which would have put 1,964 buffers into the round (the
+register tree's groups read 4.261 to 4.636 ns).
+
+Top 21e is that flow (commit ``9005dfb``) run from top 21's routed database
+(``make THREADS=8 top-gds`` in a clone holding top 21's stages to
+``5_2_route``, with that stage kept): both ECO rounds again. Its first round
+put in 543 buffers in front of 239 groups, gates and branches, made five
+late gates' delay cells smaller (0.270 ns in all), and moved 17 new cells
+behind port nets (below). Measured again at the start of its second round,
+on its new extraction::
+
+                  before the first round   before the second round
+    u_partition_ne     4.252 ns                 4.352 ns
+    u_partition_nw     3.997 ns                 4.516 ns
+    u_partition_se     4.028 ns                 4.476 ns
+    u_partition_sw     3.961 ns                 4.536 ns
+    gate means         3.979 to 4.519 ns        4.292 to 4.570 ns
+    register tree      4.361 ns                 4.357 ns
+
+The gates came together (0.540 to 0.278 ns of spread). Three branches
+overshot: the buf_4 chains added 0.519, 0.448 and 0.575 ns for four, three
+and four cells, where the plan counted 0.1 ns a cell; the second round took
+delay back from them and from 51 late gates (3.837 ns in all, one delay cell
+taken out) and raised 15 groups. The branch cell is now counted at 0.14 ns
+(commit ``def5ef0``). The rest of top 21e had not ended when this record
+was written.
+
+New cells behind port nets
+--------------------------
+
+Top 21's 16 router shorts come from its first round's hold repair:
+``hold33478`` went onto ``fill_data[85]`` 144 um from the buffer that had
+ended the net (``wire32628``), beyond the 50 um within which a port net
+keeps its old guides, so the net was globally routed again, and its new
+column over the north-west partition on TopMetal1 met the straps
+(``fill_data[90]`` the same with ``hold33636``). The ECO now moves each new
+cell that a port net feeds, and any new cell behind it, onto the old cell
+that the chain ends in before legalizing (commit ``9005dfb``). In top 21e's
+first round: 17 cells moved, 3,261 nets routed again, and the detailed
+route's violations by iteration, then after two antenna rounds (23 and 2
+nets)::
+
+    16,408  3,483  3,346  158  37  2  2  0;   3,081  397  290  42  6  6  1  0;   161  19  1  0
+
+The round ended with no router violation (top 21's first round: 79).
