@@ -529,7 +529,7 @@ The die is 3,821.76 um by 3,046.68 um, 1.25 wide per unit high. Across, it holds
 
 The spine is higher than the 400 um first planned. At 400 um it would leave about 1.08 mm2 beside the staging macros for the top's 784,115 um2 of logic. The first floorplan's 574.56 um (152 rows) left about 1.72 mm2, which the placed cells filled to 65% and the clock tree and its repair to 75%, and the global route did not converge. At 665.28 um the spine leaves about 2.08 mm2, and the die is still about 1.3 wide per unit high (1.25).
 
-* The spine runs the full width at mid-height and holds all top logic. The staging macros sit at its center in two rows of two, against the spine's north and south edges with 10 um halos, and face a pin channel of about 400 um that holds the staging, broadcast and directory logic. No logic sits above or below the rows, since only TopMetal1 crosses them. With an 80 um channel and 170 um strips above and below, 616 nets crossed the west pair after the clock tree (runs/top_routability.rst).
+* The spine runs the full width at mid-height and holds all top logic. The staging macros sit at its center in two rows of two, against the spine's north and south edges with 10 um halos, and face a pin channel of about 400 um that holds the staging, broadcast and directory logic; the row along the south pair's pin edge stays empty, since its n-well would lie 1.565 um from the macros' own against the 1.8 um that NW.b1 asks (runs/top23.rst). No logic sits above or below the rows, since only TopMetal1 crosses them. With an 80 um channel and 170 um strips above and below, 616 nets crossed the west pair after the clock tree (runs/top_routability.rst).
 * The partitions sit above and below the spine, NW placed R0, NE MY, SW MX and SE R180, so every partition's pin edge faces the spine and its bank column faces the center line. The two channels carry only top routing.
 * The dealer sits at the spine's west end and the reorder buffer at its east end, next to their pins. The register file sits beside the staging block, and the clock root at the spine's center.
 * Pins follow the neighbors: descriptors on the west edge, fill stream and requests on the north, pixels on the east, registers, clocks, resets and test pins on the south. North and south pins reach the spine on TopMetal1, in corridors between the partitions' TopMetal1 straps, and through the channels.

@@ -158,3 +158,19 @@ nets)::
     16,408  3,483  3,346  158  37  2  2  0;   3,081  397  290  42  6  6  1  0;   161  19  1  0
 
 The round ended with no router violation (top 21's first round: 79).
+
+The south staging pair's pin edge
+---------------------------------
+
+A whole ``drc`` run on top 19's GDS (``signoff run --only drc -j 4``, its own
+``--out``) found two NW.b1 markers in its wells deck (p-well width between
+n-wells of different nets at least 1.8 um), each a strip 786 um long and
+1.565 um high along a south staging macro's pin edge (x 1,111.6 to 1,897.0
+um and 1,926.7 to 2,712.0 um, y 1,321.0 to 1,322.6 um): the first cell row
+above the macro. The halo covers every edge but the pin edge, and the north
+pair's pin edge, which faces the other way, has no marker. The floorplan now
+keeps that one row clear with a hard blockage over each south macro's width
+(commit ``9937ae7``); the floorplan check allows that one row in the pin
+channel and fails a blockage two rows high there (a new test; commit named
+with this record). No
+top has been built with it.

@@ -249,7 +249,9 @@ def check_top(report, path, faults):
         gap = upper["box"][1] - lower["box"][3]
         if gap < STAGING_CHANNEL:
             faults.append(f"staging pin channel of {gap:.2f} um at x {x:.2f} um")
-        channel = [max(lower["box"][0], upper["box"][0]), lower["box"][3],
+        # The row along the lower macro's pin edge is kept clear by a hard
+        # blockage: its n-well broke NW.b1 against the macro's (top 19).
+        channel = [max(lower["box"][0], upper["box"][0]), lower["box"][3] + ROW,
                    min(lower["box"][2], upper["box"][2]), upper["box"][1]]
         if overlaps(channel, hard):
             faults.append(f"a hard blockage lies in the staging pin channel at x {x:.2f} um")

@@ -54,6 +54,7 @@ def staging_halos(macros, halo=10.0):
         x0, y0, x1, y1 = macro["box"]
         if macro["orient"] == "MX":
             blockages.append({"box": [x0 - halo, y0 - halo, x1 + halo, y1], "soft": False})
+            blockages.append({"box": [x0, y1, x1, y1 + 3.78], "soft": False})
         else:
             blockages.append({"box": [x0 - halo, y0, x1 + halo, y1 + halo], "soft": False})
     return blockages
@@ -404,7 +405,7 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_soft_staging_halo_fails(self):
         report = placed_top()
-        report["blockages"][5]["soft"] = True
+        report["blockages"][7]["soft"] = True
         self.assertIn(f"{report['macros'][7]['name']} lacks its 10 um halo", run_top(report, partition_pins()).stdout)
 
     def test_blocked_staging_channel_fails(self):
@@ -413,6 +414,15 @@ class CheckFloorplanTest(unittest.TestCase):
         result = run_top(report, partition_pins())
         self.assertEqual(result.returncode, 1)
         self.assertIn("a hard blockage lies in the staging pin channel at x 1111.62 um", result.stdout)
+
+    def test_second_row_blocked_on_lower_pin_edge_fails(self):
+        report = placed_top()
+        lower = next(m for m in report["macros"] if m["orient"] == "MX" and m["master"] == "RM_IHPSG13_1P_256x64_c2_bm_bist")
+        x0, y0, x1, y1 = lower["box"]
+        report["blockages"].append({"box": [x0, y1, x1, y1 + 2 * 3.78], "soft": False})
+        result = run_top(report, partition_pins())
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("a hard blockage lies in the staging pin channel", result.stdout)
 
     def test_staging_row_away_from_spine_edge_fails(self):
         report = placed_top()
