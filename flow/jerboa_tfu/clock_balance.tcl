@@ -373,6 +373,32 @@ proc plan_routed_balance {} {
       dict set reduce $key [expr {-$missing}]
     }
   }
+  # Each staging macro's clock pin, at the buffer that the tree step hung it
+  # on beside a leaf of the register tree (flow/jerboa_tfu/clock_tree.tcl).
+  # The sinks above leave these pins out, and in top 21e they came 0.25 to
+  # 0.52 ns before the register tree's mean, the four earliest of the 31,145
+  # clock sinks of both levels (flat timing, slow corner): without them its
+  # skew was 0.442 ns, with them 0.805.
+  foreach inst [$block getInsts] {
+    if {![string match staging_clk_*buf [$inst getName]]} {
+      continue
+    }
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {![$load isInputSignal] || ![[[$load getInst] getMaster] isBlock]} {
+        continue
+      }
+      set name [[$load getInst] getName]/[[$load getMTerm] getName]
+      set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+      if {![dict exists $arrival clk slow]} {
+        utl::error FLW 136 "no slow clock arrival at $name"
+      }
+      set missing [expr {$target - [sta::time_sta_ui [dict get $arrival clk slow]]}]
+      utl::info FLW 137 [format "%s: %.3f ns against %.3f" $name [expr {$target - $missing}] $target]
+      if {$missing > $::routed_balance_tolerance} {
+        dict set raise [$inst getName]/A [list [expr {round($missing / $::routed_branch_step)}] $::routed_branch_cell]
+      }
+    }
+  }
   utl::info FLW 131 [format "clk on the extraction: %d sink groups under %d gates and the register tree, register tree %.3f ns on average as raised; gate means %.3f to %.3f ns" \
     [dict size $groups] [expr {[dict size $parts] - 1}] $target [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
   return [list raise $raise reduce $reduce]
