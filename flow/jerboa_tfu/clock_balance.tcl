@@ -399,6 +399,20 @@ proc plan_routed_balance {} {
       }
     }
   }
+  # A register whose clock pin sees a slew over the tree's limit gets a buffer
+  # of its own at the pin: top 21e's u_dealer.summary[116] read 0.432 ns at the
+  # slow corner (359.03 ps at the typical corner against sign-off's 150), at
+  # the end of a long wire from its leaf buffer, and two more pins were over.
+  foreach {iterm arrival} [sink_arrivals clk] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $::clock_max_slew} {
+      utl::info FLW 138 [format "%s: clock slew %.3f ns against %.3f" $name $slew $::clock_max_slew]
+      if {![dict exists $raise $name]} {
+        dict set raise $name [list 1 $::routed_branch_cell]
+      }
+    }
+  }
   utl::info FLW 131 [format "clk on the extraction: %d sink groups under %d gates and the register tree, register tree %.3f ns on average as raised; gate means %.3f to %.3f ns" \
     [dict size $groups] [expr {[dict size $parts] - 1}] $target [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
   return [list raise $raise reduce $reduce]
