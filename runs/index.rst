@@ -352,12 +352,32 @@ Runs
 
    * - top 21 (RTL ``fe1eec1``, flow ``a688e24``: scan pins at the spine's ends; top 20's synthesis)
      - ``jerboa_tfu``
-     - built by ``make`` from the floorplan through the first ECO round's repair (``top18.rst``)
-     - 0.000 placed, -0.496 after the tree, -0.562 on the global route, -1.554 routed before the ECO, -0.687 after the first round's repair, -1.650 at the second round's start
-     - -7.0 (first round's repair)
-     - +0.050 (first round's repair)
+     - built by ``make`` from the floorplan to GDS; ``signoff`` without bench, coverage, mutants and ``drc``; port map and compare; flat timing; the kit's Metal table (``top18.rst``, ``top23.rst``)
+     - 0.000 placed, -0.496 after the tree, -0.562 on the global route, -1.554 routed before the ECO, -0.687 after the first round's repair, -1.650 at the second round's start, -1.003 after its repair, -1.396 ``signoff``
+     - -16.28 (``signoff``)
+     - +0.042 (``signoff``)
      - 49 after the repair
-     - 0 (first detailed route and antenna rounds), 79 after the first ECO round
+     - 79 after the first ECO round, 16 after the second (port-net shorts to the TopMetal1 straps); ``signoff`` routing fails
+     - 1,357,300 (``signoff``)
+
+   * - top 21e (top 21's routed layout, flow ``9005dfb``: the clock balanced on the extraction, port-net cells at their old ends)
+     - ``jerboa_tfu``
+     - both ECO rounds and GDS by ``make``; ``signoff`` without bench, coverage, mutants and ``drc``; port map and compare; flat timing; measurements; scan and reset simulations; the kit's Metal table (``top23.rst``)
+     - -0.687 after the first round's repair, -0.954 at the second round's start, -0.705 after its repair, -0.792 ``signoff``
+     - -40.23 (``signoff``)
+     - +0.027 (``signoff``)
+     - not run (from top 21's route)
+     - 0 after each ECO round; ``signoff`` routing and ``lvs`` pass
+     - 1,362,100 (``signoff``)
+
+   * - top 23 (RTL ``f29242a``: the level copies kept apart; flow ``f29242a``, the ECO of commit ``0fb9261``)
+     - ``jerboa_tfu``
+     - built by ``make`` from synthesis; recorded to the global route (``top23.rst``)
+     - +0.009 placed, -0.486 after the tree, -0.284 on the global route
+     - -0.41 (global route)
+     - -0.210 (global route)
+     - 80 after the repair
+     - not yet routed
      - not measured
 
    * - boundary timing (top 16 with partition 11, commit ``9c2d4d5``)
@@ -370,7 +390,7 @@ Runs
      - not run
      - not measured
 
-Records: ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),

@@ -137,8 +137,70 @@ overshot: the buf_4 chains added 0.519, 0.448 and 0.575 ns for four, three
 and four cells, where the plan counted 0.1 ns a cell; the second round took
 delay back from them and from 51 late gates (3.837 ns in all, one delay cell
 taken out) and raised 15 groups. The branch cell is now counted at 0.14 ns
-(commit ``def5ef0``). The rest of top 21e had not ended when this record
-was written.
+(commit ``def5ef0``).
+
+Top 21e's second round started at -0.954 ns (TNS -136.5 ns; top 21: -1.650
+ns), its repair ended at -0.705 ns (65 endpoints; top 21: -1.003 ns), and
+its route of 740 touched nets ended with no violation::
+
+    5,032  747  712  56  2  2  0
+
+The clone's RTL files are those of commit ``9005dfb``, whose only RTL
+change from top 21's is the two keep attributes, which leave the logic as
+it is; top 21e's netlist is top 21's, synthesized without them (its ``rtl``
+check passes). Sign-off on top 21e (the same checks as top 21's, ``-j 4``)::
+
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          11 of 11 items passed
+    FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire34360/X 366.9 fF (at most 300)
+    OPEN  slack        fail setup/func/slow_1p08V_125C: -0.79226 ns (at least 0), u_dealer.head[169]$_DFF_P_/Q to
+                       u_directory.u_records.u_main_gate.u_cell/GATE; 150 of 18643 endpoints miss, by 40.23 ns in all
+    FAIL  clocks       fail slew/func/typ_1p20V_25C: 359.03 ps (at most 150), u_dealer.summary[116]$_DFF_P_/CLK; 3 of 8521 pins over
+    FAIL  levels       fail filter_partition: build/signoff/filter_partition/report.json says PASS, but changed since:
+                       rtl/top/descriptor_dealer.sv, rtl/top/window_directory.sv
+    figures: ... power_mw=501.18 ... setup_slack_ns=-0.79226 hold_slack_ns=0.026927
+    SIGNOFF FAIL jerboa_tfu (not signed off): 21 passed; failed: clocks, electrical, levels; open: slack
+
+The routing and ``lvs`` checks pass again (top 21 failed both on the port
+net shorts). ``wire34360`` is a buf_1 that the first round's repair put 790
+um from the inverter it drives; the second round's antenna diode is on the
+same net. The clock pin of ``summary[116]`` sits at the end of a long wire
+from its leaf buffer (a buf_16 with eight loads and 0.316 pF); top 21 had
+245.29 ps there. Neither is mended yet. On the same netlists and layout:
+PORT MAP PASS, PORT COMPARE PASS (12 of 12 runs the same), the kit's Metal
+table no marker, ``make measure`` 0 of its measurements failed (channels
+29.76 um, fill path 5 cycles, IR drop 0.229% on VDD and 0.25% on VSS,
+current density at most 29.5% of the limit), ``make scan-sim`` SCAN PASS (4
+partition chains in 3,352 shift cycles, 20 top chains in 6,110) and ``make
+reset-sim`` RESET PASS (3 and 11 control outputs known for 400 cycles).
+``make flat-timing`` with partition 11 (FLAT TIMING FAIL)::
+
+    func/slow  FAIL setup: WNS -0.792 ns, TNS -40.415 ns, 152 violating endpoints
+               PASS hold
+               PASS insertion partitions clk: 2.101, 2.096, 2.101, 2.100 ns
+               PASS insertion clk: 4.645 ns ... u_dealer.u_bounds.descriptor_pipe[0][1042]$_DFFE_PN_/CLK
+               FAIL skew clk: 0.805 ns over 31145 sinks, 3.841 ns at u_staging.g_pair[0].g_macro[1].u_memory.u_macro/A_CLK
+               PASS skew axi_clk: 0.524 ns over 124 sinks
+               boundary setup -0.103 ns: head_valid$_DFFE_PN0P_/Q -> u_partition_sw/u_scheduler.u_low_gate.u_cell/GATE
+    func/typical  PASS skew clk: 0.587 ns
+    func/fast     PASS skew clk: 0.435 ns
+
+By sink group at the slow corner (midpoint of early and late arrival, from
+the flat report)::
+
+                       top 19                 top 21e
+    u_partition_ne     3.934 / 4.070 / 4.285  4.206 / 4.342 / 4.557   (min / median / max, ns)
+    u_partition_nw     4.085 / 4.222 / 4.436  4.289 / 4.426 / 4.640
+    u_partition_se     4.004 / 4.140 / 4.355  4.247 / 4.383 / 4.598
+    u_partition_sw     4.140 / 4.277 / 4.491  4.203 / 4.339 / 4.554
+    register tree      3.961 / 4.304 / 4.556  4.259 / 4.352 / 4.645
+    all sinks          3.934 to 4.797         3.841 to 4.645
+
+The four earliest sinks are the staging macros' clock pins (3.841, 3.946,
+4.044 and 4.106 ns), which the balance did not read: without them the
+sinks span 4.203 to 4.645 ns, 0.442 ns. The balance now raises them at the
+buffers they hang on (commit ``0fb9261``); on top 21e's final extraction it
+plans 11 buf_4 for the four.
 
 New cells behind port nets
 --------------------------

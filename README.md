@@ -11,7 +11,7 @@ bilinear, then trilinear, then across the probes. The block is implemented on IH
 
 ![Routed top](runs/pictures/jerboa_tfu_route.png)
 
-The picture is top 18 after its ECO rounds, with the four partitions around the spine (`runs/pictures/`,
+The picture is top 21e after its ECO rounds, with the four partitions around the spine (`runs/pictures/`,
 written by `scripts/layout_picture.tcl`); `runs/pictures/filter_partition_route.png` is the routed partition 11.
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and
@@ -20,9 +20,11 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The partition is signed off; the top and so the block are not. Partition 11's whole `signoff` run ended
-SIGNOFF PASS (`runs/partition_signoff.rst`). The sign-off runs of tops 18 and 19 (all checks but `drc`, bench,
-coverage and mutants) leave only `slack` open: setup, one func output budget and one shift-mode removal
-(`runs/top18.rst`). The figures come from these runs, each named in [runs/index.rst](runs/index.rst):
+SIGNOFF PASS (`runs/partition_signoff.rst`). The latest top, 21e, fails sign-off on setup (-0.792 ns), the
+clock slew of one register, the load of one buffer and the partition run's currency (`levels`), with `drc`
+not run on it; its routing and `lvs` pass, and flat skew is 0.805 ns at the slow corner against 0.7, 0.442 ns
+without the staging macros' four clock pins (`runs/top23.rst`). The figures come from these runs, each named
+in [runs/index.rst](runs/index.rst):
 
 - Partition 11: the partition RTL of commit `29ed5f1`, its own clock tree and 0.3 ns margins (commit `510bd45`)
   and the two-round ECO of commit `27037fc`, built by `make` to GDS and views; its whole `signoff` run on a clean
@@ -43,8 +45,15 @@ coverage and mutants) leave only `slack` open: setup, one func output budget and
   from the clock tree on top 18's placement to GDS; the same sign-off checks, `make flat-timing` and the kit's
   Metal table (`runs/top18.rst`).
 - Top 21: the RTL of commit `fe1eec1` (the directory's request formed beside its search) and the flow of commit
-  `a688e24` (scan pins at the spine's ends), built by `make` from the floorplan on top 20's synthesis; its
-  stages to the first ECO round are recorded (`runs/top18.rst`); no sign-off run.
+  `a688e24` (scan pins at the spine's ends), built by `make` from the floorplan on top 20's synthesis to GDS;
+  `signoff run --only` all checks but `drc`, bench, coverage and mutants, `make port-map`, `make port-compare`,
+  `make flat-timing` and the kit's Metal table (`runs/top18.rst`, `runs/top23.rst`).
+- Top 21e: top 21's routed layout through both ECO rounds again with the flow of commit `9005dfb` (the clock
+  tree balanced on the extraction, new cells behind port nets kept at their old ends), to GDS; the same
+  sign-off checks, `make port-map`, `make port-compare`, `make flat-timing`, `make measure`, `make scan-sim`,
+  `make reset-sim` and the kit's Metal table (`runs/top23.rst`).
+- Top 23: the RTL of commit `f29242a` (the dealer's and the directory's level copies kept apart), built by
+  `make` from synthesis; its global route is recorded (`runs/top23.rst`).
 - Top 16: the RTL of commit `25243fe` and the flow of commit `c87343b`, built by `make` from synthesis at eight
   threads in a clean clone on partition 11's views, through both ECO rounds to GDS; `signoff run --only` all
   checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map` and `make port-compare`
@@ -56,29 +65,29 @@ coverage and mutants) leave only `slack` open: setup, one func output budget and
 - Tops 14 and 15: experiments from top 13's placement on the clock gates' placement, judged at global route
   and, for top 15, on its extracted route (`runs/top13.rst`); top 15's flat timing, `lvs` and part of its
   `drc` (`runs/top16.rst`).
-- The layout measurements, scan and reset simulations are top 17's with partition 11 (`runs/top17.rst`).
+- The layout measurements, scan and reset simulations are top 21e's with partition 11 (`runs/top23.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.266 ns (top) | partition 11, top 16 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top: setup -0.917 ns (slow, 40 endpoints, TNS -12.70 ns), removal -0.038 ns on `axi_rst_n` (shift, fast); top 18: -1.137 ns | partition 11, top 19 |
-| flat timing across both levels | WNS 0, hold 0 | setup -0.917 ns (slow, 44 endpoints), hold met but for the two `axi_rst_n` removal endpoints (-0.038 ns, shift, fast) | `make flat-timing`, top 19 |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top: setup -0.792 ns (slow, 150 endpoints, TNS -40.23 ns), every other item met (hold +0.027 ns); top 21: -1.396 ns, top 19: -0.917 ns | partition 11, top 21e |
+| flat timing across both levels | WNS 0, hold 0 | setup -0.792 ns (slow, 152 endpoints), hold met in both modes at every corner | `make flat-timing`, top 21e |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
 | cells, four partitions and the top | about 81,000 | 224,644 (partition 44,156 each, top 48,020) | synthesis, partition 11 and top 16 |
 | top's own logic | 48,000 planned | 48,020; `signoff`'s `size` passes | top 16 |
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
-| channels between partitions | at most 30 um | 29.76 um | `make measure`, top 17 |
-| partition clock insertion | at most 2.7 ns | 2.10 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 19 |
-| top clock insertion | at most 5.1 ns | 4.797 ns (slow), at the dealer's gated link registers | `make flat-timing`, top 19 |
-| skew, both levels together | at most 0.7 ns | 0.864 ns (slow), 0.648 ns (typical), 0.495 ns (fast) over 31,145 sinks; `axi_clk` 0.447 ns (slow); top 18: 1.308 ns (slow) | `make flat-timing`, top 19 |
-| static IR drop | 3% per rail, both levels together | 0.229% (VDD), 0.23% (VSS) | `make measure`, top 17 |
-| grid current density | the technology LEF's limits | at most 25.2% of the limit | `make measure`, top 17 |
-| fill path | at most 6 cycles | 5 cycles | `make measure`, top 17 |
-| scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 17 |
-| detailed route | no violation | partition: none. Tops 18 and 19: none from the router after the second ECO round; `signoff`'s routing check passes | partition 11, tops 18 and 19 |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Tops 18 and 19: SIGNOFF FAIL; `lvs` and `clocks` fail only on pending rows left with nothing under them (the rows are now removed); open `slack`; no `drc` run; power 494.08 mW (top 19) | partition 11, tops 18 and 19 |
+| channels between partitions | at most 30 um | 29.76 um | `make measure`, top 21e |
+| partition clock insertion | at most 2.7 ns | 2.10 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 21e |
+| top clock insertion | at most 5.1 ns | 4.645 ns (slow), at a register of the dealer's bounds pipeline | `make flat-timing`, top 21e |
+| skew, both levels together | at most 0.7 ns | 0.805 ns (slow), 0.587 ns (typical), 0.435 ns (fast) over 31,145 sinks; 0.442 ns (slow) without the four staging macro clock pins; `axi_clk` 0.524 ns (slow); top 19: 0.864 ns (slow) | `make flat-timing`, top 21e |
+| static IR drop | 3% per rail, both levels together | 0.229% (VDD), 0.25% (VSS) | `make measure`, top 21e |
+| grid current density | the technology LEF's limits | at most 29.5% of the limit | `make measure`, top 21e |
+| fill path | at most 6 cycles | 5 cycles | `make measure`, top 21e |
+| scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 21e |
+| detailed route | no violation | partition: none. Top 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, top 21e |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 21e: SIGNOFF FAIL, 21 checks pass; `clocks` (one register's clock slew, 359.03 ps against 150), `electrical` (one buffer's load, 366.9 fF against 300) and `levels` (the partition's run older than the RTL) fail, `slack` open; no `drc` run on it; power 501.18 mW | partition 11, top 21e |
 
 ## Closed and open
 
@@ -110,6 +119,13 @@ Closed:
   raised to their latest group by buffers. Func hold is met at every corner, and the top's insertion (4.797 ns
   in top 19) passes. Registers more than 400 um from their leaf buffer get a buffer of their own beside them,
   grouped by spread; top 18's clock slew is 130.84 ps against 150 and `clocks` passes (`runs/top18.rst`).
+- Each ECO round of the top measures the clock tree on the layout's extraction and moves the partitions'
+  branches, the clock gates and the staging macros' clock pins to the register tree's mean, after raising
+  the early sink groups inside each; in top 21e the partitions' means came from 3.961 to 4.252 ns to 4.348 to
+  4.434 ns against 4.359, and the gate means from 3.979 to 4.519 ns to 4.312 to 4.575 ns (`runs/top23.rst`).
+- A new cell that the ECO puts behind a port net goes onto the old cell its chain ends in, so the net keeps
+  its old guides: top 21e's routing and `lvs` checks pass where top 21's failed on port-net shorts to the
+  TopMetal1 straps (`runs/top23.rst`).
 - Top 18's `lvs` passes: the partition's abstract obstructs the pin-edge band on the pin layers but for each
   pin's window, which took away top 17's diode short and its four edge touches (`runs/top18.rst`).
 - The top's ECO routes only the nets it touched. A touched port net, or a net whose new guides grew over twice,
@@ -136,35 +152,36 @@ Closed:
 - `make views` writes both levels' hand-off views into `build/views/LEVEL` (`runs/handoff_views.rst`).
 - `make top-views` wrote top 13's LEF abstract and Liberty at the slow, typical and fast corners, each in a
   session of its own.
-- Port results on top 17's and partition 11's routed netlists: `make port-map` pairs every sky130 memory and
-  clock gate (PORT MAP PASS; the map in `runs/port_map.rst` was written from top 13's), and `make port-compare`
-  finds both kits cycle-identical on all twelve bench runs (PORT COMPARE PASS, `runs/top17.rst`).
+- Port results on top 21e's and partition 11's routed netlists (the RTL of the directory's request): `make
+  port-map` pairs every sky130 memory and clock gate (PORT MAP PASS; the map in `runs/port_map.rst` was written
+  from top 13's), and `make port-compare` finds both kits cycle-identical on all twelve bench runs (PORT
+  COMPARE PASS, `runs/top23.rst`).
 - `make boundary-timing` times the top on the partition's Liberty view against flat timing, pin by pin at the
   partition edge: on top 16 the view reads setup into the partitions up to 0.43 ns optimistic at the slow corner,
   with the same failing pins and hold met in both (`runs/boundary_timing.rst`).
 
 Open:
-- Top 19's setup: -0.917 ns at the slow corner (40 endpoints, TNS -12.70 ns), from `u_directory.record_valid`
-  to the port register `req_data[15]`: 7.06 ns of data path, and the 5% on-chip variation on about 3 ns of
-  clock path that the register tree and the gate tree do not share. The directory now forms the request's row
-  and column beside its search (`runs/rtl_after_freeze.rst`): top 21, built with it and with the scan pins at
-  the spine's ends, placed at 0.000 ns and reached -0.562 ns on the global route (top 18: -1.036 ns) and
-  -0.687 ns after its first ECO round's repair; it has no sign-off run. Func-mode `scan_out[9]` misses its
-  output budget by 0.167 ns in top 19 (the pin on the south edge's centre, 3.5 mm from the partition's scan
-  pins), and two removal endpoints of `axi_rst_n` in shift mode at the fast corner by 0.038 ns: the reset
-  synchronizer is clocked after the mean arrival that the port's budget counts from; `axi_clk`'s leaves are
-  now balanced too, not yet routed (`runs/top18.rst`). Top 21's first ECO round's route ended with 79
-  violations, some over the north-east partition, not yet traced.
-- Skew across both levels: 0.864 ns at the slow corner against 0.7 in top 19 (typical 0.648 ns and fast
-  0.495 ns pass; top 18: 1.308 / 0.934 / 0.696 ns). The latest sink is a dealer link register at 4.797 ns,
-  the earliest a north-east partition register at 3.934 ns (`runs/top18.rst`).
+- Top setup: -0.792 ns at the slow corner in top 21e (150 endpoints, TNS -40.23 ns). Its worst paths cross
+  the spine between the dealer, whose summary and head registers sit near x 1,200 um, and the window
+  directory near x 2,700 um: `u_dealer.head[169]` into the directory's record gate, the summary into the
+  registered conflict flag, and the dealer's `local_level` into its summary buffer, which synthesis had merged
+  with the directory's copy. Both copies are now kept (`runs/rtl_after_freeze.rst`); top 23, built with them,
+  reached -0.284 ns on the global route (top 21: -0.562 ns) and is not yet routed (`runs/top23.rst`). The
+  func output budgets and the shift-mode removal that top 19 missed are met in top 21e.
+- Top 21e's clock slew at `u_dealer.summary[116]` (359.03 ps at the typical corner against 150, three pins,
+  a long leaf wire) and one buffer's load (`wire34360`, 366.9 fF against 300 at the slow corner, a buf_1
+  the first ECO round put 790 um from its load).
+- Skew across both levels: 0.805 ns at the slow corner against 0.7 in top 21e (typical 0.587 ns and fast
+  0.435 ns pass; top 19: 0.864 ns). Its four earliest sinks are the staging macros' clock pins (3.841 to 4.106
+  ns); the other 31,141 lie within 0.442 ns (4.203 to 4.645 ns). The ECO's clock balance now raises those
+  pins too, not yet routed (`runs/top23.rst`).
+- The top's `levels` check: the partition's whole run must be repeated whenever an RTL file that it reads
+  changes, and the two RTL changes after top 19 did.
 - `drc`: no whole run on tops 16 to 19. Top 15's run had not ended (one extra deck after four hours); its
   finished decks found NW.b1 twice at the south staging macros' channel edge, and M2.b 6 and M4.b 3 at the
   partitions' pin edges on the pin layers (`runs/top16.rst`). The kit's NWell table alone on top 17's GDS finds
   no marker; its Metal table alone finds none on the GDS of tops 18 and 19 (M2.b 5 and M4.b 6 on top 17's, at the
   partitions' pin edges).
-- The port map and the cross-kit comparison have not been run on the RTL of commit `fe1eec1` (the directory's
-  request); they pass on top 17's routed netlists of the RTL before it.
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
