@@ -62,10 +62,16 @@ set eco_keep_port_guides 1
 # round hold33478 went onto fill_data[85] 144 um from the buffer that had
 # ended the net, the net lost its old guides, and its new route over the
 # north-west partition was left shorted to the TopMetal1 straps (fill_data[85]
-# and [90], 16 router shorts after the second round). Each new cell that a
-# port net now feeds, and any new cell behind it, therefore goes onto the old
+# and [90], 16 router shorts after the second round). Each hold cell that a
+# port net now feeds, and any hold cell behind it, therefore goes onto the old
 # cell that the chain ends in, so that the port net ends where it ended; the
-# legalization then moves it to the nearest free site.
+# legalization then moves it to the nearest free site. Buffers that the
+# design repair put on a port net stay where it put them, along the net.
+# Whether a new cell comes from the hold repair, which names its cells hold*.
+proc is_hold_cell {inst} {
+  return [string match hold* [$inst getName]]
+}
+
 proc move_port_net_cells {} {
   set block [ord::get_db_block]
   set moved 0
@@ -76,7 +82,7 @@ proc move_port_net_cells {} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [dict exists $::masters [$inst getName]]} {
+      if {![$iterm isInputSignal] || [dict exists $::masters [$inst getName]] || ![is_hold_cell $inst]} {
         continue
       }
       # Down the new cells to the first old one.
@@ -108,12 +114,15 @@ proc move_port_net_cells {} {
         continue
       }
       foreach cell $chain {
+        if {![is_hold_cell $cell]} {
+          continue
+        }
         $cell setLocation {*}$place
         $cell setPlacementStatus PLACED
         incr moved
       }
     }
   }
-  utl::info FLW 135 "$moved new cells behind port nets moved onto the old cells that their chains end in"
+  utl::info FLW 135 "$moved hold cells behind port nets moved onto the old cells that their chains end in"
 }
 move_port_net_cells
