@@ -162,7 +162,13 @@ check passes). Sign-off on top 21e (the same checks as top 21's, ``-j 4``)::
     SIGNOFF FAIL jerboa_tfu (not signed off): 21 passed; failed: clocks, electrical, levels; open: slack
 
 The routing and ``lvs`` checks pass again (top 21 failed both on the port
-net shorts). ``wire34360`` is a buf_1 that the first round's repair put 790
+net shorts). At the start of top 21e's second round, on its extraction,
+eight pins were over their capacitance limit, the worst of them buf_1 wire
+buffers that the first round's design repair had put in beside their
+drivers: ``wire33972`` at 0.95 pF, ``wire33879`` at 0.71 pF (0.30 allowed),
+each driving about 700 um of wire. The second round mended those. One
+reading, not checked: inside a round the new nets have no extracted wire, so
+the repairs size what they insert for the pins' load alone. ``wire34360`` is a buf_1 that the first round's repair put 790
 um from the inverter it drives; the second round's antenna diode is on the
 same net. The clock pin of ``summary[116]`` sits at the end of a long wire
 from its leaf buffer (a buf_16 with eight loads and 0.316 pF); top 21 had
@@ -212,8 +218,10 @@ keeps its old guides, so the net was globally routed again, and its new
 column over the north-west partition on TopMetal1 met the straps
 (``fill_data[90]`` the same with ``hold33636``). The ECO now moves each new
 cell that a port net feeds, and any new cell behind it, onto the old cell
-that the chain ends in before legalizing (commit ``9005dfb``). In top 21e's
-first round: 17 cells moved, 3,261 nets routed again, and the detailed
+that the chain ends in before legalizing (commit ``9005dfb``; since commit ``e94d013`` only the hold repair's cells, so that
+a buffer that the design repair puts along a port net stays). In top 21e's
+first round: 17 cells moved, all of them hold cells on ``fill_data`` and
+``s_axi_wdata`` ports, 3,261 nets routed again, and the detailed
 route's violations by iteration, then after two antenna rounds (23 and 2
 nets)::
 
