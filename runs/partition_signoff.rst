@@ -61,3 +61,24 @@ minutes)::
 
 with the same figures (setup +0.080 ns, hold +0.031 ns, power 97.334 mW).
 Top 16's ``levels`` check passed on it.
+
+The two RTL changes after it (the directory's request, commit ``fe1eec1``,
+and the dealer's and directory's level copies kept apart, commit
+``f29242a``) touch files that the partition's run also reads, and top 21's
+and top 21e's ``levels`` checks counted the run as stale. The whole run was
+repeated on partition 11's layout in the working checkout (build folder
+holding partition 11), started at commit ``9937ae7``; the commits made
+during it changed only the top's flow and ECO files, the floorplan check and
+records, not the partition's RTL or flow (``signoff run
+signoff/filter_partition.toml -j 4``, about 77 minutes)::
+
+    PASS  slack        42 of 42 items passed, 522 s
+    PASS  lvs          10 of 10 items passed, 1510 s
+    PASS  rtl          6 of 6 items passed, 2763 s
+    PASS  mutants      2 of 2 items passed, 3276 s
+    PASS  drc          3 of 3 items passed, 4263 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS filter_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/jerboa_tfu.toml --only levels`` on top 21e (its own
+``--out``, with that run's folder copied into the clone) then passed.

@@ -233,7 +233,16 @@ The south staging pair's pin edge
 ---------------------------------
 
 A whole ``drc`` run on top 19's GDS (``signoff run --only drc -j 4``, its own
-``--out``) found two NW.b1 markers in its wells deck (p-well width between
+``--out``, 7,632 s)::
+
+    OPEN  drc          3 of 4 items passed, 7632 s
+            fail rule/NW.b1: 2 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+                 at (2318.90, 1321.83) in jerboa_tfu, (1503.86, 1321.83) in jerboa_tfu
+            note: density was not checked
+
+No other rule has a marker (top 15's partial run had also found M2.b and
+M4.b at the partitions' pin edges; the pin-edge abstract of top 18 took
+those away). The two NW.b1 markers are in its wells deck (p-well width between
 n-wells of different nets at least 1.8 um), each a strip 786 um long and
 1.565 um high along a south staging macro's pin edge (x 1,111.6 to 1,897.0
 um and 1,926.7 to 2,712.0 um, y 1,321.0 to 1,322.6 um): the first cell row

@@ -20,9 +20,8 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The partition is signed off; the top and so the block are not. Partition 11's whole `signoff` run ended
-SIGNOFF PASS (`runs/partition_signoff.rst`). The latest top, 21e, fails sign-off on setup (-0.792 ns), the
-clock slew of one register, the load of one buffer and the partition run's currency (`levels`), with `drc`
-not run on it; its routing and `lvs` pass, and flat skew is 0.805 ns at the slow corner against 0.7, 0.442 ns
+SIGNOFF PASS (`runs/partition_signoff.rst`), repeated on the current RTL. The latest top, 21e, fails sign-off on
+setup (-0.792 ns), the clock slew of three registers and the load of one buffer, with `drc` not run on it; its routing and `lvs` pass, and flat skew is 0.805 ns at the slow corner against 0.7, 0.442 ns
 without the staging macros' four clock pins (`runs/top23.rst`). The figures come from these runs, each named
 in [runs/index.rst](runs/index.rst):
 
@@ -87,7 +86,7 @@ in [runs/index.rst](runs/index.rst):
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 21e |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 21e |
 | detailed route | no violation | partition: none. Top 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, top 21e |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 21e: SIGNOFF FAIL, 21 checks pass; `clocks` (one register's clock slew, 359.03 ps against 150), `electrical` (one buffer's load, 366.9 fF against 300) and `levels` (the partition's run older than the RTL) fail, `slack` open; no `drc` run on it; power 501.18 mW | partition 11, top 21e |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 21e: SIGNOFF FAIL, 21 checks pass; `clocks` (three registers' clock slew, up to 359.03 ps against 150) and `electrical` (one buffer's load, 366.9 fF against 300) fail, `slack` open; `levels` passes once the partition's run is repeated on the current RTL; no `drc` run on it (top 19's: NW.b1 twice, nothing else); power 501.18 mW | partition 11, top 21e |
 
 ## Closed and open
 
@@ -104,7 +103,9 @@ Closed:
   both levels on the current RTL. The survivors of the current draws are kinds listed with their reasons in
   the specification's verification section.
 - The partition is signed off: partition 11's whole `signoff` run ended SIGNOFF PASS (30 checks, `drc` with no
-  marker, `lvs`, setup +0.080 ns and hold +0.031 ns at every corner, `record`).
+  marker, `lvs`, setup +0.080 ns and hold +0.031 ns at every corner, `record`), repeated on the current RTL
+  after the two RTL changes that followed top 19; top 21e's `levels` check then passes
+  (`runs/partition_signoff.rst`).
 - The RTL's default `REORDER_DEPTH` is 2, the depth that is laid out, so every check judges the layout's design.
 - The status counters carry byte by byte, and the carry flags after an AXI write read all-ones flags that are
   registered with the write data (`runs/rtl_after_freeze.rst`).
@@ -169,19 +170,16 @@ Open:
   reached -0.284 ns on the global route (top 21: -0.562 ns) and is not yet routed (`runs/top23.rst`). The
   func output budgets and the shift-mode removal that top 19 missed are met in top 21e.
 - Top 21e's clock slew at `u_dealer.summary[116]` (359.03 ps at the typical corner against 150, three pins,
-  a long leaf wire) and one buffer's load (`wire34360`, 366.9 fF against 300 at the slow corner, a buf_1
-  the first ECO round put 790 um from its load).
+  a long leaf wire; the ECO now gives such a register a buffer of its own, not yet routed) and one buffer's
+  load (`wire34360`, 366.9 fF against 300 at the slow corner, a buf_1 the first ECO round put 790 um from its
+  load).
 - Skew across both levels: 0.805 ns at the slow corner against 0.7 in top 21e (typical 0.587 ns and fast
   0.435 ns pass; top 19: 0.864 ns). Its four earliest sinks are the staging macros' clock pins (3.841 to 4.106
   ns); the other 31,141 lie within 0.442 ns (4.203 to 4.645 ns). The ECO's clock balance now raises those
   pins too, not yet routed (`runs/top23.rst`).
-- The top's `levels` check: the partition's whole run must be repeated whenever an RTL file that it reads
-  changes, and the two RTL changes after top 19 did.
-- `drc`: no whole run on tops 16 to 19. Top 15's run had not ended (one extra deck after four hours); its
-  finished decks found NW.b1 twice at the south staging macros' channel edge, and M2.b 6 and M4.b 3 at the
-  partitions' pin edges on the pin layers (`runs/top16.rst`). The kit's NWell table alone on top 17's GDS finds
-  no marker; its Metal table alone finds none on the GDS of tops 18 and 19 (M2.b 5 and M4.b 6 on top 17's, at the
-  partitions' pin edges).
+- `drc`: no whole run on top 21e. Top 19's whole run (2 h 7 min) found only NW.b1 twice, the first cell row
+  above each south staging macro's pin edge (1.565 um of p-well against 1.8); the floorplan now keeps that row
+  clear, not yet built (`runs/top23.rst`).
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
