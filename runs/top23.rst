@@ -202,6 +202,28 @@ the flat report)::
     register tree      3.961 / 4.304 / 4.556  4.259 / 4.352 / 4.645
     all sinks          3.934 to 4.797         3.841 to 4.645
 
+Insertion by sink group from the flat reports (func mode, min / mean / max
+in ns; ``make flat-timing``'s table), before the balance on the extraction
+(top 21) and after it (top 21e), at each corner; hold passes in both modes
+at every corner in both tops::
+
+    group                     top 21 slow            top 21e slow           top 21e typical        top 21e fast
+    u_partition_ne            4.109 / 4.236 / 4.460  4.206 / 4.332 / 4.557  2.646 / 2.728 / 2.885  1.765 / 1.831 / 1.953
+    u_partition_nw            3.860 / 3.987 / 4.211  4.289 / 4.416 / 4.640  2.705 / 2.788 / 2.944  1.821 / 1.887 / 2.009
+    u_partition_se            3.887 / 4.014 / 4.238  4.247 / 4.374 / 4.598  2.664 / 2.746 / 2.902  1.786 / 1.852 / 1.974
+    u_partition_sw            3.819 / 3.946 / 4.170  4.203 / 4.330 / 4.554  2.655 / 2.737 / 2.894  1.796 / 1.861 / 1.983
+    u_dealer gated            4.122 / 4.299 / 4.695  4.224 / 4.375 / 4.637  2.688 / 2.786 / 3.008  1.805 / 1.888 / 2.068
+    u_dealer ungated          4.260 / 4.363 / 4.651  4.259 / 4.359 / 4.645  2.677 / 2.749 / 2.946  1.807 / 1.860 / 2.002
+    u_directory gated         4.011 / 4.142 / 4.358  4.310 / 4.377 / 4.580  2.711 / 2.761 / 2.866  1.809 / 1.854 / 1.928
+    u_staging gated           3.962 / 4.121 / 4.556  4.281 / 4.376 / 4.550  2.720 / 2.766 / 2.919  1.823 / 1.865 / 1.993
+    staging macros            3.856 / 3.997 / 4.115  3.841 / 3.984 / 4.106  2.421 / 2.522 / 2.587  1.634 / 1.710 / 1.752
+    register file, axi_clk    4.131 / 4.233 / 4.586  4.138 / 4.228 / 4.573  2.623 / 2.705 / 2.925  1.772 / 1.846 / 1.996
+
+The balance cells are buffers, which scale across the corners as the tree's
+own do: the partitions' means lie within 0.086 ns of each other at the slow
+corner and within 0.060 ns at the typical and fast corners (top 21: 0.290
+ns slow).
+
 The four earliest sinks are the staging macros' clock pins (3.841, 3.946,
 4.044 and 4.106 ns), which the balance did not read: without them the
 sinks span 4.203 to 4.645 ns, 0.442 ns. The balance now raises them at the
