@@ -370,15 +370,15 @@ Runs
      - 0 after each ECO round; ``signoff`` routing and ``lvs`` pass
      - 1,362,100 (``signoff``)
 
-   * - top 23 (RTL ``f29242a``: the level copies kept apart; flow ``f29242a``, the ECO of commit ``0fb9261``)
+   * - top 23 (RTL ``f29242a``: the level copies kept apart; flow ``f29242a`` to the global route, the ECO of commits ``def5ef0`` and ``e94d013``)
      - ``jerboa_tfu``
-     - built by ``make`` from synthesis; recorded to the global route (``top23.rst``)
-     - +0.009 placed, -0.486 after the tree, -0.284 on the global route
-     - -0.41 (global route)
-     - -0.210 (global route)
+     - built by ``make`` from synthesis to GDS; ``signoff`` without bench, coverage, mutants and ``drc``; port map and compare; flat timing; measurements; scan and reset simulations; the kit's Metal table (``top23.rst``)
+     - +0.009 placed, -0.486 after the tree, -0.284 on the global route, -1.241 routed before the ECO, -0.322 after the first round's repair, -1.345 at the second round's start, -0.855 after its repair, -0.787 ``signoff``
+     - -25.85 (``signoff``)
+     - -0.142 (``signoff``, staging macros' data pins, fast)
      - 80 after the repair
-     - not yet routed
-     - not measured
+     - 0 after each ECO round; ``signoff`` routing and ``lvs`` pass
+     - 1,330,000 (``signoff``)
 
    * - boundary timing (top 16 with partition 11, commit ``9c2d4d5``)
      - ``jerboa_tfu``
@@ -390,7 +390,7 @@ Runs
      - not run
      - not measured
 
-Records: ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),

@@ -275,3 +275,100 @@ keeps that one row clear with a hard blockage over each south macro's width
 channel and fails a blockage two rows high there (a new test; commit named
 with this record). No
 top has been built with it.
+
+Top 23 to GDS and sign-off
+--------------------------
+
+Top 23 (the RTL of commit ``f29242a``) ran on from its global route in the
+same clone; the clone was brought to commit ``def5ef0`` before its first ECO
+round and to commit ``e94d013`` before its second, so its first round ran
+the clock balance without the staging pins and the slew buffers, and its
+second round with them (its tree step is commit ``f29242a``'s, the same as
+the current one's in effect: the later commits moved the clock procedures to
+their own file). The flow's stages at the slow corner, against top 21e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top 21e
+     - top 23
+   * - routed, before the ECO
+     - -1.554 ns (TNS -289.5), top 21's route
+     - -1.241 ns (TNS -170.3)
+   * - first round's repair
+     - -0.687 ns (20 endpoints)
+     - -0.322 ns (5 endpoints)
+   * - second round's start
+     - -0.954 ns (TNS -136.5)
+     - -1.345 ns (TNS -125.3)
+   * - second round's repair
+     - -0.705 ns (65 endpoints)
+     - -0.855 ns (5 endpoints)
+   * - final, the flow's extraction
+     - -0.792 ns
+     - -0.787 ns (TNS -26.2), hold -0.142 ns at the fast corner
+
+The first round's clock balance read the partitions at 3.699 to 3.826 ns
+and the gates at 3.737 to 4.261 ns against a register tree of 3.804 ns, and
+took 4.450 ns of delay cells' delay out of 107 late parts; the second read
+the partitions at 3.744 to 3.862 ns, the gates at 3.764 to 4.101 ns and the
+staging clock pins at 3.375 to 3.603 ns against 3.818 ns, and raised those
+pins by 10 buf_4 (15 buffers in all); no clock pin was over the slew limit
+at its start. Both rounds' routes ended with no violation. Between them the
+first round's reroute cost 1.0 ns: at the second round's start the worst
+path ran through ``fanout31875``, a buf_1 at 0.839 pF.
+
+Sign-off on top 23 (the same checks, ``-j 4``, with partition 11's repeated
+run in the clone)::
+
+    FAIL  electrical   fail pending/*: nothing fails under the pending row jerboa_tfu:electrical: remove the row
+    OPEN  slack        fail setup/func/slow_1p08V_125C: -0.78711 ns, u_dealer.head[34]$_DFF_P_/Q to
+                       u_directory.u_records.u_main_gate.u_cell/GATE; 108 of 18651 endpoints miss, by 25.85 ns in all
+                       fail hold/func/typ_1p20V_25C: -0.05599 ns, u_staging.stream_data[51]$_DFF_P_/Q to
+                       u_staging.g_pair[0].g_macro[0].u_memory.u_macro/A_DIN[51]; 9 of 18647 endpoints miss
+                       fail hold/func/fast_1p32V_m40C: -0.14169 ns, u_staging.stream_data[86]$_DFF_P_/Q to
+                       u_staging.g_pair[0].g_macro[0].u_memory.u_macro/A_DIN[22]; 51 of 18647 endpoints miss, by 2.873 ns
+                       (the same in shift mode)
+    OPEN  clocks       fail slew/func/typ_1p20V_25C: 152.18 ps (at most 150), u_staging.stream_data[46]$_DFF_P_/CLK; 1 of 8525 pins over
+    PASS  routing, lvs, levels and 19 more
+    figures: ... cell_area_um2=1.33e+06 ... power_mw=495.16 ... setup_slack_ns=-0.78711 hold_slack_ns=-0.14169
+    SIGNOFF FAIL jerboa_tfu (not signed off): 22 passed; failed: electrical; open: slack, clocks
+
+Every electrical item passes; the check fails only on the pending row left
+over from top 21e. The hold misses are the staging macros' write data: the
+second round raised those macros' clock pins by 0.3 to 0.4 ns, and its hold
+repair timed the new buffers without extracted wire. The staging pins are
+now raised in the first round only (commit named with this record), so that
+the second round's hold repair sees them on its extraction. On the same
+netlists and layout: PORT MAP PASS, PORT COMPARE PASS (12 of 12), the kit's
+Metal table no marker (407 s), ``make measure`` every measurement passes
+(channels 29.76 um, fill path 5 cycles, IR drop 0.228% on VDD and 0.234% on
+VSS, current density at most 24.9% of the limit), SCAN PASS (4 chains in
+3,352 shift cycles, 20 in 6,114), RESET PASS (3 and 11 outputs).
+``make flat-timing`` with partition 11 (FLAT TIMING FAIL)::
+
+    func/slow     FAIL setup: WNS -0.787 ns, TNS -25.931 ns, 114 violating endpoints
+                  PASS insertion partitions clk: 2.108, 2.101, 2.105, 2.097 ns
+                  PASS insertion clk: 4.453 ns ... u_dealer.g_link[3].link_data[57]$_DFF_P_/CLK
+                  FAIL skew clk: 0.826 ns over 31149 sinks, 3.627 ns at u_partition_sw/schedule_step_v[19]$_DFF_P_/CLK
+                  PASS skew axi_clk: 0.279 ns over 124 sinks
+                  boundary setup -0.211 ns: u_partition_nw/fetch_done$_DFF_PN0_/Q -> u_directory.g_slot[56].count_zero
+    func/typical  FAIL hold: WNS -0.056 ns (9 endpoints)
+    func/fast     FAIL hold: WNS -0.142 ns (51 endpoints)
+
+By sink group (slow, min / mean / max in ns)::
+
+    u_partition_ne      3.789 / 3.916 / 4.140     u_dealer gated      3.774 / 3.905 / 4.453
+    u_partition_nw      3.720 / 3.847 / 4.071     u_dealer ungated    3.691 / 3.821 / 4.059
+    u_partition_se      3.695 / 3.821 / 4.045     u_directory gated   3.759 / 3.857 / 4.031
+    u_partition_sw      3.627 / 3.754 / 3.978     staging macros      3.775 / 3.863 / 3.985
+
+The staging pins now sit with the rest. Skew is set by the dealer's gated
+registers, whose groups under one gate span up to 0.68 ns (the link
+registers by the partitions' pins, latest 4.453 ns), against the
+south-west partition's earliest register at 3.627 ns: the balance raises
+only the groups more than 0.2 ns early of their part's mean and cannot take
+a late group back. The worst setup paths run from the dealer's head
+register (x near 1,260 um) into the directory's record buffer (x near 2,570
+um): top 23's placement keeps the two units 1.3 mm apart, as top 21's did.

@@ -378,8 +378,17 @@ proc plan_routed_balance {} {
   # The sinks above leave these pins out, and in top 21e they came 0.25 to
   # 0.52 ns before the register tree's mean, the four earliest of the 31,145
   # clock sinks of both levels (flat timing, slow corner): without them its
-  # skew was 0.442 ns, with them 0.805.
+  # skew was 0.442 ns, with them 0.805. They are raised in the first round
+  # only: top 23's second round raised them by 0.3 to 0.4 ns, its hold repair
+  # timed the new buffers without extracted wires, and sign-off then found
+  # hold misses at the macros' data pins (-0.142 ns at the fast corner, 51
+  # endpoints); a first round's raise is timed on the second round's
+  # extraction.
+  set first_round [expr {![info exists ::stage] || $::stage eq "5_3_eco"}]
   foreach inst [$block getInsts] {
+    if {!$first_round} {
+      break
+    }
     if {![string match staging_clk_*buf [$inst getName]]} {
       continue
     }

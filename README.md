@@ -20,9 +20,12 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The partition is signed off; the top and so the block are not. Partition 11's whole `signoff` run ended
-SIGNOFF PASS (`runs/partition_signoff.rst`), repeated on the current RTL. The latest top, 21e, fails sign-off on
-setup (-0.792 ns), the clock slew of three registers and the load of one buffer, with `drc` not run on it; its routing and `lvs` pass, and flat skew is 0.805 ns at the slow corner against 0.7, 0.442 ns
-without the staging macros' four clock pins (`runs/top23.rst`). The figures come from these runs, each named
+SIGNOFF PASS (`runs/partition_signoff.rst`), repeated on the current RTL. The latest top, 23 (the current RTL),
+fails sign-off on setup (-0.787 ns at the slow corner), on hold at the staging macros' data pins (-0.142 ns at
+the fast corner) and on one register's clock slew (152.18 ps against 150), with `drc` not run on it; its
+routing, `lvs`, `levels` and electrical items pass, and flat skew is 0.826 ns at the slow corner against 0.7.
+Top 21e, the same flow's ECO on top 21's route, met hold with setup at -0.792 ns and skew at 0.805 ns
+(`runs/top23.rst`). The figures come from these runs, each named
 in [runs/index.rst](runs/index.rst):
 
 - Partition 11: the partition RTL of commit `29ed5f1`, its own clock tree and 0.3 ns margins (commit `510bd45`)
@@ -52,7 +55,9 @@ in [runs/index.rst](runs/index.rst):
   sign-off checks, `make port-map`, `make port-compare`, `make flat-timing`, `make measure`, `make scan-sim`,
   `make reset-sim` and the kit's Metal table (`runs/top23.rst`).
 - Top 23: the RTL of commit `f29242a` (the dealer's and the directory's level copies kept apart), built by
-  `make` from synthesis; its global route is recorded (`runs/top23.rst`).
+  `make` from synthesis to GDS at eight threads, its first ECO round with the flow of commit `def5ef0` and its
+  second with that of commit `e94d013`; the same sign-off checks and make targets as top 21e
+  (`runs/top23.rst`).
 - Top 16: the RTL of commit `25243fe` and the flow of commit `c87343b`, built by `make` from synthesis at eight
   threads in a clean clone on partition 11's views, through both ECO rounds to GDS; `signoff run --only` all
   checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map` and `make port-compare`
@@ -64,29 +69,29 @@ in [runs/index.rst](runs/index.rst):
 - Tops 14 and 15: experiments from top 13's placement on the clock gates' placement, judged at global route
   and, for top 15, on its extracted route (`runs/top13.rst`); top 15's flat timing, `lvs` and part of its
   `drc` (`runs/top16.rst`).
-- The layout measurements, scan and reset simulations are top 21e's with partition 11 (`runs/top23.rst`).
+- The layout measurements, scan and reset simulations are top 23's with partition 11 (`runs/top23.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.266 ns (top) | partition 11, top 16 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top: setup -0.792 ns (slow, 150 endpoints, TNS -40.23 ns), every other item met (hold +0.027 ns); top 21: -1.396 ns, top 19: -0.917 ns | partition 11, top 21e |
-| flat timing across both levels | WNS 0, hold 0 | setup -0.792 ns (slow, 152 endpoints), hold met in both modes at every corner | `make flat-timing`, top 21e |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top 23: setup -0.787 ns (slow, 108 endpoints, TNS -25.85 ns), hold -0.142 ns (fast, 51 endpoints at the staging macros' data pins). Top 21e: setup -0.792 ns, hold +0.027 ns; top 19: -0.917 ns | partition 11, tops 23 and 21e |
+| flat timing across both levels | WNS 0, hold 0 | top 23: setup -0.787 ns (slow, 114 endpoints), hold -0.142 ns (fast) and -0.056 ns (typical) at the staging macros' data pins; top 21e: setup -0.792 ns, hold met in both modes at every corner | `make flat-timing`, tops 23 and 21e |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
 | cells, four partitions and the top | about 81,000 | 224,644 (partition 44,156 each, top 48,020) | synthesis, partition 11 and top 16 |
 | top's own logic | 48,000 planned | 48,020; `signoff`'s `size` passes | top 16 |
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
-| channels between partitions | at most 30 um | 29.76 um | `make measure`, top 21e |
-| partition clock insertion | at most 2.7 ns | 2.10 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 21e |
-| top clock insertion | at most 5.1 ns | 4.645 ns (slow), at a register of the dealer's bounds pipeline | `make flat-timing`, top 21e |
-| skew, both levels together | at most 0.7 ns | 0.805 ns (slow), 0.587 ns (typical), 0.435 ns (fast) over 31,145 sinks; 0.442 ns (slow) without the four staging macro clock pins; `axi_clk` 0.524 ns (slow); top 19: 0.864 ns (slow) | `make flat-timing`, top 21e |
-| static IR drop | 3% per rail, both levels together | 0.229% (VDD), 0.25% (VSS) | `make measure`, top 21e |
-| grid current density | the technology LEF's limits | at most 29.5% of the limit | `make measure`, top 21e |
-| fill path | at most 6 cycles | 5 cycles | `make measure`, top 21e |
-| scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 21e |
-| detailed route | no violation | partition: none. Top 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, top 21e |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks. Top 21e: SIGNOFF FAIL, 21 checks pass; `clocks` (three registers' clock slew, up to 359.03 ps against 150) and `electrical` (one buffer's load, 366.9 fF against 300) fail, `slack` open; `levels` passes once the partition's run is repeated on the current RTL; no `drc` run on it (top 19's: NW.b1 twice, nothing else); power 501.18 mW | partition 11, top 21e |
+| channels between partitions | at most 30 um | 29.76 um | `make measure`, top 23 |
+| partition clock insertion | at most 2.7 ns | 2.11 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 23 |
+| top clock insertion | at most 5.1 ns | 4.453 ns (slow), at a dealer link register | `make flat-timing`, top 23 |
+| skew, both levels together | at most 0.7 ns | top 23: 0.826 ns (slow), 0.626 ns (typical), 0.483 ns (fast) over 31,149 sinks, `axi_clk` 0.279 ns (slow). Top 21e: 0.805 ns (slow), 0.442 ns without its four staging macro clock pins; top 19: 0.864 ns | `make flat-timing`, tops 23 and 21e |
+| static IR drop | 3% per rail, both levels together | 0.228% (VDD), 0.234% (VSS) | `make measure`, top 23 |
+| grid current density | the technology LEF's limits | at most 24.9% of the limit | `make measure`, top 23 |
+| fill path | at most 6 cycles | 5 cycles | `make measure`, top 23 |
+| scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 23 |
+| detailed route | no violation | partition: none. Tops 23 and 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, tops 23 and 21e |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks, repeated on the current RTL. Top 23: SIGNOFF FAIL, 22 checks pass (`routing`, `lvs`, `levels` among them); `slack` and `clocks` (one register at 152.18 ps against 150) open, `electrical` failed only on a pending row left from top 21e, now removed; no `drc` run on it (top 19's: NW.b1 twice, nothing else); power 495.16 mW | partition 11, top 23 |
 
 ## Closed and open
 
@@ -124,9 +129,9 @@ Closed:
   branches, the clock gates and the staging macros' clock pins to the register tree's mean, after raising
   the early sink groups inside each; in top 21e the partitions' means came from 3.961 to 4.252 ns to 4.348 to
   4.434 ns against 4.359, and the gate means from 3.979 to 4.519 ns to 4.312 to 4.575 ns (`runs/top23.rst`).
-- A new cell that the ECO puts behind a port net goes onto the old cell its chain ends in, so the net keeps
-  its old guides: top 21e's routing and `lvs` checks pass where top 21's failed on port-net shorts to the
-  TopMetal1 straps (`runs/top23.rst`).
+- A hold cell that the ECO puts behind a port net goes onto the old cell its chain ends in, so the net keeps
+  its old guides: the routing and `lvs` checks of tops 21e and 23 pass where top 21's failed on port-net
+  shorts to the TopMetal1 straps (`runs/top23.rst`).
 - Top 18's `lvs` passes: the partition's abstract obstructs the pin-edge band on the pin layers but for each
   pin's window, which took away top 17's diode short and its four edge touches (`runs/top18.rst`).
 - The top's ECO routes only the nets it touched. A touched port net, or a net whose new guides grew over twice,
@@ -153,7 +158,7 @@ Closed:
 - `make views` writes both levels' hand-off views into `build/views/LEVEL` (`runs/handoff_views.rst`).
 - `make top-views` wrote top 13's LEF abstract and Liberty at the slow, typical and fast corners, each in a
   session of its own.
-- Port results on top 21e's and partition 11's routed netlists (the RTL of the directory's request): `make
+- Port results on top 23's and partition 11's routed netlists (the current RTL), and on top 21e's: `make
   port-map` pairs every sky130 memory and clock gate (PORT MAP PASS; the map in `runs/port_map.rst` was written
   from top 13's), and `make port-compare` finds both kits cycle-identical on all twelve bench runs (PORT
   COMPARE PASS, `runs/top23.rst`).
@@ -162,22 +167,23 @@ Closed:
   with the same failing pins and hold met in both (`runs/boundary_timing.rst`).
 
 Open:
-- Top setup: -0.792 ns at the slow corner in top 21e (150 endpoints, TNS -40.23 ns). Its worst paths cross
-  the spine between the dealer, whose summary and head registers sit near x 1,200 um, and the window
-  directory near x 2,700 um: `u_dealer.head[169]` into the directory's record gate, the summary into the
-  registered conflict flag, and the dealer's `local_level` into its summary buffer, which synthesis had merged
-  with the directory's copy. Both copies are now kept (`runs/rtl_after_freeze.rst`); top 23, built with them,
-  reached -0.284 ns on the global route (top 21: -0.562 ns) and is not yet routed (`runs/top23.rst`). The
-  func output budgets and the shift-mode removal that top 19 missed are met in top 21e.
-- Top 21e's clock slew at `u_dealer.summary[116]` (359.03 ps at the typical corner against 150, three pins,
-  a long leaf wire; the ECO now gives such a register a buffer of its own, not yet routed) and one buffer's
-  load (`wire34360`, 366.9 fF against 300 at the slow corner, a buf_1 the first ECO round put 790 um from its
-  load).
-- Skew across both levels: 0.805 ns at the slow corner against 0.7 in top 21e (typical 0.587 ns and fast
-  0.435 ns pass; top 19: 0.864 ns). Its four earliest sinks are the staging macros' clock pins (3.841 to 4.106
-  ns); the other 31,141 lie within 0.442 ns (4.203 to 4.645 ns). The ECO's clock balance now raises those
-  pins too, not yet routed (`runs/top23.rst`).
-- `drc`: no whole run on top 21e. Top 19's whole run (2 h 7 min) found only NW.b1 twice, the first cell row
+- Top setup: -0.787 ns at the slow corner in top 23 (108 endpoints, TNS -25.85 ns; top 21e: -0.792 ns). The
+  worst paths cross the spine from the dealer's head register (x near 1,260 um) into the window directory's
+  record buffer (x near 2,570 um); top 23's placement keeps the two units 1.3 mm apart. Keeping the two level
+  copies apart took away the dealer's `local_level` paths (`runs/rtl_after_freeze.rst`), and top 23's global
+  route came to -0.284 ns (top 21: -0.562 ns), but each ECO round's reroute still costs up to 1.0 ns
+  (`runs/top23.rst`). The func output budgets and the shift-mode removal that top 19 missed are met.
+- Top 23's hold at the staging macros' data pins: -0.142 ns at the fast corner (51 endpoints) and -0.056 ns at
+  the typical corner (9), after its second ECO round raised those macros' clock pins with buffers that its
+  hold repair timed without extracted wire. The pins are now raised in the first round only, not yet built.
+- Top 23's clock slew at `u_staging.stream_data[46]` (152.18 ps at the typical corner against 150, one pin).
+  Top 21e's 359.03 ps at `u_dealer.summary[116]` (a long leaf wire) is gone with a buffer at such pins.
+- Skew across both levels: 0.826 ns at the slow corner against 0.7 in top 23 (typical 0.626 ns and fast
+  0.483 ns pass; top 21e: 0.805 ns). The staging macros' clock pins now sit with the rest; the spread is the
+  dealer's link registers under one gate (groups up to 0.68 ns apart, latest 4.453 ns) against a south-west
+  partition register at 3.627 ns. The ECO's balance raises only the groups more than 0.2 ns early of their
+  part's mean (`runs/top23.rst`).
+- `drc`: no whole run on top 23 or top 21e. Top 19's whole run (2 h 7 min) found only NW.b1 twice, the first cell row
   above each south staging macro's pin edge (1.565 um of p-well against 1.8); the floorplan now keeps that row
   clear, not yet built (`runs/top23.rst`).
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
