@@ -370,5 +370,13 @@ registers by the partitions' pins, latest 4.453 ns), against the
 south-west partition's earliest register at 3.627 ns: the balance raises
 only the groups more than 0.2 ns early of their part's mean and cannot take
 a late group back. The worst setup paths run from the dealer's head
-register (x near 1,260 um) into the directory's record buffer (x near 2,570
-um): top 23's placement keeps the two units 1.3 mm apart, as top 21's did.
+register into the directory's record buffer. On top 23's final layout (a
+probe of register places by name): the head's 468 registers lie at x 1,403
+to 3,226 um (centre 2,072 um), the summary buffer's at x 1,322 to 2,904 um,
+the directory's slot registers at x 1,423 to 3,634 um (centre 2,361 um), and
+its record output registers at x 3,402 to 3,749 um, below the request port
+pins, which sit on the north edge at x 2,739 to 3,606 um over the north-east
+partition. The head feeds both the slots and the record buffer,
+so one of the two is always far from it; a copy of the head's record fields
+loaded beside the record buffer would move that distance onto the summary to
+head load, which has no logic but its select. That is not built.
