@@ -32,7 +32,9 @@ in [runs/index.rst](runs/index.rst):
   and the two-round ECO of commit `27037fc`, built by `make` to GDS and views; its whole `signoff` run on a clean
   clone of commit `dc92e00` (SIGNOFF PASS, power 97.33 mW from the two-probe workload), repeated on commit
   `2db2853` after the top's register file changed and on commit `c87343b` after `footprint_bounds` and the
-  abstract changed (SIGNOFF PASS both times; top 16's `levels` check passes).
+  abstract changed (SIGNOFF PASS both times; top 16's `levels` check passes), and again in a checkout at
+  commit `9937ae7` after the two top RTL changes that followed (SIGNOFF PASS; the `levels` checks of tops 21e and
+  23 pass).
 - Top 17: the RTL of commit `25243fe` and the flow of commit `5a5c2f6`, built by `make` at eight threads from its
   clock-tree stage, in a clean clone holding top 16's synthesis and placement, through both ECO rounds to GDS;
   `signoff run --only` all checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map`,
@@ -45,7 +47,7 @@ in [runs/index.rst](runs/index.rst):
   (`runs/top18.rst`).
 - Top 19: the RTL of commit `25243fe` and the flow of commit `4396516` (clock leaves balanced), built by `make`
   from the clock tree on top 18's placement to GDS; the same sign-off checks, `make flat-timing` and the kit's
-  Metal table (`runs/top18.rst`).
+  Metal table (`runs/top18.rst`); `drc` in a run of its own (`runs/top23.rst`).
 - Top 21: the RTL of commit `fe1eec1` (the directory's request formed beside its search) and the flow of commit
   `a688e24` (scan pins at the spine's ends), built by `make` from the floorplan on top 20's synthesis to GDS;
   `signoff run --only` all checks but `drc`, bench, coverage and mutants, `make port-map`, `make port-compare`,
