@@ -380,3 +380,18 @@ partition. The head feeds both the slots and the record buffer,
 so one of the two is always far from it; a copy of the head's record fields
 loaded beside the record buffer would move that distance onto the summary to
 head load, which has no logic but its select. That is not built.
+
+Late sink groups
+----------------
+
+On top 23's final extraction the balance, run alone on the database (a
+probe that sources the flow's procedures, plans, applies and legalizes, and
+writes nothing), found no group more than 0.2 ns early of its part's mean,
+and 77 gates late of the register tree's 3.820 ns; the groups inside the
+parts spread widest in one link gate (3.977 to 4.453 ns) and in the
+register tree (3.694 to 4.165 ns). The balance now also takes balance
+buffers (buf_2, from the tree step's leaf and gate balance or from an
+earlier round) out in front of a group that runs more than 0.2 ns late of
+its part's mean, as it takes delay cells out in front of a late gate (commit
+named with this record). In the same probe: 95 late parts and groups, 58
+cells taken out, 7.858 ns of delay in all. No top has been routed with it.

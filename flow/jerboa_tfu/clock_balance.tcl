@@ -177,7 +177,10 @@ proc gate_above {iterm} {
 # pin. A part that is early gets buffers in front of that pin; a late one
 # loses delay cells there, or has them made smaller. First, within each part,
 # the sink groups that run more than routed_leaf_window early of the part's
-# mean are raised to it by buffers. Raising them to the part's latest group,
+# mean are raised to it by buffers, and those that run as much later lose the
+# balance buffers in front of them: top 23's register tree had groups from
+# 3.694 to 4.165 ns and one link gate's from 3.977 to 4.453 ns, the latest
+# sink of both levels. Raising them to the part's latest group,
 # as the tree step does, would have put 1,964 buffers into top 21's first
 # ECO round, its register tree's groups reading 4.261 to 4.636 ns.
 set routed_balance_tolerance 0.05     ;# ns, slow corner
@@ -193,7 +196,9 @@ set routed_branch_cell sg13g2_buf_4
 set routed_branch_step 0.14           ;# ns, slow corner
 set routed_delay_cells {sg13g2_dlygate4sd3_1 0.572 sg13g2_dlygate4sd2_1 0.281 sg13g2_dlygate4sd1_1 0.203}
 
-# The delay cells in front of iterm that feed nothing else, nearest first.
+# The delay cells and balance buffers in front of iterm that feed nothing
+# else, nearest first. The tree's balance steps and this balance put buf_2
+# in front of leaf buffers and gates; the tree's own buffers are larger.
 proc delay_cells_in_front {iterm} {
   set found {}
   set pin $iterm
@@ -213,9 +218,10 @@ proc delay_cells_in_front {iterm} {
       break
     }
     set inst [$driver getInst]
-    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_dlygate* $master] || $master eq $::routed_raise_cell} {
       lappend found $inst
-    } elseif {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    } elseif {![string match sg13g2_buf_* $master]} {
       break
     }
     set pin [$inst findITerm A]
@@ -260,11 +266,13 @@ proc reduce_in_front {iterm late} {
       }
       set master [[$inst getMaster] getName]
       set measured [dict get $delay $name]
-      set nominal [dict get $::routed_delay_cells $master]
       set options [list remove $measured]
-      dict for {smaller value} $::routed_delay_cells {
-        if {$value < $nominal} {
-          lappend options $smaller [expr {$measured * (1.0 - $value / $nominal)}]
+      if {[dict exists $::routed_delay_cells $master]} {
+        set nominal [dict get $::routed_delay_cells $master]
+        dict for {smaller value} $::routed_delay_cells {
+          if {$value < $nominal} {
+            lappend options $smaller [expr {$measured * (1.0 - $value / $nominal)}]
+          }
         }
       }
       foreach {action gain} $options {
@@ -335,6 +343,9 @@ proc plan_routed_balance {} {
         if {$raised > 0} {
           dict set raise $key [list $raised $::routed_raise_cell]
         }
+      } elseif {$mean > $middle + $::routed_leaf_window} {
+        # A late group loses balance buffers in front of its pin, where it has them.
+        dict set reduce $key [expr {$mean - $middle - $::routed_balance_tolerance}]
       }
       set sum [expr {$sum + [tcl::mathop::+ {*}$values] + [llength $values] * $raised * $::routed_raise_step}]
       incr count [llength $values]
