@@ -387,7 +387,7 @@ Late sink groups
 On top 23's final extraction the balance, run alone on the database (a
 probe that sources the flow's procedures, plans, applies and legalizes, and
 writes nothing), found no group more than 0.2 ns early of its part's mean,
-and 77 gates late of the register tree's 3.820 ns; the groups inside the
+and 77 gates and partition branches late of the register tree's 3.820 ns; the groups inside the
 parts spread widest in one link gate (3.977 to 4.453 ns) and in the
 register tree (3.694 to 4.165 ns). The balance now also takes balance
 buffers (buf_2, from the tree step's leaf and gate balance or from an
