@@ -341,7 +341,8 @@ second round raised those macros' clock pins by 0.3 to 0.4 ns, and its hold
 repair timed the new buffers without extracted wire. The staging pins are
 now raised in the first round only (commit named with this record), so that
 the second round's hold repair sees them on its extraction. On the same
-netlists and layout: PORT MAP PASS, PORT COMPARE PASS (12 of 12), the kit's
+netlists and layout: PORT MAP PASS (the map it writes, ``runs/port_map.rst``,
+is the committed one byte for byte), PORT COMPARE PASS (12 of 12), the kit's
 Metal table no marker (407 s), ``make measure`` every measurement passes
 (channels 29.76 um, fill path 5 cycles, IR drop 0.228% on VDD and 0.234% on
 VSS, current density at most 24.9% of the limit), SCAN PASS (4 chains in

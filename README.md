@@ -161,8 +161,8 @@ Closed:
 - `make top-views` wrote top 13's LEF abstract and Liberty at the slow, typical and fast corners, each in a
   session of its own.
 - Port results on top 23's and partition 11's routed netlists (the current RTL), and on top 21e's: `make
-  port-map` pairs every sky130 memory and clock gate (PORT MAP PASS; the map in `runs/port_map.rst` was written
-  from top 13's), and `make port-compare` finds both kits cycle-identical on all twelve bench runs (PORT
+  port-map` pairs every sky130 memory and clock gate (PORT MAP PASS; `runs/port_map.rst` as written from top 23's
+  netlists is the same file as the one committed from top 13's), and `make port-compare` finds both kits cycle-identical on all twelve bench runs (PORT
   COMPARE PASS, `runs/top23.rst`).
 - `make boundary-timing` times the top on the partition's Liberty view against flat timing, pin by pin at the
   partition edge: on top 16 the view reads setup into the partitions up to 0.43 ns optimistic at the slow corner,
