@@ -305,3 +305,31 @@ What was not run or checked
   copies, each failing with its cause). It is one of ``make checks-test``'s
   steps and of ``make ci``'s.
 - Nothing here is a sign-off figure.
+
+Top 23
+------
+
+The same run on top 23 with partition 11 (sign-off's netlists and
+extraction, the partition's slow and fast views from its build; ``make -j2
+boundary-timing BOUNDARY_RUN=top23 ...`` in top 23's clone, about 15
+minutes). Worst slack in ns, top alone and flat, and the greatest
+difference (top alone minus flat)::
+
+    corner  check  direction          pins  top alone   flat   max diff  pin of the max diff
+    slow    setup  into partitions    1044     0.155    0.029   +0.494   u_partition_sw/bcast_data[17]
+    slow    setup  out of partitions   148    -0.177   -0.211   +0.059   u_partition_nw/scan_out[0]
+    slow    hold   into partitions    1044     0.442    0.280   -0.211   u_partition_sw/bcast_data[17]
+    slow    hold   out of partitions   148     0.704    0.736   +0.405   u_partition_ne/desc_ready
+    fast    setup  into partitions    1044     3.305    3.250   +0.158   u_partition_nw/bcast_data[17]
+    fast    setup  out of partitions   148     3.177    3.156   +0.023   u_partition_nw/scan_out[2]
+    fast    hold   into partitions    1044     0.112    0.043   +0.087   u_partition_nw/scan_in[2]
+    fast    hold   out of partitions   148     0.242    0.247   +0.147   u_partition_ne/desc_ready
+
+The design's worst setup is -0.787 ns in both views at the slow corner, and
+its worst hold -0.142 ns in both at the fast corner (the staging macros'
+data pins), away from the boundary. The worst boundary path is the north-west
+partition's ``fetch_done`` into the directory (-0.211 ns flat, -0.177 ns on
+the view). The view again reads setup into the partitions optimistic, up to
+0.494 ns at a ``bcast_data`` pin whose slew is 1.36 ns, and hold out of them at
+the ``desc_ready`` pins (+0.405 ns slow, +0.147 ns fast); the typical corner
+and shift mode were not run.

@@ -165,8 +165,10 @@ Closed:
   netlists is the same file as the one committed from top 13's), and `make port-compare` finds both kits cycle-identical on all twelve bench runs (PORT
   COMPARE PASS, `runs/top23.rst`).
 - `make boundary-timing` times the top on the partition's Liberty view against flat timing, pin by pin at the
-  partition edge: on top 16 the view reads setup into the partitions up to 0.43 ns optimistic at the slow corner,
-  with the same failing pins and hold met in both (`runs/boundary_timing.rst`).
+  partition edge: on top 23 the view reads setup into the partitions up to 0.49 ns optimistic at the slow corner
+  (a `bcast_data` pin at 1.36 ns of slew) and hold out of them up to 0.41 ns at the `desc_ready` pins; the worst
+  boundary path, `fetch_done` out of the north-west partition, misses by 0.211 ns flat and 0.177 ns on the view
+  (`runs/boundary_timing.rst`; top 16: up to 0.43 ns).
 
 Open:
 - Top setup: -0.787 ns at the slow corner in top 23 (108 endpoints, TNS -25.85 ns; top 21e: -0.792 ns). The
