@@ -380,6 +380,16 @@ Runs
      - 0 after each ECO round; ``signoff`` routing and ``lvs`` pass
      - 1,330,000 (``signoff``)
 
+   * - boundary timing (top 23 with partition 11)
+     - ``jerboa_tfu``
+     - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
+     - -0.177 top alone, -0.211 flat, worst partition pin (``fetch_done``, slow); the view up to 0.494 optimistic into the partitions
+     - not summed
+     - +0.043 flat, +0.112 top alone into the partitions (fast); the view up to 0.405 optimistic (``desc_ready``, slow)
+     - not run
+     - not run
+     - not measured
+
    * - boundary timing (top 16 with partition 11, commit ``9c2d4d5``)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
