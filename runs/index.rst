@@ -362,7 +362,7 @@ Runs
 
    * - top 21e (top 21's routed layout, flow ``9005dfb``: the clock balanced on the extraction, port-net cells at their old ends)
      - ``jerboa_tfu``
-     - both ECO rounds and GDS by ``make``; ``signoff`` without bench, coverage, mutants and ``drc``; port map and compare; flat timing; measurements; scan and reset simulations; the kit's Metal table (``top23.rst``)
+     - both ECO rounds and GDS by ``make``; ``signoff`` without bench, coverage, mutants and ``drc``; ``drc`` in a run of its own (NW.b1 2); port map and compare; flat timing; measurements; scan and reset simulations; the kit's Metal table (``top23.rst``)
      - -0.687 after the first round's repair, -0.954 at the second round's start, -0.705 after its repair, -0.792 ``signoff``
      - -40.23 (``signoff``)
      - +0.027 (``signoff``)

@@ -274,7 +274,9 @@ keeps that one row clear with a hard blockage over each south macro's width
 (commit ``9937ae7``); the floorplan check allows that one row in the pin
 channel and fails a blockage two rows high there (a new test; commit named
 with this record). No
-top has been built with it.
+top has been built with it. A whole ``drc`` run on top 21e's GDS (the same
+command, 6,553 s) found the same two NW.b1 markers at the same places and
+nothing else.
 
 Top 23 to GDS and sign-off
 --------------------------

@@ -93,7 +93,7 @@ in [runs/index.rst](runs/index.rst):
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 23 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 23 |
 | detailed route | no violation | partition: none. Tops 23 and 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, tops 23 and 21e |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks, repeated on the current RTL. Top 23: SIGNOFF FAIL, 22 checks pass (`routing`, `lvs`, `levels` among them); `slack` and `clocks` (one register at 152.18 ps against 150) open, `electrical` failed only on a pending row left from top 21e, now removed; no `drc` run on it (top 19's: NW.b1 twice, nothing else); power 495.16 mW | partition 11, top 23 |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks, repeated on the current RTL. Top 23: SIGNOFF FAIL, 22 checks pass (`routing`, `lvs`, `levels` among them); `slack` and `clocks` (one register at 152.18 ps against 150) open, `electrical` failed only on a pending row left from top 21e, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.16 mW | partition 11, top 23 |
 
 ## Closed and open
 
@@ -187,7 +187,7 @@ Open:
   dealer's link registers under one gate (groups up to 0.68 ns apart, latest 4.453 ns) against a south-west
   partition register at 3.627 ns. The ECO's balance raises only the groups more than 0.2 ns early of their
   part's mean (`runs/top23.rst`).
-- `drc`: no whole run on top 23 or top 21e. Top 19's whole run (2 h 7 min) found only NW.b1 twice, the first cell row
+- `drc`: no whole run on top 23. The whole runs on top 21e (1 h 49 min) and top 19 (2 h 7 min) found only NW.b1 twice, the first cell row
   above each south staging macro's pin edge (1.565 um of p-well against 1.8); the floorplan now keeps that row
   clear, not yet built (`runs/top23.rst`).
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
