@@ -11,6 +11,24 @@
 # outside the incremental global route, as the surplus data delay cells do,
 # and the early ones get buffers inside it, as the repairs insert theirs.
 source flow/jerboa_tfu/clock_balance.tcl
+
+# NEW NETS
+# The repairs time every net that they make or change on what the
+# parasitics source gives it. With the extraction read alone there is no
+# source, and each new net was timed as pin load only (EST-0027, "no
+# estimated parasitics. Using wire load models"): top 23's second round put
+# wire32232, a buf_1, on a net that came out of the reroute at 0.256 pF
+# (1.006 ns, 1.33 ns slew), the worst setup path at -0.787 ns. The placement
+# estimate is therefore made first and the extraction read over it, so that
+# every untouched net keeps its extracted wire and each net that a repair
+# makes or changes is estimated from its pins' places. On top 23's second
+# round input the worst slack before the repairs reads the same both ways
+# (-2.021 ns), and the same design repair then ends at -1.055 ns against
+# -1.345 ns, with a TNS of -6.086 ns against -4.668 ns: the wires of its
+# new nets are no longer left out.
+estimate_parasitics -placement
+read_corner_spefs $build/${stage}_before.spef
+
 set clock_estimate 0
 set clock_plan [plan_routed_balance]
 global_route -end_incremental -allow_congestion

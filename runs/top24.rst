@@ -1,0 +1,113 @@
+Tops 23h and 24: the ECO's new nets timed with their wires
+==========================================================
+
+The ECO's new nets
+------------------
+
+Each ECO round of the top reads the routed layout's extraction and repairs on
+it. The sessions of top 23's rounds warned ``EST-0027 no estimated
+parasitics. Using wire load models`` as the design repair began: with the
+extraction read alone there is no parasitics source, so every net that a
+repair makes or changes is timed with its pins' load only. Top 23's second
+round put ``wire32232``, a buf_1, behind ``u_dealer.head[34]``; the reroute
+gave its net 0.256 pF, and it took 1.006 ns at 1.33 ns of slew on the worst
+path of the routed top (-0.787 ns, ``top23.rst``). The first round's blind
+repairs showed the same way at the start of the second round: -2.021 ns,
+with ``fanout31875`` (a buf_1) at 0.839 pF and 3.01 ns.
+
+A probe on top 23's second-round input (one OpenROAD session each way, four
+threads) read the extraction alone and the extraction over a placement
+estimate of every net, and ran the same design repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - WNS before, ns
+     - TNS before, ns
+     - design repair
+     - WNS after, ns
+     - TNS after, ns
+   * - extraction alone
+     - -2.021
+     - -67.246
+     - 36 resized, 9 buffers; EST-0027
+     - -1.345
+     - -4.668
+   * - placement estimate, extraction read over it
+     - -2.021
+     - -67.246
+     - 37 resized, 9 buffers
+     - -1.055
+     - -6.086
+
+The figures before the repair are the same, so the extraction replaces the
+estimate on every net it holds; after the repair the new nets carry their
+estimated wires. The top's ECO file now makes the placement estimate and
+reads the extraction over it before its repairs (``flow/jerboa_tfu/eco.tcl``,
+"NEW NETS"). The partition's ECO is unchanged.
+
+Top 23h
+-------
+
+Top 23h is top 23's detailed route (``5_2_route``, the RTL of commit
+``f29242a``) through both ECO rounds and the final stage again with the flow
+of commit ``e3e8f1d`` and the ECO file above (the commit that adds this
+record), four threads, in a clone of its
+own (the stage commands as ``make`` runs them, from top 23's route). Against
+top 23's rounds (flow of commits ``def5ef0`` and ``e94d013``), from each
+stage's reports and logs (slow corner for setup, fast for hold, extraction
+scaled as sign-off scales it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - top 23
+     - top 23h
+   * - first round, before the repairs
+     - -1.808 ns, TNS -52.757 ns; hold -0.094 ns
+     - the same
+   * - first round, setup repair (its own estimate)
+     - -1.241 to -0.322 ns
+     - -1.123 to -0.534 ns
+   * - first round, hold buffers; nets routed again
+     - 299; 2,208
+     - 290; 2,078
+   * - second round, before the repairs
+     - -2.021 ns, TNS -67.246 ns; hold met
+     - -1.354 ns, TNS -18.270 ns; hold -0.004 ns
+   * - second round, setup repair (its own estimate)
+     - -1.345 to -0.855 ns
+     - -1.318 to -0.812 ns
+   * - second round, hold buffers; nets routed again
+     - 24; 381
+     - 10; 522
+   * - routed and extracted (final stage)
+     - -0.787 ns, TNS -26.221 ns; hold -0.142 ns
+     - -0.606 ns, TNS -2.020 ns; hold -0.005 ns
+
+The repairs' own end figures read worse than top 23's, since they now count
+the wires of their new nets, and the routed result is better on every line.
+Top 23h's worst paths after routing (final stage report):
+
+- -0.606 ns, ``u_dealer.summary[245]`` to the directory's ``slot_conflict``:
+  a nand4_1 (``_180744_``, no larger nand4 in the library) drives 0.065 pF at
+  1.19 ns of slew (0.993 ns), and the second round sizes only.
+- -0.433 ns, ``req_ready`` (input port, 3.7 ns of external delay) into the
+  register file's counter gate ``g_counter[2].u_counter_gate``: 2.1 ns of
+  wire and buffers across the spine to a gate whose clock pin its own subtree
+  places 1.5 ns before the registers' mean (2.510 ns against about 4.0).
+- -0.283 and -0.220 ns, ``u_dealer.head[34]`` into the directory's record
+  gates (``u_records.u_main_gate``, ``u_spill_gate``), whose clock pins sit at
+  2.80 ns for the same reason; top 23's buf_1 ``wire32232`` is gone from it.
+- hold -0.005 ns at the fast corner, two staging data pins (``A_DIN[15]`` of
+  ``g_pair[0].g_macro[0]``) after the second round's reroute.
+
+The gates' early clock pins are the common cause of three of the four worst
+setup paths. Each gated group is balanced to the register tree's mean by
+delay in front of its gate, so a gate's clock pin comes the depth of its own
+subtree earlier (1.3 to 1.5 ns for these gates, three to four buffer levels
+under a slgcp_1). A gate split into copies beside its sink clusters would
+take that depth out; it changes the netlist's gate instances that the port
+map pairs with the sky130 reference, and is not tried here.
