@@ -111,3 +111,12 @@ subtree earlier (1.3 to 1.5 ns for these gates, three to four buffer levels
 under a slgcp_1). A gate split into copies beside its sink clusters would
 take that depth out; it changes the netlist's gate instances that the port
 map pairs with the sky130 reference, and is not tried here.
+
+The second round's hold margin
+------------------------------
+
+Top 23h's second round ended its hold repair at +0.050 ns, the margin it
+repairs to, and its reroute, the last of the flow, left two staging data pins
+at -0.005 ns at the fast corner: the reroute took up to 0.055 ns from them.
+The top's ECO file now repairs hold to 0.1 ns in the second round (the first
+keeps 0.05 ns, since the second round's repair follows its reroute).

@@ -29,6 +29,14 @@ source flow/jerboa_tfu/clock_balance.tcl
 estimate_parasitics -placement
 read_corner_spefs $build/${stage}_before.spef
 
+# The second round's reroute is the last one, and in top 23h it took up to
+# 0.055 ns of hold from the staging macros' data pins: its hold repair ended
+# at +0.050 ns, and the routed layout read -0.005 ns at two A_DIN pins at the
+# fast corner (runs/top24.rst). That round repairs hold to 0.1 ns.
+if {$stage eq "5_4_eco"} {
+  set eco_hold_margin 0.10
+}
+
 set clock_estimate 0
 set clock_plan [plan_routed_balance]
 global_route -end_incremental -allow_congestion
