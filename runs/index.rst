@@ -380,6 +380,16 @@ Runs
      - 0 after each ECO round; ``signoff`` routing and ``lvs`` pass
      - 1,330,000 (``signoff``)
 
+   * - top 23h (top 23's routed layout, flow ``e3e8f1d`` with the ECO's placement estimate under the extraction, commit ``47455e9``)
+     - ``jerboa_tfu``
+     - both ECO rounds and the final stage at four threads, GDS; ``signoff`` without bench, coverage, mutants and ``drc``; flat timing (``top24.rst``)
+     - -1.808 routed before the ECO, -0.534 after the first round's repair, -1.354 at the second round's start, -0.812 after its repair, -0.606 ``signoff``
+     - -1.996 (``signoff``)
+     - -0.005 (``signoff``, staging macros' data pins, fast)
+     - not run (from top 23's route)
+     - 0 after each ECO round; ``signoff`` routing and ``lvs`` pass
+     - 1,330,300 (``signoff``)
+
    * - boundary timing (top 23 with partition 11)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
@@ -400,7 +410,7 @@ Runs
      - not run
      - not measured
 
-Records: ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),

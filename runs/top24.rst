@@ -120,3 +120,48 @@ repairs to, and its reroute, the last of the flow, left two staging data pins
 at -0.005 ns at the fast corner: the reroute took up to 0.055 ns from them.
 The top's ECO file now repairs hold to 0.1 ns in the second round (the first
 keeps 0.05 ns, since the second round's repair follows its reroute).
+
+Top 23h's sign-off and flat timing
+----------------------------------
+
+``signoff run --only`` all checks but ``drc``, bench, coverage and mutants
+(``-j 4``, in top 23h's clone, its own ``--out``); ``size``, ``equiv`` and
+``gatesim`` had started before the synthesis netlist was in the clone's build
+folder and were run again in a second ``--out`` (all three pass)::
+
+  OPEN  slack        39 of 42 items passed
+        fail setup/func/slow_1p08V_125C: -0.60558 ns (at least 0), u_dealer.summary[245]$_DFF_P_/Q to slot_conflict$_DFF_PN0_/D; 11 of 18651 endpoints miss, by 1.996 ns in all
+        fail hold/func/fast_1p32V_m40C: -0.005348 ns (at least 0), u_staging.stream_data[20]$_DFF_P_/Q to u_staging.g_pair[0].g_macro[0].u_memory.u_macro/A_DIN[20]; 2 of 18647 endpoints miss, by 0.01068 ns in all
+        fail hold/shift/fast_1p32V_m40C: -0.005343 ns (at least 0), ...; 2 of 18647 endpoints miss
+  FAIL  clocks       16 of 17 items passed
+        fail pending/*: nothing fails under the pending row jerboa_tfu:clocks: remove the row
+  figures: ... power_mw=495.15 period_ns=7.482 setup_slack_ns=-0.60558 hold_slack_ns=-0.005348 ...
+
+Every other check run passes: ``lock``, ``design``, ``size``, ``placement``,
+``structure``, ``antenna``, ``crossings``, ``grid``, ``parasitics``,
+``electrical``, ``corners``, ``power``, ``exceptions``, ``constrained``,
+``sdc``, ``routing``, ``macros``, ``ir``, ``rtl``, ``equiv``, ``gatesim``,
+``lvs`` and ``levels``. The clock slew that top 23 missed at
+``u_staging.stream_data[46]`` (152.18 ps) is met: the ECO's buffer at each
+register whose clock slew is over the flow's limit ran in top 23h's rounds and
+not in top 23's.
+
+``make flat-timing`` with partition 11 (FLAT TIMING FAIL), from
+``build/flat/top23h/summary.txt``::
+
+  func/slow   FAIL setup: WNS -0.606 ns, TNS -2.099 ns, 17 violating endpoints
+              PASS skew clk: 0.695 ns over 31149 sinks, 3.636 ns at u_partition_sw/schedule_step_v[19]$_DFF_P_/CLK, limit 0.7 ns
+  func/fast   FAIL hold: WNS -0.005 ns, TNS -0.011 ns, 2 violating endpoints
+  shift/fast  FAIL hold: WNS -0.005 ns, TNS -0.011 ns, 2 violating endpoints
+  worst insertion clk: 4.331 ns in func/slow
+  worst insertion partitions clk: 2.108 ns in func/slow
+  worst skew axi_clk: 0.291 ns in func/slow
+  worst skew clk: 0.695 ns in func/slow
+
+Skew across both levels passes at every corner (top 23: 0.826 ns at the slow
+corner), with 5 ps to spare at the slow corner; the latest top sink comes at
+4.331 ns against top 23's 4.453 ns. The first round's clock balance on the
+extraction took out more in top 23h (FLW-0133: "119 late parts, 52 delay
+cells taken out, 11.181 ns taken out in all") than in top 23 ("107 late
+parts, 1 delay cells taken out, 4.450 ns taken out in all"); which groups
+moved was not traced further.
