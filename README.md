@@ -20,12 +20,13 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The partition is signed off; the top and so the block are not. Partition 11's whole `signoff` run ended
-SIGNOFF PASS (`runs/partition_signoff.rst`), repeated on the current RTL. The latest top, 23 (the current RTL),
-fails sign-off on setup (-0.787 ns at the slow corner), on hold at the staging macros' data pins (-0.142 ns at
-the fast corner) and on one register's clock slew (152.18 ps against 150), with `drc` not run on it; its
-routing, `lvs`, `levels` and electrical items pass, and flat skew is 0.826 ns at the slow corner against 0.7.
-Top 21e, the same flow's ECO on top 21's route, met hold with setup at -0.792 ns and skew at 0.805 ns
-(`runs/top23.rst`). The figures come from these runs, each named
+SIGNOFF PASS (`runs/partition_signoff.rst`), repeated on the current RTL. The best top, 23h (top 23's route,
+the current RTL, through the ECO whose repairs time their new nets with estimated wires), fails sign-off on
+`slack` alone among the checks run: setup -0.606 ns at the slow corner (11 endpoints) and hold -0.005 ns at two
+staging macro data pins at the fast corner; `drc` was not run on it. Its clock slew, routing, `lvs`, `levels`
+and electrical items pass, and flat skew passes at 0.695 ns against 0.7 (`runs/top24.rst`). Top 23 with the
+older ECO ended at -0.787 ns, hold -0.142 ns and skew 0.826 ns (`runs/top23.rst`). The figures come from these
+runs, each named
 in [runs/index.rst](runs/index.rst):
 
 - Partition 11: the partition RTL of commit `29ed5f1`, its own clock tree and 0.3 ns margins (commit `510bd45`)
@@ -71,13 +72,17 @@ in [runs/index.rst](runs/index.rst):
 - Tops 14 and 15: experiments from top 13's placement on the clock gates' placement, judged at global route
   and, for top 15, on its extracted route (`runs/top13.rst`); top 15's flat timing, `lvs` and part of its
   `drc` (`runs/top16.rst`).
+- Top 23h: top 23's detailed route through both ECO rounds and the final stage again at four threads with the
+  flow of commit `e3e8f1d` and the ECO's placement estimate under the extraction (commit `47455e9`), to GDS;
+  `signoff run --only` all checks but `drc`, bench, coverage and mutants, and `make flat-timing`
+  (`runs/top24.rst`).
 - The layout measurements, scan and reset simulations are top 23's with partition 11 (`runs/top23.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.266 ns (top) | partition 11, top 16 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top 23: setup -0.787 ns (slow, 108 endpoints, TNS -25.85 ns), hold -0.142 ns (fast, 51 endpoints at the staging macros' data pins). Top 21e: setup -0.792 ns, hold +0.027 ns; top 19: -0.917 ns | partition 11, tops 23 and 21e |
-| flat timing across both levels | WNS 0, hold 0 | top 23: setup -0.787 ns (slow, 114 endpoints), hold -0.142 ns (fast) and -0.056 ns (typical) at the staging macros' data pins; top 21e: setup -0.792 ns, hold met in both modes at every corner | `make flat-timing`, tops 23 and 21e |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top 23h: setup -0.606 ns (slow, 11 endpoints, TNS -2.00 ns), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins). Top 23: setup -0.787 ns, hold -0.142 ns; top 21e: setup -0.792 ns, hold +0.027 ns | partition 11, tops 23h, 23 and 21e |
+| flat timing across both levels | WNS 0, hold 0 | top 23h: setup -0.606 ns (slow, 17 endpoints), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins), met at the typical corner; top 23: setup -0.787 ns, hold -0.142 ns | `make flat-timing`, tops 23h and 23 |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
@@ -86,14 +91,14 @@ in [runs/index.rst](runs/index.rst):
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
 | channels between partitions | at most 30 um | 29.76 um | `make measure`, top 23 |
 | partition clock insertion | at most 2.7 ns | 2.11 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 23 |
-| top clock insertion | at most 5.1 ns | 4.453 ns (slow), at a dealer link register | `make flat-timing`, top 23 |
-| skew, both levels together | at most 0.7 ns | top 23: 0.826 ns (slow), 0.626 ns (typical), 0.483 ns (fast) over 31,149 sinks, `axi_clk` 0.279 ns (slow). Top 21e: 0.805 ns (slow), 0.442 ns without its four staging macro clock pins; top 19: 0.864 ns | `make flat-timing`, tops 23 and 21e |
+| top clock insertion | at most 5.1 ns | 4.331 ns (slow) | `make flat-timing`, top 23h |
+| skew, both levels together | at most 0.7 ns | top 23h: 0.695 ns (slow), 0.547 ns (typical), 0.432 ns (fast) over 31,149 sinks, `axi_clk` 0.291 ns (slow). Top 23: 0.826 ns (slow); top 21e: 0.805 ns | `make flat-timing`, tops 23h and 23 |
 | static IR drop | 3% per rail, both levels together | 0.228% (VDD), 0.234% (VSS) | `make measure`, top 23 |
 | grid current density | the technology LEF's limits | at most 24.9% of the limit | `make measure`, top 23 |
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 23 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 23 |
 | detailed route | no violation | partition: none. Tops 23 and 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, tops 23 and 21e |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks, repeated on the current RTL. Top 23: SIGNOFF FAIL, 22 checks pass (`routing`, `lvs`, `levels` among them); `slack` and `clocks` (one register at 152.18 ps against 150) open, `electrical` failed only on a pending row left from top 21e, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.16 mW | partition 11, top 23 |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks, repeated on the current RTL. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, top 23h |
 
 ## Closed and open
 
@@ -131,6 +136,11 @@ Closed:
   branches, the clock gates and the staging macros' clock pins to the register tree's mean, after raising
   the early sink groups inside each; in top 21e the partitions' means came from 3.961 to 4.252 ns to 4.348 to
   4.434 ns against 4.359, and the gate means from 3.979 to 4.519 ns to 4.312 to 4.575 ns (`runs/top23.rst`).
+- The top's ECO makes a placement estimate of every net and reads the extraction over it, so that its repairs
+  time each net they make or change with its wire; top 23h's routed setup came to -0.606 ns (TNS -2.00 ns)
+  against top 23's -0.787 ns (TNS -26.2 ns) from the same route (`runs/top24.rst`).
+- Top 23h's clock slew is within sign-off's limit at every register (`clocks` passes; top 23: 152.18 ps at one
+  register), and skew across both levels passes at every corner (0.695 ns at the slow corner against 0.7).
 - A hold cell that the ECO puts behind a port net goes onto the old cell its chain ends in, so the net keeps
   its old guides: the routing and `lvs` checks of tops 21e and 23 pass where top 21's failed on port-net
   shorts to the TopMetal1 straps (`runs/top23.rst`).
@@ -171,23 +181,16 @@ Closed:
   (`runs/boundary_timing.rst`; top 16: up to 0.43 ns).
 
 Open:
-- Top setup: -0.787 ns at the slow corner in top 23 (108 endpoints, TNS -25.85 ns; top 21e: -0.792 ns). The
-  worst paths cross the spine from the dealer's head register (x near 1,260 um) into the window directory's
-  record buffer (x near 2,570 um); top 23's placement keeps the two units 1.3 mm apart. Keeping the two level
-  copies apart took away the dealer's `local_level` paths (`runs/rtl_after_freeze.rst`), and top 23's global
-  route came to -0.284 ns (top 21: -0.562 ns), but each ECO round's reroute still costs up to 1.0 ns
-  (`runs/top23.rst`). The func output budgets and the shift-mode removal that top 19 missed are met.
-- Top 23's hold at the staging macros' data pins: -0.142 ns at the fast corner (51 endpoints) and -0.056 ns at
-  the typical corner (9), after its second ECO round raised those macros' clock pins with buffers that its
-  hold repair timed without extracted wire. The pins are now raised in the first round only, not yet built.
-- Top 23's clock slew at `u_staging.stream_data[46]` (152.18 ps at the typical corner against 150, one pin).
-  Top 21e's 359.03 ps at `u_dealer.summary[116]` (a long leaf wire) is gone with a buffer at such pins.
-- Skew across both levels: 0.826 ns at the slow corner against 0.7 in top 23 (typical 0.626 ns and fast
-  0.483 ns pass; top 21e: 0.805 ns). The staging macros' clock pins now sit with the rest; the spread is the
-  dealer's link registers under one gate (groups up to 0.68 ns apart, latest 4.453 ns) against a south-west
-  partition register at 3.627 ns. The ECO's balance raises only the groups more than 0.2 ns early of their
-  part's mean (`runs/top23.rst`).
-- `drc`: no whole run on top 23. The whole runs on top 21e (1 h 49 min) and top 19 (2 h 7 min) found only NW.b1 twice, the first cell row
+- Top setup: -0.606 ns at the slow corner in top 23h (11 endpoints, TNS -2.00 ns; top 23: -0.787 ns, 108
+  endpoints). The worst path runs from the dealer's summary registers into the directory's `slot_conflict`
+  through a nand4_1 (the library's only nand4) driving 0.065 pF at 1.19 ns of slew, which the design repair
+  does not buffer although the slew is over the flow's 1 ns limit; the next three end at clock gates (the
+  register file's counter gate from `req_ready`, the directory's record gates from the dealer's head
+  register), whose clock pins their own subtrees place 1.3 to 1.5 ns before their registers' mean
+  (`runs/top24.rst`). Splitting such gates beside their sink clusters is not tried.
+- Top 23h's hold at two staging macro data pins: -0.005 ns at the fast corner, what its last reroute took from
+  the second round's 0.05 ns hold margin; that round now repairs to 0.1 ns, not yet built.
+- `drc`: no whole run on top 23 or 23h. The whole runs on top 21e (1 h 49 min) and top 19 (2 h 7 min) found only NW.b1 twice, the first cell row
   above each south staging macro's pin edge (1.565 um of p-well against 1.8); the floorplan now keeps that row
   clear, not yet built (`runs/top23.rst`).
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
