@@ -563,7 +563,7 @@ Inside a partition the clock pin sits at the inner end of the spine edge, under 
 
 At the top, the tree builder clocks only the top's registers and clock gates; the partitions' clock pins hang on a branch of their own. Delay cells above the register tree's root bring the registers with no clock gate above them to the partitions' mean insertion. The clock gates of each clock hang on a tree of their own, taken from the register tree's input ahead of that delay, and each gate has delay cells in front of its clock pin until its registers' mean arrival meets the same target. ``axi_clk``'s registers and gates are balanced to the same target as ``clk``'s, since the paths between the two are timed as synchronous. Before this, each gated register came a gate and a subtree after the ungated ones, 0.6 ns later on average (runs/top_gate_tree.rst). The target is the latest gate group's mean, at most 1.7 ns above the partitions' mean insertion, and each partition's branch is delayed to it. The tree builder's leaves reach their registers up to 0.5 ns apart, so before the gates and the root are balanced, every leaf group (the registers on one buffer that drives only sinks, or a single register elsewhere) is raised by whole buffers to the latest group under the same gate or of the register tree; in top 21's tree step the widest spread of group means under one gate fell from 0.72 to 0.16 ns, and the register tree's registers span 3.95 to 4.16 ns at a target of 4.035 ns (runs/top18.rst). The structure is in the top's own clock file (flow/jerboa_tfu/clock_tree.tcl).
 
-The tree is balanced on an estimate of its wires, and routing moves its parts apart by up to 0.5 ns: on top 21's extraction the partitions' registers averaged 3.96 to 4.25 ns and the gates' 3.98 to 4.52 ns against a register tree of 4.36 ns. Each ECO round of the top therefore measures the tree on the layout's extraction at the slow corner and moves each part that has a pin of its own to the register tree's mean: a partition's branch at the buffer in front of its clock pin, each clock gate at its clock pin, each staging macro at the buffer it hangs on. An early part gets buffers there, a late one loses delay cells or has them made smaller; first, inside each part, the sink groups more than 0.2 ns early of its mean are raised to it, those as late lose the balance buffers in front of them, and a register whose clock slew is over the tree's limit gets a buffer at its pin. The staging macros' pins are raised in the first round only, so that the second round's hold repair times their buffers on its extraction. In top 21e the partitions' means came to 4.35 to 4.43 ns and the gates' to 4.31 to 4.58 ns against 4.36 ns, and flat skew at the slow corner fell from 0.876 to 0.805 ns, 0.442 ns without the staging macros' clock pins, which the first version left out (runs/top23.rst). The procedures are in flow/jerboa_tfu/clock_balance.tcl, read by the top's clock file and its ECO file.
+The tree is balanced on an estimate of its wires, and routing moves its parts apart by up to 0.5 ns: on top 21's extraction the partitions' registers averaged 3.96 to 4.25 ns and the gates' 3.98 to 4.52 ns against a register tree of 4.36 ns. Each ECO round of the top therefore measures the tree on the layout's extraction at the slow corner and moves each part that has a pin of its own to the register tree's mean: a partition's branch at the buffer in front of its clock pin, each clock gate at its clock pin, each staging macro at the buffer it hangs on. An early part gets buffers there, a late one loses delay cells or has them made smaller; first, inside each part, the sink groups more than 0.2 ns early of its mean are raised to it, those as late lose the balance buffers in front of them, and a register whose clock slew is over the tree's limit gets a buffer at its pin. The staging macros' pins are raised in the first round only, so that the second round's hold repair times their buffers on its extraction. In top 21e the partitions' means came to 4.35 to 4.43 ns and the gates' to 4.31 to 4.58 ns against 4.36 ns, and flat skew at the slow corner fell from 0.876 to 0.805 ns, 0.442 ns without the staging macros' clock pins, which the first version left out (runs/top23.rst); top 23h, whose rounds ran the whole of it, meets skew at every corner (0.695 ns at the slow corner, runs/top24.rst). The procedures are in flow/jerboa_tfu/clock_balance.tcl, read by the top's clock file and its ECO file.
 
 Port budgets count from the mean clock arrival at the registers and apply to both directions of an interface.
 
