@@ -165,3 +165,25 @@ extraction took out more in top 23h (FLW-0133: "119 late parts, 52 delay
 cells taken out, 11.181 ns taken out in all") than in top 23 ("107 late
 parts, 1 delay cells taken out, 4.450 ns taken out in all"); which groups
 moved was not traced further.
+
+EST-0104 after the clock reductions
+-----------------------------------
+
+A third ECO round on top 23h's layout (an experiment whose setup repair may
+buffer, four threads) stopped at its first clock raise::
+
+  [INFO FLW-0133] clk: 72 late parts, 6 delay cells taken out, 0.910 ns taken out in all
+  [ERROR EST-0104] inconsistent parasitics state
+
+The clock reductions take delay cells out and swap masters in the database
+directly. With the placement estimate as the parasitics source, those edits
+are left pending, and the next command that opens the estimator's
+incremental update (``insert_buffer`` in the raises) refuses to start. Two
+probes on the same input, with a marker after each step, located the stop
+at the raises (the first) and ran past it when the estimate is made again and
+the extraction read over it right after the reductions (the second; the only
+extraction warnings were the nets the reductions had taken out). The top's
+ECO file now does that. The nets that the reductions merged keep the part of
+their wire that the extraction holds, as every merged net did before the
+placement estimate. Top 23h's own two rounds had not stopped on this, and why
+they did not was not traced.

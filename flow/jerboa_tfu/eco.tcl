@@ -43,6 +43,16 @@ global_route -end_incremental -allow_congestion
 remove_surplus_delay_cells $eco_hold_margin 1
 remove_short_chains 3
 apply_routed_reductions $clock_plan
+# The reductions take cells out and swap masters in the database directly,
+# and with a parasitics source those edits are left pending: the first
+# insert_buffer of the raises then stopped with EST-0104 (inconsistent
+# parasitics state) in a third round on top 23h's layout, after 6 removals
+# and a set of smaller cells. The estimate is made again and the extraction
+# read over it, which clears them (the same session then ran on); the nets
+# that the reductions merged keep the part of their wire that the extraction
+# holds (runs/top24.rst).
+estimate_parasitics -placement
+read_corner_spefs $build/${stage}_before.spef
 global_route -start_incremental
 apply_routed_raises $clock_plan routed_clk_$stage
 
