@@ -187,3 +187,47 @@ ECO file now does that. The nets that the reductions merged keep the part of
 their wire that the extraction holds, as every merged net did before the
 placement estimate. Top 23h's own two rounds had not stopped on this, and why
 they did not was not traced.
+
+A third round on top 23h
+------------------------
+
+With the EST-0104 mend, the third round on top 23h's layout (its setup
+repair allowed to buffer, hold repaired to 0.1 ns, four threads) ran to the
+final stage. Its repair put in 30 buffers and resized 47 cells, its hold
+repair 32 buffers, and it routed 2,656 nets again. From the final stage's
+report (slow corner for setup, fast for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup WNS, ns
+     - setup TNS, ns
+     - hold WNS, ns
+   * - top 23h
+     - -0.606
+     - -2.020
+     - -0.005
+   * - top 23h and the third round
+     - -0.642
+     - -1.391
+     - met
+
+The worst path is the same: the setup repair, though free to buffer, left
+``_180744_`` (nand4_1, 0.065 pF, 1.196 ns of slew) as it was. A third round
+is not taken into the flow.
+
+Slow drivers
+------------
+
+The design repair plans its buffers on its own estimate of each wire, which
+reads ``_180744_``'s net lighter than the extraction does, so neither the
+design repair (the slew is over the flow's 1 ns limit) nor the setup repair
+buffers it. The top's ECO file now gives each output on a failing setup path
+whose slew is over the limit, and whose cell has no larger size, a buf_4 at
+its own place in front of its loads (``buffer_slow_drivers``, FLW-0139). A
+probe on top 23h's layout and extraction (one session, two threads) found two
+such drivers (``_126679_/Y`` and ``_180744_/Y``); with their buffers the worst
+slack read -0.470 ns against -0.606 ns (TNS -1.875 ns against -2.020 ns), and
+the path through ``_180744_`` +0.322 ns, on the extraction for every net but
+the two split ones, which carry the placement estimate.

@@ -60,6 +60,82 @@ apply_routed_raises $clock_plan routed_clk_$stage
 # The staging pin buffers are dont_touch, so the repair buffers ahead of them
 # and leaves them where they stand.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# SLOW DRIVERS
+# The design repair leaves some drivers over the flow's slew limit on the
+# extraction: it plans its buffers on its own estimate of the wire, which
+# reads these nets lighter than extracted. On top 23h's routed layout the
+# worst path (-0.606 ns) ran through _180744_, a nand4_1 (the library's only
+# nand4) that drove 0.065 pF at 1.19 ns of slew (1.0 ns) after both rounds'
+# design repairs, and the setup repair sizes only. Each such driver on a
+# failing setup path whose cell has no larger size gets a buf_4 at its own
+# place in front of its loads; in a probe on that layout the path went from
+# -0.606 ns to +0.322 ns (runs/top24.rst). A driver whose buffer cannot be
+# put in is named in a warning and left as it is.
+proc buffer_slow_drivers {limit master prefix} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set drivers {}
+  foreach name [lsort -unique $names] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    # A cell with a larger size of its own is left to the repair.
+    set master_name [[$inst getMaster] getName]
+    regexp {^(.*)_(\d+)$} $master_name -> base size
+    set larger 0
+    foreach cell [get_lib_cells */${base}_*] {
+      regexp {_(\d+)$} [get_name $cell] -> other
+      if {$other > $size} {
+        set larger 1
+      }
+    }
+    if {$larger} {
+      continue
+    }
+    lappend drivers $name $slew
+  }
+  set index 0
+  foreach {name slew} $drivers {
+    set iterm [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+    if {![llength $loads] || [llength [$net getBTerms]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[catch {insert_buffer -buffer_cell $master -net [$net getName] -load_pins $loads \
+                  -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                  -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net} message]} {
+      utl::warn FLW 140 "$name: no buffer put in ($message)"
+      continue
+    }
+    utl::info FLW 139 "$name: [format %.3f $slew] ns of slew, a buffer at its driver"
+    incr index
+  }
+  return $index
+}
+buffer_slow_drivers $data_max_slew sg13g2_buf_4 slow_driver_$stage
+
 repair_timing -setup {*}$legal_repair_args -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 30 -skip_pin_swap \
   {*}$eco_repair_args
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
