@@ -231,3 +231,67 @@ such drivers (``_126679_/Y`` and ``_180744_/Y``); with their buffers the worst
 slack read -0.470 ns against -0.606 ns (TNS -1.875 ns against -2.020 ns), and
 the path through ``_180744_`` +0.322 ns, on the extraction for every net but
 the two split ones, which carry the placement estimate.
+
+Top 24
+------
+
+Top 24 is the first build with the floorplan's clear row above the south
+staging macros' pin edge (commit ``9937ae7``) and the routed balance of commit
+``e3e8f1d`` in its clock tree: ``make THREADS=8 top-gds`` in a clean clone
+of commit ``e3e8f1d`` holding partition 11, from synthesis (the RTL of commit
+``f29242a``). Its first ECO round ran with the top's ECO file of commit
+``b4ac270`` (placement estimate under the extraction), its second with that
+of commit ``fdcf4c9`` (the estimate made again after the clock reductions);
+the slow drivers' buffers came after both had started. Stage by stage, from
+the stage reports and logs, against top 23 (the same RTL, the floorplan and
+clock files before those commits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top 23
+     - top 24
+   * - placed (slow)
+     - 0.000 ns
+     - 0.000 ns
+   * - clock tree
+     - -0.486 ns, TNS -0.781 ns
+     - -0.662 ns, TNS -1.284 ns
+   * - global route
+     - -0.284 ns; hold -0.210 ns; overflow 80 (Metal5 68, Metal3 11)
+     - -0.457 ns; hold -0.154 ns; overflow 331 (Metal5 236, Metal3 81, Metal4 11, TopMetal1 3)
+   * - detailed route (violations)
+     - 0 after its first call and each antenna round
+     - 118 after the first call's ten iterations, 274 after three antenna rounds
+   * - first ECO round, before the repairs
+     - -1.808 ns, TNS -52.757 ns
+     - -1.819 ns, TNS -56.291 ns
+   * - first round: repair (its own estimate), hold buffers, nets routed again, router violations
+     - -1.241 to -0.322 ns; 299; 2,208; 0
+     - -1.205 to -0.808 ns; 126; 2,613; 28 (Metal2 shorts and spacing near x 2,200 um, y 1,690 um)
+   * - second round, before the repairs
+     - -2.021 ns, TNS -67.246 ns
+     - -2.036 ns, TNS -11.426 ns (``u_register_file.g_counter[1].carry_in[3]``)
+   * - second round: repair (its own estimate), hold buffers, nets routed again
+     - -1.345 to -0.855 ns; 24; 381
+     - -2.036 to -0.847 ns; 61; 3,147
+
+Top 24's global route has four times top 23's overflow, and its detailed
+routes end with violations in the spine's middle (x 2,100 to 2,250 um, y
+1,300 to 1,700 um, the directory's slot logic), where top 23's converged. The
+clock tree differs as well as the row: its first ECO round raised 206 early
+sink groups with 324 buffers (top 23h: 14 groups, 19 buffers). Which of the
+two changes brought the congestion was not traced.
+
+The kit's nwell table alone
+---------------------------
+
+To check the NW.b1 row without a whole ``drc`` run (about two hours), the
+kit's DRC script ran its nwell table alone on top 23h's GDS (``--table=nwell
+--no_beol --no_density --no_offgrid --no_angle --no_recommended
+--disable_extra_rules``, 687 s). It executed NW.b1 and reported no marker.
+Top 23h keeps the floorplan under which the whole ``drc`` runs of tops 21e and
+19 found NW.b1 twice, and top 23 and 23h were never run whole, so whether
+top 23h has those markers is not known; the table alone is not taken as a
+stand-in for sign-off's ``drc``, and was not run on top 24.

@@ -76,6 +76,10 @@ in [runs/index.rst](runs/index.rst):
   flow of commit `e3e8f1d` and the ECO's placement estimate under the extraction (commit `47455e9`), to GDS;
   `signoff run --only` all checks but `drc`, bench, coverage and mutants, and `make flat-timing`
   (`runs/top24.rst`).
+- Top 24: the RTL of commit `f29242a`, built by `make` at eight threads from synthesis in a clean clone of commit
+  `e3e8f1d` (the clear row above the south staging pin edge, the clock files of that commit), its ECO rounds with
+  the ECO files of commits `b4ac270` and `fdcf4c9`; it reached the second ECO round's reroute in this record, not
+  GDS, and nothing was signed off on it (`runs/top24.rst`).
 - The layout measurements, scan and reset simulations are top 23's with partition 11 (`runs/top23.rst`).
 
 | target | specification | measured | run |
@@ -139,6 +143,10 @@ Closed:
 - The top's ECO makes a placement estimate of every net and reads the extraction over it, so that its repairs
   time each net they make or change with its wire; top 23h's routed setup came to -0.606 ns (TNS -2.00 ns)
   against top 23's -0.787 ns (TNS -26.2 ns) from the same route (`runs/top24.rst`).
+- After its design repair, the top's ECO puts a buf_4 at each driver on a failing setup path whose slew is over
+  the flow's 1 ns limit and whose cell has no larger size (top 23h's worst path ran through such a nand4_1), and
+  it estimates again after the clock reductions, which a third round needed to go on (EST-0104). Both are in the
+  flow since commits `d9dfa5d` and `fdcf4c9`; no top has been built with both yet (`runs/top24.rst`).
 - Top 23h's clock slew is within sign-off's limit at every register (`clocks` passes; top 23: 152.18 ps at one
   register), and skew across both levels passes at every corner (0.695 ns at the slow corner against 0.7).
 - A hold cell that the ECO puts behind a port net goes onto the old cell its chain ends in, so the net keeps
@@ -190,6 +198,10 @@ Open:
   (`runs/top24.rst`). Splitting such gates beside their sink clusters is not tried.
 - Top 23h's hold at two staging macro data pins: -0.005 ns at the fast corner, what its last reroute took from
   the second round's 0.05 ns hold margin; that round now repairs to 0.1 ns, not yet built.
+- Top 24's global route has four times top 23's overflow (331 against 80) and its detailed routes end with
+  violations in the spine's middle (274 after the route stage, 28 after the first ECO round), where top 23's
+  converged; its clock tree and the clear row above the south staging pin edge both differ from top 23's, and
+  which brought the congestion is not traced (`runs/top24.rst`).
 - `drc`: no whole run on top 23 or 23h. The whole runs on top 21e (1 h 49 min) and top 19 (2 h 7 min) found only NW.b1 twice, the first cell row
   above each south staging macro's pin edge (1.565 um of p-well against 1.8); the floorplan now keeps that row
   clear, not yet built (`runs/top23.rst`).
