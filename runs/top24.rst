@@ -277,6 +277,33 @@ clock files before those commits):
      - -1.345 to -0.855 ns; 24; 381
      - -2.036 to -0.847 ns; 61; 3,147
 
+Top 24 then ran on to GDS (second round: 8 router violations after its
+antenna rounds; the slow-driver buffers were not in its rounds). Its final stage
+reads setup -2.686 ns at the slow corner (TNS -7.934 ns) and hold met; the
+worst path starts at ``u_dealer.summary[192]``, whose Q net came out of the
+second round's reroute at 0.682 pF (1.396 ns, 2.09 ns of slew): that round
+routed 3,147 nets again, and of the 278 whose new guides grew more than twice
+or that reach a port, 82 lay too far from their old guides to keep them
+(FLW-0099). ``signoff run --only`` all checks but ``drc``, bench, coverage and
+mutants (``-j 4``, its own ``--out``), as far as it had run when this record
+was written::
+
+  FAIL  electrical   11 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 9 pins over; worst wire24612/A 3.16 ns (at most 2.507), _176251_/B1 2.802 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_dealer.summary[192]$_DFF_P_/Q 682.1 fF (at most 600), u_dealer.summary[198]$_DFF_P_/Q 667.2 fF (at most 600)
+  OPEN  slack        41 of 42 items passed
+        fail setup/func/slow_1p08V_125C: -2.6856 ns (at least 0), u_dealer.summary[192]$_DFF_P_/Q to slot_conflict$_DFF_PN0_/D; 31 of 18651 endpoints miss, by 8.248 ns in all
+
+``lock``, ``design``, ``size``, ``placement``, ``structure``, ``antenna``,
+``crossings``, ``equiv``, ``grid``, ``parasitics`` and ``corners`` pass;
+hold is met in both modes at every corner. The rest of the run (``routing``,
+``lvs`` among them), flat timing and the measurements had not ended.
+
+The second rounds with a 0.1 ns hold margin routed far more nets again than
+top 23h's second round at 0.05 ns (522): top 24's 3,147, top 23h's third
+round 2,656. Why the count grows that much more than the hold buffers do (61
+and 32) was not traced, and the margin stays under watch.
+
 Top 24's global route has four times top 23's overflow, and its detailed
 routes end with violations in the spine's middle (x 2,100 to 2,250 um, y
 1,300 to 1,700 um, the directory's slot logic), where top 23's converged. The
