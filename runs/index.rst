@@ -392,13 +392,13 @@ Runs
 
    * - top 24 (RTL ``f29242a``; flow ``e3e8f1d``: the clear row above the south staging pin edge; the ECO of commits ``b4ac270`` and ``fdcf4c9``)
      - ``jerboa_tfu``
-     - built by ``make`` from synthesis to GDS at eight threads; part of ``signoff`` without bench, coverage, mutants and ``drc`` (``top24.rst``)
+     - built by ``make`` from synthesis to GDS at eight threads; ``signoff`` without bench, coverage, mutants and ``drc``; port map and compare (``top24.rst``)
      - 0.000 placed, -0.662 after the tree, -0.457 on the global route, -1.819 routed before the ECO, -0.808 after the first round's repair, -2.036 at the second round's start, -0.847 after its repair, -2.686 ``signoff``
      - -8.248 (``signoff``)
      - met (``signoff``)
      - 331 after the repair
-     - 274 after the route stage, 28 after the first ECO round, 8 after the second
-     - not measured
+     - 274 after the route stage, 28 after the first ECO round, 8 after the second; ``signoff`` routing and ``lvs`` fail (a VDD short to a clock net)
+     - 1,361,100 (``signoff``)
 
    * - boundary timing (top 23 with partition 11)
      - ``jerboa_tfu``

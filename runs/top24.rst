@@ -285,19 +285,29 @@ second round's reroute at 0.682 pF (1.396 ns, 2.09 ns of slew): that round
 routed 3,147 nets again, and of the 278 whose new guides grew more than twice
 or that reach a port, 82 lay too far from their old guides to keep them
 (FLW-0099). ``signoff run --only`` all checks but ``drc``, bench, coverage and
-mutants (``-j 4``, its own ``--out``), as far as it had run when this record
-was written::
+mutants (``-j 4``, in the clone, its own ``--out``; SIGNOFF FAIL, 20 checks
+pass)::
 
   FAIL  electrical   11 of 19 items passed
         fail slew/func/slow_1p08V_125C: 9 pins over; worst wire24612/A 3.16 ns (at most 2.507), _176251_/B1 2.802 ns (at most 2.507)
         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_dealer.summary[192]$_DFF_P_/Q 682.1 fF (at most 600), u_dealer.summary[198]$_DFF_P_/Q 667.2 fF (at most 600)
   OPEN  slack        41 of 42 items passed
         fail setup/func/slow_1p08V_125C: -2.6856 ns (at least 0), u_dealer.summary[192]$_DFF_P_/Q to slot_conflict$_DFF_PN0_/D; 31 of 18651 endpoints miss, by 8.248 ns in all
+  FAIL  clocks       16 of 17 items passed
+        fail pending/*: nothing fails under the pending row jerboa_tfu:clocks: remove the row
+  FAIL  lvs          10 of 11 items passed
+        fail shorts: 1 shorts: VDD [_092608_/VDD (1239.60, 1449.63)] with clknet_5_22_0_u_staging.stream_clk [clkload104/A (2279.76, 1374.03)]
+  FAIL  routing      4 of 6 items passed
+        fail rules/Short/Metal4: 2 ...: VDD and clknet_5_22_0_u_staging.stream_clk at 2247.360 1314.600 um, VDD and clknet_5_22_0_u_staging.stream_clk at 2247.360 1317.637 um
+        fail shorts: 1 shorts: VDD to clknet_5_22_0_u_staging.stream_clk on Via4 at 2247.360 1314.600 um
+  figures: ... cell_area_um2=1.3611e+06 ... power_mw=497.79 period_ns=7.482 setup_slack_ns=-2.6856 hold_slack_ns=0.016149 ...
 
-``lock``, ``design``, ``size``, ``placement``, ``structure``, ``antenna``,
-``crossings``, ``equiv``, ``grid``, ``parasitics`` and ``corners`` pass;
-hold is met in both modes at every corner. The rest of the run (``routing``,
-``lvs`` among them), flat timing and the measurements had not ended.
+The clock slew is met (``clocks`` fails only on the pending row that top 23
+needed, which the clone still held), hold is met in both modes at every
+corner (+0.016 ns), and the short is one of the router's violations left in
+the spine's middle. ``make port-map`` and ``make port-compare`` passed on its
+netlists; flat timing, the measurements and the scan and reset simulations
+had not ended when this record was written.
 
 The second rounds with a 0.1 ns hold margin routed far more nets again than
 top 23h's second round at 0.05 ns (522): top 24's 3,147, top 23h's third

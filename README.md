@@ -79,8 +79,9 @@ in [runs/index.rst](runs/index.rst):
 - Top 24: the RTL of commit `f29242a`, built by `make` at eight threads from synthesis in a clean clone of commit
   `e3e8f1d` (the clear row above the south staging pin edge, the clock files of that commit), its ECO rounds with
   the ECO files of commits `b4ac270` and `fdcf4c9`, to GDS; part of `signoff run --only` all checks but `drc`,
-  bench, coverage and mutants (`runs/top24.rst`): setup -2.686 ns (a Q net that the second round's reroute
-  left at 0.682 pF), hold met, `electrical` failed, 8 router violations after the second round.
+  bench, coverage and mutants (`runs/top24.rst`): SIGNOFF FAIL with 20 checks passing; setup -2.686 ns (a Q net
+  that the second round's reroute left at 0.682 pF), hold and clock slew met, `electrical` failed, and `routing`
+  and `lvs` failed on one VDD short to a clock net, among the 8 router violations left after the second round.
 - The layout measurements, scan and reset simulations are top 23's with partition 11 (`runs/top23.rst`).
 
 | target | specification | measured | run |
