@@ -118,8 +118,8 @@ The second round's hold margin
 Top 23h's second round ended its hold repair at +0.050 ns, the margin it
 repairs to, and its reroute, the last of the flow, left two staging data pins
 at -0.005 ns at the fast corner: the reroute took up to 0.055 ns from them.
-The top's ECO file now repairs hold to 0.1 ns in the second round (the first
-keeps 0.05 ns, since the second round's repair follows its reroute).
+The top's ECO file then repaired hold to 0.1 ns in the second round (the
+first kept 0.05 ns); that was taken back after top 23s (below).
 
 Top 23h's sign-off and flat timing
 ----------------------------------
@@ -332,3 +332,40 @@ Top 23h keeps the floorplan under which the whole ``drc`` runs of tops 21e and
 19 found NW.b1 twice, and top 23 and 23h were never run whole, so whether
 top 23h has those markers is not known; the table alone is not taken as a
 stand-in for sign-off's ``drc``, and was not run on top 24.
+
+Top 23s, and the hold margin taken back
+---------------------------------------
+
+Top 23s is top 23h's first round through a second round again with the
+flow of commit ``93e0869`` (the slow drivers' buffers, the estimate after the
+clock reductions and the 0.1 ns hold margin), four threads, to the final
+stage. Its second round buffered three slow drivers (``_123730_/Y`` 1.060 ns,
+``_126679_/Y`` 1.410 ns, ``_180744_/Y`` 1.187 ns of slew), found 1,284
+endpoints under the hold margin and put in 137 hold buffers, and routed 2,881
+nets again (top 23h's second round: 10 hold buffers, 522 nets), with no router
+violation at the end. From the final stage's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup WNS, ns
+     - setup TNS, ns
+     - hold WNS, ns
+   * - top 23h
+     - -0.606
+     - -2.020
+     - -0.005
+   * - top 23s
+     - -0.822
+     - -2.309
+     - met
+
+The worst path still ends at ``slot_conflict``. The three second rounds that
+repaired hold to 0.1 ns (top 24, top 23h's third, top 23s) routed 2,656 to
+3,147 nets again and none came out better on setup than top 23h, whose second
+round kept 0.05 ns; top 24's left a 0.682 pF net behind. The top's ECO file
+keeps 0.05 ns in both rounds again. The slow drivers' buffers stay: they have
+been measured only in the probe and in top 23s, where the larger reroute
+comes with them, so their routed effect alone is not known. Top 23s was not
+run through sign-off.

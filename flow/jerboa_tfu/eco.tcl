@@ -30,12 +30,11 @@ estimate_parasitics -placement
 read_corner_spefs $build/${stage}_before.spef
 
 # The second round's reroute is the last one, and in top 23h it took up to
-# 0.055 ns of hold from the staging macros' data pins: its hold repair ended
-# at +0.050 ns, and the routed layout read -0.005 ns at two A_DIN pins at the
-# fast corner (runs/top24.rst). That round repairs hold to 0.1 ns.
-if {$stage eq "5_4_eco"} {
-  set eco_hold_margin 0.10
-}
+# 0.055 ns of hold from the staging macros' data pins (+0.050 ns after its
+# hold repair, -0.005 ns routed). A second round that repaired hold to 0.1 ns
+# instead found about 1,280 endpoints under the margin and routed 2,881 to
+# 3,147 nets again (top 23h's: 522), and its setup came out worse (top 23s:
+# -0.822 ns against -0.606 ns), so both rounds keep 0.05 ns (runs/top24.rst).
 
 set clock_estimate 0
 set clock_plan [plan_routed_balance]

@@ -148,7 +148,8 @@ Closed:
 - After its design repair, the top's ECO puts a buf_4 at each driver on a failing setup path whose slew is over
   the flow's 1 ns limit and whose cell has no larger size (top 23h's worst path ran through such a nand4_1), and
   it estimates again after the clock reductions, which a third round needed to go on (EST-0104). Both are in the
-  flow since commits `d9dfa5d` and `fdcf4c9`; no top has been built with both yet (`runs/top24.rst`).
+  flow since commits `d9dfa5d` and `fdcf4c9`; only top 23s's second round has run with both, beside a 0.1 ns hold
+  margin since taken back, and its setup came out at -0.822 ns (`runs/top24.rst`).
 - Top 23h's clock slew is within sign-off's limit at every register (`clocks` passes; top 23: 152.18 ps at one
   register), and skew across both levels passes at every corner (0.695 ns at the slow corner against 0.7).
 - A hold cell that the ECO puts behind a port net goes onto the old cell its chain ends in, so the net keeps
@@ -199,7 +200,8 @@ Open:
   register), whose clock pins their own subtrees place 1.3 to 1.5 ns before their registers' mean
   (`runs/top24.rst`). Splitting such gates beside their sink clusters is not tried.
 - Top 23h's hold at two staging macro data pins: -0.005 ns at the fast corner, what its last reroute took from
-  the second round's 0.05 ns hold margin; that round now repairs to 0.1 ns, not yet built.
+  the second round's 0.05 ns hold margin. Second rounds that repaired hold to 0.1 ns met hold but routed five
+  times the nets again and came out worse on setup (top 23s: -0.822 ns; top 24), so the margin stays 0.05 ns.
 - Top 24's global route has four times top 23's overflow (331 against 80) and its detailed routes end with
   violations in the spine's middle (274 after the route stage, 28 after the first ECO round), where top 23's
   converged; its clock tree and the clear row above the south staging pin edge both differ from top 23's, and
