@@ -390,6 +390,16 @@ Runs
      - 0 after each ECO round; ``signoff`` routing and ``lvs`` pass
      - 1,330,300 (``signoff``)
 
+   * - top 23s (top 23h's first round, a second round with the ECO of commit ``d9dfa5d`` and a 0.1 ns hold margin)
+     - ``jerboa_tfu``
+     - the second ECO round and the final stage at four threads (``top24.rst``)
+     - -0.605 at the second round's start, -0.822 final stage
+     - -2.309 (final stage)
+     - met (final stage)
+     - not run (from top 23's route)
+     - 0 after the second round
+     - not measured
+
    * - top 24 (RTL ``f29242a``; flow ``e3e8f1d``: the clear row above the south staging pin edge; the ECO of commits ``b4ac270`` and ``fdcf4c9``)
      - ``jerboa_tfu``
      - built by ``make`` from synthesis to GDS at eight threads; ``signoff`` without bench, coverage, mutants and ``drc``; port map and compare (``top24.rst``)

@@ -337,7 +337,7 @@ Top 23s, and the hold margin taken back
 ---------------------------------------
 
 Top 23s is top 23h's first round through a second round again with the
-flow of commit ``93e0869`` (the slow drivers' buffers, the estimate after the
+flow of commit ``d9dfa5d`` (the slow drivers' buffers, the estimate after the
 clock reductions and the 0.1 ns hold margin), four threads, to the final
 stage. Its second round buffered three slow drivers (``_123730_/Y`` 1.060 ns,
 ``_126679_/Y`` 1.410 ns, ``_180744_/Y`` 1.187 ns of slew), found 1,284
