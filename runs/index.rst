@@ -393,7 +393,7 @@ Runs
    * - top 23s (top 23h's first round, a second round with the ECO of commit ``d9dfa5d`` and a 0.1 ns hold margin)
      - ``jerboa_tfu``
      - the second ECO round and the final stage at four threads (``top24.rst``)
-     - -0.605 at the second round's start, -0.822 final stage
+     - -1.354 at the second round's start, -0.812 after its repair, -0.822 final stage
      - -2.309 (final stage)
      - met (final stage)
      - not run (from top 23's route)
