@@ -305,9 +305,20 @@ pass)::
 The clock slew is met (``clocks`` fails only on the pending row that top 23
 needed, which the clone still held), hold is met in both modes at every
 corner (+0.016 ns), and the short is one of the router's violations left in
-the spine's middle. ``make port-map`` and ``make port-compare`` passed on its
-netlists; flat timing, the measurements and the scan and reset simulations
-had not ended when this record was written.
+the spine's middle. ``make port-map`` (PORT MAP PASS) and ``make port-compare`` (PORT COMPARE
+PASS) passed on its netlists, and ``make scan-sim``, ``make reset-sim`` and
+``make measure`` (0 of 8 measurements failed) on its layout. ``make
+flat-timing`` with partition 11 (FLAT TIMING FAIL, from
+``build/flat/top24/summary.txt``)::
+
+  func/slow   FAIL setup: WNS -2.686 ns, TNS -8.962 ns, 38 violating endpoints
+  worst insertion clk: 4.443 ns in func/slow
+  worst insertion partitions clk: 2.108 ns in func/slow
+  worst skew axi_clk: 0.326 ns in func/slow
+  worst skew clk: 0.570 ns in func/slow
+
+Hold is met flat in both modes at every corner, and skew across both levels
+is 0.570 ns at the slow corner (top 23h: 0.695 ns), the lowest of any top.
 
 The second rounds with a 0.1 ns hold margin routed far more nets again than
 top 23h's second round at 0.05 ns (522): top 24's 3,147, top 23h's third
