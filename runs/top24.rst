@@ -318,7 +318,7 @@ flat-timing`` with partition 11 (FLAT TIMING FAIL, from
   worst skew clk: 0.570 ns in func/slow
 
 Hold is met flat in both modes at every corner, and skew across both levels
-is 0.570 ns at the slow corner (top 23h: 0.695 ns), the lowest of any top.
+is 0.570 ns at the slow corner (top 23h: 0.695 ns).
 
 The second rounds with a 0.1 ns hold margin routed far more nets again than
 top 23h's second round at 0.05 ns (522): top 24's 3,147, top 23h's third
