@@ -348,6 +348,7 @@ module descriptor_dealer (
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .in_valid    (bounds_leave),
+    .in_offer    (bounds_leave),
     .in_ready    (summary_ready),
     .in_data     (level_in),
     .out_valid   (summary_valid),

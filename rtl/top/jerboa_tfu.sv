@@ -133,8 +133,11 @@ module jerboa_tfu #(
     .shadow_width     (cfg_width),
     .shadow_height    (cfg_height),
     .busy             (busy),
+    .pixel_offer      (pix_valid),
     .pixel_event      (pix_valid & pix_ready),
+    .descriptor_offer (desc_ready),
     .descriptor_event (desc_valid & desc_ready),
+    .tile_offer       (req_valid),
     .tile_event       (req_valid & req_ready)
   );
 

@@ -33,8 +33,11 @@ module register_file (
   input  logic [11:0] shadow_width,
   input  logic [11:0] shadow_height,
   input  logic        busy,
+  input  logic        pixel_offer,
   input  logic        pixel_event,
+  input  logic        descriptor_offer,
   input  logic        descriptor_event,
+  input  logic        tile_offer,
   input  logic        tile_event
 );
 
@@ -201,6 +204,7 @@ module register_file (
   // CORE COUNTERS
   logic [2:0]        counter_write_seen;
   logic [2:0]        counter_load;
+  logic [2:0]        counter_offer;
   logic [2:0]        counter_step;
   logic [2:0][31:0]  counter_value;
   logic [2:0]        counter_update;
@@ -215,6 +219,7 @@ module register_file (
   end
 
   assign counter_load = counter_write & ~counter_write_seen;
+  assign counter_offer = {tile_offer, descriptor_offer, pixel_offer};
   assign counter_step = {tile_event, descriptor_event, pixel_event};
 
   // Each counter is split into four bytes. A step carries into byte k when bits STEP_SHIFT to
@@ -255,7 +260,10 @@ module register_file (
                                                        : !value[STEP_SHIFT] && &value[8*lane-1:STEP_SHIFT+1];
     end
 
-    assign counter_update[index] = counter_load[index] | counter_step[index] | !core_reset_timed_n;
+    // The gate opens on the registered half of the count handshake (the offer), which every
+    // count event needs, so that the other half, an input pin, reaches only the registers'
+    // load condition and not the gate's enable, which its subtree clocks earlier.
+    assign counter_update[index] = counter_load[index] | counter_offer[index] | !core_reset_timed_n;
 
     clock_gate u_counter_gate (
       .clk         (clk),
@@ -269,16 +277,15 @@ module register_file (
       if (!core_reset_timed_n) begin
         value <= 32'd0;
         carry_in <= 3'b000;
-      end else begin
+      end else if (counter_load[index]) begin
         carry_in <= carry_in_next;
-        if (counter_load[index]) begin
-          value <= merged;
-        end else begin
-          value[7:0] <= value[7:0] + 8'(1 << STEP_SHIFT);
-          for (int lane = 1; lane < 4; lane++) begin
-            if (carry_in[lane]) begin
-              value[8*lane +: 8] <= value[8*lane +: 8] + 8'd1;
-            end
+        value <= merged;
+      end else if (counter_step[index]) begin
+        carry_in <= carry_in_next;
+        value[7:0] <= value[7:0] + 8'(1 << STEP_SHIFT);
+        for (int lane = 1; lane < 4; lane++) begin
+          if (carry_in[lane]) begin
+            value[8*lane +: 8] <= value[8*lane +: 8] + 8'd1;
           end
         end
       end

@@ -138,6 +138,7 @@ module reorder_buffer #(
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .in_valid    (beat_valid),
+    .in_offer    (beat_valid),
     .in_ready    (beat_ready),
     .in_data     (beat_data),
     .out_valid   (pix_valid),

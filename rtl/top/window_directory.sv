@@ -378,13 +378,17 @@ module window_directory (
     end
   end
 
+  // A record is pushed on a deal with a missing slot. The slots' search runs late in the cycle
+  // from the dealer's head, so the record registers' gates open on the deal alone.
   skid_buffer #(
-    .WIDTH (RECORD_WIDTH)
+    .WIDTH      (RECORD_WIDTH),
+    .EARLY_GATE (1'b1)
   ) u_records (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .in_valid    (record_push),
+    .in_offer    (deal),
     .in_ready    (record_room),
     .in_data     ({rotated_rows, rotated_row_base, rotated_column_base, rotated_last_offset}),
     .out_valid   (record_valid),
@@ -599,6 +603,7 @@ module window_directory (
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .in_valid    (tile_available & credit_available),
+    .in_offer    (tile_available & credit_available),
     .in_ready    (request_ready),
     .in_data     ({8'd0, column, first_row, level}),
     .out_valid   (req_valid),
