@@ -203,3 +203,66 @@ flops against 8,521 in top 20's synthesis, 48,590 logic cells against
 
 The timing that the change gains is recorded with top 23, the first top
 built from it.
+
+Clock-gate enables from late signals
+------------------------------------
+
+Top 23h's routed layout missed setup at three clock gates' enables (final
+stage report, slow corner, ``runs/top24.rst``)::
+
+    req_ready (input pin, 3.7 ns outside)  ->  u_register_file.g_counter[2].u_counter_gate   -0.433 ns
+    u_dealer.head[34]                      ->  u_directory.u_records.u_main_gate            -0.283 ns
+    u_dealer.head[34]                      ->  u_directory.u_records.u_spill_gate           -0.220 ns
+
+A gate's clock pin comes the depth of its own subtree before its registers:
+2.510 ns at the counter gate and 2.80 ns at the record gates, against about
+4.0 ns at the registers, so an enable has 1.2 to 1.5 ns less than a
+register's data input. The tile counter's enable was its count event,
+``req_valid & req_ready``, whose ``req_ready`` is an input pin; the record
+gates' was the directory's push, a deal with a missing slot, whose slot
+search runs from the dealer's head register through about ten levels of
+logic.
+
+Each status counter's gate now opens on the registered half of its
+handshake (``pix_valid``, ``desc_ready``, ``req_valid``), which every count
+event needs, and the counter's registers load on the exact event behind the
+gate. The skid buffer has an ``EARLY_GATE`` parameter: with it, its two
+gates open on an input ``in_offer`` that is set whenever ``in_valid`` is,
+and its data registers load on the exact condition. The directory's record
+buffer sets it with the deal as the offer, since a record is pushed only on
+a deal; every other skid buffer ties ``in_offer`` to ``in_valid`` and builds
+as before. The gates open in more cycles than before: a counter's whenever
+its registered half is set, the record buffer's on every deal.
+
+Checks run on the change (commit ``8a3a50d``):
+
+- ``make bench``: all twelve runs pass with the same rates (951.4, 500.2,
+  999.2, 223.6, 497.4 pixels per 1000 cycles).
+- ``signoff run --only lock,design,bench,coverage,mutants`` at the top:
+  all five pass.
+- Differential simulation of the old and new modules (Verilator, random
+  values on every input pin in every cycle, 200,000 cycles, ``test_enable``
+  low): ``register_file``, wrapped so that each count event is its offer
+  AND a free input, and ``window_directory``, the old one with the old skid
+  buffer and both without their ``ifndef SYNTHESIS`` checks; every output
+  is equal in every cycle. Each bench fails on a faulted copy: the counter
+  stepping on every gated edge (530 mismatches), and the record buffer's
+  offer taken from ``head_valid & !slot_conflict`` in place of the deal. The
+  benches and the old copies were scratch files and are not in the
+  repository.
+- With ``test_enable`` high, which opens every gate, the old counters
+  counted and the old record registers loaded in every cycle; the new ones
+  load only on their own condition. The testbench raises ``test_mode`` only
+  while ``rst_n`` holds the core, as the integration notes ask of the chip
+  outside scan, so no function-mode behaviour at the ports changes.
+- A Yosys sequential equivalence in the manner of the request change above
+  did not close: with the gated clocks turned into logic (``clk2fflogic``),
+  199 equivalence cells on the counters' registers stay unproven, since the
+  induction may start where the two gates' latches differ. It is not a
+  proof, and none is claimed.
+- Synthesis: 49,076 logic cells against top 23's 48,590 (the hold
+  multiplexers of 102 record bits twice and three 35-bit counters, and their
+  buffers).
+
+The timing that the change gains is recorded with top 25, the first top
+built from it.
