@@ -272,22 +272,35 @@ module register_file (
       .gated_clk   (counter_clk[index])
     );
 
-    // A write wins over a count event in the same cycle
+    // A write wins over a count event in the same cycle. The count event comes from an input
+    // pin late in the cycle, so it is the last select in front of the registers: the value and
+    // the carry flags with a step and without one are wires of their own, kept through
+    // synthesis, and formed from early signals.
+    (* keep *) logic [31:0] value_stepped;
+    (* keep *) logic [31:0] value_held;
+    (* keep *) logic [3:1]  carry_held;
+
+    assign value_held = counter_load[index] ? merged : value;
+    assign carry_held = counter_load[index] ? carry_in_next : carry_in;
+    assign value_stepped[7:0] = counter_load[index] ? merged[7:0] : value[7:0] + 8'(1 << STEP_SHIFT);
+
+    for (genvar lane = 1; lane < 4; lane++) begin : g_step
+      logic [7:0] byte_stepped;
+
+      assign byte_stepped = carry_in[lane] ? value[8*lane +: 8] + 8'd1 : value[8*lane +: 8];
+      assign value_stepped[8*lane +: 8] = counter_load[index] ? merged[8*lane +: 8] : byte_stepped;
+    end
+
     always_ff @(posedge counter_clk[index]) begin
       if (!core_reset_timed_n) begin
         value <= 32'd0;
         carry_in <= 3'b000;
-      end else if (counter_load[index]) begin
-        carry_in <= carry_in_next;
-        value <= merged;
       end else if (counter_step[index]) begin
+        value <= value_stepped;
         carry_in <= carry_in_next;
-        value[7:0] <= value[7:0] + 8'(1 << STEP_SHIFT);
-        for (int lane = 1; lane < 4; lane++) begin
-          if (carry_in[lane]) begin
-            value[8*lane +: 8] <= value[8*lane +: 8] + 8'd1;
-          end
-        end
+      end else begin
+        value <= value_held;
+        carry_in <= carry_held;
       end
     end
 
