@@ -234,7 +234,16 @@ a deal; every other skid buffer ties ``in_offer`` to ``in_valid`` and builds
 as before. The gates open in more cycles than before: a counter's whenever
 its registered half is set, the record buffer's on every deal.
 
-Checks run on the change (commit ``8a3a50d``):
+The first placement of that RTL (commit ``8a3a50d``, ideal clocks) then read
+-0.808 ns at the slow corner from ``req_ready`` into the tile counter's
+registers (``3_place`` timing report): synthesis had folded the count event
+into the registers' enable, and the event ran through seven levels of logic
+after its 1.0 ns of wire from the north edge. The counters now form the value
+and carry flags with a step and without one as wires of their own, kept
+through synthesis (``(* keep *)``), from early signals, and the event only
+selects between them in front of the registers (commit ``8ed99bb``).
+
+Checks run on the change (commits ``8a3a50d`` and ``8ed99bb``):
 
 - ``make bench``: all twelve runs pass with the same rates (951.4, 500.2,
   999.2, 223.6, 497.4 pixels per 1000 cycles).
@@ -245,11 +254,14 @@ Checks run on the change (commit ``8a3a50d``):
   low): ``register_file``, wrapped so that each count event is its offer
   AND a free input, and ``window_directory``, the old one with the old skid
   buffer and both without their ``ifndef SYNTHESIS`` checks; every output
-  is equal in every cycle. Each bench fails on a faulted copy: the counter
-  stepping on every gated edge (530 mismatches), and the record buffer's
-  offer taken from ``head_valid & !slot_conflict`` in place of the deal. The
-  benches and the old copies were scratch files and are not in the
-  repository.
+  is equal in every cycle. The AXI addresses are drawn from the first eight
+  registers, since a first version that drew all 12 bits wrote a counter so
+  seldom that it passed a copy whose carry flags ignored a write. Each bench
+  fails on a faulted copy: the counter stepping on every gated edge (first
+  version of the change), the carry flags left as they were after a write
+  (383 mismatches), and the record buffer's offer taken from ``head_valid &
+  !slot_conflict`` in place of the deal. The benches and the old copies were
+  scratch files and are not in the repository.
 - With ``test_enable`` high, which opens every gate, the old counters
   counted and the old record registers loaded in every cycle; the new ones
   load only on their own condition. The testbench raises ``test_mode`` only
@@ -260,9 +272,10 @@ Checks run on the change (commit ``8a3a50d``):
   199 equivalence cells on the counters' registers stay unproven, since the
   induction may start where the two gates' latches differ. It is not a
   proof, and none is claimed.
-- Synthesis: 49,076 logic cells against top 23's 48,590 (the hold
-  multiplexers of 102 record bits twice and three 35-bit counters, and their
-  buffers).
+- Synthesis: 49,076 logic cells at commit ``8a3a50d`` and 49,669 at commit
+  ``8ed99bb``, against top 23's 48,590 (the hold multiplexers of 102 record
+  bits twice and of three 35-bit counters, and the kept wires in front of
+  the counters); ``size`` allows 1.5 times the planned 48,000.
 
 The timing that the change gains is recorded with top 25, the first top
 built from it.

@@ -357,6 +357,7 @@ proc plan_routed_balance {} {
   }
   lassign [dict get $sums ""] sum count
   set target [expr {$sum / $count}]
+  set ::routed_target $target
   # Each clock gate to the target.
   set before {}
   dict for {part entry} $sums {

@@ -135,6 +135,96 @@ proc buffer_slow_drivers {limit master prefix} {
 }
 buffer_slow_drivers $data_max_slew sg13g2_buf_4 slow_driver_$stage
 
+# EARLY ENDPOINTS
+# A register at the end of a failing setup path whose clock pin comes before
+# a ceiling gets buffers of its own in front of that pin, as many as the miss
+# needs, up to endpoint_raise_ceiling above the register tree's mean,
+# and only where the paths that it launches and hold at its inputs have the
+# time to spare. The ceiling keeps the raised register within sign-off's
+# 0.5 ns of the mean for registers on port paths (with macros) and below the
+# latest sinks of both levels (4.331 ns flat in top 23h against a register
+# tree of 3.827 ns), so skew across both levels does not grow. The balance
+# above brings early groups only up to the mean; top 23h's second worst path
+# ended at slot_conflict, clocked at the mean (3.875 ns on the extraction,
+# without derate), and a probe on that layout gave it one buffer, which took
+# the path from -0.470 to -0.382 ns (runs/top25.rst). A buf_2 adds about
+# 0.1 ns at the slow corner and 0.05 ns at the fast one, where hold is read.
+proc raise_early_endpoints {ceiling master step fast_step margin hold_margin prefix} {
+  set block [ord::get_db_block]
+  # The path ends go stale once the timer updates, so their names come first.
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
+  }
+  set plan {}
+  foreach {end_name slack} $ends {
+    set end_pin [get_pins -quiet $end_name]
+    if {$end_pin eq ""} {
+      continue
+    }
+    set end_iterm [lindex [sta::sta_to_db_pin $end_pin] 0]
+    if {$end_iterm eq "" || $end_iterm eq "NULL"} {
+      continue
+    }
+    set inst [$end_iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [dict exists $plan [$inst getName]]} {
+      continue
+    }
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set clock_name [get_full_name $clock_pin]
+    set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+    if {![dict exists $arrival clk slow]} {
+      continue
+    }
+    set early [expr {$ceiling - [sta::time_sta_ui [dict get $arrival clk slow]]}]
+    set wanted [expr {min($early, -$slack + $margin)}]
+    set count [expr {int(floor($wanted / $step))}]
+    if {$count < 1} {
+      continue
+    }
+    # What the register launches, and hold at its inputs (fast corner).
+    set launch 1e9
+    set hold 1e9
+    foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin]] {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set value [get_property $pin slack_max]
+        if {$value ne "INF" && $value ne ""} {
+          set launch [expr {min($launch, $value)}]
+        }
+      } elseif {$direction eq "input" && [get_full_name $pin] ne $clock_name} {
+        set value [get_property $pin slack_min]
+        if {$value ne "INF" && $value ne ""} {
+          set hold [expr {min($hold, $value)}]
+        }
+      }
+    }
+    set count [expr {min($count, int(floor(($launch - $margin) / $step)), int(floor(($hold - $hold_margin) / $fast_step)))}]
+    if {$count < 1} {
+      utl::info FLW 141 [format "%s: %.3f ns below the ceiling, slack %.3f, not raised (launch %.3f, hold %.3f ns)" $clock_name $early $slack $launch $hold]
+      continue
+    }
+    dict set plan [$inst getName] $count
+    utl::info FLW 142 [format "%s: %.3f ns below the ceiling, slack %.3f, %d buffers (launch %.3f, hold %.3f ns)" $clock_name $early $slack $count $launch $hold]
+  }
+  set cells 0
+  set index 0
+  dict for {name count} $plan {
+    raise_in_front [[$block findInst $name] findITerm CLK] $count $master ${prefix}_$index
+    incr cells $count
+    incr index
+  }
+  utl::info FLW 143 "clk: $cells buffers in front of $index early registers at failing endpoints"
+  return $cells
+}
+set endpoint_raise_ceiling 0.3       ;# ns above the register tree's mean, slow corner
+raise_early_endpoints [expr {$::routed_target + $endpoint_raise_ceiling}] $routed_raise_cell $routed_raise_step 0.05 \
+  0.05 $eco_hold_margin early_clk_$stage
+
 repair_timing -setup {*}$legal_repair_args -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 30 -skip_pin_swap \
   {*}$eco_repair_args
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
