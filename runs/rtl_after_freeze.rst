@@ -247,8 +247,9 @@ Checks run on the change (commits ``8a3a50d`` and ``8ed99bb``):
 
 - ``make bench``: all twelve runs pass with the same rates (951.4, 500.2,
   999.2, 223.6, 497.4 pixels per 1000 cycles).
-- ``signoff run --only lock,design,bench,coverage,mutants`` at the top:
-  all five pass.
+- ``signoff run --only lock,design,bench,coverage,mutants`` at both levels
+  (the partition's bench runs inside the top's): all five pass at each, on
+  both commits.
 - Differential simulation of the old and new modules (Verilator, random
   values on every input pin in every cycle, 200,000 cycles, ``test_enable``
   low): ``register_file``, wrapped so that each count event is its offer
