@@ -60,3 +60,53 @@ The worst path left is the register file's counter gate from ``req_ready``,
 which the RTL change of commit ``8a3a50d`` takes away
 (``runs/rtl_after_freeze.rst``). The ECO file uses a ceiling of 0.3 ns and
 a fast-corner step of 0.05 ns for the hold bound.
+
+Top 25's placement, and two floorplans judged at placement
+----------------------------------------------------------
+
+Top 25 is built by ``make THREADS=8 top-gds`` in a clean clone holding
+partition 11, from synthesis, with the RTL of the clock-gate change. Its
+first placement (commit ``8a3a50d``) read -0.808 ns at the slow corner from
+``req_ready`` into the tile counter's registers, which the counters' second
+RTL change (commit ``8ed99bb``) brought to -0.307 ns
+(``runs/rtl_after_freeze.rst``); top 25 was then built again from synthesis
+on that RTL and goes on from that placement. Its clock-tree stage reads
+-0.774 ns on the same path, since port budgets count from the registers'
+mean arrival with the late derate and the capture register takes the early
+one (0.39 ns at 4 ns of insertion). The request pins sit at the north row's
+east end (x 3,576 um), and the counter's registers in the spine's middle
+(x 968 to 2,979 um): the event crosses 1.7 ns of wire buffers.
+
+Two floorplan changes were judged at placement (``3_place`` timing report,
+slow corner, ideal clocks), each from the same synthesis in a clone of its
+own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - worst setup path
+     - WNS, ns
+   * - top 25
+     - as top 24
+     - ``req_ready`` to ``u_register_file.counter_value[74]``
+     - -0.307
+   * - top 26
+     - the request pins in the middle of the north row, between the halves of the fill pins
+     - ``u_partition_ne`` (``fetch_done``) to ``u_directory.g_slot[55].count_zero``
+     - -1.041
+   * - top 27
+     - each status counter's registers and gate placed FIRM at the spine's end nearest its event's pin, through the global placement
+     - ``u_partition_se`` to ``u_directory.g_slot[55].count_zero`` (the next at +0.003 ns)
+     - -0.165
+
+With the request pins in the middle, the directory followed them and its
+slot registers moved away from the north-east partition's ``fetch_done``;
+top 26 was stopped after its placement and its floorplan is not taken. A
+first version of top 27 fenced the counters in exclusive regions, and its
+global placement diverged (``GPL-0304``, a step length of nan at the first
+iteration); the counters' cells are therefore placed in rows by the
+floorplan, FIRM through the global placement, and PLACED again after it
+(``flow/jerboa_tfu/floorplan.tcl``, "STATUS COUNTERS";
+``flow/place_global.tcl``).

@@ -143,6 +143,78 @@ foreach inst $staging x [list $west_x $east_x $west_x $east_x] y [list $low_y $l
 }
 cut_rows
 
+# STATUS COUNTERS
+# Each status counter's registers and clock gate are placed at the end of the
+# spine nearest the pin of its count event's outside half, so that the pin's
+# 3.7 ns of outside delay leaves its wire short; the counter's value then
+# crosses the spine to the AXI read registers on a register-to-register path
+# with a whole cycle. In top 25's clock-tree stage the tile counter, placed in
+# the spine's middle, missed setup by 0.774 ns from req_ready at the north
+# row's east end (x 3,576 um), through 1.7 ns of wire buffers
+# (runs/top25.rst). The tile counter (req_ready, north row's east end) and
+# the pixel counter (pix_ready, east edge) go to the east end, the descriptor
+# counter (desc_valid, west edge) to the west end. The cells stand in rows
+# from a corner, FIRM through the global placement, which then draws the
+# counter's logic to them (flow/place_global.tcl sets them PLACED again);
+# fences around them (odb regions) made the global placement diverge
+# (GPL-0304). Index k of the RTL's counters holds bits 32k to 32k + 31 of
+# counter_value.
+proc counter_of {name} {
+  set plain [string map {\\ {}} $name]
+  if {[regexp {^u_register_file\.counter_value\[(\d+)\]\$} $plain -> bit]} {
+    return [expr {$bit / 32}]
+  }
+  if {[regexp {^u_register_file\.g_counter\[(\d)\]\.(carry_in\[\d\]\$|u_counter_gate\.u_cell$)} $plain -> index]} {
+    return $index
+  }
+  return ""
+}
+set counter_row_width 120.0
+set counter_rows_height [expr {4 * $row}]
+set east_counter_x [expr {$core_urx - 20.0 - $counter_row_width}]
+set west_counter_x [expr {$core_llx + 20.0}]
+set counter_corners [dict create \
+  0 [list $east_counter_x [expr {$centre_y - 10.0 - $counter_rows_height}]] \
+  1 [list $west_counter_x [expr {$centre_y - $counter_rows_height / 2.0}]] \
+  2 [list $east_counter_x [expr {$centre_y + 10.0}]]]
+set counter_cells {0 {} 1 {} 2 {}}
+foreach inst [$block getInsts] {
+  set index [counter_of [$inst getName]]
+  if {$index ne ""} {
+    dict lappend counter_cells $index $inst
+  }
+}
+set row_orients {}
+foreach core_row [$block getRows] {
+  dict set row_orients [[$core_row getBBox] yMin] [$core_row getOrient]
+}
+dict for {index cells} $counter_cells {
+  # 32 value bits, 3 carry flags and the gate
+  if {[llength $cells] != 36} {
+    utl::error FLW 144 "status counter $index: [llength $cells] cells found, expected 36"
+  }
+  lassign [dict get $counter_corners $index] x0 y0
+  set llx [expr {round(($core_llx + ceil(($x0 - $core_llx) / $site) * $site) * $dbu)}]
+  set y [expr {round(($core_lly + ceil(($y0 - $core_lly) / $row) * $row) * $dbu)}]
+  set x $llx
+  set limit [expr {$llx + round($counter_row_width * $dbu)}]
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $limit} {
+      set x $llx
+      set y [expr {$y + round($row * $dbu)}]
+    }
+    if {![dict exists $row_orients $y]} {
+      utl::error FLW 146 "no row at y [expr {double($y) / $dbu}] um for status counter $index"
+    }
+    $inst setOrient [dict get $row_orients $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width + round($site * $dbu)}]
+  }
+  utl::info FLW 145 [format "status counter %d: 36 cells from x %.2f um, y %.2f um" $index [expr {double($llx) / $dbu}] [expr {double([lindex [dict get $counter_corners $index] 1])}]]
+}
+
 # No rows stay in the channels, where the grid's straps cannot reach them.
 foreach row [$block getRows] {
   set box [$row getBBox]
