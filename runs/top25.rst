@@ -110,3 +110,24 @@ iteration); the counters' cells are therefore placed in rows by the
 floorplan, FIRM through the global placement, and PLACED again after it
 (``flow/jerboa_tfu/floorplan.tcl``, "STATUS COUNTERS";
 ``flow/place_global.tcl``).
+
+Top 24's whole drc run, and the clear row made as wide as the halo
+------------------------------------------------------------------
+
+``signoff run --only drc`` on top 24's GDS (the first top with the cleared
+row above the south staging pair's pin edge, commit ``9937ae7``), in its
+clone, with an ``--out`` of its own: 7,390 s, one item failing::
+
+  OPEN  drc          3 of 4 items passed, 7390 s
+        fail rule/NW.b1: 4 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+             at (2711.21, 1321.83), (1896.17, 1321.83), (1926.57, 1321.83) and 1 more
+
+The two markers that tops 19 and 21e had along the macros' channel edges
+are gone, and four stand at the four outer corners of the cleared stretches
+(the macros span x 1,111.62 to 1,896.10 um and 1,926.66 to 2,711.14 um, top
+edge y 1,320.82 um): the row was cleared over each macro's width alone, and
+the cells beside the cleared stretch keep their n-well within 1.8 um of the
+macro's corner. No other rule has a marker; the partitions and the staging
+macros are checked as black boxes, and density was not checked, as in every
+top run. The floorplan now clears the row as wide as the macro's halo (10 um
+beyond each side). No top has been built with it yet.

@@ -136,7 +136,10 @@ foreach inst $staging x [list $west_x $east_x $west_x $east_x] y [list $low_y $l
     # from the macros' own, against the kit's 1.8 um of p-well between n-wells
     # of different nets (NW.b1, two markers along both south macros' channel
     # edges in top 19's drc run). The north pair's channel edge has no marker.
-    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + round($row * $dbu)}]
+    # The row is kept clear as wide as the halo: kept clear over the macro's
+    # width alone, it left four NW.b1 markers at the macros' corners in top
+    # 24's drc run, from the cells beside the cleared stretch (runs/top25.rst).
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMax] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + round($row * $dbu)}]
   } else {
     odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
   }
