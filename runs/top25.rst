@@ -131,3 +131,65 @@ macro's corner. No other rule has a marker; the partitions and the staging
 macros are checked as black boxes, and density was not checked, as in every
 top run. The floorplan now clears the row as wide as the macro's halo (10 um
 beyond each side). No top has been built with it yet.
+
+Top 23k: top 23's route through the current ECO
+-----------------------------------------------
+
+Top 23k is top 23's detailed route (``5_2_route``, the RTL of commit
+``f29242a``, before the clock-gate change) through both ECO rounds and the
+final stage at eight threads in a clone of commit ``b3314e9``, with the ECO
+file of commit ``b484266`` copied in (the slow drivers' buffers, the
+estimate after the clock reductions, 0.05 ns of hold margin in both rounds,
+and the early endpoints raised in both rounds up to 0.3 ns above the mean),
+to GDS. The first attempt stopped after its first round's route, since the
+clone's build folder had no reports folder for the router's marker file;
+the round was run again from its saved extraction. From the stage logs and
+reports, against top 23h (the same route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - top 23h
+     - top 23k
+   * - first round: early registers raised
+     - none
+     - 84 registers, 109 buffers
+   * - first round: setup repair (its own estimate), hold buffers, nets routed again, router violations
+     - -1.123 to -0.534 ns; 290; 2,078; 0
+     - -0.945 to -0.534 ns; 289; 2,249; 0
+   * - second round: slow drivers, early registers, repair, hold buffers, nets routed again
+     - none; none; -1.318 to -0.812 ns; 10; 522
+     - 3; 13 registers, 18 buffers; -0.812 to -0.803 ns; 1; 748
+   * - ``signoff`` setup (slow)
+     - -0.60558 ns, 11 endpoints, 1.996 ns in all
+     - -0.43384 ns, 15 endpoints, 1.651 ns in all
+   * - ``signoff`` hold
+     - -0.005348 ns (fast, staging data pins)
+     - -0.20848 ns (fast; -0.199 slow), ``u_staging.head_column[5]`` scan data pin
+   * - flat skew, slow / typical / fast
+     - 0.695 / 0.547 / 0.432 ns
+     - 0.899 / 0.632 / 0.477 ns
+
+``signoff run --only`` all checks but ``drc``, bench, coverage and mutants
+(``-j 4``, its own ``--out``): 23 checks pass, ``routing``, ``lvs``,
+``levels``, ``electrical`` and ``clocks`` among them, and ``slack`` fails
+(power 495.36 mW). The worst setup path is the register file's counter gate
+from ``req_ready`` (-0.434 ns), which the RTL change takes away; the path
+through ``_180744_`` to ``slot_conflict`` is at -0.261 ns. ``make port-map``
+(PORT MAP PASS), ``make port-compare`` (PORT COMPARE PASS), ``make
+scan-sim`` (20 chains), ``make reset-sim`` and ``make measure`` (0 of 8
+failed) pass on it; the kit's Metal table reports no marker.
+
+The raises cost hold and skew. ``u_staging.head_column[5]``, raised by
+three buffers in the second round on 0.279 ns of hold at its inputs, came
+out of the last reroute as the latest of the 31,149 clock sinks (4.526 ns in
+flat timing, against 4.331 ns in top 23h) and 0.208 ns short of hold at its
+scan data pin, which the chain's previous register drives directly; the
+leaf wire in front of the new buffers reads 0.34 ns at the fast corner. A
+raise in the second round is timed on no extraction before the end. The ECO
+file therefore raises registers in the first round only, as it raises the
+staging macros' clock pins, and no higher than the balance's window (0.2 ns
+above the mean), so that the second round measures them on its extraction,
+takes back what the route added beyond the window and repairs hold on them.
+Top 23k is not taken as the best top.

@@ -221,9 +221,22 @@ proc raise_early_endpoints {ceiling master step fast_step margin hold_margin pre
   utl::info FLW 143 "clk: $cells buffers in front of $index early registers at failing endpoints"
   return $cells
 }
-set endpoint_raise_ceiling 0.3       ;# ns above the register tree's mean, slow corner
-raise_early_endpoints [expr {$::routed_target + $endpoint_raise_ceiling}] $routed_raise_cell $routed_raise_step 0.05 \
-  0.05 $eco_hold_margin early_clk_$stage
+# The registers are raised in the first round only, as the staging macros'
+# clock pins are (flow/jerboa_tfu/clock_balance.tcl), so that the second
+# round's hold repair times the new buffers on its extraction: top 23k's
+# second round raised u_staging.head_column[5] by three buffers on 0.279 ns
+# of hold at its inputs, and sign-off then found -0.208 ns at its scan data
+# pin at the fast corner, after the last reroute (runs/top25.rst).
+# The ceiling is the balance's window, so that the second round's balance
+# takes back only what the route adds beyond it: in top 23k a register
+# raised in the second round to 0.3 ns above the mean on the estimate came
+# out the latest of 31,149 sinks in flat timing (4.526 ns), and skew across
+# both levels failed at 0.899 ns against 0.7.
+set endpoint_raise_ceiling $routed_leaf_window   ;# ns above the register tree's mean, slow corner
+if {$stage eq "5_3_eco"} {
+  raise_early_endpoints [expr {$::routed_target + $endpoint_raise_ceiling}] $routed_raise_cell $routed_raise_step 0.05 \
+    0.05 $eco_hold_margin early_clk_$stage
+}
 
 repair_timing -setup {*}$legal_repair_args -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 30 -skip_pin_swap \
   {*}$eco_repair_args
