@@ -111,6 +111,36 @@ floorplan, FIRM through the global placement, and PLACED again after it
 (``flow/jerboa_tfu/floorplan.tcl``, "STATUS COUNTERS";
 ``flow/place_global.tcl``).
 
+Top 27 went on to the global route at four threads (the floorplan of commit
+``ed62d8d``, whose row above the south staging pair is still cleared over the
+macros' width only), beside top 25 (eight threads), and was stopped there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top 25
+     - top 27
+   * - placed (slow, ideal clocks)
+     - -0.307 ns (``req_ready`` into the tile counter)
+     - -0.165 ns (``u_partition_se`` into the directory)
+   * - clock tree
+     - -0.774 ns (``req_ready`` into the tile counter)
+     - -0.681 ns (``u_partition_se`` into the directory)
+   * - global route
+     - -0.391 ns (``req_ready`` into the tile counter); overflow 156 (Metal5 128, Metal3 26)
+     - -0.819 ns (``u_partition_se`` into the directory); overflow 70
+
+Top 27's tile counter path is off the list of worst paths at every stage, and
+its global route has less than half of top 25's overflow. Its worst path at
+the global route is ``fetch_done`` of the south-east partition into the
+directory's slot counters, through a nand3_1 and an a22oi_1 that each drive
+about 0.06 pF at 0.85 to 0.97 ns of slew (0.819 and 1.049 ns), below the
+flow's 1 ns slew limit, so neither repair took them up; whether the placement
+of the counters moved the directory, or the two weak gates are the only
+cause, was not traced. The floorplan with the counters at the spine's ends
+stays in the flow; no top has been routed with it.
+
 Top 24's whole drc run, and the clear row made as wide as the halo
 ------------------------------------------------------------------
 
