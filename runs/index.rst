@@ -410,6 +410,46 @@ Runs
      - 274 after the route stage, 28 after the first ECO round, 8 after the second; ``signoff`` routing and ``lvs`` fail (a VDD short to a clock net)
      - 1,361,100 (``signoff``)
 
+   * - top 24 ``drc`` (commit ``9937ae7``'s cleared row)
+     - ``jerboa_tfu``
+     - ``signoff run --only drc`` on top 24's GDS, 7,390 s (``top25.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - NW.b1 4, at the outer corners of the cleared stretches; no other rule
+     - not measured
+
+   * - top 23k (top 23's routed layout; the ECO of commit ``b484266``: slow drivers, early registers raised in both rounds)
+     - ``jerboa_tfu``
+     - both ECO rounds and the final stage at eight threads, GDS; ``signoff`` without bench, coverage, mutants and ``drc``; flat timing, port map and compare, scan, reset, measurements (``top25.rst``)
+     - -0.945 after the first round's raises, -0.534 after its repair, -0.812 at the second round's start, -0.803 after its repair, -0.43384 ``signoff``; flat skew 0.899 (fails)
+     - -1.651 (``signoff``)
+     - -0.20848 (``signoff``, fast; a raised register's scan data pin)
+     - not run (from top 23's route)
+     - 0 after each ECO round; ``signoff`` routing and ``lvs`` pass
+     - 1,332,500 (``signoff``)
+
+   * - top 26 (RTL ``8ed99bb``: clock-gate enables off late signals; the request pins in the north row's middle)
+     - ``jerboa_tfu``
+     - ``make`` from top 25's synthesis to detailed placement, stopped (``top25.rst``)
+     - -1.041 placed
+     - not summed
+     - not run
+     - not run
+     - not run
+     - not measured
+
+   * - top 27 (RTL ``8ed99bb``; flow ``ed62d8d``: the status counters placed at the spine's ends)
+     - ``jerboa_tfu``
+     - ``make`` at four threads from synthesis to the global route, stopped (``top25.rst``)
+     - -0.165 placed, -0.681 after the tree, -0.819 on the global route
+     - not summed
+     - not read
+     - 70
+     - not run
+     - 1,147,109 placed
+
    * - boundary timing (top 23 with partition 11)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
@@ -430,7 +470,7 @@ Runs
      - not run
      - not measured
 
-Records: ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``top25.rst`` (early endpoints raised, tops 25 to 27, top 24's drc run, top 23k), ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),
