@@ -430,6 +430,16 @@ Runs
      - 0 after each ECO round; ``signoff`` routing and ``lvs`` pass
      - 1,332,500 (``signoff``)
 
+   * - top 25 (RTL ``8ed99bb``: clock-gate enables off late signals; flow ``b484266``, the ECO of commit ``3eefd00``)
+     - ``jerboa_tfu``
+     - built by ``make`` from synthesis to GDS at eight threads; ``signoff`` without bench, coverage, mutants and ``drc``; flat timing, port map and compare (``top25.rst``)
+     - -0.307 placed, -0.774 after the tree, -0.391 on the global route, -0.780 after the first round's repair, -1.038 at the second round's start, -1.017 after its repair, -0.53468 ``signoff``
+     - -12.2 (``signoff``)
+     - +0.025 (``signoff``)
+     - 156
+     - 4 after the route stage, 5 after the first ECO round, 0 after the second; ``signoff`` routing and ``lvs`` pass
+     - 1,371,200 (``signoff``)
+
    * - top 26 (RTL ``8ed99bb``: clock-gate enables off late signals; the request pins in the north row's middle)
      - ``jerboa_tfu``
      - ``make`` from top 25's synthesis to detailed placement, stopped (``top25.rst``)

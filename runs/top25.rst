@@ -223,3 +223,68 @@ staging macros' clock pins, and no higher than the balance's window (0.2 ns
 above the mean), so that the second round measures them on its extraction,
 takes back what the route added beyond the window and repairs hold on them.
 Top 23k is not taken as the best top.
+
+Top 25 to GDS
+-------------
+
+Top 25 went on from its clock tree at eight threads through the global and
+detailed route, both ECO rounds with the ECO file of commit ``3eefd00``
+(early registers raised in the first round only, up to 0.2 ns above the
+mean), and the final stage, to GDS. From the stage reports and logs (slow
+corner for setup, fast for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - top 25
+   * - global route
+     - -0.391 ns; overflow 156
+   * - detailed route (violations)
+     - 4 after the antenna rounds
+   * - first round: early registers raised, setup repair (its own estimate), hold buffers, nets routed again, router violations
+     - 197 registers, 342 buffers; -0.879 to -0.780 ns; 107; 3,314; 5
+   * - second round, before the repairs
+     - -1.038 ns (``u_staging.write_beat[2]`` into a staging macro's ``A_DIN``)
+   * - second round: setup repair, hold buffers, nets routed again, router violations
+     - -1.038 to -1.017 ns; 44; 780; 0
+   * - final stage
+     - -0.575 ns (``req_ready`` into the tile counter), then -0.530 ns (``fill_valid`` into ``u_staging.u_stream_gate``), -0.453 ns (``u_partition_nw`` into the directory)
+
+``signoff run --only`` all checks but ``drc``, bench, coverage and mutants
+(``-j 4``, its own ``--out``; SIGNOFF FAIL, 21 checks pass, ``routing``,
+``lvs``, ``clocks`` and ``antenna`` among them)::
+
+  FAIL  electrical   13 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 8 pins over; worst u_dealer.g_link[1].u_link_gate.u_cell/SCE 7.966 ns (at most 2.507), u_dealer.u_summary.u_main_gate.u_cell/SCE 7.955 ns (at most 2.507)
+  OPEN  slack        41 of 42 items passed
+        fail setup/func/slow_1p08V_125C: -0.53468 ns (at least 0), req_ready to u_register_file.counter_value[74]$_SDFFE_PN0P_/D; 61 of 18651 endpoints miss, by 12.2 ns in all
+  FAIL  levels       0 of 1 items passed
+        fail filter_partition: build/signoff/filter_partition/report.json says PASS, but changed since: rtl/top/skid_buffer.sv, rtl/top/register_file.sv, ...
+  figures: ... power_mw=502.99 period_ns=7.482 setup_slack_ns=-0.53468 hold_slack_ns=0.025047 ...
+
+Hold is met in both modes at every corner. ``levels`` fails because the
+partition's whole run predates the RTL change (the partition's bench runs
+inside the top's); it is run again. The slew misses are on nets that the
+first round's design repair made (``load_slew`` buffers, each a buf_8
+driving a long wire into a ``wire`` buffer, 3.3 to 4.2 ns of slew), and
+two of them feed the scan-enable pins of seven of the dealer's clock gates;
+why the routed wires came out that much longer than the repair planned was
+not traced. ``make flat-timing`` with partition 11 (FLAT TIMING FAIL, from
+``build/flat/top25/summary.txt``): setup -0.524 ns (69 endpoints), hold met,
+skew 0.697 ns at the slow corner (0.484 typical, 0.378 fast), top insertion
+4.795 ns and partition insertion 2.102 ns, both within their limits. ``make
+port-map`` (PORT MAP PASS) and ``make port-compare`` (PORT COMPARE PASS)
+pass on its netlists, and the kit's Metal table reports no marker.
+
+The RTL change took the clock gates off the worst paths, but the tile
+counter's registers in the spine's middle still miss from ``req_ready``
+(-0.535 ns): its wire from the north row's east end is what top 27's
+floorplan moves. ``fill_valid``, an input pin, still reaches a gate enable
+(the staging stream gate, ``stream_load = fill_valid & fill_ready``), the
+case the counters had; giving that gate the same treatment is not done. The
+second round's worst paths started at ``u_staging.write_beat[2]``, whose
+loads hang on a chain of placement buffers (buf_1 and buf_2 at 0.6 to 0.96
+ns of slew each, under the flow's 1 ns limit); they are not among the final
+stage report's worst paths. Against top 23h, top 25's setup is 0.07 ns better and its
+hold met, with more failing endpoints (61 against 11) and the slew misses.

@@ -19,13 +19,15 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The partition is signed off; the top and so the block are not. Partition 11's whole `signoff` run ended
-SIGNOFF PASS (`runs/partition_signoff.rst`), repeated on the current RTL. The best top, 23h (top 23's route,
-the current RTL, through the ECO whose repairs time their new nets with estimated wires), fails sign-off on
-`slack` alone among the checks run: setup -0.606 ns at the slow corner (11 endpoints) and hold -0.005 ns at two
-staging macro data pins at the fast corner; `drc` was not run on it. Its clock slew, routing, `lvs`, `levels`
-and electrical items pass, and flat skew passes at 0.695 ns against 0.7 (`runs/top24.rst`). Top 23 with the
-older ECO ended at -0.787 ns, hold -0.142 ns and skew 0.826 ns (`runs/top23.rst`). The figures come from these
+The top and so the block are not signed off. Partition 11's whole `signoff` run ended SIGNOFF PASS
+(`runs/partition_signoff.rst`) on the RTL before commit `8a3a50d`; the top's RTL has changed since (clock-gate
+enables, `runs/rtl_after_freeze.rst`), and the partition's bench runs inside the top's, so its whole run is
+repeated on the current RTL (see the partition item below). Top 25, the first top built from the current RTL,
+fails sign-off on `slack` (setup -0.535 ns at the slow corner, 61 endpoints; hold met), `electrical` (slew at
+the scan-enable pins of seven clock gates) and `levels` (the partition's run predates the RTL change); `drc`
+was not run on it (`runs/top25.rst`). Its routing, `lvs`, clock slew and flat skew (0.697 ns against 0.7)
+pass. Top 23h, the best top of the RTL before, failed on `slack` alone (setup -0.606 ns, 11 endpoints; hold
+-0.005 ns; `runs/top24.rst`). The figures come from these
 runs, each named
 in [runs/index.rst](runs/index.rst):
 
@@ -82,13 +84,25 @@ in [runs/index.rst](runs/index.rst):
   bench, coverage and mutants (`runs/top24.rst`): SIGNOFF FAIL with 20 checks passing; setup -2.686 ns (a Q net
   that the second round's reroute left at 0.682 pF), hold and clock slew met, `electrical` failed, and `routing`
   and `lvs` failed on one VDD short to a clock net, among the 8 router violations left after the second round.
-- The layout measurements, scan and reset simulations are top 23's with partition 11 (`runs/top23.rst`).
+- Top 23k: top 23's route through both ECO rounds with the ECO of commit `b484266` (slow drivers' buffers,
+  early registers raised in both rounds), eight threads, to GDS; `signoff run --only` all checks but `drc`,
+  bench, coverage and mutants, `make flat-timing`, `make port-map`, `make port-compare`, `make scan-sim`,
+  `make reset-sim`, `make measure` (`runs/top25.rst`): setup -0.434 ns, hold -0.208 ns at a raised register's
+  scan data pin, flat skew 0.899 ns.
+- Top 24's whole `drc` run (`signoff run --only drc`, 2 h 3 min, `runs/top25.rst`).
+- Top 25: the RTL of commit `8ed99bb` (clock-gate enables off late signals), built by `make` at eight threads
+  from synthesis in a clean clone holding partition 11, with the ECO file of commit `3eefd00`, to GDS;
+  `signoff run --only` all checks but `drc`, bench, coverage and mutants, `make flat-timing`, `make port-map`
+  and `make port-compare` (`runs/top25.rst`). Tops 26 and 27: floorplans judged at placement and, for top 27,
+  at the global route.
+- The layout measurements, scan and reset simulations are top 23's with partition 11 (`runs/top23.rst`), and
+  top 23k's (`runs/top25.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.266 ns (top) | partition 11, top 16 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top 23h: setup -0.606 ns (slow, 11 endpoints, TNS -2.00 ns), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins). Top 23: setup -0.787 ns, hold -0.142 ns; top 21e: setup -0.792 ns, hold +0.027 ns | partition 11, tops 23h, 23 and 21e |
-| flat timing across both levels | WNS 0, hold 0 | top 23h: setup -0.606 ns (slow, 17 endpoints), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins), met at the typical corner; top 23: setup -0.787 ns, hold -0.142 ns | `make flat-timing`, tops 23h and 23 |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top 25: setup -0.535 ns (slow, 61 endpoints, TNS -12.2 ns), hold met (+0.025 ns). Top 23h: setup -0.606 ns (slow, 11 endpoints, TNS -2.00 ns), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins). Top 23: setup -0.787 ns, hold -0.142 ns; top 21e: setup -0.792 ns, hold +0.027 ns | partition 11, tops 25, 23h, 23 and 21e |
+| flat timing across both levels | WNS 0, hold 0 | top 25: setup -0.524 ns (slow, 69 endpoints), hold met; top 23h: setup -0.606 ns (slow, 17 endpoints), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins), met at the typical corner; top 23: setup -0.787 ns, hold -0.142 ns | `make flat-timing`, tops 25, 23h and 23 |
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
@@ -97,14 +111,14 @@ in [runs/index.rst](runs/index.rst):
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
 | channels between partitions | at most 30 um | 29.76 um | `make measure`, top 23 |
 | partition clock insertion | at most 2.7 ns | 2.11 ns (slow) from the top's driver of each partition's clock pin in flat timing | `make flat-timing`, top 23 |
-| top clock insertion | at most 5.1 ns | 4.331 ns (slow) | `make flat-timing`, top 23h |
-| skew, both levels together | at most 0.7 ns | top 23h: 0.695 ns (slow), 0.547 ns (typical), 0.432 ns (fast) over 31,149 sinks, `axi_clk` 0.291 ns (slow). Top 23: 0.826 ns (slow); top 21e: 0.805 ns | `make flat-timing`, tops 23h and 23 |
+| top clock insertion | at most 5.1 ns | 4.795 ns (slow) in top 25; 4.331 ns in top 23h | `make flat-timing`, tops 25 and 23h |
+| skew, both levels together | at most 0.7 ns | top 25: 0.697 ns (slow), 0.484 ns (typical), 0.378 ns (fast), `axi_clk` 0.339 ns. Top 23h: 0.695 ns (slow), 0.547 ns (typical), 0.432 ns (fast) over 31,149 sinks, `axi_clk` 0.291 ns (slow). Top 23k: 0.899 ns; top 23: 0.826 ns (slow); top 21e: 0.805 ns | `make flat-timing`, tops 25, 23h, 23k and 23 |
 | static IR drop | 3% per rail, both levels together | 0.228% (VDD), 0.234% (VSS) | `make measure`, top 23 |
 | grid current density | the technology LEF's limits | at most 24.9% of the limit | `make measure`, top 23 |
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 23 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 23 |
-| detailed route | no violation | partition: none. Tops 23 and 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, tops 23 and 21e |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks, repeated on the current RTL. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, top 23h |
+| detailed route | no violation | partition: none. Top 25: none after the second ECO round, `signoff`'s routing and `lvs` pass. Tops 23 and 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, tops 23 and 21e |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks, on the RTL before commit `8a3a50d` (repeated on the current RTL: see Closed and open). Top 25: SIGNOFF FAIL, 21 checks pass; `slack` open, `electrical` and `levels` fail; power 502.99 mW. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, tops 25 and 23h |
 
 ## Closed and open
 
@@ -120,11 +134,16 @@ Closed:
 - The testbench passes all 12 runs; `signoff` passes `lock`, `design`, `bench`, `coverage` and `mutants` at
   both levels on the current RTL. The survivors of the current draws are kinds listed with their reasons in
   the specification's verification section.
-- The partition is signed off: partition 11's whole `signoff` run ended SIGNOFF PASS (30 checks, `drc` with no
-  marker, `lvs`, setup +0.080 ns and hold +0.031 ns at every corner, `record`), repeated on the current RTL
-  after the two RTL changes that followed top 19; top 21e's `levels` check then passes
-  (`runs/partition_signoff.rst`).
+- Partition 11's layout: its whole `signoff` run ended SIGNOFF PASS (30 checks, `drc` with no marker, `lvs`,
+  setup +0.080 ns and hold +0.031 ns at every corner, `record`), repeated after the two RTL changes that
+  followed top 19; top 21e's `levels` check then passed (`runs/partition_signoff.rst`). The top's clock-gate
+  change came after that run.
 - The RTL's default `REORDER_DEPTH` is 2, the depth that is laid out, so every check judges the layout's design.
+- No late signal drives a clock gate's enable at the top: each status counter's gate opens on the registered
+  half of its handshake, with the count event as the last select in front of its registers, and the directory's
+  record buffer's gates open on the deal (commits `8a3a50d`, `8ed99bb`). Every output is the same in every
+  cycle in function mode (a differential simulation of the old and new modules, random inputs, 200,000 cycles);
+  the bench and both levels' function sign-off checks pass (`runs/rtl_after_freeze.rst`).
 - The status counters carry byte by byte, and the carry flags after an AXI write read all-ones flags that are
   registered with the write data (`runs/rtl_after_freeze.rst`).
 - The top's own logic meets its corrected planned size (`size` passes, 48,020 logic cells in top 16).
@@ -148,8 +167,8 @@ Closed:
 - After its design repair, the top's ECO puts a buf_4 at each driver on a failing setup path whose slew is over
   the flow's 1 ns limit and whose cell has no larger size (top 23h's worst path ran through such a nand4_1), and
   it estimates again after the clock reductions, which a third round needed to go on (EST-0104). Both are in the
-  flow since commits `d9dfa5d` and `fdcf4c9`; only top 23s's second round has run with both, beside a 0.1 ns hold
-  margin since taken back, and its setup came out at -0.822 ns (`runs/top24.rst`).
+  flow since commits `d9dfa5d` and `fdcf4c9`; tops 23k and 25 ran both rounds with them, and in top 23k the path
+  through that nand4_1 came to -0.261 ns from -0.606 (`runs/top24.rst`, `runs/top25.rst`).
 - Top 23h's clock slew is within sign-off's limit at every register (`clocks` passes; top 23: 152.18 ps at one
   register), and skew across both levels passes at every corner (0.695 ns at the slow corner against 0.7).
 - A hold cell that the ECO puts behind a port net goes onto the old cell its chain ends in, so the net keeps
@@ -192,23 +211,29 @@ Closed:
   (`runs/boundary_timing.rst`; top 16: up to 0.43 ns).
 
 Open:
-- Top setup: -0.606 ns at the slow corner in top 23h (11 endpoints, TNS -2.00 ns; top 23: -0.787 ns, 108
-  endpoints). The worst path runs from the dealer's summary registers into the directory's `slot_conflict`
-  through a nand4_1 (the library's only nand4) driving 0.065 pF at 1.19 ns of slew, which the design repair
-  does not buffer although the slew is over the flow's 1 ns limit; the next three end at clock gates (the
-  register file's counter gate from `req_ready`, the directory's record gates from the dealer's head
-  register), whose clock pins their own subtrees place 1.3 to 1.5 ns before their registers' mean
-  (`runs/top24.rst`). Splitting such gates beside their sink clusters is not tried.
-- Top 23h's hold at two staging macro data pins: -0.005 ns at the fast corner, what its last reroute took from
-  the second round's 0.05 ns hold margin. Second rounds that repaired hold to 0.1 ns met hold but routed five
-  times the nets again and came out worse on setup (top 23s: -0.822 ns; top 24), so the margin stays 0.05 ns.
+- Top setup: -0.535 ns at the slow corner in top 25 (61 endpoints, TNS -12.2 ns; top 23h: -0.606 ns, 11
+  endpoints). The clock-gate change took the gates off the worst paths. The worst is now `req_ready`, at the
+  north row's east end, into the tile counter's registers in the spine's middle (1.7 ns of wire buffers); the
+  floorplan now places each counter at the spine's end nearest its event's pin (top 27: -0.165 ns placed against
+  -0.307, overflow 70 against 156 at the global route, but -0.819 ns there on `fetch_done` into the directory
+  through two weak gates), not yet routed. Next come `fill_valid`, an input pin, into the staging stream gate's
+  enable (the case the counters had, not yet changed) and `fetch_done` into the directory (`runs/top25.rst`).
+- The ECO raises early registers at failing endpoints (useful skew) in its first round only: top 23k, which
+  raised them in both rounds, reached setup -0.434 ns but missed hold by 0.208 ns at a raised register's scan
+  data pin and flat skew at 0.899 ns (`runs/top25.rst`).
+- Top 25's `electrical` check: 8 pins over the slew limit, the scan-enable pins of seven of the dealer's clock
+  gates at up to 7.966 ns against 2.507, behind buffers that the first ECO round's design repair put in and whose
+  routed wires came out long; not traced. Tops 23h and 23k pass it.
+- The partition's whole `signoff` run on the current RTL: the top's `levels` check in top 25 fails because
+  partition 11's run predates the clock-gate change; the run is repeated (see the partition's figures above).
 - Top 24's global route has four times top 23's overflow (331 against 80) and its detailed routes end with
   violations in the spine's middle (274 after the route stage, 28 after the first ECO round), where top 23's
   converged; its clock tree and the clear row above the south staging pin edge both differ from top 23's, and
   which brought the congestion is not traced (`runs/top24.rst`).
-- `drc`: no whole run on top 23 or 23h. The whole runs on top 21e (1 h 49 min) and top 19 (2 h 7 min) found only NW.b1 twice, the first cell row
-  above each south staging macro's pin edge (1.565 um of p-well against 1.8); the floorplan now keeps that row
-  clear, not yet built (`runs/top23.rst`).
+- `drc`: top 24, the first top with the row above the south staging pair cleared, has NW.b1 four times, at the
+  outer corners of the stretches cleared over each macro's width, and no other marker (2 h 3 min); tops 21e and
+  19 had NW.b1 twice along the macros' edges. The floorplan now clears the row as wide as the macros' halo, not
+  yet built; no whole run on tops 23h, 23k or 25 (`runs/top25.rst`).
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
