@@ -11,7 +11,7 @@ bilinear, then trilinear, then across the probes. The block is implemented on IH
 
 ![Routed top](runs/pictures/jerboa_tfu_route.png)
 
-The picture is top 21e after its ECO rounds, with the four partitions around the spine (`runs/pictures/`,
+The picture is top 25 after its ECO rounds, with the four partitions around the spine (`runs/pictures/`,
 written by `scripts/layout_picture.tcl`); `runs/pictures/filter_partition_route.png` is the routed partition 11.
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and
