@@ -288,3 +288,15 @@ loads hang on a chain of placement buffers (buf_1 and buf_2 at 0.6 to 0.96
 ns of slew each, under the flow's 1 ns limit); they are not among the final
 stage report's worst paths. Against top 23h, top 25's setup is 0.07 ns better and its
 hold met, with more failing endpoints (61 against 11) and the slew misses.
+
+Top 25's scan, reset and measurements
+-------------------------------------
+
+``make scan-sim`` (20 chains, 6,114 shift cycles) and ``make reset-sim`` (11
+control outputs known for 400 cycles) pass on top 25's layout. ``make
+measure`` ran while the partition's whole ``signoff`` run, started again on
+the current RTL, had emptied ``build/signoff/filter_partition``: the IR drop
+and the partition's current density failed on the missing report, and the
+other six items pass (channels 29.76 um, fill path 5 cycles, the top's
+current density at most 26.0% of the limit). It was not run again before
+this record.

@@ -118,7 +118,7 @@ in [runs/index.rst](runs/index.rst):
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 23 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 23 |
 | detailed route | no violation | partition: none. Top 25: none after the second ECO round, `signoff`'s routing and `lvs` pass. Tops 23 and 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, tops 23 and 21e |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks, on the RTL before commit `8a3a50d` (repeated on the current RTL: see Closed and open). Top 25: SIGNOFF FAIL, 21 checks pass; `slack` open, `electrical` and `levels` fail; power 502.99 mW. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, tops 25 and 23h |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks, on the RTL before commit `8a3a50d` (its repeat on the current RTL had not finished: see Closed and open). Top 25: SIGNOFF FAIL, 21 checks pass; `slack` open, `electrical` and `levels` fail; power 502.99 mW. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, tops 25 and 23h |
 
 ## Closed and open
 
@@ -225,7 +225,12 @@ Open:
   gates at up to 7.966 ns against 2.507, behind buffers that the first ECO round's design repair put in and whose
   routed wires came out long; not traced. Tops 23h and 23k pass it.
 - The partition's whole `signoff` run on the current RTL: the top's `levels` check in top 25 fails because
-  partition 11's run predates the clock-gate change; the run is repeated (see the partition's figures above).
+  partition 11's run predates the clock-gate change. The run was started again on commit `1e6c42e` (`-j 8`);
+  when this was written its first 27 checks had passed (`bench`, `coverage`, `mutants`, `slack`, `lvs`,
+  `electrical` and `ir` among them) and `drc`, `record` and the rest were still running, so the partition is
+  not signed off on the current RTL. Top 25's `make measure` ran while that run had emptied the partition's
+  report folder, and its IR-drop and partition current-density items failed on the missing report (6 of 8 pass);
+  its `make scan-sim` and `make reset-sim` pass.
 - Top 24's global route has four times top 23's overflow (331 against 80) and its detailed routes end with
   violations in the spine's middle (274 after the route stage, 28 after the first ECO round), where top 23's
   converged; its clock tree and the clear row above the south staging pin edge both differ from top 23's, and
