@@ -135,7 +135,7 @@ In the testbench ``test_mode`` rises only while ``rst_n`` is low and falls a cyc
 Frames
 ------
 
-Software writes LEVEL, WIDTH and HEIGHT for a frame before the frame's first descriptor, and the warp engine sets ``frame_start`` on that descriptor. The block holds it until everything before it has been fetched, flushes its window, loads the new configuration and then goes on. Without ``frame_start`` a new frame would be filtered with the old configuration and could read texels of the old frame.
+Software writes LEVEL, WIDTH and HEIGHT for a frame before the frame's first descriptor, and the warp engine sets ``frame_start`` on that descriptor. The block holds it until everything before it has been fetched, flushes its window, loads the new configuration and then goes on. Without ``frame_start`` a new frame would be filtered with the old configuration and could read texels of the old frame. A frame with a new picture also needs an idle block before its ``frame_start`` descriptor, because the reader switches pictures in that pause (frame-store reader, below).
 
 LEVEL is 0 to 14, and a written 15 is stored as 14. STATUS.busy is not an end-of-frame flag, because tiles that the block prefetched keep it at 1 after the last pixel has left.
 
@@ -149,8 +149,8 @@ The reader is outside the block, and the block relies on it as follows.
 * It shares ``rst_n`` with the block and clears its request queue and its stream within the reset's minimum length. A core reset empties the block's directory and staging, so a beat of a tile requested before the reset must never arrive after it. The testbench's reader model behaves this way.
 * It returns every tile in request order, as 8 beats holding both rows, and serves the requested level of the current frame's pyramid. Columns of the last tile column beyond the picture's width may hold any value.
 * It serves any legal request, not only those of the descriptors' own boxes. Prefetch asks for up to two tile columns ahead of a box, and the request sequence depends on timing inside the block.
-* It switches to the next frame's picture after the last request of the previous frame and before the first request of the new one. The request word carries no frame marker. The block issues the new frame's first request only after the drain, when every tile of the previous frame has been delivered and broadcast, so the two never overlap.
-* Its latency from an accepted request to the tile's first beat must be at most 12 cycles for the block to hold 930 pixels per 1000 cycles at two probes. The testbench measured 947.7 at 12 cycles and 927.7 at 13 (plan, frame-store latency). Longer latency stalls the filter at new tile columns and lowers the throughput.
+* The reader cannot see the frame boundary in the requests, so a frame with a new picture starts from an idle block: the warp engine holds its ``frame_start`` descriptor until the previous frame's last pixel has left and STATUS.busy reads 0, and the reader switches in that pause.
+* Its latency from an accepted request to the tile's first beat (plan, frame-store latency) must be at most 12 cycles on ``workload_two`` for the block to hold 930 pixels per 1000 cycles. Faster horizontal moves tolerate less: with an 8-cycle reader 930 holds up to about s = 1.2 with both levels and s = 1.3 at level L alone, with a 12-cycle reader up to about s = 1.15 for both. The testbench measured 947.7 at 12 cycles and 927.7 at 13 on ``workload_two``. Longer latency stalls the filter at new tile columns and lowers the throughput.
 
 Throughput and the fill envelope
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,6 +196,8 @@ Horizontal two-probe move, level L alone       scale 1.96, where two probes end
 Rotation at scale 1, level L alone             4.0 degrees (928 at 4.25)
 Rotation at 1.1 by 1.04, both levels           1.0 degree (869 at 1.25)
 =============================================  =====================================
+
+These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to scale 1.9.
 
 Beyond the envelope the block still filters every pixel correctly, but more slowly, and ``desc_ready`` holds the warp engine back. A rotated band fetches a whole two-row tile of 16 texels for every row that it drifts, although it uses only a few of its texels, so rotations beyond these angles fall below 930. The 30 degree rotation reaches 223.6 against the model's fill limit of 224, and the zoom-out 497.4 against 506. This is case 4 of the second design review and stays open.
 

@@ -195,7 +195,7 @@ The reset value is the value while the port's own domain is in reset.
      -
      - Chains 4k to 4k+3 run through partition k (NW 0, NE 1, SW 2, SE 3), chains 16 to 19 are the top's own
 
-The AXI4-Lite port has no PROT signals. ``desc_ready`` and ``fill_ready`` are driven straight from registers. The parameter ``REORDER_DEPTH`` (2 to 8, default 2) changes no port and no behaviour seen at the ports other than area.
+The AXI4-Lite port has no PROT signals. ``desc_ready`` and ``fill_ready`` are driven straight from registers. The parameter ``REORDER_DEPTH`` (2 to 8, default 2) changes no port, no pixel and no order. Under ``pix_ready`` back-pressure it moves the cycles of pixel beats and of ``desc_ready``.
 
 Partition ports
 ---------------
@@ -399,7 +399,10 @@ WIDTH                11:0    ``width``           Level-0 width in texels. 0 and 
 HEIGHT               11:0    ``height``          Level-0 height in rows. 0 and 1 act as 2.
 STATUS               0       ``busy``            A descriptor is dealt and not yet released, or a tile is
                                                  waiting to be requested, staged or broadcast. Prefetched
-                                                 tiles keep it at 1 after the last pixel has left.
+                                                 tiles keep it at 1 after the last pixel has left. With no
+                                                 descriptor or request offered and every requested tile
+                                                 delivered, it reads 0 from 20 ``clk`` cycles after the
+                                                 later of the last pixel beat and the last fill beat.
 STATUS               1       ``config_pending``  LEVEL, WIDTH or HEIGHT differs from the shadow.
 PIXEL_COUNT          31:0    ``count``           Counts 2 per pixel beat, wraps at 2^32. A write loads it.
 DESCRIPTOR_COUNT     31:0    ``count``           Counts 1 per accepted descriptor, wraps. A write loads it.
@@ -411,7 +414,7 @@ LEVEL, WIDTH and HEIGHT reach the core only through its shadow copy. The shadow 
 Reset behaviour at the ports
 ----------------------------
 
-While ``rst_n`` is low, and until its synchronizer releases, ``desc_ready``, ``fill_ready``, ``req_valid`` and ``pix_valid`` are 0 and the frame-store reader must hold no request and send no beat from before the reset. While ``axi_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and a transaction in progress is dropped without a response. The AXI port is not affected by ``rst_n`` alone, and the core ports are not affected by ``axi_rst_n`` alone except that the cleared enable stops descriptor acceptance.
+While ``rst_n`` is low, and until its synchronizer releases, ``desc_ready``, ``fill_ready``, ``req_valid`` and ``pix_valid`` are 0 and the frame-store reader must hold no request and send no beat from before the reset. While ``axi_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and a transaction in progress is dropped without a response. The AXI port is not affected by ``rst_n`` alone, and the core ports are not affected by ``axi_rst_n`` alone except that the cleared enable stops descriptor acceptance. While ``rst_n`` holds the core, the warp engine may drop ``desc_valid`` or keep offering its descriptor, which is then the first after the reset.
 
 Meeting requests
 ----------------
@@ -425,9 +428,9 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Meeting
      - Outcome
    * - Register write to a counter and a count event at the same ``clk`` edge
-     - The write is held for one ``axi_clk`` cycle and loads at the first ``clk`` edge that sees it. It wins, and a count event at that edge is lost. Events at later edges count from the written value.
+     - The write loads at the ``clk`` edge after the ``axi_clk`` edge at which ``s_axi_bvalid`` rises. It wins, and a count event at that edge is lost. Events at later edges count from the written value.
    * - Register write to a counter while ``rst_n`` holds the core
-     - The write completes on AXI with OKAY, but the counter keeps its reset value and the write is lost.
+     - The write completes on AXI with OKAY, but the counter keeps its reset value and the write is lost. The counters are held through the third ``clk`` edge after ``rst_n`` rises, one edge longer than the rest of the core, and a write whose load edge is one of those is lost too.
    * - Byte-strobed write to a counter and a count event at the same edge
      - The written bytes load, the other bytes keep their value from before the edge, and the event is lost.
    * - AXI read and AXI write of the same register in the same ``axi_clk`` cycle
@@ -437,7 +440,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Write of LEVEL, WIDTH or HEIGHT at the edge where the shadow loads
      - The shadow takes the value from before the edge. The new value waits for the next frame start, and ``config_pending`` is 1.
    * - CONTROL.enable cleared while a descriptor is offered
-     - A descriptor transferred while ``desc_ready`` was 1 is kept and filtered. ``desc_ready`` is 0 from the first ``clk`` cycle in which the core sees enable at 0.
+     - A descriptor transferred while ``desc_ready`` was 1 is kept and filtered. A write of CONTROL, LEVEL, WIDTH or HEIGHT takes effect at the ``axi_clk`` edge at which ``s_axi_bvalid`` rises, and a cleared enable holds ``desc_ready`` at 0 from that edge.
    * - Broadcast read and stream write on the same staging pair
      - The broadcast read wins and ``fill_ready`` is 0 in that cycle.
    * - Broadcast read and stream write on different staging pairs

@@ -340,6 +340,8 @@ Rotation at s = 1 (level L alone)              4.0 deg (928 at 4.25 deg)   4.1 d
 Rotation at 1.1 x 1.04 (both levels)           1.0 deg (869 at 1.25 deg)
 =============================================  ==========================  ===================
 
+These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to s = 1.9.
+
 A rotated row still fetches a whole two-row tile of 16 texels for every row that the band drifts, although it uses only a few texels of it. A narrower tile would cut that cost, but the bank word mapping and the 64-slot directory are built on 16-texel slots, so the tile width is unchanged. Rotations beyond these angles fall below 930 and their rates are reported as measured.
 
 A probe spread across the rows raises h, so a vertical major axis at L costs ``2s*ceil(h/2)`` with h of 3 or 4, which is 4s. The four-probe target of 465 is not limited by the fill in the model's ``workload_four`` case (fill-limited rate 2000 against 500 from the partition rate). The throughput workload ``workload_two`` is a two-probe move at 1.1 x 1.04 with both levels, inside the envelope. The 1:1 copy, the 30 degree rotation and the two-probe trilinear zoom-out (du/dx 2.6, dv/dy 1.6) are measured as well. The rotation and the zoom-out lie beyond the envelope (fill-limited rates of 224 and 506 in the model), and their rates are reported as measured, not held to a target.
@@ -347,7 +349,9 @@ A probe spread across the rows raises h, so a vertical major axis at L costs ``2
 Frame-store latency
 ~~~~~~~~~~~~~~~~~~~
 
-A tile is requested when the first descriptor that needs it is dealt, or earlier by prefetch, and it is needed when that descriptor reaches the fetch stage. From the request, a tile is usable after about ``Lat + 24`` cycles, where Lat is the reader's latency from the accepted request to its first beat: 2 cycles to issue the request (the request generator is registered), 8 stream beats, 1 cycle for the tile to count as staged, 5 cycles of fill path, 7 further quads and 1 cycle for the ready bit.
+A tile is requested when the first descriptor that needs it is dealt, or earlier by prefetch, and it is needed when that descriptor reaches the fetch stage. From the request, a tile is usable after about ``Lat + 24`` cycles, where Lat is the reader's latency: 2 cycles to issue the request (the request generator is registered), 8 stream beats, 1 cycle for the tile to count as staged, 5 cycles of fill path, 7 further quads and 1 cycle for the ready bit.
+
+Lat counts ``clk`` edges from the edge at which a request transfers to the edge at which ``fill_valid`` rises for its first beat (0: at that same edge). A rate counts the pixels between the first and the last pixel beat of a run over the cycles between them, leaving out cycles in which ``pix_ready`` is held low.
 
 We measured the latency that the block tolerates with the testbench's reader model held at a fixed latency N, on ``workload_two`` (two probes, 1.1 x 1.04, both levels). The command, run from the repository root, is ``build/bench/default/obj/Vjerboa_tfu_tb +test=workload_two +latency_min=N +latency_max=N +period_ns=7.482``.
 
@@ -362,7 +366,7 @@ Reader latency      Pixels per 1000 cycles
 16                  881.9
 ==================  ===========================
 
-The specification states that 930 pixels per 1000 cycles holds for a reader latency of at most 12 cycles. The limit was 14 cycles before the pipelining for 7.482 ns, and 13 before the deal read its conflict flag from a register, which delays every tile request by one cycle against the descriptor's arrival at its partition.
+The specification states that 930 pixels per 1000 cycles holds for a reader latency of at most 12 cycles on ``workload_two``. Faster horizontal moves tolerate less: with an 8-cycle reader 930 holds up to about s = 1.2 with both levels and s = 1.3 at level L alone, with a 12-cycle reader up to about s = 1.15 for both. The limit was 14 cycles before the pipelining for 7.482 ns, and 13 before the deal read its conflict flag from a register, which delays every tile request by one cycle against the descriptor's arrival at its partition.
 
 Longer latency is hidden only as far as the 64-column window lets prefetch run ahead. Prefetch reaches two tile columns past the box, and each prefetched column waits for the column four behind it, which shares its slots, to be released. Above 12 cycles the reader is late for new tile columns and the rate falls below 930. This is a known limit of the plan and stays open.
 
