@@ -431,6 +431,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The write loads at the ``clk`` edge after the ``axi_clk`` edge at which ``s_axi_bvalid`` rises. It wins, and a count event at that edge is lost. Events at later edges count from the written value.
    * - Register write to a counter while ``rst_n`` holds the core
      - The write completes on AXI with OKAY, but the counter keeps its reset value and the write is lost. The counters are held through the third ``clk`` edge after ``rst_n`` rises, one edge longer than the rest of the core, and a write whose load edge is one of those is lost too.
+   * - ``axi_rst_n`` falling after a counter write's handshakes and before it loads
+     - Order free. The write loads whole or is lost.
    * - Byte-strobed write to a counter and a count event at the same edge
      - The written bytes load, the other bytes keep their value from before the edge, and the event is lost.
    * - AXI read and AXI write of the same register in the same ``axi_clk`` cycle

@@ -400,7 +400,7 @@ A partition's result port is throttled by its reorder FIFO in the same way. The 
 Resets
 ~~~~~~
 
-Each reset input passes through a ``reset_synchronizer`` (two flops, asserted asynchronously, released on the second clock edge of its domain). Every partition synchronizes its ``rst_n`` again, so its flops are released 2 edges after its pin rises. At the top, each partition's ``rst_n`` leaves a flop of its own next to the partition pin. That flop is cleared asynchronously by the core reset and released one ``clk`` cycle after the top's synchronized reset, so a partition leaves reset 3 edges after the top's core logic. Registers that the other domain reads take a synchronous reset from a flop that re-times the synchronizer output, so their reset is a timed path. These are CONTROL, LEVEL, WIDTH and HEIGHT on the register side, and the counters and STATUS sources on the core side. All other flops use the synchronizer output as an asynchronous reset, or have no reset when they only hold data behind a valid bit.
+Each reset input passes through a ``reset_synchronizer`` (two flops, asserted asynchronously, released on the second clock edge of its domain). Every partition synchronizes its ``rst_n`` again, so its flops are released 2 edges after its pin rises. At the top, each partition's ``rst_n`` leaves a flop of its own next to the partition pin. That flop is cleared asynchronously by the core reset and released one ``clk`` cycle after the top's synchronized reset, so a partition leaves reset 3 edges after the top's core logic. Registers that the other domain reads take a synchronous reset from a flop that re-times the synchronizer output, so their reset is a timed path. These are CONTROL, LEVEL, WIDTH and HEIGHT on the register side, and the counters and STATUS sources on the core side. The terms that cross to the other domain or open a clock gate there (the write and read handshake state, the counter write strobe, the configuration gate's enable and the STATUS samples) come only from flops with the timed reset or with none, so they change only at clock edges. The AXI ready and response outputs still clear at once. Count offers clear at once with the core reset and can upset a counter one edge before its timed reset clears it, so a counter read returns 0 from the edge at which the timed reset falls. All other flops use the synchronizer output as an asynchronous reset, or have no reset when they only hold data behind a valid bit.
 
 .. list-table::
    :header-rows: 1

@@ -68,6 +68,8 @@ module register_file (
   end
 
   // WRITE CHANNEL
+  // The handshake state takes the timed reset, so that the write strobes formed from it change
+  // only at axi_clk edges. The ready and response outputs follow it and clear at once.
   logic        address_held;
   logic [9:0]  write_address;
   logic        data_held;
@@ -75,51 +77,54 @@ module register_file (
   logic [3:0]  write_strobe;
   logic [3:0]  write_byte_ones;              // written byte k is all ones
   logic        write_low_ones;               // written bits 7:1 are all ones
+  logic        response_held;
   logic        address_take;
   logic        data_take;
   logic        write_execute;
   logic        address_held_next;
   logic        data_held_next;
+  logic        response_held_next;
 
-  assign address_take = s_axi_awvalid & s_axi_awready;
-  assign data_take = s_axi_wvalid & s_axi_wready;
-  assign write_execute = address_held & data_held & !s_axi_bvalid;
-  assign address_held_next = address_take | (address_held & !write_execute);
-  assign data_held_next = data_take | (data_held & !write_execute);
+  assign address_take = s_axi_awvalid & !address_held;
+  assign data_take = s_axi_wvalid & !data_held;
+  assign write_execute = address_held & data_held & !response_held;
+  assign address_held_next = axi_reset_timed_n & (address_take | (address_held & !write_execute));
+  assign data_held_next = axi_reset_timed_n & (data_take | (data_held & !write_execute));
+  assign response_held_next = axi_reset_timed_n & (write_execute | (response_held & !s_axi_bready));
+
+  always_ff @(posedge axi_clk) begin
+    address_held <= address_held_next;
+    data_held <= data_held_next;
+    response_held <= response_held_next;
+  end
 
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
-      address_held <= 1'b0;
-      data_held <= 1'b0;
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_bvalid <= 1'b0;
     end else begin
-      address_held <= address_held_next;
-      data_held <= data_held_next;
       s_axi_awready <= !address_held_next;
       s_axi_wready <= !data_held_next;
-      if (write_execute) begin
-        s_axi_bvalid <= 1'b1;
-      end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
-      end
+      s_axi_bvalid <= response_held_next;
     end
   end
 
+  // The address and data registers load in every cycle in which their channel holds nothing,
+  // so no gate enable depends on a valid that falls with the master's reset.
   logic address_clk;
   logic data_clk;
 
   clock_gate u_address_gate (
     .clk         (axi_clk),
-    .enable      (address_take),
+    .enable      (!address_held),
     .test_enable (test_enable),
     .gated_clk   (address_clk)
   );
 
   clock_gate u_data_gate (
     .clk         (axi_clk),
-    .enable      (data_take),
+    .enable      (!data_held),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
   );
@@ -210,12 +215,10 @@ module register_file (
   logic [2:0]        counter_update;
   logic [2:0]        counter_clk;
 
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      counter_write_seen <= 3'b000;
-    end else begin
-      counter_write_seen <= counter_write;
-    end
+  // The seen flags have no reset, so that counter_load changes only at clk edges. They follow
+  // counter_write one clk cycle later.
+  always_ff @(posedge clk) begin
+    counter_write_seen <= counter_write;
   end
 
   assign counter_load = counter_write & ~counter_write_seen;
@@ -308,26 +311,41 @@ module register_file (
   end
 
   // STATUS SOURCES
+  // busy and the shadow clear at once with the core reset, so they pass a flop of their own
+  // before the timed registers that a read returns.
+  logic busy_sampled;
+  logic pending_sampled;
   logic status_busy;
   logic status_pending;
+
+  always_ff @(posedge clk) begin
+    busy_sampled <= busy;
+    pending_sampled <= level != shadow_level || width != shadow_width || height != shadow_height;
+  end
 
   always_ff @(posedge clk) begin
     if (!core_reset_timed_n) begin
       status_busy <= 1'b0;
       status_pending <= 1'b0;
     end else begin
-      status_busy <= busy;
-      status_pending <= level != shadow_level || width != shadow_width || height != shadow_height;
+      status_busy <= busy_sampled;
+      status_pending <= pending_sampled;
     end
   end
 
   // READ CHANNEL
-  logic        read_take;
-  logic        read_valid_next;
-  logic [31:0] read_value;
+  // The count offers and events clear at once with the core reset and can upset a counter at
+  // the next clk edge, one edge before the timed reset clears it. A read therefore returns 0
+  // for the counters from that edge.
+  logic             read_held;
+  logic             read_take;
+  logic             read_valid_next;
+  logic [31:0]      read_value;
+  logic [2:0][31:0] counter_read;
 
-  assign read_take = s_axi_arvalid & s_axi_arready;
-  assign read_valid_next = read_take | (s_axi_rvalid & !s_axi_rready);
+  assign read_take = s_axi_arvalid & !read_held;
+  assign read_valid_next = axi_reset_timed_n & (read_take | (read_held & !s_axi_rready));
+  assign counter_read = core_reset_timed_n ? counter_value : '0;
 
   always_comb begin
     case (s_axi_araddr[11:2])
@@ -336,11 +354,15 @@ module register_file (
       ADDRESS_WIDTH: read_value = {20'd0, width};
       ADDRESS_HEIGHT: read_value = {20'd0, height};
       ADDRESS_STATUS: read_value = {30'd0, status_pending, status_busy};
-      ADDRESS_PIXEL_COUNT: read_value = counter_value[0];
-      ADDRESS_DESCRIPTOR_COUNT: read_value = counter_value[1];
-      ADDRESS_TILE_COUNT: read_value = counter_value[2];
+      ADDRESS_PIXEL_COUNT: read_value = counter_read[0];
+      ADDRESS_DESCRIPTOR_COUNT: read_value = counter_read[1];
+      ADDRESS_TILE_COUNT: read_value = counter_read[2];
       default: read_value = 32'd0;
     endcase
+  end
+
+  always_ff @(posedge axi_clk) begin
+    read_held <= read_valid_next;
   end
 
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
