@@ -142,4 +142,4 @@ Protocol model
      - A box holds a row and tile column that no footprint reads, so ``fetch_done`` arrives while that tile is still pending. Decrementing the current count on ``fetch_done`` underflows it or frees the slot under an older reader. Replay: L = 0, u = 16.0, v = 10.0, dudx = dvdx = 2.0, dudy = -1.0, dvdy = 1.0.
      - critical
      - Releases run one per cycle in deal order from a 32-entry release queue. Each slot of the released box decrements its current count if non-zero, else its pending count, which equals a release by tag.
-     - ``random,r1_jacobian +stress=1 +seed=11`` (hung at pixel 526 before the fix), ``window_messages``
+     - ``random,r1_jacobian,edges +stress=1 +seed=11`` (hung at pixel 526 before the fix), ``window_messages``

@@ -127,8 +127,8 @@ The testbench holds each reset for exactly its minimum length and checks the por
      - four core resets, each stream resumed without a frame start
    * - ``+test=random +axi_reset=4 +test_mode_resets=1 +seed=17``
      - four register resets during a STATUS read, two of them in test mode with the core reset in the same window, with the registers read in the first ``axi_clk`` cycle after the release and STATUS.config_pending checked
-   * - ``+test=random,random +joint_reset=1 +seed=18``
-     - 28 joint resets in traffic, 12 in successive cycles of a CONTROL write and 12 of a PIXEL_COUNT read with the two pins up to 3 ``clk`` cycles apart, and 4 at random moments up to 8 cycles apart
+   * - ``+test=random,random +edge_resets=1 +joint_reset=1 +seed=18``
+     - first six single resets that fall 0.2 ns ahead of a clock edge, each reset pin during a DESCRIPTOR_COUNT write (ahead of the edge at which ``s_axi_bvalid`` would rise, or for ``rst_n`` the edge that ends the counter write), a CONTROL write and a STATUS read, with the register file's clock-edge checks running; then 28 joint resets in traffic, 12 in successive cycles of a CONTROL write and 12 of a PIXEL_COUNT read with the two pins up to 3 ``clk`` cycles apart, and 4 at random moments up to 8 cycles apart
 
 In the testbench ``test_mode`` rises only while ``rst_n`` is low and falls a cycle before its release, because every clock gate is open while it is set. We expect the chip to use it the same way outside scan.
 

@@ -622,7 +622,7 @@ The models settled the following points, which are stated in the sections above:
 * the drain before a frame start, which waits for the broadcast to finish its tile and for staging and requests to empty
 * the refill decision, which uses the current count from before a ``fetch_done`` decrement in the same cycle
 
-Each counterexample became a testbench case. The release fault replays in ``+test=random,r1_jacobian +stress=1 +seed=11``, which hung at pixel 526 before the change and passes now.
+Each counterexample became a testbench case. The release fault replays in ``+test=random,r1_jacobian,edges +stress=1 +seed=11``, which hung at pixel 526 before the change and passes now.
 
 Mutants
 ~~~~~~~

@@ -287,6 +287,25 @@ def case_row_carry():
     return words, [model.Frame(SEED_B + 3, 0, 1920, 1080)]
 
 
+def case_rotate_four_degrees():
+    # Pixel (x, y) is sampled at its centre, u = 2.5 + a(x + 0.5) + c(y + 0.5) and v = 175 + b(x + 0.5) + d(y + 0.5).
+    angle = math.radians(4.0)
+    x_axis = (math.cos(angle), math.sin(angle))
+    y_axis = (-math.sin(angle), math.cos(angle))
+    origin = (2.5 + 0.5 * (x_axis[0] + y_axis[0]), 175.0 + 0.5 * (x_axis[1] + y_axis[1]))
+    return raster(affine(origin, x_axis, y_axis), 1920, 2), [model.Frame(SEED_A, 0, 2100, 900)]
+
+
+def case_rotate_one_degree_both_levels():
+    # The axes of workload_two, (1.1, 0) and (0, 1.04), turned by 1 degree, from the same origin as
+    # the 4 degree rotation.
+    angle = math.radians(1.0)
+    x_axis = (1.1 * math.cos(angle), 1.1 * math.sin(angle))
+    y_axis = (-1.04 * math.sin(angle), 1.04 * math.cos(angle))
+    origin = (2.5 + 0.5 * (x_axis[0] + y_axis[0]), 175.0 + 0.5 * (x_axis[1] + y_axis[1]))
+    return raster(affine(origin, x_axis, y_axis), 1920, 2), [model.Frame(SEED_A, 0, 2200, 900)]
+
+
 CASES = {
     "workload_two": case_workload_two,
     "workload_four": case_workload_four,
@@ -303,6 +322,8 @@ CASES = {
     "slot_reuse": case_slot_reuse,
     "wide_box": case_wide_box,
     "row_carry": case_row_carry,
+    "rotate_four_degrees": case_rotate_four_degrees,
+    "rotate_one_degree_both_levels": case_rotate_one_degree_both_levels,
 }
 
 

@@ -23,6 +23,8 @@ module frame_store_reader (
 );
 
   // SETTINGS
+  // A latency of N raises fill_valid N edges after the edge that takes the request, so at 0 the
+  // first beat is offered in the next cycle. The eight beats of a tile follow back to back.
   int latency_min = 16;
   int latency_max = 16;
   int req_stall_percent = 0;

@@ -129,6 +129,7 @@ module jerboa_tfu_tb;
   int    plain_replay = 0;
   int    write_order = 0;
   int    min_rate = 0;
+  int    edge_reset_count = 0;
   int    stretch_enabled = 0;
   logic [31:0] random_state = 32'h1234_5679;
 
@@ -1153,6 +1154,96 @@ module jerboa_tfu_tb;
     release_bus();
   endtask
 
+  // RESETS BETWEEN EDGES
+  // One reset alone falls just ahead of the clock edge that its access depends on: for a write, the
+  // edge that raises bvalid after address and data are taken, or for rst_n during a counter write,
+  // the edge that ends the counter strobe; for a STATUS read, the clk edge whose value the read
+  // returns. Traffic is paused, so a counter holds still across the write.
+  localparam real EDGE_MARGIN_NS = 0.2;      // inside the setup window of that edge
+  int edge_resets_done = 0;
+
+  // kind 0: DESCRIPTOR_COUNT write; 1: CONTROL write; 2: STATUS read
+  task automatic edge_reset_scenario(input int kind, input bit core);
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] previous;
+    bit done;
+    string access;
+    string reset;
+    wait_clk(pick(100, 300));
+    while ((window_open() || frame_start_blocked) && check_index < program_length)
+      @(posedge clk);
+    if (check_index >= program_length)
+      return;
+    frame_start_blocked = 1'b1;
+    pause_all();
+    acquire_bus();
+    hold_register_process = 1'b1;
+    edge_resets_done = edge_resets_done + 1;
+    if (core)
+      core_resets = core_resets + 1;
+    else
+      axi_resets = axi_resets + 1;
+    access = (kind == 0) ? "a DESCRIPTOR_COUNT write" : (kind == 1) ? "a CONTROL write" : "a STATUS read";
+    reset = core ? "core reset" : "register reset";
+    previous = descriptor_counter_image;
+    written = ~descriptor_counter_image;
+    done = 0;
+    fork
+      begin
+        if (kind == 0)
+          axi_write(ADDRESS_DESCRIPTOR_COUNT, written, 4'hF, done);
+        else if (kind == 1)
+          axi_write(ADDRESS_CONTROL, 32'd1, 4'hF, done);
+        else
+          axi_read(ADDRESS_STATUS, data, done);
+      end
+      begin
+        bit address_taken;
+        bit data_taken;
+        address_taken = 0;
+        data_taken = 0;
+        if (kind == 2) begin
+          wait (s_axi_arvalid);
+          #(period_ns / 2.0 - EDGE_MARGIN_NS);
+        end else begin
+          do begin
+            @(posedge axi_clk);
+            address_taken = address_taken || (s_axi_awvalid && s_axi_awready);
+            data_taken = data_taken || (s_axi_wvalid && s_axi_wready);
+          end while (!address_taken || !data_taken);
+          #(period_ns * ((core && kind == 0) ? 4.0 : 2.0) - EDGE_MARGIN_NS);
+          if (s_axi_bvalid != (core && kind == 0))
+            fail($sformatf("%s with a %s: bvalid %b when the reset falls", access, reset, s_axi_bvalid));
+        end
+        $display("%s between clock edges at %0.3f ns, cycle %0d, during %s", reset, $realtime, cycle, access);
+        apply_resets(core, !core, 0);
+      end
+    join
+
+    // first cycle after the reset
+    do
+      @(posedge axi_clk);
+    while (!axi_rst_n || !rst_n || core_in_reset);
+    check_register_image($sformatf("after a %s during %s", reset, access));
+    if (kind == 0 && !core) begin
+      axi_read(ADDRESS_DESCRIPTOR_COUNT, data, done);
+      if (done && data != previous && data != written)
+        fail($sformatf("DESCRIPTOR_COUNT reads %08h after a register reset cut its write: neither %08h from before nor %08h written",
+                       data, previous, written));
+      else if (done)
+        descriptor_counter_image = data;
+      @(posedge axi_clk);
+    end
+    if (kind == 2 && done && data[31:2] != 0)
+      fail($sformatf("STATUS reads %08h during a %s: reserved bits set", data, reset));
+    check_counters($sformatf("after a %s during %s", reset, access));
+    hold_register_process = 1'b0;
+    release_bus();
+    resume_all();
+    frame_start_blocked = 1'b0;
+  endtask
+
   // COUNTERS
   task automatic pause_all();
     pause_traffic = 1'b1;
@@ -1368,6 +1459,16 @@ module jerboa_tfu_tb;
       fail($sformatf("only %0d of 28 joint resets met traffic; the case is too short for the sweep", joint_resets_in_traffic));
   endtask
 
+  task automatic edge_reset_sequence();
+    for (int round = 0; round < edge_reset_count; round++)
+      for (int kind = 0; kind < 3; kind++) begin
+        edge_reset_scenario(kind, 0);
+        edge_reset_scenario(kind, 1);
+      end
+    if (edge_resets_done < 6 * edge_reset_count)
+      fail($sformatf("only %0d of %0d resets between edges met traffic", edge_resets_done, 6 * edge_reset_count));
+  endtask
+
   task automatic counter_sequence();
     for (int index = 0; index < counter_checks; index++)
       counter_scenario();
@@ -1413,8 +1514,10 @@ module jerboa_tfu_tb;
     scenarios_done = scenarios_done + 1;
   end
 
+  // The resets between edges run ahead of the joint resets, so that the two never overlap.
   initial begin
     wait (traffic_started);
+    edge_reset_sequence();
     joint_reset_sequence();
     scenarios_done = scenarios_done + 1;
   end
@@ -1475,6 +1578,10 @@ module jerboa_tfu_tb;
       return "pixels_per_kcycle_rotate";
     if (name == "zoom_out_tri")
       return "pixels_per_kcycle_zoom_out";
+    if (name == "rotate_four_degrees")
+      return "pixels_per_kcycle_rotate_four_degrees";
+    if (name == "rotate_one_degree_both_levels")
+      return "pixels_per_kcycle_rotate_one_degree";
     return "";
   endfunction
 
@@ -1483,6 +1590,11 @@ module jerboa_tfu_tb;
       return 930;
     if (name == "workload_four")
       return 465;
+
+    // The rotations of the fill envelope: 4 degrees at scale 1 (level L alone), and workload_two's
+    // axes (1.1, 0) and (0, 1.04) turned by 1 degree (both levels).
+    if (name == "rotate_four_degrees" || name == "rotate_one_degree_both_levels")
+      return 930;
     return 0;
   endfunction
 
@@ -1561,6 +1673,7 @@ module jerboa_tfu_tb;
     void'($value$plusargs("plain_replay=%d", plain_replay));
     void'($value$plusargs("write_order=%d", write_order));
     void'($value$plusargs("min_rate=%d", min_rate));
+    void'($value$plusargs("edge_resets=%d", edge_reset_count));
     random_state = 32'h1234_5679 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
@@ -1581,7 +1694,7 @@ module jerboa_tfu_tb;
         finish_run();
     figures_valid = (stress == 0 && desc_gap_percent == 0 && pix_stall_percent == 0 && core_reset_count == 0 &&
                      axi_reset_count == 0 && joint_reset == 0 && register_writes == 0 && counter_checks == 0 &&
-                     pix_hold_cycles == 0 && pix_pulses == 0 && write_order == 0);
+                     pix_hold_cycles == 0 && pix_pulses == 0 && write_order == 0 && edge_reset_count == 0);
     if (figures_valid && names.size() == 1 && (names[0] == "workload_two" || names[0] == "workload_four"))
       append_stretch();
     cycle_limit = 400 * longint'(program_length) + 200000;

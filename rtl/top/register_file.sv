@@ -388,4 +388,62 @@ module register_file (
     s_axi_rdata <= read_value;
   end
 
+  // CLOCK EDGE CHECKS
+`ifndef SYNTHESIS
+  // A term that a flop or clock gate of the other domain samples must change only at its own
+  // clock's rising edge, even when a reset falls between edges. The checks start once both
+  // resets have been seen, since the state before them is arbitrary.
+  logic       checks_armed;
+  logic       core_reset_seen = 1'b0;
+  logic       axi_reset_seen = 1'b0;
+  realtime    clk_edge_time = 0.0;
+  realtime    axi_edge_time = 0.0;
+  logic [2:0] counter_write_next;
+  logic [1:0] status_next;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    axi_edge_time = $realtime;
+    if (!axi_reset_n) begin
+      axi_reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_armed = core_reset_seen & axi_reset_seen;
+  assign counter_write_next = axi_reset_timed_n ? {write_execute && write_address == ADDRESS_TILE_COUNT,
+                                                   write_execute && write_address == ADDRESS_DESCRIPTOR_COUNT,
+                                                   write_execute && write_address == ADDRESS_PIXEL_COUNT} : 3'b000;
+  assign status_next = core_reset_timed_n ? {pending_sampled, busy_sampled} : 2'b00;
+
+  always @(counter_write_next) begin
+    if (checks_armed && $realtime != axi_edge_time) begin
+      $error("register_file: counter write strobe changed to %b at %0.3f ns, between axi_clk edges", counter_write_next, $realtime);
+    end
+  end
+
+  always @(config_load) begin
+    if (checks_armed && $realtime != axi_edge_time) begin
+      $error("register_file: configuration gate enable changed to %b at %0.3f ns, between axi_clk edges", config_load, $realtime);
+    end
+  end
+
+  always @(counter_load) begin
+    if (checks_armed && $realtime != clk_edge_time) begin
+      $error("register_file: counter load changed to %b at %0.3f ns, between clk edges", counter_load, $realtime);
+    end
+  end
+
+  always @(status_next) begin
+    if (checks_armed && $realtime != clk_edge_time) begin
+      $error("register_file: STATUS source input changed to %b at %0.3f ns, between clk edges", status_next, $realtime);
+    end
+  end
+`endif
+
 endmodule
