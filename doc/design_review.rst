@@ -28,7 +28,7 @@ First review
    * - R3
      - A barn-door split at 1:1: pixel 701 needs slot column 2, held by pixel 700, which only leaves with 701. Release at exit also leaves about 16 cycles for reader latency.
      - high
-     - Partitions report ``fetch_done`` and a slot is released once every descriptor using it has been read. Requests run ahead into staging, and prefetch runs two tile columns ahead. Partly met: the rate holds up to a reader latency of 12 cycles (947.7 pixels per 1000 cycles at 12, 927.7 at 13), and the window bounds prefetch beyond that.
+     - Partitions report ``fetch_done`` and a slot is released once every descriptor using it has been read. Requests run ahead into staging, and prefetch runs two tile columns ahead on a flat band and one on a sloping band, on the rows that the band reaches there. Partly met: the rate holds up to a reader latency of 12 cycles (947.7 pixels per 1000 cycles at 12, 927.7 at 13), and the window bounds prefetch beyond that.
      - ``r3_barn_door,rotate90_odd +latency_min=40 +latency_max=120``, ``workload_two +latency_min=N +latency_max=N`` for N = 0 to 16
    * - R4
      - 16-bit sequence numbers at a 4x zoom: a slot last needed near 17,280 and next near 57,600 compares as negative and is never refilled.

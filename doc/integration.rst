@@ -186,15 +186,15 @@ The rates below come from ``make bench`` on the RTL of commit ``9113161``, with 
      - 497.4
      - none, outside the envelope
 
-The rate holds only while the fill stream keeps up, which bounds the warp. The envelope below is from the reference model (``python3 model/fill_envelope.py``, plan, fill envelope), which counts every whole tile that the directory requests.
+The rate holds only while the fill stream keeps up, which bounds the warp. The envelope below is from the reference model (``python3 model/fill_envelope.py``, plan, fill envelope), which counts every whole tile that the directory requests, prefetched tiles included.
 
 =============================================  =====================================
 Warp                                           Holds 930 up to
 =============================================  =====================================
-Horizontal two-probe move, both levels         scale 1.39 (928 at 1.40)
+Horizontal two-probe move, both levels         scale 1.27 (928 at 1.28)
 Horizontal two-probe move, level L alone       scale 1.96, where two probes end
-Rotation at scale 1, level L alone             4.0 degrees (928 at 4.25)
-Rotation at 1.1 by 1.04, both levels           1.0 degree (869 at 1.25)
+Rotation at scale 1, level L alone             3.75 degrees (928 at 4.0)
+Rotation at 1.1 by 1.04, both levels           0.75 degree (889 at 1.0)
 =============================================  =====================================
 
 These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to scale 1.9.

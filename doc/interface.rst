@@ -346,7 +346,7 @@ Bits     Field            Meaning
 
 Both rows of a request lie inside the level's picture (``dim_l = max(2, dim >> l)`` rows), and its tile column starts inside the picture (``16*c <= dim_l - 1``). The columns of the last tile column may extend past the picture's width. The block never uses those texels, so the reader may return any value there.
 
-Prefetch adds requests for up to two tile columns beyond a descriptor's box, and whether a prefetched row is requested depends on when earlier slots are released. The order of requests is therefore not a fixed function of the descriptors. A testbench checks that each request is legal (level L or L+1 of the current frame, rows and tile column inside the picture) and that every pixel is correct, not that the requests match a list.
+Prefetch adds requests for up to two tile columns beyond a descriptor's box, on the box's rows or, for a sloping band, on rows moved by up to three, and whether a prefetched row is requested depends on when earlier slots are released. The order of requests is therefore not a fixed function of the descriptors. A testbench checks that each request is legal (level L or L+1 of the current frame, rows and tile column inside the picture) and that every pixel is correct, not that the requests match a list.
 
 Broadcast quad
 ~~~~~~~~~~~~~~

@@ -144,13 +144,18 @@ At most one request is issued per cycle, and only while staging has a free tile 
 Prefetch
 --------
 
-A mostly horizontal move reaches the next tile column every ``16/s`` pixels, and without help every new column would wait for the reader. When a descriptor is dealt with ``|dvdx| * 4 <= |dudx|``, the dealer therefore also reserves tiles ahead of its box. For each used level, c_hi is the box's highest tile column, and the candidates are columns c_hi + 1 and c_hi + 2 with ``16*c <= dim_l - 1`` whose slot column is not one of the box's own. For each such column and each row of the box, a pending tile is reserved with count 0 when the slot has no pending tile, its current count is 0 and it does not already hold that tag.
+A mostly horizontal move reaches the next tile column every ``16/s`` pixels, and without help every new column would wait for the reader. The dealer therefore also reserves tiles ahead of a descriptor's box when it deals it. For each used level, c_hi is the box's highest tile column. A candidate column c has ``16*c <= dim_l - 1`` and a slot column that is not one of the box's own. For each candidate column and each of its prefetch rows, a pending tile is reserved with count 0 when the slot has no pending tile, its current count is 0 and it does not already hold that tag.
+
+* A flat band (``dvdx`` = 0) prefetches columns c_hi + 1 and c_hi + 2, with the box's own rows.
+* A sloping band meets the next tile column ``D = 16*|dvdx/dudx|`` rows further on. It prefetches column c_hi + 1 alone, with the box's rows moved by ``floor(f + D)`` when v grows with u, or by ``-floor(1 - f + D)`` when it falls. Here f is the row fraction of ``v - 0.5`` at that level, taken to 1/16 at the middle of its step.
+* A sloping band's descriptor within 1/16 row of a row edge does not prefetch, because its probes can straddle the edge and give the box a row that the band leaves before the next column. Its neighbours prefetch for it.
+* A level does not prefetch when the move exceeds three rows, when a moved row falls outside the picture, or when the rows span more than seven. A ``frame_start`` descriptor prefetches only for a flat band, since the level can change while it waits.
 
 * The prefetched rows join the descriptor's request record after its own tiles and are paired and requested by the same rule.
 * A later descriptor that needs a prefetched tile joins it as it would join any pending tile.
 * A prefetched tile that nobody joins is still broadcast and then stays current with count 0.
 
-Prefetch is limited to mostly horizontal moves because a sloping band leaves the prefetched columns behind while they still hold slots. Whether a candidate slot is free depends on when earlier releases and broadcasts happen, so the request sequence is not a fixed function of the descriptors. A testbench must check each request for legality (level L or L+1, both rows and the tile column inside the picture) rather than against a list. STATUS.busy stays 1 while prefetched tiles are outstanding, also after the last pixel has left.
+The rows are moved because a sloping band would otherwise leave the prefetched tiles behind while they still hold slots. The column two ahead shares its slots with column c_hi - 2, whose descriptors are usually still in flight, so a sloping band does not reach it. Whether a candidate slot is free depends on when earlier releases and broadcasts happen, so the request sequence is not a fixed function of the descriptors. A testbench must check each request for legality (level L or L+1, both rows and the tile column inside the picture) rather than against a list. STATUS.busy stays 1 while prefetched tiles are outstanding, also after the last pixel has left.
 
 Staging and the row swizzle
 ---------------------------
@@ -318,26 +323,28 @@ No window survives from one output row to the next, because a row of 1920 pixels
 
 Texels per pixel at level l are then about ``2*|du|*ceil(h/2) + 32*|dv|``. For a horizontal move at scale s (level-L texels per pixel) with both levels in use, this is 2s at L and s at L+1, so 3s in all, which would allow s up to 1.43.
 
-The formula leaves out the probe spread and the rounding to whole tiles at the box edges, so the envelope is taken from the reference model instead. ``python3 model/fill_envelope.py`` counts every whole tile that the directory requests and reports::
+The formula leaves out the probe spread, the rounding to whole tiles at the box edges and prefetch, so the envelope is taken from the reference model instead. The model's directory applies the prefetch rule above, and ``python3 model/fill_envelope.py`` counts every whole tile that it requests, prefetched tiles included, and reports::
 
     Horizontal two-probe move at L = 0, largest s with a fill-limited rate of 930
-    both levels (minor axis 1.02 to 1.95): s = 1.39 (fill 928 at s = 1.40)
+    both levels (minor axis 1.02 to 1.95): s = 1.27 (fill 928 at s = 1.28)
     level L alone (minor axis at most 0.98): s = 1.96 (two probes end)
 
     Largest rotation with a fill-limited rate of 930
-    scale 1.00 x 1.00: 4.00 deg (fill 928 at 4.25 deg)
-    scale 1.10 x 1.04: 1.00 deg (fill 869 at 1.25 deg)
+    scale 1.00 x 1.00: 3.75 deg (fill 928 at 4.00 deg)
+    scale 1.10 x 1.04: 0.75 deg (fill 889 at 1.00 deg)
+
+The model's rows are at most 512 pixels long, so the tiles prefetched past a row's end weigh more than in a row of 1920 pixels. On the testbench's rotation cases, rows of 1920 pixels, the model gives 936 at 4 degrees (s = 1) and 962 at 0.75 degree (1.1 x 1.04).
 
 The specification states this envelope for 930 pixels per 1000 cycles.
 
 =============================================  ==========================  ===================
 Warp                                           Holds 930 up to (model)     From the formula
 =============================================  ==========================  ===================
-Horizontal two-probe move, both levels         s = 1.39 (928 at 1.40)      s = 1.43
+Horizontal two-probe move, both levels         s = 1.27 (928 at 1.28)      s = 1.43
 Horizontal two-probe move, level L alone       s = 1.96, where two probes  s = 2.15
                                                end before the fill limit
-Rotation at s = 1 (level L alone)              4.0 deg (928 at 4.25 deg)   4.1 deg
-Rotation at 1.1 x 1.04 (both levels)           1.0 deg (869 at 1.25 deg)
+Rotation at s = 1 (level L alone)              3.75 deg (928 at 4.0 deg)   4.1 deg
+Rotation at 1.1 x 1.04 (both levels)           0.75 deg (889 at 1.0 deg)
 =============================================  ==========================  ===================
 
 These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to s = 1.9.
@@ -368,7 +375,7 @@ Reader latency      Pixels per 1000 cycles
 
 The specification states that 930 pixels per 1000 cycles holds for a reader latency of at most 12 cycles on ``workload_two``. Faster horizontal moves tolerate less: with an 8-cycle reader 930 holds up to about s = 1.2 with both levels and s = 1.3 at level L alone, with a 12-cycle reader up to about s = 1.15 for both. The limit was 14 cycles before the pipelining for 7.482 ns, and 13 before the deal read its conflict flag from a register, which delays every tile request by one cycle against the descriptor's arrival at its partition.
 
-Longer latency is hidden only as far as the 64-column window lets prefetch run ahead. Prefetch reaches two tile columns past the box, and each prefetched column waits for the column four behind it, which shares its slots, to be released. Above 12 cycles the reader is late for new tile columns and the rate falls below 930. This is a known limit of the plan and stays open.
+Longer latency is hidden only as far as the 64-column window lets prefetch run ahead. Prefetch reaches two tile columns past the box on a flat band and one on a sloping band, and each prefetched column waits for the column four behind it, which shares its slots, to be released. Above 12 cycles the reader is late for new tile columns and the rate falls below 930. This is a known limit of the plan and stays open.
 
 Special cases
 -------------

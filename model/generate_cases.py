@@ -296,14 +296,22 @@ def case_rotate_four_degrees():
     return raster(affine(origin, x_axis, y_axis), 1920, 2), [model.Frame(SEED_A, 0, 2100, 900)]
 
 
-def case_rotate_one_degree_both_levels():
-    # The axes of workload_two, (1.1, 0) and (0, 1.04), turned by 1 degree, from the same origin as
-    # the 4 degree rotation.
-    angle = math.radians(1.0)
+def rotate_both_levels(degrees):
+    # The axes of workload_two, (1.1, 0) and (0, 1.04), turned, from the same origin as the 4 degree
+    # rotation.
+    angle = math.radians(degrees)
     x_axis = (1.1 * math.cos(angle), 1.1 * math.sin(angle))
     y_axis = (-1.04 * math.sin(angle), 1.04 * math.cos(angle))
     origin = (2.5 + 0.5 * (x_axis[0] + y_axis[0]), 175.0 + 0.5 * (x_axis[1] + y_axis[1]))
     return raster(affine(origin, x_axis, y_axis), 1920, 2), [model.Frame(SEED_A, 0, 2200, 900)]
+
+
+def case_rotate_one_degree_both_levels():
+    return rotate_both_levels(1.0)
+
+
+def case_rotate_three_quarter_degree_both_levels():
+    return rotate_both_levels(0.75)
 
 
 CASES = {
@@ -324,6 +332,7 @@ CASES = {
     "row_carry": case_row_carry,
     "rotate_four_degrees": case_rotate_four_degrees,
     "rotate_one_degree_both_levels": case_rotate_one_degree_both_levels,
+    "rotate_three_quarter_degree_both_levels": case_rotate_three_quarter_degree_both_levels,
 }
 
 

@@ -227,6 +227,56 @@ def filter_pixel(plan, seed, level):
     return pack_pixel([(total + 128 * count) // (256 * count) for total in sums])
 
 
+# PREFETCH
+
+def prefetch_moves(descriptor, level):
+    # A band that slopes by D = 16 * dvdx / dudx rows over a tile column meets the next tile
+    # column D rows further on. The move of the prefetched rows is floor(f + D) for f the row
+    # fraction of v - 0.5 at the level, or -floor(1 - f + |D|) for a band that rises, with f taken
+    # to 1/16 at the middle of its step and the steps' magnitudes as one's complements. None turns
+    # prefetch off at that level: a move past three rows, or a sloping band within 1/16 row of a
+    # row edge, where its probes can straddle the edge.
+    m = descriptor.dudx if descriptor.dudx >= 0 else -descriptor.dudx - 1
+    w = descriptor.dvdx if descriptor.dvdx >= 0 else -descriptor.dvdx - 1
+    down = (descriptor.dudx < 0) == (descriptor.dvdx < 0)
+    flat = descriptor.dvdx == 0
+    moves = []
+    for j in range(2):
+        fraction = (((descriptor.v >> (level + j)) - 128) & 0xFF) >> 4
+        step = fraction if down else ~fraction & 0xF
+        reach = (2 * step + 1) * m + 512 * w
+        count = sum(1 for k in range(1, 5) if reach >= 32 * k * m)
+        if count == 4 or (not flat and step in (0, 15)):
+            moves.append(None)
+        else:
+            moves.append(count if down else -count)
+    return flat, moves
+
+
+def prefetch_tiles(plan, level, width, height, flat, moves):
+    # A flat band prefetches the two tile columns past the box with the box's rows, and a
+    # sloping one the next tile column alone with moved rows, inside the picture and the four
+    # slot columns. The box's and the prefetched rows fit into seven rows together.
+    for j in range(2):
+        if not plan.levels_used[j] or moves[j] is None:
+            continue
+        box = plan.boxes[j]
+        move = moves[j]
+        row_span = box.y_hi - box.y_lo
+        last_row = level_dim(height, level + j) - 1
+        if row_span + abs(move) > WINDOW_ROWS - 1:
+            continue
+        if box.y_lo + move < 0 or box.y_hi + move > last_row:
+            continue
+        first_column = box.x_lo >> 4
+        span = (box.x_hi >> 4) - first_column
+        reach = min(span + 2, 3) if flat else span + 1
+        room = ((level_dim(width, level + j) - 1) >> 4) - first_column
+        for distance in range(span + 1, min(reach, room, 3) + 1):
+            for row in range(box.y_lo + move, box.y_hi + move + 1):
+                yield level + j, row, first_column + distance
+
+
 # WINDOW DIRECTORY
 
 class Slot:
@@ -244,13 +294,21 @@ def slot_index(texture_level, row, column):
 
 
 class WindowDirectory:
-    # Works per descriptor, not per cycle. The requests do not depend on timing,
-    # because a descriptor that has to wait is dealt only once its blocking pending
-    # tiles are current, and every slot decision depends on tags alone.
+    # Works per descriptor, not per cycle. A descriptor that has to wait is dealt only
+    # once its blocking pending tiles are current, and the demand requests depend on tags
+    # alone. Prefetch takes only slots with count 0, which depends on when descriptors are
+    # released. Here a descriptor is released, its pending tiles broadcast first, once
+    # IN_FLIGHT_LIMIT later descriptors have been dealt. The block releases each one at its
+    # fetch_done, which depends on the reader. Limits of 8 to 24 give the same rotation
+    # envelope and a horizontal limit of s = 1.26 to 1.29. A limit of 32, the in-flight cap,
+    # fails more prefetches of bands that use both levels than the block does with a reader
+    # of latency 0.
+
+    IN_FLIGHT_LIMIT = 16
 
     def __init__(self):
         self.slots = [Slot() for _ in range(64)]
-        self.in_flight = []     # slot lists of dealt descriptors not yet fetch_done
+        self.in_flight = []     # slots and tags of dealt descriptors not yet fetch_done
         self.requests = []
 
     def flush(self):
@@ -267,12 +325,24 @@ class WindowDirectory:
                 slot.pending = None
                 slot.pending_count = 0
         for used_slots in self.in_flight:
-            for index in used_slots:
+            for index, _ in used_slots:
                 self.slots[index].current_count -= 1
         self.in_flight = []
         for slot in self.slots:
             if slot.current_count != 0:
                 raise AssertionError("slot count not zero after drain")
+
+    def release(self, used_slots):
+        # Holders of a slot's current tile are dealt before its pending tile is reserved,
+        # so the current count is 0 when the oldest holder's pending tile is broadcast.
+        for index, tag in used_slots:
+            slot = self.slots[index]
+            if slot.pending == tag:
+                slot.current = slot.pending
+                slot.current_count += slot.pending_count
+                slot.pending = None
+                slot.pending_count = 0
+            slot.current_count -= 1
 
     def needed_rows(self, plan, level):
         for j in range(2):
@@ -290,7 +360,7 @@ class WindowDirectory:
                 return True
         return False
 
-    def deal(self, plan, level, height):
+    def deal(self, plan, level, height, prefetch=()):
         if self.must_wait(plan, level):
             self.settle()
 
@@ -301,7 +371,7 @@ class WindowDirectory:
             tag = (texture_level, row, column)
             index = slot_index(*tag)
             slot = self.slots[index]
-            used_slots.append(index)
+            used_slots.append((index, tag))
             if slot.pending is not None:
                 if slot.pending != tag:
                     raise AssertionError("dealt against another pending tile")
@@ -313,6 +383,16 @@ class WindowDirectory:
                 slot.pending_count = 1
                 missing.setdefault((texture_level, column), []).append(row)
         self.in_flight.append(used_slots)
+        if len(self.in_flight) > self.IN_FLIGHT_LIMIT:
+            self.release(self.in_flight.pop(0))
+
+        # prefetch: a free slot with count 0 that does not hold the tile takes it pending with count 0
+        for tag in prefetch:
+            slot = self.slots[slot_index(*tag)]
+            if slot.pending is None and slot.current_count == 0 and slot.current != tag:
+                slot.pending = tag
+                slot.pending_count = 0
+                missing.setdefault((tag[0], tag[2]), []).append(tag[1])
 
         # row pairing into tile requests
         tiles = [0, 0]
@@ -367,7 +447,13 @@ def run_case(descriptors, frames):
             raise ValueError("the first descriptor must carry frame_start")
         plan = schedule(descriptor, shadow.level, shadow.width, shadow.height)
         check_coverage(plan, shadow.level)
-        tiles = directory.deal(plan, shadow.level, shadow.height)
+        # The block takes the row fraction for the prefetch rows before the level changes,
+        # so a frame start prefetches only for a flat band, whose rows do not move.
+        flat, moves = prefetch_moves(descriptor, shadow.level)
+        prefetch = []
+        if flat or not descriptor.frame_start:
+            prefetch = list(prefetch_tiles(plan, shadow.level, shadow.width, shadow.height, flat, moves))
+        tiles = directory.deal(plan, shadow.level, shadow.height, prefetch)
         pixel = filter_pixel(plan, shadow.seed, shadow.level)
         records.append(PixelRecord(pixel, plan.probe_count, plan.weight, plan.levels_used,
                                    tiles, frame_index))

@@ -18,6 +18,7 @@ module descriptor_dealer (
   output logic                  flush,
 
   output logic [1:0][7:0]       head_row_in,
+  output logic [1:0][7:0]       head_row_extra,
   output logic [1:0][7:0][8:0]  head_row_tag,
   output logic [1:0][3:0]       head_column_in,
   output logic [1:0][3:0]       head_column_extra,
@@ -81,6 +82,29 @@ module descriptor_dealer (
   // Bits 127:121 are reserved and are dropped here, so they reach the partitions as zero
   always_ff @(posedge input_clk) begin
     input_data <= desc_data[120:0];
+  end
+
+  // PREFETCH INPUTS
+  // The steps' magnitudes, as one's complements 1/1024 texel short of a negative step, the
+  // band's direction and the row fraction of v at levels L and L+1 are taken from the port, so
+  // that the prefetch compares below start from registers. The level may change only while a
+  // frame start waits in the input register, so a frame start prefetches only for a flat band,
+  // whose rows do not move.
+  logic [19:0]     step_u_magnitude;
+  logic [19:0]     step_v_magnitude;
+  logic            band_down;                 // v grows with u
+  logic            band_flat;
+  logic [1:0][3:0] band_step;                 // row fraction f of v - 0.5, or 1 - f for a rising band, 1/16 row
+
+  always_ff @(posedge input_clk) begin
+    step_u_magnitude <= desc_data[59:40] ^ {20{desc_data[59]}};
+    step_v_magnitude <= desc_data[79:60] ^ {20{desc_data[79]}};
+    band_down <= desc_data[59] == desc_data[79];
+    band_flat <= desc_data[79:60] == 20'd0;
+    for (int index = 0; index < 2; index++) begin
+      band_step[index] <= 4'(desc_data[39:24] >> ({1'b0, cfg_level} + 5'(index))) ^
+                          (desc_data[59] == desc_data[79] ? 4'b1000 : 4'b0111);
+    end
   end
 
   // FRAME START SEQUENCE
@@ -153,19 +177,71 @@ module descriptor_dealer (
     end
   end
 
-  // PREFETCH DIRECTION
-  // Prefetched columns serve only a band that runs along the rows. A sloping band leaves them
-  // behind while they still hold slots, so prefetch is limited to |dvdx| * 4 <= |dudx|. The
-  // compare is made at the input register and rides through the box pipeline in reserved
-  // descriptor bit 121, because it does not fit into the cycle behind the pipeline.
-  logic [19:0] step_u_magnitude;
-  logic [19:0] step_v_magnitude;
-  logic        horizontal_in;
-  logic        horizontal;
+  // PREFETCH ROWS
+  // A band that slopes by D = 16 * dvdx / dudx rows over a tile column meets the next tile
+  // column D rows further on, so prefetch reserves there the box's rows moved by floor(f + D),
+  // for f the row fraction of v - 0.5 at that level, or by -floor(1 - f + |D|) for a band that
+  // rises. The fraction is taken to 1/16, at the middle of its step. Within 1/16 row of a row
+  // edge the probes of a sloping band can straddle the edge and give the box a row that the
+  // band leaves behind before the next tile column, so such a descriptor leaves prefetch to its
+  // neighbours. Moves past three rows turn prefetch off. The compares are made at the input
+  // register and ride through the box pipeline in reserved descriptor bits 121 (flat band) and
+  // 127:122 (moves at L+1 and L, -4 for off), because they do not fit into the cycle behind the
+  // pipeline.
+  //
+  // The sum f + D is kept as two carry-save vectors, and each threshold takes one more row of
+  // adders and a single carry chain, in 34-bit two's complement, so that the compares fit into
+  // the input register's cycle.
+  localparam int REACH_WIDTH = 34;
 
-  assign step_u_magnitude = input_data[59] ? 20'(-input_data[59:40]) : input_data[59:40];
-  assign step_v_magnitude = input_data[79] ? 20'(-input_data[79:60]) : input_data[79:60];
-  assign horizontal_in = {step_v_magnitude, 2'b00} <= {2'b00, step_u_magnitude};
+  typedef logic [REACH_WIDTH-1:0] reach_t;
+
+  function automatic reach_t [1:0] compress(reach_t first, reach_t second, reach_t third);
+    compress[0] = first ^ second ^ third;
+    compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  logic [1:0][2:0]  move_in;
+  logic             flat;
+  logic [1:0][2:0]  move;
+  reach_t           run;                      // |dudx|
+  reach_t           rise;                     // 512 |dvdx|
+
+  assign run = REACH_WIDTH'(step_u_magnitude);
+  assign rise = REACH_WIDTH'({step_v_magnitude, 9'd0});
+
+  for (genvar index = 0; index < 2; index++) begin : g_move
+    logic [3:0]        step;
+    reach_t [1:0]      low;
+    reach_t [1:0]      high;
+    reach_t [1:0]      middle;
+    reach_t [1:0]      reach;                 // 32 (f + D) |dudx|, carry-save
+    reach_t [4:1][1:0] margin;
+    reach_t [4:1]      total;
+    logic [4:1]        past;                  // floor(f + D) reaches 1 to 4
+    logic [1:0]        count;
+
+    assign step = band_step[index];
+    assign low = compress(run, step[0] ? run << 1 : '0, step[1] ? run << 2 : '0);
+    assign high = compress(step[2] ? run << 3 : '0, step[3] ? run << 4 : '0, rise);
+    assign middle = compress(low[0], low[1], high[0]);
+    assign reach = compress(middle[0], middle[1], high[1]);
+
+    // Reach less 32 k |dudx|, with -x as ~x + 1
+    assign margin[1] = compress(reach[0], reach[1], ~(run << 5));
+    assign margin[2] = compress(reach[0], reach[1], ~(run << 6));
+    assign margin[4] = compress(reach[0], reach[1], ~(run << 7));
+    assign margin[3] = compress(margin[2][0], margin[2][1], ~(run << 5));
+
+    for (genvar threshold = 1; threshold <= 4; threshold++) begin : g_threshold
+      assign total[threshold] = margin[threshold][0] + margin[threshold][1] + REACH_WIDTH'(threshold == 3 ? 2 : 1);
+      assign past[threshold] = !total[threshold][REACH_WIDTH-1];
+    end
+
+    assign count = {past[2], past[1] & !past[2] | past[3]};
+    assign move_in[index] = past[4] || (!band_flat && (frame_start || step == 4'd0 || step == 4'd15)) ? 3'b100 :
+                            band_down ? {1'b0, count} : 3'(-{1'b0, count});
+  end
 
   // FOOTPRINT BOXES
   logic             bounds_valid;
@@ -181,7 +257,7 @@ module descriptor_dealer (
     .rst_n           (rst_n),
     .hold            (hold),
     .in_valid        (input_take),
-    .in_descriptor   ({6'd0, horizontal_in, input_data}),
+    .in_descriptor   ({move_in, band_flat, input_data}),
     .cfg_level       (cfg_level),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
@@ -202,7 +278,8 @@ module descriptor_dealer (
     .out_box_y_hi_1  (bounds_y_high[1])
   );
 
-  assign horizontal = bounds_descriptor[121];
+  assign flat = bounds_descriptor[121];
+  assign move = bounds_descriptor[127:122];
 
   // Occupancy of the box pipeline, for the drain check
   localparam int BOUNDS_COUNT_WIDTH = $clog2(jerboa_pkg::BOUNDS_LATENCY + 2);
@@ -228,24 +305,30 @@ module descriptor_dealer (
   // spine.
   logic [3:0]  local_level;
   logic [11:0] local_width;
+  logic [11:0] local_height;
 
   (* keep *) always_ff @(posedge clk) begin
     local_level <= cfg_level;
     local_width <= cfg_width;
+    local_height <= cfg_height;
   end
 
-  // LAST TILE COLUMN OF EACH LEVEL
-  logic [1:0][7:0] last_column;
+  // LAST TILE COLUMN AND ROW OF EACH LEVEL
+  logic [1:0][7:0]  last_column;
+  logic [1:0][11:0] last_row;
 
   for (genvar index = 0; index < 2; index++) begin : g_last_column
     logic [4:0]  shift;
     logic [11:0] level_width;
+    logic [11:0] level_height;
 
     assign shift = {1'b0, local_level} + 5'(index);
     assign level_width = shift > 5'd11 ? 12'd0 : local_width >> shift;
+    assign level_height = shift > 5'd11 ? 12'd0 : local_height >> shift;
 
     always_ff @(posedge clk) begin
       last_column[index] <= level_width < 12'd2 ? 8'd0 : 8'((level_width - 1'b1) >> 4);
+      last_row[index] <= level_height < 12'd2 ? 12'd1 : level_height - 1'b1;
     end
   end
 
@@ -253,7 +336,7 @@ module descriptor_dealer (
   // Boxes are regrouped by the slot level bit (level L sits at bit L[0]) and expanded to slot
   // rows and columns, with a tag for each, before the summary buffer, so that the cycles ahead
   // of the deal hold only the tag compares and the conflict OR.
-  localparam int LEVEL_WIDTH = 8 + 8 * 9 + 12 + 4 + 4 + 4 * 6 + 8;
+  localparam int LEVEL_WIDTH = 8 + 8 + 8 * 9 + 12 + 4 + 4 + 4 * 6 + 8;
   localparam int SUMMARY_WIDTH = 2 * LEVEL_WIDTH;
 
   logic [1:0][LEVEL_WIDTH-1:0] level_in;
@@ -271,13 +354,24 @@ module descriptor_dealer (
     logic [7:0]  x_low;
     logic [1:0]  x_high;
     logic [11:0] y_low;
-    logic [2:0]  y_high;
+    logic [11:0] y_high;
     logic [2:0]  row_span;
     logic [1:0]  span;
     logic [7:0]  room;                        // tile columns between the box corner and the picture edge
     logic [2:0]  reach;
+    logic [2:0]  first;
     logic [1:0]  column_reach;
+    logic [2:0]  level_move;
+    logic        rising;
+    logic [1:0]  move_size;
+    logic [11:0] extra_low;                   // first prefetched row
+    logic [11:0] row_room;                    // rows between the box's last row and the picture edge
+    logic        move_fits;
+    logic        rows_inside;
+    logic        prefetch;
+    logic [11:0] base;                        // first row of the slot rows' tags and of the record
     logic [7:0]  row_in;
+    logic [7:0]  row_extra;
     logic [7:0]  row_wrap;
     logic [3:0]  column_in;
     logic [3:0]  column_extra;
@@ -288,20 +382,34 @@ module descriptor_dealer (
     assign x_low = upper ? bounds_x_low[1][11:4] : bounds_x_low[0][11:4];
     assign x_high = upper ? bounds_x_high[1][5:4] : bounds_x_high[0][5:4];
     assign y_low = upper ? bounds_y_low[1] : bounds_y_low[0];
-    assign y_high = upper ? bounds_y_high[1][2:0] : bounds_y_high[0][2:0];
-    assign row_span = y_high - y_low[2:0];
+    assign y_high = upper ? bounds_y_high[1] : bounds_y_high[0];
+    assign row_span = y_high[2:0] - y_low[2:0];
     assign span = x_high - x_low[1:0];
     assign room = (upper ? last_column[1] : last_column[0]) - x_low;
     assign reach = {1'b0, span} + 3'd2;
+    assign first = {1'b0, span} + 3'd1;
 
-    // Prefetch reaches two tile columns past the box, inside the picture and the four slot
-    // columns. A reach of 0 never passes the box, so it turns prefetch off.
+    // Prefetched rows stay inside the picture and, with the box's rows, inside seven rows,
+    // which a request record holds
+    assign level_move = upper ? move[1] : move[0];
+    assign rising = level_move[2];
+    assign move_size = rising ? 2'(-level_move) : level_move[1:0];
+    assign extra_low = y_low + {{9{level_move[2]}}, level_move};
+    assign row_room = (upper ? last_row[1] : last_row[0]) - y_high;
+    assign move_fits = level_move != 3'b100 && {1'b0, row_span} + {2'b00, move_size} <= 4'd6;
+    assign rows_inside = rising ? y_low >= 12'(move_size) : row_room >= 12'(move_size);
+    assign prefetch = move_fits & rows_inside;
+    assign base = prefetch && rising ? extra_low : y_low;
+
+    // A flat band prefetches the two tile columns past the box, and a sloping one the next tile
+    // column alone, with moved rows, inside the picture and the four slot columns. A reach of 0
+    // never passes the box, so it turns prefetch off.
     always_comb begin
-      column_reach = reach > 3'd3 ? 2'd3 : reach[1:0];
+      column_reach = !flat ? first[1:0] : reach > 3'd3 ? 2'd3 : reach[1:0];
       if (room < 8'(column_reach)) begin
         column_reach = room[1:0];
       end
-      if (!horizontal) begin
+      if (!prefetch) begin
         column_reach = 2'd0;
       end
     end
@@ -309,9 +417,13 @@ module descriptor_dealer (
     // The borrow tells that the slot row or column lies in the next group
     for (genvar row = 0; row < 8; row++) begin : g_row
       logic [2:0] distance;
+      logic [2:0] extra_distance;
 
-      assign {row_wrap[row], distance} = {1'b0, 3'(row)} - {1'b0, y_low[2:0]};
+      assign distance = 3'(row) - y_low[2:0];
+      assign extra_distance = 3'(row) - extra_low[2:0];
+      assign row_wrap[row] = 3'(row) < base[2:0];
       assign row_in[row] = used && distance <= row_span;
+      assign row_extra[row] = used && extra_distance <= row_span;
     end
 
     for (genvar column = 0; column < 4; column++) begin : g_column
@@ -327,18 +439,18 @@ module descriptor_dealer (
     logic [7:0][8:0] row_tag;
     logic [3:0][5:0] column_tag;
 
-    assign row_next = y_low[11:3] + 1'b1;
+    assign row_next = base[11:3] + 1'b1;
     assign column_next = x_low[7:2] + 1'b1;
 
     for (genvar row = 0; row < 8; row++) begin : g_row_tag
-      assign row_tag[row] = row_wrap[row] ? row_next : y_low[11:3];
+      assign row_tag[row] = row_wrap[row] ? row_next : base[11:3];
     end
 
     for (genvar column = 0; column < 4; column++) begin : g_column_tag
       assign column_tag[column] = column_wrap[column] ? column_next : x_low[7:2];
     end
 
-    assign level_in[level_bit] = {row_in, row_tag, y_low, column_in, column_extra, column_tag, x_low};
+    assign level_in[level_bit] = {row_extra, row_in, row_tag, base, column_in, column_extra, column_tag, x_low};
   end
 
   skid_buffer #(
@@ -387,10 +499,11 @@ module descriptor_dealer (
   for (genvar level_bit = 0; level_bit < 2; level_bit++) begin : g_head
     logic [LEVEL_WIDTH-1:0] next_level;
 
-    assign {head_row_in[level_bit], head_row_tag[level_bit], head_row_base[level_bit], head_column_in[level_bit],
-            head_column_extra[level_bit], head_column_tag[level_bit], head_column_base[level_bit]} = head[LEVEL_WIDTH*level_bit +: LEVEL_WIDTH];
+    assign {head_row_extra[level_bit], head_row_in[level_bit], head_row_tag[level_bit], head_row_base[level_bit],
+            head_column_in[level_bit], head_column_extra[level_bit], head_column_tag[level_bit],
+            head_column_base[level_bit]} = head[LEVEL_WIDTH*level_bit +: LEVEL_WIDTH];
     assign next_level = summary[LEVEL_WIDTH*level_bit +: LEVEL_WIDTH];
-    assign {next_row_in[level_bit], next_row_tag[level_bit]} = next_level[LEVEL_WIDTH-1:52];
+    assign {next_row_in[level_bit], next_row_tag[level_bit]} = next_level[LEVEL_WIDTH-9:52];
     assign next_column_in[level_bit] = next_level[39:36];
     assign next_column_tag[level_bit] = next_level[31:8];
   end

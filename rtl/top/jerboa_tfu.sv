@@ -144,6 +144,7 @@ module jerboa_tfu #(
   // DEALER
   logic                 flush;
   logic [1:0][7:0]      head_row_in;
+  logic [1:0][7:0]      head_row_extra;
   logic [1:0][7:0][8:0] head_row_tag;
   logic [1:0][3:0]      head_column_in;
   logic [1:0][3:0]      head_column_extra;
@@ -184,6 +185,7 @@ module jerboa_tfu #(
     .cfg_height        (cfg_height),
     .flush             (flush),
     .head_row_in       (head_row_in),
+    .head_row_extra    (head_row_extra),
     .head_row_tag      (head_row_tag),
     .head_column_in    (head_column_in),
     .head_column_extra (head_column_extra),
@@ -233,6 +235,7 @@ module jerboa_tfu #(
     .cfg_level         (cfg_level),
     .cfg_height        (cfg_height),
     .head_row_in       (head_row_in),
+    .head_row_extra    (head_row_extra),
     .head_row_tag      (head_row_tag),
     .head_column_in    (head_column_in),
     .head_column_extra (head_column_extra),

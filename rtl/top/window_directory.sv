@@ -9,6 +9,7 @@ module window_directory (
 
   // Descriptor at the dealing point, by slot level bit
   input  logic [1:0][7:0]       head_row_in,
+  input  logic [1:0][7:0]       head_row_extra,
   input  logic [1:0][7:0][8:0]  head_row_tag,
   input  logic [1:0][3:0]       head_column_in,
   input  logic [1:0][3:0]       head_column_extra,
@@ -119,7 +120,7 @@ module window_directory (
 
     // Deal decision
     assign in_box = head_row_in[LEVEL_BIT][ROW] & head_column_in[LEVEL_BIT][COLUMN];
-    assign in_extra = head_row_in[LEVEL_BIT][ROW] & head_column_extra[LEVEL_BIT][COLUMN];
+    assign in_extra = head_row_extra[LEVEL_BIT][ROW] & head_column_extra[LEVEL_BIT][COLUMN];
     assign current_match = current_valid & tag_match;
     assign current_zero[slot] = count_zero;
 
