@@ -460,6 +460,26 @@ Runs
      - not run
      - 1,147,109 placed
 
+   * - partition 11, rebuilt (RTL ``0bb457f`` for the bench)
+     - ``filter_partition``
+     - built by ``make`` at eight threads from synthesis to GDS and views on a new machine; whole ``signoff`` run: 29 checks pass, ``record`` fails on the envelope run's three new bench figures missing from ``signoff.csv`` (``prefetch_and_reset_crossings.rst``)
+     - +0.080 (``signoff``, the same as before)
+     - 0.000
+     - +0.031 (``signoff``)
+     - 0
+     - 0 markers (``drc``)
+     - 904,220 (``signoff``)
+
+   * - top 28 (RTL ``0bb457f``: sloping-band prefetch, reset crossings; flow ``d29e5f4``)
+     - ``jerboa_tfu``
+     - ``make`` at eight threads from synthesis on partition 11's rebuilt views; detailed route unfinished when recorded (``prefetch_and_reset_crossings.rst``)
+     - -0.675 placed, -0.822 after the tree, -0.813 on the global route
+     - -2.4 placed, -3.7 after the tree, -24.9 on the global route
+     - -0.240 on the global route
+     - 349
+     - 49,508 after the router's first pass, 15,791 and 14,466 after its first and second iterations (unfinished)
+     - not measured
+
    * - boundary timing (top 23 with partition 11)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
@@ -480,7 +500,7 @@ Runs
      - not run
      - not measured
 
-Records: ``top25.rst`` (early endpoints raised, tops 25 to 27, top 24's drc run, top 23k), ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``prefetch_and_reset_crossings.rst`` (the RTL changes for sloping-band prefetch and the reset crossings, partition 11 rebuilt, top 28), ``top25.rst`` (early endpoints raised, tops 25 to 27, top 24's drc run, top 23k), ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),

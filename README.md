@@ -19,15 +19,17 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The top and so the block are not signed off. Partition 11's whole `signoff` run ended SIGNOFF PASS
-(`runs/partition_signoff.rst`) on the RTL before commit `8a3a50d`; the top's RTL has changed since (clock-gate
-enables, `runs/rtl_after_freeze.rst`), and the partition's bench runs inside the top's, so its whole run is
-repeated on the current RTL (see the partition item below). Top 25, the first top built from the current RTL,
-fails sign-off on `slack` (setup -0.535 ns at the slow corner, 61 endpoints; hold met), `electrical` (slew at
-the scan-enable pins of seven clock gates) and `levels` (the partition's run predates the RTL change); `drc`
-was not run on it (`runs/top25.rst`). Its routing, `lvs`, clock slew and flat skew (0.697 ns against 0.7)
-pass. Top 23h, the best top of the RTL before, failed on `slack` alone (setup -0.606 ns, 11 endpoints; hold
--0.005 ns; `runs/top24.rst`). The figures come from these
+The top and so the block are not signed off. The RTL changed twice after top 25: a sloping band now prefetches
+the rows it reaches in the next tile column, and every term that crosses between the register and core domains
+comes from flops that only the timed reset clears (`runs/prefetch_and_reset_crossings.rst`). Both levels'
+function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) pass on that RTL (commit `0bb457f`).
+Partition 11, rebuilt by `make` on this machine with the same figures, passed 29 checks of its whole `signoff`
+run on commit `0bb457f` and failed `record` only on the envelope run's new figures missing from
+`runs/signoff.csv`; the whole run again with `--record`, started on the same commit, had not finished when this was written. Top 28, the first top of the new RTL, was built by `make` at eight threads from synthesis into the detailed route, which had not finished when this was written (setup -0.813 ns and overflow 349 at the global route, 14,466 router violations after the second iteration). Every top figure
+below is of the RTL before these two changes: top 25 failed sign-off on `slack` (setup -0.535 ns at the slow
+corner, 61 endpoints; hold met), `electrical` (slew at the scan-enable pins of seven clock gates) and `levels`,
+and passed routing, `lvs`, clock slew and flat skew (0.697 ns against 0.7); top 23h failed on `slack` alone
+(setup -0.606 ns, 11 endpoints; hold -0.005 ns; `runs/top24.rst`). The figures come from these
 runs, each named
 in [runs/index.rst](runs/index.rst):
 
@@ -38,6 +40,8 @@ in [runs/index.rst](runs/index.rst):
   abstract changed (SIGNOFF PASS both times; top 16's `levels` check passes), and again in a checkout at
   commit `9937ae7` after the two top RTL changes that followed (SIGNOFF PASS; the `levels` checks of tops 21e and
   23 pass).
+  Rebuilt by `make THREADS=8 partition-gds partition-views` on this session's machine with the same figures,
+  and its whole run on commit `0bb457f`, 29 checks passing, `record` failing (`runs/prefetch_and_reset_crossings.rst`).
 - Top 17: the RTL of commit `25243fe` and the flow of commit `5a5c2f6`, built by `make` at eight threads from its
   clock-tree stage, in a clean clone holding top 16's synthesis and placement, through both ECO rounds to GDS;
   `signoff run --only` all checks but `drc`, bench, coverage and mutants; `make flat-timing`, `make port-map`,
@@ -95,6 +99,8 @@ in [runs/index.rst](runs/index.rst):
   `signoff run --only` all checks but `drc`, bench, coverage and mutants, `make flat-timing`, `make port-map`
   and `make port-compare` (`runs/top25.rst`). Tops 26 and 27: floorplans judged at placement and, for top 27,
   at the global route.
+- Top 28: the RTL of commit `0bb457f`, built by `make THREADS=8 top-gds` from synthesis with the flow of commit
+  `d29e5f4` on the rebuilt partition 11, into the detailed route (`runs/prefetch_and_reset_crossings.rst`).
 - The layout measurements, scan and reset simulations are top 23's with partition 11 (`runs/top23.rst`), and
   top 23k's (`runs/top25.rst`).
 
@@ -106,6 +112,7 @@ in [runs/index.rst](runs/index.rst):
 | two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
 | 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
+| rotations of the fill envelope, latency-0 reader | at least 930 at 4 degrees (s = 1) and 0.75 degree (1.1 x 1.04) | 937.2, 936.1; 905.8 at 1 degree (1.1 x 1.04, beyond the envelope) | testbench envelope run, commit `0bb457f` |
 | cells, four partitions and the top | about 81,000 | 224,644 (partition 44,156 each, top 48,020) | synthesis, partition 11 and top 16 |
 | top's own logic | 48,000 planned | 48,020; `signoff`'s `size` passes | top 16 |
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
@@ -118,7 +125,7 @@ in [runs/index.rst](runs/index.rst):
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 23 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 23 |
 | detailed route | no violation | partition: none. Top 25: none after the second ECO round, `signoff`'s routing and `lvs` pass. Tops 23 and 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, tops 23 and 21e |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS, 30 checks, on the RTL before commit `8a3a50d` (its repeat on the current RTL had not finished: see Closed and open). Top 25: SIGNOFF FAIL, 21 checks pass; `slack` open, `electrical` and `levels` fail; power 502.99 mW. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, tops 25 and 23h |
+| sign-off | SIGNOFF PASS at both levels | partition 11: 29 of the whole run's 30 checks pass on commit `0bb457f` (setup +0.080 ns, hold +0.031 ns, `drc`, `lvs`); `record` failed on the envelope run's new figures. SIGNOFF PASS, 30 checks, on the RTL before commit `8a3a50d`. Top 25: SIGNOFF FAIL, 21 checks pass; `slack` open, `electrical` and `levels` fail; power 502.99 mW. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, tops 25 and 23h |
 
 ## Closed and open
 
@@ -126,11 +133,22 @@ Closed:
 - Specification, interface, review table (R1 to R12, the second review's cases and the release fault found
   by the protocol model) and integration notes (pins by edge, clocks and insertion, port budgets by mode,
   resets, supply, reader latency, fill envelope, scan, hand-off views and the port map).
-- Both Murphi models pass under `make model` (outside CI).
+- Both Murphi models passed under `make model` (outside CI) on an earlier machine. On this session's machine,
+  with rumur 2025.02.02 from Debian and the layout runs beside it, `window_messages` did not finish its
+  liveness proof within the model's five minutes; it was not run again unloaded.
 - Full RTL of both levels, the bit-exact Python model (`model/`) and its generated cases (`tests/cases/`).
   The RTL is frozen with the outline in the specification (RTL freeze); the changes after the freeze are
   recorded with their reports (`runs/staging_first_row.rst`, `runs/rtl_after_freeze.rst`,
-  `runs/partition_clock_tree.rst`). None changes the behaviour at the ports.
+  `runs/partition_clock_tree.rst`, `runs/prefetch_and_reset_crossings.rst`). The last two change cycles at the
+  ports: a sloping band prefetches the rows it reaches in the next tile column, and every term that crosses
+  between the register and core domains comes from flops that only the timed reset clears.
+- Rotations inside the fill envelope hold 930 with a latency-0 reader (937.2 at 4 degrees, s = 1; 936.1 at
+  0.75 degree, 1.1 x 1.04; 450.2 and 582.3 before at 4 and 1 degree). The reference model applies the RTL's
+  prefetch rule, and the envelope in the specification is derived from it (`runs/prefetch_and_reset_crossings.rst`).
+- The counter write strobe, the configuration gate's enable, `counter_load` and the STATUS sources' inputs
+  change only at their clock's edges, checked in the register file while the joint-reset run drops each reset
+  0.2 ns ahead of an edge during a counter write, a CONTROL write and a STATUS read; the checks fire on the
+  previous register file.
 - The testbench passes all 12 runs; `signoff` passes `lock`, `design`, `bench`, `coverage` and `mutants` at
   both levels on the current RTL. The survivors of the current draws are kinds listed with their reasons in
   the specification's verification section.
@@ -224,13 +242,9 @@ Open:
 - Top 25's `electrical` check: 8 pins over the slew limit, the scan-enable pins of seven of the dealer's clock
   gates at up to 7.966 ns against 2.507, behind buffers that the first ECO round's design repair put in and whose
   routed wires came out long; not traced. Tops 23h and 23k pass it.
-- The partition's whole `signoff` run on the current RTL: the top's `levels` check in top 25 fails because
-  partition 11's run predates the clock-gate change. The run was started again on commit `1e6c42e` (`-j 8`);
-  when this was written its first 27 checks had passed (`bench`, `coverage`, `mutants`, `slack`, `lvs`,
-  `electrical` and `ir` among them) and `drc`, `record` and the rest were still running, so the partition is
-  not signed off on the current RTL. Top 25's `make measure` ran while that run had emptied the partition's
-  report folder, and its IR-drop and partition current-density items failed on the missing report (6 of 8 pass);
-  its `make scan-sim` and `make reset-sim` pass.
+- The partition's whole `signoff` run on the current RTL: partition 11's whole run on commit `0bb457f` passed every check but `record` (see above), so the partition is signed off only on the RTL before commit `8a3a50d`. Top 25's `make measure` ran while an
+  earlier partition run had emptied the partition's report folder, and its IR-drop and partition current-density
+  items failed on the missing report (6 of 8 pass); its `make scan-sim` and `make reset-sim` pass.
 - Top 24's global route has four times top 23's overflow (331 against 80) and its detailed routes end with
   violations in the spine's middle (274 after the route stage, 28 after the first ECO round), where top 23's
   converged; its clock tree and the clear row above the south staging pin edge both differ from top 23's, and
@@ -241,9 +255,15 @@ Open:
   yet built; no whole run on tops 23h, 23k or 25 (`runs/top25.rst`).
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
-- The two-probe rate holds for a frame-store reader latency of at most 12 cycles; rotations beyond 4 degrees
-  (at scale 1, level L alone; 1.0 degree at 1.1 x 1.04 with both levels) fall below 930 because each row the
-  band drifts costs a whole two-row tile (second review, case 4).
+- The two-probe rate holds for a frame-store reader latency of at most 12 cycles on `workload_two`. The
+  envelope's figures are fill limits and hold only with a latency-0 reader; at 12 cycles the 4 degree rotation
+  runs at 871. The 1 degree turn at 1.1 x 1.04 with both levels, inside the envelope stated before, runs at 905.8:
+  the model without prefetch already fetches 4.31 texels a pixel there (fill limit 928), so the envelope now
+  stops at 0.75 degree. Each row that a band drifts still costs a whole two-row tile (second review, case 4).
+- The counter gates' enables follow the count offers, which the core reset clears at once, so they can change
+  between `clk` edges at a core reset; the counter is cleared by its timed reset at the next edge and a read
+  returns 0 from the edge at which that reset falls, and no check covers these enables
+  (`runs/prefetch_and_reset_crossings.rst`).
 - The ECO's second round repairs by sizing and cloning only: rebuffering a first-round net stopped the
   resizer (RSZ-0074) and removing a buffer crashed it on partition 7's layout. At the top, removing a buffer
   inside the incremental global route stops with GRT-0703, so the top's ECO closes the incremental route
