@@ -155,7 +155,7 @@ The reader is outside the block, and the block relies on it as follows.
 Throughput and the fill envelope
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rates below come from ``make bench`` on the RTL of commit ``9113161``, with the reader at a fixed 8 cycles. The sign-off ``bench`` check gave the same five figures on the RTL of commit ``7a801fb`` (partition 7 and top 9, runs/signoff.csv).
+The rates below come from ``make bench`` on the RTL of commit ``9113161``, with the reader at a fixed 8 cycles. The sign-off ``bench`` check gave the same five figures on the RTL of commit ``7a801fb`` (partition 7 and top 9, runs/signoff.csv). The three rotations of the envelope run are from ``make bench`` on the RTL of commit ``0bb457f``, where the first five figures are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +184,18 @@ The rates below come from ``make bench`` on the RTL of commit ``9113161``, with 
    * - ``zoom_out_tri``
      - two-probe trilinear zoom-out (du/dx 2.6, dv/dy 1.6)
      - 497.4
+     - none, outside the envelope
+   * - ``rotate_four_degrees``
+     - 4 degree rotation at scale 1, level L alone, latency-0 reader
+     - 937.2
+     - 930 (the envelope)
+   * - ``rotate_three_quarter_degree_both_levels``
+     - ``workload_two``'s axes turned by 0.75 degree, latency-0 reader
+     - 936.1
+     - 930 (the envelope)
+   * - ``rotate_one_degree_both_levels``
+     - ``workload_two``'s axes turned by 1 degree, latency-0 reader
+     - 905.8
      - none, outside the envelope
 
 The rate holds only while the fill stream keeps up, which bounds the warp. The envelope below is from the reference model (``python3 model/fill_envelope.py``, plan, fill envelope), which counts every whole tile that the directory requests, prefetched tiles included.

@@ -149,6 +149,9 @@ Open after the change:
 * The sampling flops and the handshake flops still sample signals that can
   change at a reset. Each has a full cycle to settle before a timed register
   reads it.
+* The interface's figure for STATUS.busy (0 from 20 cycles after the last
+  beat, latest fall 16 cycles) was measured before the sampling flop delayed
+  STATUS by one cycle, and was not measured again.
 
 Partition 11 rebuilt and top 28
 -------------------------------
