@@ -477,7 +477,7 @@ Runs
      - -2.4 placed, -3.7 after the tree, -24.9 on the global route
      - -0.240 on the global route
      - 349
-     - 49,508 after the router's first pass, 15,791 and 14,466 after its first and second iterations (unfinished)
+     - 49,508 after the router's first pass, 126 after nine iterations; 206 after the antenna repair's reroute (in the spine at (1,600, 1,700) um); unfinished
      - not measured
 
    * - boundary timing (top 23 with partition 11)

@@ -192,7 +192,21 @@ dealer's prefetch rows.
 
 The staging path is unchanged RTL and was not among top 25's worst. The
 global route's overflow is twice top 25's (156) and near top 24's (331), whose
-detailed route left violations in the spine's middle. The detailed route ended its first pass with 49,508 violations and its first and second iterations with 15,791 and 14,466, and had not finished when this was recorded.
+detailed route left violations in the spine's middle. The detailed route's first run went from 49,508 violations after its first
+pass to 126 after nine iterations (1 h 17 min). The antenna repair then found
+70 nets, and the reroute after it ended with 206 violations: 145 shorts, 58
+metal spacing and 3 cut spacing, all but two within 200 um of (1,600, 1,700)
+um in the spine, most of them ``u_staging.stream_data`` nets against VDD on
+Metal4 beside the north staging pair. A further antenna round (4 nets) was
+running when this was recorded, so top 28 has no ECO round, GDS or sign-off
+run.
+
+Top 28's global-route database, drawn by ``scripts/layout_picture.tcl``
+(a global route has no wires to draw). The violations lie in the spine left
+of the middle, at the north staging pair's row.
+
+.. image:: pictures/top28_global_route.png
+   :alt: top 28 at its global route
 
 Runs
 ----

@@ -25,7 +25,7 @@ comes from flops that only the timed reset clears (`runs/prefetch_and_reset_cros
 function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) pass on that RTL (commit `0bb457f`).
 Partition 11, rebuilt by `make` on this machine with the same figures, passed 29 checks of its whole `signoff`
 run on commit `0bb457f` and failed `record` only on the envelope run's new figures missing from
-`runs/signoff.csv`; the whole run again with `--record`, started on the same commit, had not finished when this was written. Top 28, the first top of the new RTL, was built by `make` at eight threads from synthesis into the detailed route, which had not finished when this was written (setup -0.813 ns and overflow 349 at the global route, 14,466 router violations after the second iteration). Every top figure
+`runs/signoff.csv`; the whole run again with `--record`, started on the same commit, had not finished when this was written. Top 28, the first top of the new RTL, was built by `make` at eight threads from synthesis into the detailed route, which had not finished when this was written: setup -0.813 ns and overflow 349 at the global route, 206 router violations after the antenna repair's reroute, nearly all at one spot of the spine beside the north staging pair. Every top figure
 below is of the RTL before these two changes: top 25 failed sign-off on `slack` (setup -0.535 ns at the slow
 corner, 61 endpoints; hold met), `electrical` (slew at the scan-enable pins of seven clock gates) and `levels`,
 and passed routing, `lvs`, clock slew and flat skew (0.697 ns against 0.7); top 23h failed on `slack` alone
@@ -133,9 +133,11 @@ Closed:
 - Specification, interface, review table (R1 to R12, the second review's cases and the release fault found
   by the protocol model) and integration notes (pins by edge, clocks and insertion, port budgets by mode,
   resets, supply, reader latency, fill envelope, scan, hand-off views and the port map).
-- Both Murphi models passed under `make model` (outside CI) on an earlier machine. On this session's machine,
-  with rumur 2025.02.02 from Debian and the layout runs beside it, `window_messages` did not finish its
-  liveness proof within the model's five minutes; it was not run again unloaded.
+- Both Murphi models pass (outside CI). On this session's machine, with rumur 2025.02.02 from Debian and the
+  layout runs beside it, `make model` stopped `window_messages` at its five-minute limit; the same rumur and cc
+  commands run by hand without the limit ended with no error found after 5 min 25 s, `fetch_stage` with no
+  error after 2 min 58 s, and its copy with the shortened descriptor path with the expected stale-read
+  counterexample.
 - Full RTL of both levels, the bit-exact Python model (`model/`) and its generated cases (`tests/cases/`).
   The RTL is frozen with the outline in the specification (RTL freeze); the changes after the freeze are
   recorded with their reports (`runs/staging_first_row.rst`, `runs/rtl_after_freeze.rst`,
