@@ -130,7 +130,7 @@ The testbench holds each reset for exactly its minimum length and checks the por
    * - ``+test=random,random +edge_resets=1 +joint_reset=1 +seed=18``
      - first six single resets that fall 0.2 ns ahead of a clock edge, each reset pin during a DESCRIPTOR_COUNT write (ahead of the edge at which ``s_axi_bvalid`` would rise, or for ``rst_n`` the edge that ends the counter write), a CONTROL write and a STATUS read, with the register file's clock-edge checks running; then 28 joint resets in traffic, 12 in successive cycles of a CONTROL write and 12 of a PIXEL_COUNT read with the two pins up to 3 ``clk`` cycles apart, and 4 at random moments up to 8 cycles apart
 
-In the testbench ``test_mode`` rises only while ``rst_n`` is low and falls a cycle before its release, because every clock gate is open while it is set. We expect the chip to use it the same way outside scan.
+In the testbench ``test_mode`` rises only while ``rst_n`` is low and falls a cycle before its release, because every clock gate of the core is open while it is set. We expect the chip to use it the same way outside scan.
 
 Frames
 ------
@@ -474,7 +474,7 @@ A full load therefore takes 2,796 shift cycles. ``make scan-sim`` shifts through
 * Test wiring that uses at most 10 ns of the 40 ns shift period at each port.
 * Control of ``rst_n`` and ``axi_rst_n`` from the tester. With ``test_mode`` set the reset synchronizers pass their pins straight through, and a mux takes each partition's ``rst_n`` around its re-timing flop.
 
-Every clock gate is open while ``test_mode`` or ``scan_en`` is set. The SRAM macros are not in the chains and their BIST inputs are tied off inside the block, so the chip gets no memory BIST access through this block.
+Every clock gate of the core is open while ``test_mode`` or ``scan_en`` is set, and those of the register file only while ``scan_en`` is set, since the AXI port keeps running through a core reset in test mode. The SRAM macros are not in the chains and their BIST inputs are tied off inside the block, so the chip gets no memory BIST access through this block.
 
 There is no capture mode. A capture at the shift rate runs with ``scan_en`` low and ``test_mode`` high, which neither mode times. Its data paths are those of ``func`` at 40 ns instead of 7.482 ns and its clock paths those of ``shift``, so we expect no miss there, but no run has checked it.
 

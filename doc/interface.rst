@@ -181,7 +181,7 @@ The reset value is the value while the port's own domain is in reset.
      - in
      - ``clk``
      -
-     - Reset synchronizers follow their pins, clock gates open
+     - Reset synchronizers follow their pins, the core's clock gates open
    * - ``scan_en``
      - 1
      - in
@@ -409,7 +409,7 @@ DESCRIPTOR_COUNT     31:0    ``count``           Counts 1 per accepted descripto
 TILE_COUNT           31:0    ``count``           Counts 1 per accepted request, wraps. A write loads it.
 ===================  ======  ==================  ============================================================
 
-LEVEL, WIDTH and HEIGHT reach the core only through its shadow copy. The shadow is reset by ``rst_n`` to 0, 1920 and 1080 and loads from the registers only when a ``frame_start`` descriptor is at the dealer and the block is drained. The counters and STATUS live in the ``clk`` domain and are read over a timed path, so a read returns all 32 bits from one ``clk`` cycle. Each counter carries byte by byte from registered flags, and a read still returns the exact 32-bit count.
+LEVEL, WIDTH and HEIGHT reach the core only through its shadow copy. The shadow is reset by ``rst_n`` to 0, 1920 and 1080 and loads from the registers only when a ``frame_start`` descriptor is at the dealer and the block is drained. The counters and STATUS live in the ``clk`` domain and are read over a timed path, so a read returns all 32 bits from one ``clk`` cycle. A counter counts each event one ``clk`` cycle after its handshake. Each counter carries byte by byte from registered flags, and a read still returns the exact 32-bit count.
 
 Reset behaviour at the ports
 ----------------------------
@@ -427,14 +427,14 @@ The table gives the outcome wherever two requests can meet on one address or res
 
    * - Meeting
      - Outcome
-   * - Register write to a counter and a count event at the same ``clk`` edge
-     - The write loads at the ``clk`` edge after the ``axi_clk`` edge at which ``s_axi_bvalid`` rises. It wins, and a count event at that edge is lost. Events at later edges count from the written value.
+   * - Register write to a counter and a count event at the ``clk`` edge before its load
+     - The write loads at the ``clk`` edge after the ``axi_clk`` edge at which ``s_axi_bvalid`` rises. An event is counted one edge after its handshake, so the write wins over the event at the edge before the load, which is lost. Events from the load edge on count from the written value.
    * - Register write to a counter while ``rst_n`` holds the core
      - The write completes on AXI with OKAY, but the counter keeps its reset value and the write is lost. The counters are held through the third ``clk`` edge after ``rst_n`` rises, one edge longer than the rest of the core, and a write whose load edge is one of those is lost too.
    * - ``axi_rst_n`` falling after a counter write's handshakes and before it loads
      - Order free. The write loads whole or is lost.
-   * - Byte-strobed write to a counter and a count event at the same edge
-     - The written bytes load, the other bytes keep their value from before the edge, and the event is lost.
+   * - Byte-strobed write to a counter and a count event at the edge before its load
+     - The written bytes load, the other bytes keep their value from before the load edge, and the event is lost.
    * - AXI read and AXI write of the same register in the same ``axi_clk`` cycle
      - Order free. The read returns the old or the new value.
    * - AXI read of a counter or STATUS while it changes

@@ -407,7 +407,7 @@ A partition's result port is throttled by its reorder FIFO in the same way. The 
 Resets
 ~~~~~~
 
-Each reset input passes through a ``reset_synchronizer`` (two flops, asserted asynchronously, released on the second clock edge of its domain). Every partition synchronizes its ``rst_n`` again, so its flops are released 2 edges after its pin rises. At the top, each partition's ``rst_n`` leaves a flop of its own next to the partition pin. That flop is cleared asynchronously by the core reset and released one ``clk`` cycle after the top's synchronized reset, so a partition leaves reset 3 edges after the top's core logic. Registers that the other domain reads take a synchronous reset from a flop that re-times the synchronizer output, so their reset is a timed path. These are CONTROL, LEVEL, WIDTH and HEIGHT on the register side, and the counters and STATUS sources on the core side. The terms that cross to the other domain or open a clock gate there (the write and read handshake state, the counter write strobe, the configuration gate's enable and the STATUS samples) come only from flops with the timed reset or with none, so they change only at clock edges. The AXI ready and response outputs still clear at once. Count offers clear at once with the core reset and can upset a counter one edge before its timed reset clears it, so a counter read returns 0 from the edge at which the timed reset falls. All other flops use the synchronizer output as an asynchronous reset, or have no reset when they only hold data behind a valid bit.
+Each reset input passes through a ``reset_synchronizer`` (two flops, asserted asynchronously, released on the second clock edge of its domain). Every partition synchronizes its ``rst_n`` again, so its flops are released 2 edges after its pin rises. At the top, each partition's ``rst_n`` leaves a flop of its own next to the partition pin. That flop is cleared asynchronously by the core reset and released one ``clk`` cycle after the top's synchronized reset, so a partition leaves reset 3 edges after the top's core logic. Registers that the other domain reads take a synchronous reset from a flop that re-times the synchronizer output, so their reset is a timed path. These are CONTROL, LEVEL, WIDTH and HEIGHT on the register side, and the counters and STATUS sources on the core side. The terms that cross to the other domain or open a clock gate there (the write and read handshake state, the counter write strobe, the configuration gate's enable and the STATUS samples) come only from flops with the timed reset or with none, so they change only at clock edges. The AXI ready and response outputs still clear at once. The count handshakes clear at once with the core reset, so each passes a flop without reset before its counter, and a counter's gate enable, load and step also change only at ``clk`` edges. An event is therefore counted one ``clk`` edge after its handshake. All other flops use the synchronizer output as an asynchronous reset, or have no reset when they only hold data behind a valid bit.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +435,7 @@ Register writes during traffic
 
 A write of LEVEL, WIDTH or HEIGHT changes only the register. The core keeps working from its shadow until the next ``frame_start`` descriptor, and STATUS.config_pending shows that the two differ. Clearing CONTROL.enable stops descriptor acceptance at once, without a frame start, and the descriptors already accepted finish.
 
-A counter write is held for one ``axi_clk`` cycle and loads at the first ``clk`` edge that sees it, where it wins over a count event of that cycle. A counter write while ``rst_n`` holds the core completes on AXI with an OKAY response but is lost. The interface specification lists the other meetings.
+A counter write is held for one ``axi_clk`` cycle and loads at the first ``clk`` edge that sees it. It wins over the step that falls on that edge, so the count event one edge before the load is lost. A counter write while ``rst_n`` holds the core completes on AXI with an OKAY response but is lost. The interface specification lists the other meetings.
 
 Out-of-range inputs
 ~~~~~~~~~~~~~~~~~~~
@@ -462,7 +462,7 @@ LEVEL = 15                         stored as 14, because level L+1 must fit the 
 Test mode
 ~~~~~~~~~
 
-With ``test_mode`` set, each reset synchronizer output follows its pin, and a mux at the top passes ``rst_n`` to every partition pin around its re-timing flop, so a tester controls reset, and every clock gate is open whenever ``test_mode`` or ``scan_en`` is set. With ``scan_en`` set the 20 scan chains shift (4 in each partition, 4 of the top's own). In ``shift`` mode both clocks run at 40 ns and every port has 10 ns, a quarter of the period, for the chip's test wiring. The SRAM macros are not in the chains, and their BIST inputs are tied off.
+With ``test_mode`` set, each reset synchronizer output follows its pin, and a mux at the top passes ``rst_n`` to every partition pin around its re-timing flop, so a tester controls reset. Every clock gate of the core is open whenever ``test_mode`` or ``scan_en`` is set. The register file's gates open only with ``scan_en``, because the AXI port keeps running while ``test_mode`` holds the core in reset. With ``scan_en`` set the 20 scan chains shift (4 in each partition, 4 of the top's own). In ``shift`` mode both clocks run at 40 ns and every port has 10 ns, a quarter of the period, for the chip's test wiring. The SRAM macros are not in the chains, and their BIST inputs are tied off.
 
 Memories
 --------

@@ -108,6 +108,7 @@ module jerboa_tfu #(
     .core_reset_n     (core_reset_n),
     .axi_reset_n      (axi_reset_n),
     .test_enable      (test_enable),
+    .scan_enable      (scan_en),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),
@@ -133,11 +134,8 @@ module jerboa_tfu #(
     .shadow_width     (cfg_width),
     .shadow_height    (cfg_height),
     .busy             (busy),
-    .pixel_offer      (pix_valid),
     .pixel_event      (pix_valid & pix_ready),
-    .descriptor_offer (desc_ready),
     .descriptor_event (desc_valid & desc_ready),
-    .tile_offer       (req_valid),
     .tile_event       (req_valid & req_ready)
   );
 

@@ -5,6 +5,7 @@ module register_file (
   input  logic        core_reset_n,
   input  logic        axi_reset_n,
   input  logic        test_enable,
+  input  logic        scan_enable,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -33,11 +34,8 @@ module register_file (
   input  logic [11:0] shadow_width,
   input  logic [11:0] shadow_height,
   input  logic        busy,
-  input  logic        pixel_offer,
   input  logic        pixel_event,
-  input  logic        descriptor_offer,
   input  logic        descriptor_event,
-  input  logic        tile_offer,
   input  logic        tile_event
 );
 
@@ -111,21 +109,23 @@ module register_file (
   end
 
   // The address and data registers load in every cycle in which their channel holds nothing,
-  // so no gate enable depends on a valid that falls with the master's reset.
+  // so no gate enable depends on a valid that falls with the master's reset. The register
+  // domain keeps running while test_mode holds the core in reset, so its gates open for scan
+  // shift only.
   logic address_clk;
   logic data_clk;
 
   clock_gate u_address_gate (
     .clk         (axi_clk),
     .enable      (!address_held),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (address_clk)
   );
 
   clock_gate u_data_gate (
     .clk         (axi_clk),
     .enable      (!data_held),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (data_clk)
   );
 
@@ -155,7 +155,7 @@ module register_file (
   clock_gate u_config_gate (
     .clk         (axi_clk),
     .enable      (config_load),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (config_clk)
   );
 
@@ -209,21 +209,20 @@ module register_file (
   // CORE COUNTERS
   logic [2:0]        counter_write_seen;
   logic [2:0]        counter_load;
-  logic [2:0]        counter_offer;
   logic [2:0]        counter_step;
   logic [2:0][31:0]  counter_value;
   logic [2:0]        counter_update;
   logic [2:0]        counter_clk;
 
-  // The seen flags have no reset, so that counter_load changes only at clk edges. They follow
-  // counter_write one clk cycle later.
+  // The seen flags and the steps have no reset, so that the counters' load, step and gate
+  // enable change only at clk edges. The count handshakes clear at once with the core reset,
+  // so each is counted from its own flop one clk edge after it happens.
   always_ff @(posedge clk) begin
     counter_write_seen <= counter_write;
+    counter_step <= {tile_event, descriptor_event, pixel_event};
   end
 
   assign counter_load = counter_write & ~counter_write_seen;
-  assign counter_offer = {tile_offer, descriptor_offer, pixel_offer};
-  assign counter_step = {tile_event, descriptor_event, pixel_event};
 
   // Each counter is split into four bytes. A step carries into byte k when bits STEP_SHIFT to
   // 8k-1 are all ones; that flag is registered with the count, from a compare on the present
@@ -263,10 +262,7 @@ module register_file (
                                                        : !value[STEP_SHIFT] && &value[8*lane-1:STEP_SHIFT+1];
     end
 
-    // The gate opens on the registered half of the count handshake (the offer), which every
-    // count event needs, so that the other half, an input pin, reaches only the registers'
-    // load condition and not the gate's enable, which its subtree clocks earlier.
-    assign counter_update[index] = counter_load[index] | counter_offer[index] | !core_reset_timed_n;
+    assign counter_update[index] = counter_load[index] | counter_step[index] | !core_reset_timed_n;
 
     clock_gate u_counter_gate (
       .clk         (clk),
@@ -275,35 +271,25 @@ module register_file (
       .gated_clk   (counter_clk[index])
     );
 
-    // A write wins over a count event in the same cycle. The count event comes from an input
-    // pin late in the cycle, so it is the last select in front of the registers: the value and
-    // the carry flags with a step and without one are wires of their own, kept through
-    // synthesis, and formed from early signals.
-    (* keep *) logic [31:0] value_stepped;
-    (* keep *) logic [31:0] value_held;
-    (* keep *) logic [3:1]  carry_held;
+    // A write wins over a step in the same cycle
+    logic [31:0] value_stepped;
 
-    assign value_held = counter_load[index] ? merged : value;
-    assign carry_held = counter_load[index] ? carry_in_next : carry_in;
-    assign value_stepped[7:0] = counter_load[index] ? merged[7:0] : value[7:0] + 8'(1 << STEP_SHIFT);
+    assign value_stepped[7:0] = value[7:0] + 8'(1 << STEP_SHIFT);
 
     for (genvar lane = 1; lane < 4; lane++) begin : g_step
-      logic [7:0] byte_stepped;
-
-      assign byte_stepped = carry_in[lane] ? value[8*lane +: 8] + 8'd1 : value[8*lane +: 8];
-      assign value_stepped[8*lane +: 8] = counter_load[index] ? merged[8*lane +: 8] : byte_stepped;
+      assign value_stepped[8*lane +: 8] = carry_in[lane] ? value[8*lane +: 8] + 8'd1 : value[8*lane +: 8];
     end
 
     always_ff @(posedge counter_clk[index]) begin
       if (!core_reset_timed_n) begin
         value <= 32'd0;
         carry_in <= 3'b000;
+      end else if (counter_load[index]) begin
+        value <= merged;
+        carry_in <= carry_in_next;
       end else if (counter_step[index]) begin
         value <= value_stepped;
         carry_in <= carry_in_next;
-      end else begin
-        value <= value_held;
-        carry_in <= carry_held;
       end
     end
 
@@ -334,18 +320,13 @@ module register_file (
   end
 
   // READ CHANNEL
-  // The count offers and events clear at once with the core reset and can upset a counter at
-  // the next clk edge, one edge before the timed reset clears it. A read therefore returns 0
-  // for the counters from that edge.
-  logic             read_held;
-  logic             read_take;
-  logic             read_valid_next;
-  logic [31:0]      read_value;
-  logic [2:0][31:0] counter_read;
+  logic        read_held;
+  logic        read_take;
+  logic        read_valid_next;
+  logic [31:0] read_value;
 
   assign read_take = s_axi_arvalid & !read_held;
   assign read_valid_next = axi_reset_timed_n & (read_take | (read_held & !s_axi_rready));
-  assign counter_read = core_reset_timed_n ? counter_value : '0;
 
   always_comb begin
     case (s_axi_araddr[11:2])
@@ -354,9 +335,9 @@ module register_file (
       ADDRESS_WIDTH: read_value = {20'd0, width};
       ADDRESS_HEIGHT: read_value = {20'd0, height};
       ADDRESS_STATUS: read_value = {30'd0, status_pending, status_busy};
-      ADDRESS_PIXEL_COUNT: read_value = counter_read[0];
-      ADDRESS_DESCRIPTOR_COUNT: read_value = counter_read[1];
-      ADDRESS_TILE_COUNT: read_value = counter_read[2];
+      ADDRESS_PIXEL_COUNT: read_value = counter_value[0];
+      ADDRESS_DESCRIPTOR_COUNT: read_value = counter_value[1];
+      ADDRESS_TILE_COUNT: read_value = counter_value[2];
       default: read_value = 32'd0;
     endcase
   end
@@ -380,7 +361,7 @@ module register_file (
   clock_gate u_read_gate (
     .clk         (axi_clk),
     .enable      (read_take),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (read_clk)
   );
 
@@ -442,6 +423,18 @@ module register_file (
   always @(status_next) begin
     if (checks_armed && $realtime != clk_edge_time) begin
       $error("register_file: STATUS source input changed to %b at %0.3f ns, between clk edges", status_next, $realtime);
+    end
+  end
+
+  always @(counter_update) begin
+    if (checks_armed && $realtime != clk_edge_time) begin
+      $error("register_file: counter gate enable changed to %b at %0.3f ns, between clk edges", counter_update, $realtime);
+    end
+  end
+
+  always @(counter_step) begin
+    if (checks_armed && $realtime != clk_edge_time) begin
+      $error("register_file: counter step changed to %b at %0.3f ns, between clk edges", counter_step, $realtime);
     end
   end
 `endif
