@@ -139,17 +139,18 @@ foreach inst $staging x [list $west_x $east_x $west_x $east_x] y [list $low_y $l
     # The row is kept clear as wide as the halo: kept clear over the macro's
     # width alone, it left four NW.b1 markers at the macros' corners in top
     # 24's drc run, from the cells beside the cleared stretch (runs/top25.rst).
-    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMax] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + round($row * $dbu)}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMax] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + round(max($row, $staging_pin_strip) * $dbu)}]
   } else {
     odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - round($staging_pin_strip * $dbu)}] [expr {[$box xMax] + $margin}] [$box yMin]
   }
 }
 cut_rows
 
 # STATUS COUNTERS
-# Each status counter's registers and clock gate are placed at the end of the
-# spine nearest the pin of its count event's outside half, so that the pin's
-# 3.7 ns of outside delay leaves its wire short; the counter's value then
+# Each status counter's registers, step flop and clock gate are placed at the
+# end of the spine nearest the pin of its count event's outside half, so that
+# the pin's 3.7 ns of outside delay leaves its wire short; the counter's value then
 # crosses the spine to the AXI read registers on a register-to-register path
 # with a whole cycle. In top 25's clock-tree stage the tile counter, placed in
 # the spine's middle, missed setup by 0.774 ns from req_ready at the north
@@ -168,6 +169,9 @@ proc counter_of {name} {
     return [expr {$bit / 32}]
   }
   if {[regexp {^u_register_file\.g_counter\[(\d)\]\.(carry_in\[\d\]\$|u_counter_gate\.u_cell$)} $plain -> index]} {
+    return $index
+  }
+  if {[regexp {^u_register_file\.counter_step\[(\d)\]\$} $plain -> index]} {
     return $index
   }
   return ""
@@ -192,9 +196,9 @@ foreach core_row [$block getRows] {
   dict set row_orients [[$core_row getBBox] yMin] [$core_row getOrient]
 }
 dict for {index cells} $counter_cells {
-  # 32 value bits, 3 carry flags and the gate
-  if {[llength $cells] != 36} {
-    utl::error FLW 144 "status counter $index: [llength $cells] cells found, expected 36"
+  # 32 value bits, 3 carry flags, the step flop and the gate
+  if {[llength $cells] != 37} {
+    utl::error FLW 144 "status counter $index: [llength $cells] cells found, expected 37"
   }
   lassign [dict get $counter_corners $index] x0 y0
   set llx [expr {round(($core_llx + ceil(($x0 - $core_llx) / $site) * $site) * $dbu)}]

@@ -20,6 +20,13 @@ set staging_gap 30.24
 # TopMetal1, and 616 nets crossed the west pair after the tree.
 set staging_channel 400.0
 set staging_halo 10.0
+# Each staging macro brings 346 Metal2 pins out along its channel edge, about
+# one on every Metal2 track. In top 28 the rows in front of them were 87 to 97%
+# full at the global route, and all 284 violations left by its detailed route
+# lay at the north-west macro's pin edge, with pin wires forced onto Metal4
+# into the macro's supply pins. A strip of two rows in front of each pin edge
+# is kept clear of cells, short of the pin buffers.
+set staging_pin_strip 7.56
 # Pin fan-out strips in front of the partitions' pin runs (floorplan.tcl).
 set pin_keepout 15.12                  ;# four rows
 set pin_run_gap 30.0                   ;# pins closer than this form one run
