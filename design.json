@@ -65,7 +65,7 @@
       "+test=r3_barn_door,rotate90_odd,slot_reuse +seed=13 +latency_min=40 +latency_max=120 +pix_pulses=20",
       "+test=frames,wide_box,row_carry +regwrites=1 +seed=14",
       "+test=wrap +counters=3 +write_order=1 +seed=15",
-      "+test=frames,random +core_reset=4 +test_mode_resets=1 +latency_min=60 +latency_max=200 +seed=16",
+      "+test=frames,random +core_reset=4 +test_mode_resets=1 +test_mode_access=1 +idle_payload=1 +latency_min=60 +latency_max=200 +seed=16",
       "+test=random +axi_reset=4 +test_mode_resets=1 +seed=17",
       "+test=random,random +edge_resets=1 +joint_reset=1 +seed=18",
       "+test=workload_two,rotate,zoom_out_tri +core_reset=4 +plain_replay=1 +latency_min=200 +latency_max=260 +seed=19"

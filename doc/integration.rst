@@ -113,7 +113,7 @@ A core reset alone holds ``desc_ready``, ``fill_ready``, ``req_valid`` and ``pix
 
 A register reset alone holds the AXI ready signals, ``s_axi_bvalid`` and ``s_axi_rvalid`` at 0 and drops a transaction in progress without a response. CONTROL.enable falls, so the block stops accepting descriptors at once, finishes those it has accepted and waits until software enables it again. The shadow keeps its frame, so STATUS.config_pending reads 1 when the shadow differs from the reset values.
 
-The testbench holds each reset for exactly its minimum length and checks the ports in every cycle of it. The runs below pass in ``make bench`` on the RTL of commit ``9113161``.
+The testbench holds each reset for exactly its minimum length, except the three 20-cycle core resets with ``test_mode`` set, and checks the ports in every cycle of it. The runs below pass in ``make bench`` on the RTL of commit ``b2c1675``.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +121,9 @@ The testbench holds each reset for exactly its minimum length and checks the por
 
    * - Run
      - Resets
-   * - ``+test=frames,random +core_reset=4 +test_mode_resets=1 +seed=16``
-     - four core resets in traffic, with a tile partly sent or while a tile is broadcast after its last beat, two of them in test mode, and the registers read back after each
-   * - ``+test=workload_two,rotate,zoom_out_tri +core_reset=4 +plain_replay=1 +seed=19``
+   * - ``+test=frames,random +core_reset=4 +test_mode_resets=1 +test_mode_access=1 +idle_payload=1 +latency_min=60 +latency_max=200 +seed=16``
+     - four core resets in traffic, with a tile partly sent or while a tile is broadcast after its last beat, two of them in test mode, and the registers read back after each; then three 20-cycle core resets with ``test_mode`` set from their second to their nineteenth cycle, one with no AXI transfer, one during a WIDTH write whose address is taken as ``test_mode`` rises and whose data 11 ``axi_clk`` cycles later, and one during a WIDTH read whose response waits with ``s_axi_rready`` low, with ``s_axi_rdata`` checked in every cycle; the idle write channels carry writes of other values to every configuration register while ``test_mode`` is set
+   * - ``+test=workload_two,rotate,zoom_out_tri +core_reset=4 +plain_replay=1 +latency_min=200 +latency_max=260 +seed=19``
      - four core resets, each stream resumed without a frame start
    * - ``+test=random +axi_reset=4 +test_mode_resets=1 +seed=17``
      - four register resets during a STATUS read, two of them in test mode with the core reset in the same window, with the registers read in the first ``axi_clk`` cycle after the release and STATUS.config_pending checked

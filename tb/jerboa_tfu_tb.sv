@@ -131,16 +131,22 @@ module jerboa_tfu_tb;
   int    min_rate = 0;
   int    edge_reset_count = 0;
   int    stretch_enabled = 0;
+  int    idle_payload = 0;
+  int    test_mode_access = 0;
   logic [31:0] random_state = 32'h1234_5679;
 
-  function automatic logic [31:0] next_random();
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] value;
-    value = random_state;
+    value = state;
     value = value ^ (value << 13);
     value = value ^ (value >> 17);
     value = value ^ (value << 5);
-    random_state = value;
     return value;
+  endfunction
+
+  function automatic logic [31:0] next_random();
+    random_state = xorshift(random_state);
+    return random_state;
   endfunction
 
   function automatic bit chance(int percent);
@@ -679,13 +685,18 @@ module jerboa_tfu_tb;
       end
       if (address_delay > 0) begin
         address_delay = address_delay - 1;
-        if (address_delay == 0)
+        if (address_delay == 0) begin
+          s_axi_awaddr = address;
           s_axi_awvalid = 1'b1;
+        end
       end
       if (data_delay > 0) begin
         data_delay = data_delay - 1;
-        if (data_delay == 0)
+        if (data_delay == 0) begin
+          s_axi_wdata = data;
+          s_axi_wstrb = strobes;
           s_axi_wvalid = 1'b1;
+        end
       end
       s_axi_bready = !chance(axi_stall_percent);
     end
@@ -733,6 +744,89 @@ module jerboa_tfu_tb;
     end
     done = 1;
   endtask
+
+  // IDLE PAYLOADS
+  // AXI lets a master drive any payload while a channel's valid is low. With idle_payload set, each
+  // idle channel takes a new payload a quarter cycle after every axi_clk edge, from a generator of
+  // its own, so the run's other draws stay as they are. While test_mode is set, the idle write
+  // channels carry a write of new data to each configuration register and one of 0 to CONTROL, in
+  // random order, and then hold the CONTROL write, so a register that loads from the idle bus changes.
+  logic [31:0] idle_state = 32'h1;
+  int          idle_test_cycles = 0;       // idle payloads driven since test_mode rose
+  int          idle_order [4];
+
+  function automatic logic [31:0] idle_random();
+    idle_state = xorshift(idle_state);
+    return idle_state;
+  endfunction
+
+  // mostly a mapped register, else any offset
+  function automatic logic [11:0] idle_address();
+    logic [31:0] value;
+    value = idle_random();
+    return (value[7:5] == 3'd0) ? value[19:8] : {7'd0, value[2:0], 2'b00};
+  endfunction
+
+  // index 0 clears CONTROL.enable; 1 to 3 give LEVEL, WIDTH or HEIGHT a value other than its own
+  function automatic void idle_config_write(input int index, output logic [11:0] address, output logic [31:0] data);
+    logic [31:0] upper;
+    logic [31:0] offset;
+    upper = idle_random();
+    offset = idle_random();
+    address = 12'(4 * index);
+    if (index == 0)
+      data = 32'd0;
+    else if (index == 1)
+      data = {upper[31:4], 4'((int'(register_image[1][3:0]) + 1 + int'(offset % 13)) % 15)};
+    else
+      data = {upper[31:12], register_image[index][11:0] ^ 12'(1 + offset % 4095)};
+  endfunction
+
+  function automatic void drive_idle_payload();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] strobes;
+    int index;
+    int swap;
+    int other;
+    if (test_mode) begin
+      if (idle_test_cycles == 0) begin
+        for (index = 0; index < 4; index++)
+          idle_order[index] = index;
+        for (index = 3; index > 0; index--) begin
+          other = int'(idle_random() % 32'(index + 1));
+          swap = idle_order[index];
+          idle_order[index] = idle_order[other];
+          idle_order[other] = swap;
+        end
+      end
+      idle_config_write((idle_test_cycles < 4) ? idle_order[idle_test_cycles] : 0, address, data);
+      strobes = 32'hF;
+      idle_test_cycles = idle_test_cycles + 1;
+    end else begin
+      idle_test_cycles = 0;
+      address = idle_address();
+      data = idle_random();
+      strobes = idle_random();
+    end
+    if (!s_axi_awvalid)
+      s_axi_awaddr = address;
+    if (!s_axi_wvalid) begin
+      s_axi_wdata = data;
+      s_axi_wstrb = strobes[3:0];
+    end
+    if (!s_axi_arvalid)
+      s_axi_araddr = idle_address();
+  endfunction
+
+  initial begin : idle_payload_process
+    forever begin
+      @(posedge axi_clk);
+      axi_drive_delay();
+      if (idle_payload != 0)
+        drive_idle_payload();
+    end
+  end
 
   task automatic acquire_bus();
     do
@@ -1047,6 +1141,220 @@ module jerboa_tfu_tb;
       acquire_bus();
     check_register_image("after a core reset alone");
     release_bus();
+  endtask
+
+  // CORE RESETS IN TEST MODE AROUND REGISTER ACCESSES
+  // rst_n falls between clk edges and stays low for 20 cycles; test_mode is set from the second cycle
+  // of it to one cycle before the release, and axi_rst_n stays high. The register port stays live,
+  // so CONTROL, LEVEL, WIDTH and HEIGHT change only by a write that executes, and a read response
+  // holds until it is taken. Each reset comes just after a frame start, so little is replayed.
+  localparam int TEST_WINDOW_CYCLES = 20;
+  localparam int SPLIT_WRITE_GAP = 11;         // axi_clk cycles from the AW transfer to the W transfer
+  localparam int ACCESS_TIMEOUT = 32;          // axi_clk cycles for one channel
+  localparam logic [31:0] SPLIT_WRITE_WIDTH = 32'd500;
+  int test_mode_accesses_done = 0;
+  bit test_window_done = 1'b0;
+
+  task automatic test_mode_window();
+    rst_n = 1'b0;
+    mark_core_reset();
+    core_resets = core_resets + 1;
+    #(period_ns * 2);
+    test_mode = 1'b1;
+    #(period_ns * (TEST_WINDOW_CYCLES - 3));
+    test_mode = 1'b0;
+    #(period_ns);
+    rst_n = 1'b1;
+    test_mode_resets_done = test_mode_resets_done + 1;
+    test_window_done = 1'b1;
+  endtask
+
+  function automatic bit near_frame_start();
+    int first;
+    if (check_index >= program_length)
+      return 0;
+    first = frame_first[program_frame[check_index]];
+    return check_index > first && check_index <= first + 32;
+  endfunction
+
+  // AW is offered as test_mode rises and W is offered so that it transfers SPLIT_WRITE_GAP axi_clk
+  // cycles after the address, after the release of rst_n.
+  task automatic split_write(output bit done);
+    int waited;
+    bit address_taken;
+    bit data_taken;
+    done = 0;
+    wait (test_mode);
+    s_axi_awaddr = ADDRESS_WIDTH;
+    s_axi_awvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited = waited + 1;
+      address_taken = s_axi_awvalid && s_axi_awready;
+    end while (!address_taken && waited < ACCESS_TIMEOUT);
+    axi_drive_delay();
+    s_axi_awvalid = 1'b0;
+    if (!address_taken) begin
+      fail("split write: WIDTH address not taken in test mode");
+      return;
+    end
+    if (waited != 1)
+      fail($sformatf("split write: WIDTH address taken %0d axi_clk edges after test_mode rose, not at the first", waited));
+    repeat (SPLIT_WRITE_GAP - 1) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid)
+        fail("split write: bvalid before the data was offered");
+    end
+    axi_drive_delay();
+    s_axi_wdata = SPLIT_WRITE_WIDTH;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited = waited + 1;
+      data_taken = s_axi_wvalid && s_axi_wready;
+    end while (!data_taken && waited < ACCESS_TIMEOUT);
+    axi_drive_delay();
+    s_axi_wvalid = 1'b0;
+    if (!data_taken || waited != 1 || !rst_n)
+      fail($sformatf("split write: data taken %b after %0d axi_clk edges, rst_n %b", data_taken, waited, rst_n));
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited = waited + 1;
+      done = s_axi_bvalid && s_axi_bready;
+    end while (!done && waited < ACCESS_TIMEOUT);
+    axi_drive_delay();
+    s_axi_bready = 1'b0;
+    if (!done)
+      fail("split write: no write response");
+  endtask
+
+  // kind 0: no transfer in the window; 1: the split write of WIDTH; 2: a WIDTH read whose response
+  // waits with rready low through the window
+  task automatic test_mode_access_scenario(input int kind);
+    logic [31:0] saved_width;
+    logic [31:0] held;
+    logic [31:0] data;
+    int errors_before;
+    int waited;
+    bit done;
+    bit seen;
+    real phase;
+    string access;
+    wait_clk(pick(100, 300));
+    while (check_index < program_length && (!near_frame_start() || frame_start_blocked))
+      @(posedge clk);
+    if (check_index >= program_length)
+      return;
+    frame_start_blocked = 1'b1;
+    acquire_bus();
+    hold_register_process = 1'b1;
+    if (register_image[0] != 32'd1) begin
+      enable_off = 1'b0;
+      axi_write(ADDRESS_CONTROL, 32'd1, 4'hF, done);
+      @(posedge axi_clk);
+    end
+    check_register_image("before a core reset in test mode");
+    saved_width = register_image[2];
+    access = (kind == 0) ? "with no transfer" : (kind == 1) ? "during a split WIDTH write" : "with a WIDTH read response held";
+    errors_before = errors;
+
+    // The fall comes 0.3 or 1.3 clk cycles after an axi_clk edge.
+    phase = real'(pick(0, 1)) + 0.3;
+    test_window_done = 1'b0;
+    if (kind == 2) begin
+      axi_drive_delay();
+      s_axi_araddr = ADDRESS_WIDTH;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge axi_clk);
+        waited = waited + 1;
+        done = s_axi_arvalid && s_axi_arready;
+      end while (!done && waited < ACCESS_TIMEOUT);
+      axi_drive_delay();
+      s_axi_arvalid = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge axi_clk);
+        waited = waited + 1;
+      end while (!s_axi_rvalid && waited < ACCESS_TIMEOUT);
+      held = s_axi_rdata;
+      if (!s_axi_rvalid)
+        fail("held read: no read response before the core reset");
+      else if (held != register_image[2])
+        fail($sformatf("held read: WIDTH response %08h before the core reset, expected %08h", held, register_image[2]));
+    end
+    $display("core reset in test mode for %0d cycles at cycle %0d %s, next pixel %s", TEST_WINDOW_CYCLES, cycle, access,
+             stream_place(check_index));
+    fork
+      begin
+        #(period_ns * phase);
+        test_mode_window();
+      end
+      if (kind == 1)
+        split_write(done);
+      if (kind == 2) begin
+        seen = 0;
+        waited = 0;
+        while (!test_window_done || waited < 4) begin
+          @(posedge axi_clk);
+          if (test_window_done)
+            waited = waited + 1;
+          if (!seen && (!s_axi_rvalid || s_axi_rdata != held)) begin
+            fail($sformatf("held read: rvalid %b rdata %08h with rready low, held %08h, test_mode %b rst_n %b",
+                           s_axi_rvalid, s_axi_rdata, held, test_mode, rst_n));
+            seen = 1;
+          end
+        end
+      end
+    join
+    if (kind == 1 && done)
+      register_image[2] = SPLIT_WRITE_WIDTH;
+    if (kind == 2) begin
+      axi_drive_delay();
+      s_axi_rready = 1'b1;
+      @(posedge axi_clk);
+      done = s_axi_rvalid && s_axi_rready;
+      data = s_axi_rdata;
+      axi_drive_delay();
+      s_axi_rready = 1'b0;
+      if (!done || data != register_image[2])
+        fail($sformatf("held read: WIDTH taken %b as %08h after the core reset in test mode, expected %08h",
+                       done, data, register_image[2]));
+    end
+    $display("core stream restarts at %s", stream_place(check_index));
+
+    // enable kept
+    while (!rst_n || core_in_reset)
+      @(posedge clk);
+    seen = 0;
+    repeat (8) begin
+      @(posedge clk);
+      seen = seen || desc_ready;
+    end
+    if (!seen && register_image[0] == 32'd1)
+      fail($sformatf("desc_ready stays 0 for 8 clk cycles after a core reset in test mode %s, with CONTROL.enable 1", access));
+    check_register_image($sformatf("after a core reset in test mode %s", access));
+
+    // registers back
+    if (errors != errors_before || register_image[2] != saved_width) begin
+      register_image[2] = saved_width;
+      for (int index = 0; index < 4; index++) begin
+        axi_write(12'(4 * index), register_image[index], 4'hF, done);
+        @(posedge axi_clk);
+      end
+    end
+    test_mode_accesses_done = test_mode_accesses_done + 1;
+    hold_register_process = 1'b0;
+    release_bus();
+    frame_start_blocked = 1'b0;
   endtask
 
   task automatic axi_reset_scenario(input int number);
@@ -1439,6 +1747,12 @@ module jerboa_tfu_tb;
   task automatic core_reset_sequence();
     for (int index = 0; index < core_reset_count; index++)
       core_reset_scenario(index);
+    if (test_mode_access == 0)
+      return;
+    for (int kind = 0; kind < 3; kind++)
+      test_mode_access_scenario(kind);
+    if (test_mode_accesses_done < 3)
+      fail($sformatf("only %0d of 3 core resets in test mode around register accesses met traffic", test_mode_accesses_done));
   endtask
 
   task automatic axi_reset_sequence();
@@ -1677,9 +1991,14 @@ module jerboa_tfu_tb;
     void'($value$plusargs("write_order=%d", write_order));
     void'($value$plusargs("min_rate=%d", min_rate));
     void'($value$plusargs("edge_resets=%d", edge_reset_count));
+    void'($value$plusargs("idle_payload=%d", idle_payload));
+    void'($value$plusargs("test_mode_access=%d", test_mode_access));
     random_state = 32'h1234_5679 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
+    idle_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (idle_state == 0)
+      idle_state = 1;
 `ifdef JERBOA_REORDER_DEPTH
     $display("built with REORDER_DEPTH %0d", `JERBOA_REORDER_DEPTH);
 `endif
@@ -1697,7 +2016,8 @@ module jerboa_tfu_tb;
         finish_run();
     figures_valid = (stress == 0 && desc_gap_percent == 0 && pix_stall_percent == 0 && core_reset_count == 0 &&
                      axi_reset_count == 0 && joint_reset == 0 && register_writes == 0 && counter_checks == 0 &&
-                     pix_hold_cycles == 0 && pix_pulses == 0 && write_order == 0 && edge_reset_count == 0);
+                     pix_hold_cycles == 0 && pix_pulses == 0 && write_order == 0 && edge_reset_count == 0 &&
+                     test_mode_access == 0);
     if (figures_valid && names.size() == 1 && (names[0] == "workload_two" || names[0] == "workload_four"))
       append_stretch();
     cycle_limit = 400 * longint'(program_length) + 200000;
