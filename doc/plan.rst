@@ -148,6 +148,7 @@ A mostly horizontal move reaches the next tile column every ``16/s`` pixels, and
 
 * A flat band (``dvdx`` = 0) prefetches columns c_hi + 1 and c_hi + 2, with the box's own rows.
 * A sloping band meets the next tile column ``D = 16*|dvdx/dudx|`` rows further on. It prefetches column c_hi + 1 alone, with the box's rows moved by ``floor(f + D)`` when v grows with u, or by ``-floor(1 - f + D)`` when it falls. Here f is the row fraction of ``v - 0.5`` at that level, taken to 1/16 at the middle of its step.
+* A steep band (``16*|dvdx| >= |dudx|``, a row or more per tile column) crosses a row inside every column. The first descriptor whose box reaches a new tile column reserves there every row from the move by D to the move by 2D, in pairs, so that the band does not wait for the rows it crosses. Later descriptors of that column reserve the rows of their own first move, which lie inside that range. The dealer keeps, for each level, the box column of the last descriptor that did so.
 * A sloping band's descriptor within 1/16 row of a row edge does not prefetch, because its probes can straddle the edge and give the box a row that the band leaves before the next column. Its neighbours prefetch for it.
 * A level does not prefetch when the move exceeds three rows, when a moved row falls outside the picture, or when the rows span more than seven. A ``frame_start`` descriptor prefetches only for a flat band, since the level can change while it waits.
 
@@ -330,10 +331,10 @@ The formula leaves out the probe spread, the rounding to whole tiles at the box 
     level L alone (minor axis at most 0.98): s = 1.96 (two probes end)
 
     Largest rotation with a fill-limited rate of 930
-    scale 1.00 x 1.00: 3.75 deg (fill 928 at 4.00 deg)
+    scale 1.00 x 1.00: 5.00 deg (fill 923 at 5.25 deg)
     scale 1.10 x 1.04: 0.75 deg (fill 889 at 1.00 deg)
 
-The model's rows are at most 512 pixels long, so the tiles prefetched past a row's end weigh more than in a row of 1920 pixels. On the testbench's rotation cases, rows of 1920 pixels, the model gives 936 at 4 degrees (s = 1) and 962 at 0.75 degree (1.1 x 1.04).
+The model's rows are at most 512 pixels long, so the tiles prefetched past a row's end weigh more than in a row of 1920 pixels. On the testbench's rotation cases, rows of 1920 pixels at three phases, the model gives 956 to 982 at 4 degrees (s = 1) and 952 to 962 at 0.75 degree (1.1 x 1.04).
 
 The specification states this envelope for 930 pixels per 1000 cycles.
 
@@ -343,11 +344,11 @@ Warp                                           Holds 930 up to (model)     From 
 Horizontal two-probe move, both levels         s = 1.27 (928 at 1.28)      s = 1.43
 Horizontal two-probe move, level L alone       s = 1.96, where two probes  s = 2.15
                                                end before the fill limit
-Rotation at s = 1 (level L alone)              3.75 deg (928 at 4.0 deg)   4.1 deg
+Rotation at s = 1 (level L alone)              5.0 deg (923 at 5.25 deg)   4.1 deg
 Rotation at 1.1 x 1.04 (both levels)           0.75 deg (889 at 1.0 deg)
 =============================================  ==========================  ===================
 
-These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to s = 1.9.
+These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to s = 1.9. The block reaches the fill limit only where prefetch runs ahead of the band. At 0.75 degree (1.1 x 1.04) the band still waits for tiles at some new tile columns, because the dealer runs only about 20 descriptors ahead and prefetches one tile column, so two of the three phases in the testbench run below 930 although their fill limits are 952 and 962. This is a known limit of the RTL and stays open.
 
 A rotated row still fetches a whole two-row tile of 16 texels for every row that the band drifts, although it uses only a few texels of it. A narrower tile would cut that cost, but the bank word mapping and the 64-slot directory are built on 16-texel slots, so the tile width is unchanged. Rotations beyond these angles fall below 930 and their rates are reported as measured.
 
@@ -714,6 +715,6 @@ The spine grew from 152 to 176 rows after the freeze, since the top's global rou
 
 The first RTL change after the freeze was for a placed report. With the staging rows at the spine's edges, the staging buffer's head first row missed setup by 0.787 ns at top 7's placement, because the row was subtracted behind the directory's 64-way tag multiplexer. The tag's row is now registered and the row formed after the register, with the same cycle behaviour at the broadcast (runs/staging_first_row.rst).
 
-Three more followed, recorded in runs/rtl_after_freeze.rst. The status counters carry byte by byte, because the upper half's 16-bit increment missed setup by 1.717 ns in top 11's sign-off run. The four partition reset flops carry a keep, because synthesis had merged them into one flop against the RTL, and the sign-off rtl check found the difference. The RTL default of ``REORDER_DEPTH`` is now 2, the depth that the flow builds, so that the testbench, coverage, mutants and the rtl check judge the design that is laid out. None of the three changes the behaviour at the ports, cycle by cycle. A fifth registers, with the AXI write data, whether each written byte is all ones, so that the counters' carry flags after a write no longer compare 31 bits of the merged word in the core clock's cycle; the function is the same (runs/rtl_after_freeze.rst). A sixth keeps the dealer's three-bit probe count binary in synthesis (an ``fsm_encoding`` attribute), since Yosys had re-encoded it one-hot and the sign-off rtl check then found the bounds pipeline's registers without partners; simulation is unchanged (runs/rtl_after_freeze.rst). A seventh forms the directory's request row and column for each of the eight groups beside the search, and lets the search only pick one, since the first row's add after the search ended the top's worst setup path (-0.768 ns at top 19's clock-tree stage, 7.06 ns of data path); the old and new directory are proven sequentially equivalent (runs/rtl_after_freeze.rst). An eighth keeps the dealer's and the directory's copies of the configured level apart in synthesis, as the partition reset flops are kept, since Yosys had merged them into one register whose loads lay 2 mm apart and which started the top's worst paths from top 21's global route on; the logic and simulation are unchanged (runs/rtl_after_freeze.rst). A ninth takes two late signals off clock-gate enables, since a gate's clock pin comes its subtree's depth before its registers and top 23h's routed layout missed setup there (-0.433 ns from the ``req_ready`` pin into the tile counter's gate, -0.283 ns from the dealer's head into the directory's record gates): each status counter's gate opens on the registered half of its handshake, with the count event as the last select in front of its registers, and the record buffer's gates open on the deal, with the exact load behind them. In function mode every output is the same in every cycle (a differential simulation of the old and new modules, runs/rtl_after_freeze.rst). A tenth moves the rows that a sloping band prefetches to where the band meets the next tile column, since the old direction test let prefetch reserve rows that the band left behind and a 4 degree rotation ran at 450 pixels per 1000 cycles. An eleventh forms every term that crosses between the register and core domains from flops that only the timed reset clears, since the pin resets changed the counter write strobe, the configuration gate's enable and the STATUS sources between clock edges. Both change cycles at the ports, and both are recorded in runs/prefetch_and_reset_crossings.rst.
+Three more followed, recorded in runs/rtl_after_freeze.rst. The status counters carry byte by byte, because the upper half's 16-bit increment missed setup by 1.717 ns in top 11's sign-off run. The four partition reset flops carry a keep, because synthesis had merged them into one flop against the RTL, and the sign-off rtl check found the difference. The RTL default of ``REORDER_DEPTH`` is now 2, the depth that the flow builds, so that the testbench, coverage, mutants and the rtl check judge the design that is laid out. None of the three changes the behaviour at the ports, cycle by cycle. A fifth registers, with the AXI write data, whether each written byte is all ones, so that the counters' carry flags after a write no longer compare 31 bits of the merged word in the core clock's cycle; the function is the same (runs/rtl_after_freeze.rst). A sixth keeps the dealer's three-bit probe count binary in synthesis (an ``fsm_encoding`` attribute), since Yosys had re-encoded it one-hot and the sign-off rtl check then found the bounds pipeline's registers without partners; simulation is unchanged (runs/rtl_after_freeze.rst). A seventh forms the directory's request row and column for each of the eight groups beside the search, and lets the search only pick one, since the first row's add after the search ended the top's worst setup path (-0.768 ns at top 19's clock-tree stage, 7.06 ns of data path); the old and new directory are proven sequentially equivalent (runs/rtl_after_freeze.rst). An eighth keeps the dealer's and the directory's copies of the configured level apart in synthesis, as the partition reset flops are kept, since Yosys had merged them into one register whose loads lay 2 mm apart and which started the top's worst paths from top 21's global route on; the logic and simulation are unchanged (runs/rtl_after_freeze.rst). A ninth takes two late signals off clock-gate enables, since a gate's clock pin comes its subtree's depth before its registers and top 23h's routed layout missed setup there (-0.433 ns from the ``req_ready`` pin into the tile counter's gate, -0.283 ns from the dealer's head into the directory's record gates): each status counter's gate opens on the registered half of its handshake, with the count event as the last select in front of its registers, and the record buffer's gates open on the deal, with the exact load behind them. In function mode every output is the same in every cycle (a differential simulation of the old and new modules, runs/rtl_after_freeze.rst). A tenth moves the rows that a sloping band prefetches to where the band meets the next tile column, since the old direction test let prefetch reserve rows that the band left behind and a 4 degree rotation ran at 450 pixels per 1000 cycles. An eleventh forms every term that crosses between the register and core domains from flops that only the timed reset clears, since the pin resets changed the counter write strobe, the configuration gate's enable and the STATUS sources between clock edges. Both change cycles at the ports, and both are recorded in runs/prefetch_and_reset_crossings.rst. Three more change cycles at the ports and are recorded in runs/register_port_and_steep_bands.rst. The register file's gates in the AXI domain open for scan shift only, since ``test_mode`` opened them while it held the core in reset and the running AXI domain then reloaded its registers from the idle bus. Each count handshake passes a flop before its status counter, since the handshakes clear at once with the core reset and changed the counter gates' enables between clock edges. A steep band reserves every row that it crosses in the next tile column, since at 4 degrees the band waited for each crossed row and some phases of the row ran below 930.
 
 Coverage runs in the continuous checks. After the freeze, any RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/ with that reason.

@@ -306,6 +306,32 @@ def rotate_both_levels(degrees):
     return raster(affine(origin, x_axis, y_axis), 1920, 2), [model.Frame(SEED_A, 0, 2200, 900)]
 
 
+def rotate_at_phase(degrees, scale_x, scale_y, u0, v0, width):
+    # Pixel (x, y) is sampled at its centre, u = u0 + a(x + 0.5) + c(y + 0.5) and
+    # v = v0 + b(x + 0.5) + d(y + 0.5), with the axes (a, b) and (c, d) turned by the angle.
+    angle = math.radians(degrees)
+    x_axis = (scale_x * math.cos(angle), scale_x * math.sin(angle))
+    y_axis = (-scale_y * math.sin(angle), scale_y * math.cos(angle))
+    origin = (u0 + 0.5 * (x_axis[0] + y_axis[0]), v0 + 0.5 * (x_axis[1] + y_axis[1]))
+    return raster(affine(origin, x_axis, y_axis), 1920, 2), [model.Frame(SEED_A, 0, width, 900)]
+
+
+def case_rotate_four_degrees_offset():
+    return rotate_at_phase(4.0, 1.0, 1.0, 2.5312, 199.7136, 2100)
+
+
+def case_rotate_four_degrees_back():
+    return rotate_at_phase(-4.0, 1.0, 1.0, 2.0938, 183.4017, 2100)
+
+
+def case_rotate_three_quarter_degree_offset():
+    return rotate_at_phase(0.75, 1.1, 1.04, 2.5312, 199.7136, 2200)
+
+
+def case_rotate_three_quarter_degree_back():
+    return rotate_at_phase(-0.75, 1.1, 1.04, 2.2297, 178.5491, 2200)
+
+
 def case_rotate_one_degree_both_levels():
     return rotate_both_levels(1.0)
 
@@ -333,6 +359,10 @@ CASES = {
     "rotate_four_degrees": case_rotate_four_degrees,
     "rotate_one_degree_both_levels": case_rotate_one_degree_both_levels,
     "rotate_three_quarter_degree_both_levels": case_rotate_three_quarter_degree_both_levels,
+    "rotate_four_degrees_offset": case_rotate_four_degrees_offset,
+    "rotate_four_degrees_back": case_rotate_four_degrees_back,
+    "rotate_three_quarter_degree_offset": case_rotate_three_quarter_degree_offset,
+    "rotate_three_quarter_degree_back": case_rotate_three_quarter_degree_back,
 }
 
 

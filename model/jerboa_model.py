@@ -235,28 +235,38 @@ def prefetch_moves(descriptor, level):
     # fraction of v - 0.5 at the level, or -floor(1 - f + |D|) for a band that rises, with f taken
     # to 1/16 at the middle of its step and the steps' magnitudes as one's complements. None turns
     # prefetch off at that level: a move past three rows, or a sloping band within 1/16 row of a
-    # row edge, where its probes can straddle the edge.
+    # row edge, where its probes can straddle the edge. A band that slopes by a row or more over
+    # a tile column has a second move, by 2D, where it leaves the next tile column; for any other
+    # band the second move is the first.
     m = descriptor.dudx if descriptor.dudx >= 0 else -descriptor.dudx - 1
     w = descriptor.dvdx if descriptor.dvdx >= 0 else -descriptor.dvdx - 1
     down = (descriptor.dudx < 0) == (descriptor.dvdx < 0)
     flat = descriptor.dvdx == 0
+    steep = 16 * w >= m
     moves = []
+    far_moves = []
     for j in range(2):
         fraction = (((descriptor.v >> (level + j)) - 128) & 0xFF) >> 4
         step = fraction if down else ~fraction & 0xF
-        reach = (2 * step + 1) * m + 512 * w
-        count = sum(1 for k in range(1, 5) if reach >= 32 * k * m)
-        if count == 4 or (not flat and step in (0, 15)):
-            moves.append(None)
-        else:
-            moves.append(count if down else -count)
-    return flat, moves
+        for distance, result in ((1, moves), (2, far_moves)):
+            reach = (2 * step + 1) * m + 512 * distance * w
+            count = sum(1 for k in range(1, 5) if reach >= 32 * k * m)
+            if count == 4 or (not flat and step in (0, 15)):
+                result.append(None)
+            else:
+                result.append(count if down else -count)
+    if not steep:
+        far_moves = list(moves)
+    return flat, moves, far_moves
 
 
-def prefetch_tiles(plan, level, width, height, flat, moves):
+def prefetch_tiles(plan, level, width, height, flat, moves, far_moves, spread_columns):
     # A flat band prefetches the two tile columns past the box with the box's rows, and a
     # sloping one the next tile column alone with moved rows, inside the picture and the four
-    # slot columns. The box's and the prefetched rows fit into seven rows together.
+    # slot columns. The box's and the prefetched rows fit into seven rows together. The first
+    # descriptor of a sloping band whose box reaches a new tile column, with both moves inside
+    # those limits, takes the rows of every move from the first to the second; spread_columns
+    # holds that box column for each level and is updated here.
     for j in range(2):
         if not plan.levels_used[j] or moves[j] is None:
             continue
@@ -268,12 +278,21 @@ def prefetch_tiles(plan, level, width, height, flat, moves):
             continue
         if box.y_lo + move < 0 or box.y_hi + move > last_row:
             continue
+        far = far_moves[j]
+        far_fits = (far is not None and row_span + abs(far) <= WINDOW_ROWS - 1 and
+                    box.y_lo + far >= 0 and box.y_hi + far <= last_row)
+        column_high = box.x_hi >> 4
+        first_row, last_prefetched = box.y_lo + move, box.y_hi + move
+        if far_fits and spread_columns[j] != column_high:
+            first_row, last_prefetched = box.y_lo + min(move, far), box.y_hi + max(move, far)
+        if far_fits and not flat:
+            spread_columns[j] = column_high
         first_column = box.x_lo >> 4
         span = (box.x_hi >> 4) - first_column
         reach = min(span + 2, 3) if flat else span + 1
         room = ((level_dim(width, level + j) - 1) >> 4) - first_column
         for distance in range(span + 1, min(reach, room, 3) + 1):
-            for row in range(box.y_lo + move, box.y_hi + move + 1):
+            for row in range(first_row, last_prefetched + 1):
                 yield level + j, row, first_column + distance
 
 
@@ -435,6 +454,7 @@ def run_case(descriptors, frames):
     records = []
     frame_index = -1
     shadow = None
+    spread_columns = [None, None]
     for word in descriptors:
         descriptor = unpack_descriptor(word) if isinstance(word, int) else word
         if descriptor.frame_start:
@@ -443,16 +463,18 @@ def run_case(descriptors, frames):
                 raise ValueError("more frame starts than frames")
             shadow = frames[frame_index]
             directory.flush()
+            spread_columns = [None, None]
         if shadow is None:
             raise ValueError("the first descriptor must carry frame_start")
         plan = schedule(descriptor, shadow.level, shadow.width, shadow.height)
         check_coverage(plan, shadow.level)
         # The block takes the row fraction for the prefetch rows before the level changes,
         # so a frame start prefetches only for a flat band, whose rows do not move.
-        flat, moves = prefetch_moves(descriptor, shadow.level)
+        flat, moves, far_moves = prefetch_moves(descriptor, shadow.level)
         prefetch = []
         if flat or not descriptor.frame_start:
-            prefetch = list(prefetch_tiles(plan, shadow.level, shadow.width, shadow.height, flat, moves))
+            prefetch = list(prefetch_tiles(plan, shadow.level, shadow.width, shadow.height, flat, moves,
+                                           far_moves, spread_columns))
         tiles = directory.deal(plan, shadow.level, shadow.height, prefetch)
         pixel = filter_pixel(plan, shadow.seed, shadow.level)
         records.append(PixelRecord(pixel, plan.probe_count, plan.weight, plan.levels_used,

@@ -184,10 +184,18 @@ module descriptor_dealer (
   // rises. The fraction is taken to 1/16, at the middle of its step. Within 1/16 row of a row
   // edge the probes of a sloping band can straddle the edge and give the box a row that the
   // band leaves behind before the next tile column, so such a descriptor leaves prefetch to its
-  // neighbours. Moves past three rows turn prefetch off. The compares are made at the input
-  // register and ride through the box pipeline in reserved descriptor bits 121 (flat band) and
-  // 127:122 (moves at L+1 and L, -4 for off), because they do not fit into the cycle behind the
-  // pipeline.
+  // neighbours. Moves past three rows turn prefetch off.
+  //
+  // A band that slopes by a row or more crosses a row inside every tile column. For it a second
+  // move, by 2D, gives the rows where the band leaves the next tile column, and the first
+  // descriptor whose box reaches a new tile column reserves there every row from the first move
+  // to the second, in pairs, so that the band never waits for a crossed row. Later descriptors
+  // of the column reserve their first move's rows alone, which lie inside that range.
+  //
+  // The compares are made at the input register and ride through the box pipeline in reserved
+  // descriptor bits 121 (flat band) and 127:122 (first moves at L+1 and L, -4 for off), and in
+  // a register chain beside it (second moves), because they do not fit into the cycle behind
+  // the pipeline.
   //
   // The sum f + D is kept as two carry-save vectors, and each threshold takes one more row of
   // adders and a single carry chain, in 34-bit two's complement, so that the compares fit into
@@ -201,47 +209,75 @@ module descriptor_dealer (
     compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  logic [1:0][2:0]  move_in;
+  logic [1:0][2:0]  move_in;                  // next tile column, levels L and L+1
+  logic [1:0][2:0]  far_move_in;              // tile column after it
   logic             flat;
   logic [1:0][2:0]  move;
+  logic [1:0][2:0]  far_move;
   reach_t           run;                      // |dudx|
   reach_t           rise;                     // 512 |dvdx|
 
   assign run = REACH_WIDTH'(step_u_magnitude);
   assign rise = REACH_WIDTH'({step_v_magnitude, 9'd0});
 
+  // A row or more over a tile column; otherwise the second move is the first
+  logic steep;
+
+  assign steep = {step_v_magnitude, 4'd0} >= {4'd0, step_u_magnitude};
+
   for (genvar index = 0; index < 2; index++) begin : g_move
-    logic [3:0]        step;
-    reach_t [1:0]      low;
-    reach_t [1:0]      high;
-    reach_t [1:0]      middle;
-    reach_t [1:0]      reach;                 // 32 (f + D) |dudx|, carry-save
-    reach_t [4:1][1:0] margin;
-    reach_t [4:1]      total;
-    logic [4:1]        past;                  // floor(f + D) reaches 1 to 4
-    logic [1:0]        count;
+    logic [3:0]      step;
+    logic            off;
+    reach_t [1:0]    low;
+    logic [2:1][2:0] value;
 
     assign step = band_step[index];
     assign low = compress(run, step[0] ? run << 1 : '0, step[1] ? run << 2 : '0);
-    assign high = compress(step[2] ? run << 3 : '0, step[3] ? run << 4 : '0, rise);
-    assign middle = compress(low[0], low[1], high[0]);
-    assign reach = compress(middle[0], middle[1], high[1]);
+    assign off = !band_flat && (frame_start || step == 4'd0 || step == 4'd15);
 
-    // Reach less 32 k |dudx|, with -x as ~x + 1
-    assign margin[1] = compress(reach[0], reach[1], ~(run << 5));
-    assign margin[2] = compress(reach[0], reach[1], ~(run << 6));
-    assign margin[4] = compress(reach[0], reach[1], ~(run << 7));
-    assign margin[3] = compress(margin[2][0], margin[2][1], ~(run << 5));
+    // Tile columns 1 and 2 past the box meet the band D and 2D rows further on
+    for (genvar distance = 1; distance <= 2; distance++) begin : g_distance
+      reach_t [1:0]      high;
+      reach_t [1:0]      middle;
+      reach_t [1:0]      reach;               // 32 (f + distance D) |dudx|, carry-save
+      reach_t [4:1][1:0] margin;
+      reach_t [4:1]      total;
+      logic [4:1]        past;                // floor(f + distance D) reaches 1 to 4
+      logic [1:0]        count;
 
-    for (genvar threshold = 1; threshold <= 4; threshold++) begin : g_threshold
-      assign total[threshold] = margin[threshold][0] + margin[threshold][1] + REACH_WIDTH'(threshold == 3 ? 2 : 1);
-      assign past[threshold] = !total[threshold][REACH_WIDTH-1];
+      assign high = compress(step[2] ? run << 3 : '0, step[3] ? run << 4 : '0, rise << (distance - 1));
+      assign middle = compress(low[0], low[1], high[0]);
+      assign reach = compress(middle[0], middle[1], high[1]);
+
+      // Reach less 32 k |dudx|, with -x as ~x + 1
+      assign margin[1] = compress(reach[0], reach[1], ~(run << 5));
+      assign margin[2] = compress(reach[0], reach[1], ~(run << 6));
+      assign margin[4] = compress(reach[0], reach[1], ~(run << 7));
+      assign margin[3] = compress(margin[2][0], margin[2][1], ~(run << 5));
+
+      for (genvar threshold = 1; threshold <= 4; threshold++) begin : g_threshold
+        assign total[threshold] = margin[threshold][0] + margin[threshold][1] + REACH_WIDTH'(threshold == 3 ? 2 : 1);
+        assign past[threshold] = !total[threshold][REACH_WIDTH-1];
+      end
+
+      assign count = {past[2], past[1] & !past[2] | past[3]};
+      assign value[distance] = past[4] || off ? 3'b100 : band_down ? {1'b0, count} : 3'(-{1'b0, count});
     end
 
-    assign count = {past[2], past[1] & !past[2] | past[3]};
-    assign move_in[index] = past[4] || (!band_flat && (frame_start || step == 4'd0 || step == 4'd15)) ? 3'b100 :
-                            band_down ? {1'b0, count} : 3'(-{1'b0, count});
+    assign move_in[index] = value[1];
+    assign far_move_in[index] = steep ? value[2] : value[1];
   end
+
+  // The moves of the second tile column ride beside the box pipeline, in step with it
+  logic [jerboa_pkg::BOUNDS_LATENCY-1:0][1:0][2:0] far_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      far_pipe <= {far_pipe[jerboa_pkg::BOUNDS_LATENCY-2:0], far_move_in};
+    end
+  end
+
+  assign far_move = far_pipe[jerboa_pkg::BOUNDS_LATENCY-1];
 
   // FOOTPRINT BOXES
   logic             bounds_valid;
@@ -362,14 +398,25 @@ module descriptor_dealer (
     logic [2:0]  first;
     logic [1:0]  column_reach;
     logic [2:0]  level_move;
+    logic [2:0]  level_far_move;
     logic        rising;
     logic [1:0]  move_size;
+    logic [1:0]  far_size;
+    logic        far_fits;
+    logic        spread;                      // rows of both moves
+    logic [2:0]  extra_span;                  // prefetched rows less one
+    logic [11:0] near_low;
+    logic [11:0] far_low;
     logic [11:0] extra_low;                   // first prefetched row
     logic [11:0] row_room;                    // rows between the box's last row and the picture edge
     logic        move_fits;
     logic        rows_inside;
     logic        prefetch;
     logic [11:0] base;                        // first row of the slot rows' tags and of the record
+    logic [7:0]  column_high;                 // tile column of the box's last texel
+    logic        fresh;
+    logic        prefetched_valid;
+    logic [7:0]  prefetched_column;
     logic [7:0]  row_in;
     logic [7:0]  row_extra;
     logic [7:0]  row_wrap;
@@ -390,16 +437,43 @@ module descriptor_dealer (
     assign first = {1'b0, span} + 3'd1;
 
     // Prefetched rows stay inside the picture and, with the box's rows, inside seven rows,
-    // which a request record holds
+    // which a request record holds. The second move is the larger, of the same sign or zero, so
+    // it fails these checks whenever the first does; the column then takes the first move's
+    // rows alone.
     assign level_move = upper ? move[1] : move[0];
-    assign rising = level_move[2];
-    assign move_size = rising ? 2'(-level_move) : level_move[1:0];
-    assign extra_low = y_low + {{9{level_move[2]}}, level_move};
+    assign level_far_move = upper ? far_move[1] : far_move[0];
+    assign rising = level_far_move[2];
+    assign move_size = level_move[2] ? 2'(-level_move) : level_move[1:0];
+    assign far_size = rising ? 2'(-level_far_move) : level_far_move[1:0];
     assign row_room = (upper ? last_row[1] : last_row[0]) - y_high;
     assign move_fits = level_move != 3'b100 && {1'b0, row_span} + {2'b00, move_size} <= 4'd6;
-    assign rows_inside = rising ? y_low >= 12'(move_size) : row_room >= 12'(move_size);
+    assign rows_inside = level_move[2] ? y_low >= 12'(move_size) : row_room >= 12'(move_size);
+    assign far_fits = level_far_move != 3'b100 && {1'b0, row_span} + {2'b00, far_size} <= 4'd6 &&
+                      (rising ? y_low >= 12'(far_size) : row_room >= 12'(far_size));
+    assign column_high = upper ? bounds_x_high[1][11:4] : bounds_x_high[0][11:4];
+    assign fresh = !prefetched_valid || column_high != prefetched_column;
     assign prefetch = move_fits & rows_inside;
-    assign base = prefetch && rising ? extra_low : y_low;
+    assign spread = fresh & far_fits;
+
+    // Both first rows are formed ahead of the late select
+    assign near_low = y_low + {{9{level_move[2]}}, level_move};
+    assign far_low = y_low + {{9{level_far_move[2]}}, level_far_move};
+    assign extra_low = spread && rising ? far_low : near_low;
+    assign extra_span = row_span + (spread ? 3'(far_size - move_size) : 3'd0);
+    assign base = prefetch && (spread ? rising : level_move[2]) ? extra_low : y_low;
+
+    // Box column of the last descriptor that reserved both moves' rows
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prefetched_valid <= 1'b0;
+        prefetched_column <= 8'd0;
+      end else if (flush) begin
+        prefetched_valid <= 1'b0;
+      end else if (bounds_leave && used && !flat && prefetch && far_fits) begin
+        prefetched_valid <= 1'b1;
+        prefetched_column <= column_high;
+      end
+    end
 
     // A flat band prefetches the two tile columns past the box, and a sloping one the next tile
     // column alone, with moved rows, inside the picture and the four slot columns. A reach of 0
@@ -423,7 +497,7 @@ module descriptor_dealer (
       assign extra_distance = 3'(row) - extra_low[2:0];
       assign row_wrap[row] = 3'(row) < base[2:0];
       assign row_in[row] = used && distance <= row_span;
-      assign row_extra[row] = used && extra_distance <= row_span;
+      assign row_extra[row] = used && extra_distance <= extra_span;
     end
 
     for (genvar column = 0; column < 4; column++) begin : g_column
