@@ -155,7 +155,7 @@ The reader is outside the block, and the block relies on it as follows.
 Throughput and the fill envelope
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rates below come from ``make bench`` on the RTL of commit ``9113161``, with the reader at a fixed 8 cycles. The sign-off ``bench`` check gave the same five figures on the RTL of commit ``7a801fb`` (partition 7 and top 9, runs/signoff.csv). The seven rotations of the envelope run are from ``make bench`` on the RTL of commit ``RTLCOMMIT``, where the first five figures are unchanged.
+The rates below come from ``make bench`` on the RTL of commit ``9113161``, with the reader at a fixed 8 cycles. The sign-off ``bench`` check gave the same five figures on the RTL of commit ``7a801fb`` (partition 7 and top 9, runs/signoff.csv). The seven rotations of the envelope run are from ``make bench`` on the RTL of commit ``321def8``, where the first five figures are unchanged.
 
 .. list-table::
    :header-rows: 1
