@@ -210,7 +210,7 @@ module descriptor_dealer (
   endfunction
 
   logic [1:0][2:0]  move_in;                  // next tile column, levels L and L+1
-  logic [1:0][2:0]  far_move_in;              // tile column after it
+  logic [1:0][2:0]  far_move_in;              // tile column after it, for a steep band
   logic             flat;
   logic [1:0][2:0]  move;
   logic [1:0][2:0]  far_move;
@@ -265,19 +265,26 @@ module descriptor_dealer (
     end
 
     assign move_in[index] = value[1];
-    assign far_move_in[index] = steep ? value[2] : value[1];
+    assign far_move_in[index] = value[2];
   end
 
-  // The moves of the second tile column ride beside the box pipeline, in step with it
-  logic [jerboa_pkg::BOUNDS_LATENCY-1:0][1:0][2:0] far_pipe;
+  // The moves of the second tile column ride beside the box pipeline, in step with it. The
+  // slope picks between the two moves one stage in, off the compare path.
+  logic                                            steep_held;
+  logic [1:0][2:0]                                 near_held;
+  logic [1:0][2:0]                                 far_held;
+  logic [jerboa_pkg::BOUNDS_LATENCY-2:0][1:0][2:0] far_pipe;
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      far_pipe <= {far_pipe[jerboa_pkg::BOUNDS_LATENCY-2:0], far_move_in};
+      steep_held <= steep;
+      near_held <= move_in;
+      far_held <= far_move_in;
+      far_pipe <= {far_pipe[jerboa_pkg::BOUNDS_LATENCY-3:0], steep_held ? far_held : near_held};
     end
   end
 
-  assign far_move = far_pipe[jerboa_pkg::BOUNDS_LATENCY-1];
+  assign far_move = far_pipe[jerboa_pkg::BOUNDS_LATENCY-2];
 
   // FOOTPRINT BOXES
   logic             bounds_valid;
