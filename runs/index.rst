@@ -477,8 +477,38 @@ Runs
      - -2.4 placed, -3.7 after the tree, -24.9 on the global route
      - -0.240 on the global route
      - 349
-     - 49,508 after the router's first pass, 126 after nine iterations; 206 after the antenna repair's reroute (in the spine at (1,600, 1,700) um); unfinished
+     - 49,508 after the router's first pass, 126 after nine iterations; 284 after the antenna rounds, all within 150 um of the north-west staging macro's pin edge (``register_port_and_steep_bands.rst``)
      - not measured
+
+   * - top 29 (RTL ``de27c0b``: register port and counter steps; floorplan ``de27c0b``: clear strip at the staging pin edges)
+     - ``jerboa_tfu``
+     - ``make`` at eight threads from synthesis, stopped in the clock-tree stage (``register_port_and_steep_bands.rst``)
+     - -0.923 placed
+     - -33.5 placed
+     - not run
+     - not run
+     - not run
+     - 1,192,277 placed
+
+   * - top 30 (RTL ``321def8``: steep-band prefetch; floorplan ``de27c0b``)
+     - ``jerboa_tfu``
+     - ``make`` at eight threads from synthesis; detailed route unfinished when recorded (``register_port_and_steep_bands.rst``)
+     - -0.479 placed, -0.915 after the tree, -1.991 on the global route
+     - -29.4 placed, -310.2 after the tree, -524.7 on the global route
+     - -0.248 on the global route
+     - 696
+     - 9,909 at 40% of the router's first pass; unfinished
+     - 1,417,654 after the tree
+
+   * - partition 11, whole ``signoff`` on commit ``bae3dc9``
+     - ``filter_partition``
+     - ``signoff run signoff/filter_partition.toml -j 6 --record`` on partition 11's layout (``register_port_and_steep_bands.rst``)
+     - +0.080 (``signoff``)
+     - 0.000
+     - +0.031 (``signoff``)
+     - 0
+     - 0 markers (``drc``, 8,442 s); SIGNOFF PASS
+     - 904,217 (``signoff``)
 
    * - boundary timing (top 23 with partition 11)
      - ``jerboa_tfu``
