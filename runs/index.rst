@@ -497,7 +497,7 @@ Runs
      - -29.4 placed, -310.2 after the tree, -524.7 on the global route
      - -0.248 on the global route
      - 696
-     - 9,909 at 40% of the router's first pass; unfinished
+     - 51,499 after the router's first pass, 18,056 and 16,223 after the next two iterations; unfinished
      - 1,417,654 after the tree
 
    * - partition 11, whole ``signoff`` on commit ``bae3dc9``

@@ -136,7 +136,9 @@ on a path from the north-west partition's ``fetch_done`` into the directory's
 
 Top 30 (commit ``bae3dc9``, the RTL of commit ``321def8`` and the same
 floorplan) ran from synthesis at eight threads into the detailed route, which
-had not finished when this was recorded. Synthesis gave 54,365 logic cells. Its global route is pictured in
+had not finished when this was recorded: 51,499 violations after the router's
+first pass, 18,056 and 16,223 after the next two iterations (top 28: 49,508
+after the first pass, 126 after nine). Synthesis gave 54,365 logic cells. Its global route is pictured in
 ``runs/pictures/top30_global_route.png``, written by ``scripts/layout_picture.tcl``.
 
 .. list-table::
