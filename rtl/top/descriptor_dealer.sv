@@ -378,7 +378,10 @@ module descriptor_dealer (
   // BOX SUMMARY
   // Boxes are regrouped by the slot level bit (level L sits at bit L[0]) and expanded to slot
   // rows and columns, with a tag for each, before the summary buffer, so that the cycles ahead
-  // of the deal hold only the tag compares and the conflict OR.
+  // of the deal hold only the tag compares and the conflict OR. This takes two stages: the box
+  // register holds each slot level's box, its moves' checks and the candidate first rows with
+  // their tags, and the summary's cycle behind it holds the choice between the moves and the
+  // slot rows and columns. The box register moves with the box pipeline and holds with it.
   localparam int LEVEL_WIDTH = 8 + 8 + 8 * 9 + 12 + 4 + 4 + 4 * 6 + 8;
   localparam int SUMMARY_WIDTH = 2 * LEVEL_WIDTH;
 
@@ -390,38 +393,89 @@ module descriptor_dealer (
   logic                        head_load;
   logic                        head_clk;
   logic [SUMMARY_WIDTH-1:0]    head;
+  logic                        box_valid;
+  logic                        box_leave;
+  logic                        box_clk;
+  logic                        box_flat;
+  logic [120:0]                box_descriptor;
+
+  assign box_leave = box_valid & !hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      box_valid <= 1'b0;
+    end else if (!hold) begin
+      box_valid <= bounds_valid;
+    end
+  end
+
+  clock_gate u_box_gate (
+    .clk         (clk),
+    .enable      (bounds_leave),
+    .test_enable (test_enable),
+    .gated_clk   (box_clk)
+  );
+
+  always_ff @(posedge box_clk) begin
+    box_flat <= flat;
+    box_descriptor <= bounds_descriptor[120:0];
+  end
 
   for (genvar level_bit = 0; level_bit < 2; level_bit++) begin : g_summary
+    // Box register inputs, from the box pipeline's outputs
     logic        upper;                       // this slot level bit holds level L+1
-    logic        used;
-    logic [7:0]  x_low;
-    logic [1:0]  x_high;
-    logic [11:0] y_low;
-    logic [11:0] y_high;
-    logic [2:0]  row_span;
-    logic [1:0]  span;
+    logic        used_in;
+    logic [7:0]  x_low_in;
+    logic [1:0]  x_high_in;
+    logic [11:0] y_low_in;
+    logic [11:0] y_high_in;
+    logic [2:0]  row_span_in;
+    logic [1:0]  span_in;
     logic [7:0]  room;                        // tile columns between the box corner and the picture edge
     logic [2:0]  reach;
     logic [2:0]  first;
-    logic [1:0]  column_reach;
+    logic [1:0]  column_reach_in;
     logic [2:0]  level_move;
     logic [2:0]  level_far_move;
-    logic        rising;
+    logic        rising_in;
     logic [1:0]  move_size;
     logic [1:0]  far_size;
-    logic        far_fits;
-    logic        spread;                      // rows of both moves
-    logic [2:0]  extra_span;                  // prefetched rows less one
-    logic [11:0] near_low;
-    logic [11:0] far_low;
-    logic [11:0] extra_low;                   // first prefetched row
     logic [11:0] row_room;                    // rows between the box's last row and the picture edge
     logic        move_fits;
     logic        rows_inside;
+    logic        prefetch_in;
+    logic        far_fits_in;
+    logic [11:0] near_low_in;
+    logic [11:0] far_low_in;
+
+    // Box register
+    logic        used;
+    logic [7:0]  x_low;
+    logic [1:0]  span;
+    logic [2:0]  row_span;
+    logic [1:0]  column_reach;
+    logic        rising;
+    logic        near_rising;
     logic        prefetch;
-    logic [11:0] base;                        // first row of the slot rows' tags and of the record
+    logic        far_fits;
+    logic [2:0]  far_extra;                   // rows the second move adds to the first
     logic [7:0]  column_high;                 // tile column of the box's last texel
+    logic [11:0] y_low;
+    logic [11:0] near_low;
+    logic [11:0] far_low;
+    logic [8:0]  y_next;
+    logic [8:0]  near_next;
+    logic [8:0]  far_next;
+
+    // Summary stage
     logic        fresh;
+    logic        spread;                      // rows of both moves
+    logic        use_near;
+    logic        use_far;
+    logic [2:0]  extra_span;                  // prefetched rows less one
+    logic [11:0] extra_low;                   // first prefetched row
+    logic [11:0] base;                        // first row of the slot rows' tags and of the record
+    logic [8:0]  row_next;
     logic        prefetched_valid;
     logic [7:0]  prefetched_column;
     logic [7:0]  row_in;
@@ -432,16 +486,16 @@ module descriptor_dealer (
     logic [3:0]  column_wrap;
 
     assign upper = local_level[0] ^ 1'(level_bit);
-    assign used = upper ? bounds_level_used[1] : bounds_level_used[0];
-    assign x_low = upper ? bounds_x_low[1][11:4] : bounds_x_low[0][11:4];
-    assign x_high = upper ? bounds_x_high[1][5:4] : bounds_x_high[0][5:4];
-    assign y_low = upper ? bounds_y_low[1] : bounds_y_low[0];
-    assign y_high = upper ? bounds_y_high[1] : bounds_y_high[0];
-    assign row_span = y_high[2:0] - y_low[2:0];
-    assign span = x_high - x_low[1:0];
-    assign room = (upper ? last_column[1] : last_column[0]) - x_low;
-    assign reach = {1'b0, span} + 3'd2;
-    assign first = {1'b0, span} + 3'd1;
+    assign used_in = upper ? bounds_level_used[1] : bounds_level_used[0];
+    assign x_low_in = upper ? bounds_x_low[1][11:4] : bounds_x_low[0][11:4];
+    assign x_high_in = upper ? bounds_x_high[1][5:4] : bounds_x_high[0][5:4];
+    assign y_low_in = upper ? bounds_y_low[1] : bounds_y_low[0];
+    assign y_high_in = upper ? bounds_y_high[1] : bounds_y_high[0];
+    assign row_span_in = y_high_in[2:0] - y_low_in[2:0];
+    assign span_in = x_high_in - x_low_in[1:0];
+    assign room = (upper ? last_column[1] : last_column[0]) - x_low_in;
+    assign reach = {1'b0, span_in} + 3'd2;
+    assign first = {1'b0, span_in} + 3'd1;
 
     // Prefetched rows stay inside the picture and, with the box's rows, inside seven rows,
     // which a request record holds. The second move is the larger, of the same sign or zero, so
@@ -449,25 +503,61 @@ module descriptor_dealer (
     // rows alone.
     assign level_move = upper ? move[1] : move[0];
     assign level_far_move = upper ? far_move[1] : far_move[0];
-    assign rising = level_far_move[2];
+    assign rising_in = level_far_move[2];
     assign move_size = level_move[2] ? 2'(-level_move) : level_move[1:0];
-    assign far_size = rising ? 2'(-level_far_move) : level_far_move[1:0];
-    assign row_room = (upper ? last_row[1] : last_row[0]) - y_high;
-    assign move_fits = level_move != 3'b100 && {1'b0, row_span} + {2'b00, move_size} <= 4'd6;
-    assign rows_inside = level_move[2] ? y_low >= 12'(move_size) : row_room >= 12'(move_size);
-    assign far_fits = level_far_move != 3'b100 && {1'b0, row_span} + {2'b00, far_size} <= 4'd6 &&
-                      (rising ? y_low >= 12'(far_size) : row_room >= 12'(far_size));
-    assign column_high = upper ? bounds_x_high[1][11:4] : bounds_x_high[0][11:4];
-    assign fresh = !prefetched_valid || column_high != prefetched_column;
-    assign prefetch = move_fits & rows_inside;
-    assign spread = fresh & far_fits;
+    assign far_size = rising_in ? 2'(-level_far_move) : level_far_move[1:0];
+    assign row_room = (upper ? last_row[1] : last_row[0]) - y_high_in;
+    assign move_fits = level_move != 3'b100 && {1'b0, row_span_in} + {2'b00, move_size} <= 4'd6;
+    assign rows_inside = level_move[2] ? y_low_in >= 12'(move_size) : row_room >= 12'(move_size);
+    assign far_fits_in = level_far_move != 3'b100 && {1'b0, row_span_in} + {2'b00, far_size} <= 4'd6 &&
+                         (rising_in ? y_low_in >= 12'(far_size) : row_room >= 12'(far_size));
+    assign prefetch_in = move_fits & rows_inside;
+    assign near_low_in = y_low_in + {{9{level_move[2]}}, level_move};
+    assign far_low_in = y_low_in + {{9{level_far_move[2]}}, level_far_move};
 
-    // Both first rows are formed ahead of the late select
-    assign near_low = y_low + {{9{level_move[2]}}, level_move};
-    assign far_low = y_low + {{9{level_far_move[2]}}, level_far_move};
+    // A flat band prefetches the two tile columns past the box, and a sloping one the next tile
+    // column alone, with moved rows, inside the picture and the four slot columns. A reach of 0
+    // never passes the box, so it turns prefetch off.
+    always_comb begin
+      column_reach_in = !flat ? first[1:0] : reach > 3'd3 ? 2'd3 : reach[1:0];
+      if (room < 8'(column_reach_in)) begin
+        column_reach_in = room[1:0];
+      end
+      if (!prefetch_in) begin
+        column_reach_in = 2'd0;
+      end
+    end
+
+    // Each candidate first row comes with the tag of the slot row group after its own
+    always_ff @(posedge box_clk) begin
+      used <= used_in;
+      x_low <= x_low_in;
+      span <= span_in;
+      row_span <= row_span_in;
+      column_reach <= column_reach_in;
+      rising <= rising_in;
+      near_rising <= level_move[2];
+      prefetch <= prefetch_in;
+      far_fits <= far_fits_in;
+      far_extra <= 3'(far_size - move_size);
+      column_high <= upper ? bounds_x_high[1][11:4] : bounds_x_high[0][11:4];
+      y_low <= y_low_in;
+      near_low <= near_low_in;
+      far_low <= far_low_in;
+      y_next <= y_low_in[11:3] + 1'b1;
+      near_next <= near_low_in[11:3] + 1'b1;
+      far_next <= far_low_in[11:3] + 1'b1;
+    end
+
+    // The first descriptor whose box reaches a new tile column takes the rows of both moves
+    assign fresh = !prefetched_valid || column_high != prefetched_column;
+    assign spread = fresh & far_fits;
+    assign use_far = prefetch & spread & rising;
+    assign use_near = prefetch & !spread & near_rising;
     assign extra_low = spread && rising ? far_low : near_low;
-    assign extra_span = row_span + (spread ? 3'(far_size - move_size) : 3'd0);
-    assign base = prefetch && (spread ? rising : level_move[2]) ? extra_low : y_low;
+    assign extra_span = row_span + (spread ? far_extra : 3'd0);
+    assign base = use_far ? far_low : use_near ? near_low : y_low;
+    assign row_next = use_far ? far_next : use_near ? near_next : y_next;
 
     // Box column of the last descriptor that reserved both moves' rows
     always_ff @(posedge clk or negedge rst_n) begin
@@ -476,22 +566,9 @@ module descriptor_dealer (
         prefetched_column <= 8'd0;
       end else if (flush) begin
         prefetched_valid <= 1'b0;
-      end else if (bounds_leave && used && !flat && prefetch && far_fits) begin
+      end else if (box_leave && used && !box_flat && prefetch && far_fits) begin
         prefetched_valid <= 1'b1;
         prefetched_column <= column_high;
-      end
-    end
-
-    // A flat band prefetches the two tile columns past the box, and a sloping one the next tile
-    // column alone, with moved rows, inside the picture and the four slot columns. A reach of 0
-    // never passes the box, so it turns prefetch off.
-    always_comb begin
-      column_reach = !flat ? first[1:0] : reach > 3'd3 ? 2'd3 : reach[1:0];
-      if (room < 8'(column_reach)) begin
-        column_reach = room[1:0];
-      end
-      if (!prefetch) begin
-        column_reach = 2'd0;
       end
     end
 
@@ -515,12 +592,10 @@ module descriptor_dealer (
       assign column_extra[column] = used && distance > span && distance <= column_reach;
     end
 
-    logic [8:0]      row_next;
     logic [5:0]      column_next;
     logic [7:0][8:0] row_tag;
     logic [3:0][5:0] column_tag;
 
-    assign row_next = base[11:3] + 1'b1;
     assign column_next = x_low[7:2] + 1'b1;
 
     for (genvar row = 0; row < 8; row++) begin : g_row_tag
@@ -540,8 +615,8 @@ module descriptor_dealer (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .in_valid    (bounds_leave),
-    .in_offer    (bounds_leave),
+    .in_valid    (box_leave),
+    .in_offer    (box_leave),
     .in_ready    (summary_ready),
     .in_data     (level_in),
     .out_valid   (summary_valid),
@@ -591,7 +666,7 @@ module descriptor_dealer (
 
   // PARTITION LINKS
   // Descriptor k after reset goes to partition k mod 4. It is written into that link as it
-  // leaves the box pipeline, so the summary buffer carries no descriptor bits, and the link is
+  // leaves the box register, so the summary buffer carries no descriptor bits, and the link is
   // sent once the descriptor is dealt.
   logic [1:0] enter_part;
   logic [3:0] link_loaded;
@@ -605,7 +680,7 @@ module descriptor_dealer (
   logic [3:0] deal_to;
 
   assign target = write_pointer[1:0];
-  assign enter_part_next = enter_part + 2'(bounds_leave);
+  assign enter_part_next = enter_part + 2'(box_leave);
 
   for (genvar part = 0; part < 4; part++) begin : g_link
     logic         second_beat;
@@ -613,14 +688,14 @@ module descriptor_dealer (
     logic         link_clk;
     logic         load;
 
-    assign load = bounds_leave && enter_part == 2'(part);
+    assign load = box_leave && enter_part == 2'(part);
     assign deal_to[part] = deal && target == 2'(part);
     assign link_last[part] = link_valid[part] & part_desc_ready[part] & second_beat;
     assign link_loaded_next[part] = load | (link_loaded[part] & !link_last[part]);
 
     // Two-beat link, low half first. The first beat is offered in the deal cycle, since the
     // deal is formed from registers; a link sent so is free again for the descriptor four
-    // places behind as soon as that one leaves the box pipeline.
+    // places behind as soon as that one leaves the box register.
     logic sending;
 
     assign sending = link_valid[part] | deal_to[part];
@@ -645,7 +720,7 @@ module descriptor_dealer (
     );
 
     always_ff @(posedge link_clk) begin
-      link_data <= bounds_descriptor[120:0];
+      link_data <= box_descriptor;
     end
 
     assign part_desc_valid[part] = sending;
@@ -765,6 +840,6 @@ module descriptor_dealer (
 
   // DRAIN AND STATUS
   assign busy = in_flight != '0 || !directory_idle || !staging_empty;
-  assign drained = !busy && bounds_count == '0 && !summary_valid && !head_valid && link_valid == 4'd0;
+  assign drained = !busy && bounds_count == '0 && !box_valid && !summary_valid && !head_valid && link_valid == 4'd0;
 
 endmodule
