@@ -233,7 +233,7 @@ def prefetch_moves(descriptor, level):
     # A band that slopes by D = 16 * dvdx / dudx rows over a tile column meets the next tile
     # column D rows further on. The move of the prefetched rows is floor(f + D) for f the row
     # fraction of v - 0.5 at the level, or -floor(1 - f + |D|) for a band that rises, with f taken
-    # to 1/16 at the middle of its step and the steps' magnitudes as one's complements. None turns
+    # to 1/64 at the middle of its step and the steps' magnitudes as one's complements. None turns
     # prefetch off at that level: a move past three rows, or a sloping band within 1/16 row of a
     # row edge, where its probes can straddle the edge. A band that slopes by a row or more over
     # a tile column has a second move, by 2D, where it leaves the next tile column; for any other
@@ -246,12 +246,13 @@ def prefetch_moves(descriptor, level):
     moves = []
     far_moves = []
     for j in range(2):
-        fraction = (((descriptor.v >> (level + j)) - 128) & 0xFF) >> 4
-        step = fraction if down else ~fraction & 0xF
+        fraction = (((descriptor.v >> (level + j)) - 128) & 0xFF) >> 2
+        step = fraction if down else ~fraction & 0x3F
+        edge = (step >> 2) in (0, 15)
         for distance, result in ((1, moves), (2, far_moves)):
-            reach = (2 * step + 1) * m + 512 * distance * w
-            count = sum(1 for k in range(1, 5) if reach >= 32 * k * m)
-            if count == 4 or (not flat and step in (0, 15)):
+            reach = (2 * step + 1) * m + 2048 * distance * w
+            count = sum(1 for k in range(1, 5) if reach >= 128 * k * m)
+            if count == 4 or (not flat and edge):
                 result.append(None)
             else:
                 result.append(count if down else -count)
@@ -315,13 +316,10 @@ def slot_index(texture_level, row, column):
 class WindowDirectory:
     # Works per descriptor, not per cycle. A descriptor that has to wait is dealt only
     # once its blocking pending tiles are current, and the demand requests depend on tags
-    # alone. Prefetch takes only slots with count 0, which depends on when descriptors are
-    # released. Here a descriptor is released, its pending tiles broadcast first, once
+    # alone. Prefetch takes only slots without a pending tile, which depends on when tiles
+    # are broadcast. Here a descriptor is released, its pending tiles broadcast first, once
     # IN_FLIGHT_LIMIT later descriptors have been dealt. The block releases each one at its
-    # fetch_done, which depends on the reader. Limits of 8 to 24 give the same rotation
-    # envelope and a horizontal limit of s = 1.26 to 1.29. A limit of 32, the in-flight cap,
-    # fails more prefetches of bands that use both levels than the block does with a reader
-    # of latency 0.
+    # fetch_done, which depends on the reader.
 
     IN_FLIGHT_LIMIT = 16
 
@@ -405,10 +403,11 @@ class WindowDirectory:
         if len(self.in_flight) > self.IN_FLIGHT_LIMIT:
             self.release(self.in_flight.pop(0))
 
-        # prefetch: a free slot with count 0 that does not hold the tile takes it pending with count 0
+        # prefetch: a slot with no pending tile that does not hold the tile takes it pending with
+        # count 0, and its broadcast waits for the current holders' releases
         for tag in prefetch:
             slot = self.slots[slot_index(*tag)]
-            if slot.pending is None and slot.current_count == 0 and slot.current != tag:
+            if slot.pending is None and slot.current != tag:
                 slot.pending = tag
                 slot.pending_count = 0
                 missing.setdefault((tag[0], tag[2]), []).append(tag[1])

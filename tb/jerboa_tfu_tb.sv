@@ -1911,11 +1911,12 @@ module jerboa_tfu_tb;
       return 465;
 
     // The rotations of the fill envelope: 4 degrees at scale 1 (level L alone), and workload_two's
-    // axes (1.1, 0) and (0, 1.04) turned by 0.75 degree (both levels), each at more than one
-    // phase of the row and in both turn directions. The 0.75 degree turns at the second and third
-    // phase miss 930 on this RTL and are reported only, as is the 1 degree turn beyond the envelope.
-    if (name == "rotate_four_degrees" || name == "rotate_three_quarter_degree_both_levels" ||
-        name == "rotate_four_degrees_offset" || name == "rotate_four_degrees_back")
+    // axes (1.1, 0) and (0, 1.04) turned by 0.75 degree (both levels), each at three phases of
+    // the row and in both turn directions. The 1 degree turn lies beyond the envelope and is
+    // reported only.
+    if (name inside {"rotate_four_degrees", "rotate_four_degrees_offset", "rotate_four_degrees_back",
+                     "rotate_three_quarter_degree_both_levels", "rotate_three_quarter_degree_offset",
+                     "rotate_three_quarter_degree_back"})
       return 930;
     return 0;
   endfunction

@@ -85,25 +85,30 @@ module descriptor_dealer (
   end
 
   // PREFETCH INPUTS
-  // The steps' magnitudes, as one's complements 1/1024 texel short of a negative step, the
-  // band's direction and the row fraction of v at levels L and L+1 are taken from the port, so
-  // that the prefetch compares below start from registers. The level may change only while a
-  // frame start waits in the input register, so a frame start prefetches only for a flat band,
-  // whose rows do not move.
+  // The steps' magnitudes, as one's complements 1/1024 texel short of a negative step, three
+  // times the u step's magnitude, the band's direction and the row fraction of v at levels L
+  // and L+1 are taken from the port, so that the prefetch compares below start from registers.
+  // The level may change only while a frame start waits in the input register, so a frame
+  // start prefetches only for a flat band, whose rows do not move.
+  logic [19:0]     port_u_magnitude;
   logic [19:0]     step_u_magnitude;
+  logic [21:0]     step_u_triple;
   logic [19:0]     step_v_magnitude;
   logic            band_down;                 // v grows with u
   logic            band_flat;
-  logic [1:0][3:0] band_step;                 // row fraction f of v - 0.5, or 1 - f for a rising band, 1/16 row
+  logic [1:0][5:0] band_step;                 // row fraction f of v - 0.5, or 1 - f for a rising band, 1/64 row
+
+  assign port_u_magnitude = desc_data[59:40] ^ {20{desc_data[59]}};
 
   always_ff @(posedge input_clk) begin
-    step_u_magnitude <= desc_data[59:40] ^ {20{desc_data[59]}};
+    step_u_magnitude <= port_u_magnitude;
+    step_u_triple <= {2'b00, port_u_magnitude} + {1'b0, port_u_magnitude, 1'b0};
     step_v_magnitude <= desc_data[79:60] ^ {20{desc_data[79]}};
     band_down <= desc_data[59] == desc_data[79];
     band_flat <= desc_data[79:60] == 20'd0;
     for (int index = 0; index < 2; index++) begin
-      band_step[index] <= 4'(desc_data[39:24] >> ({1'b0, cfg_level} + 5'(index))) ^
-                          (desc_data[59] == desc_data[79] ? 4'b1000 : 4'b0111);
+      band_step[index] <= 6'(desc_data[39:22] >> ({1'b0, cfg_level} + 5'(index))) ^
+                          (desc_data[59] == desc_data[79] ? 6'b100000 : 6'b011111);
     end
   end
 
@@ -181,7 +186,7 @@ module descriptor_dealer (
   // A band that slopes by D = 16 * dvdx / dudx rows over a tile column meets the next tile
   // column D rows further on, so prefetch reserves there the box's rows moved by floor(f + D),
   // for f the row fraction of v - 0.5 at that level, or by -floor(1 - f + |D|) for a band that
-  // rises. The fraction is taken to 1/16, at the middle of its step. Within 1/16 row of a row
+  // rises. The fraction is taken to 1/64, at the middle of its step. Within 1/16 row of a row
   // edge the probes of a sloping band can straddle the edge and give the box a row that the
   // band leaves behind before the next tile column, so such a descriptor leaves prefetch to its
   // neighbours. Moves past three rows turn prefetch off.
@@ -199,7 +204,8 @@ module descriptor_dealer (
   //
   // The sum f + D is kept as two carry-save vectors, and each threshold takes one more row of
   // adders and a single carry chain, in 34-bit two's complement, so that the compares fit into
-  // the input register's cycle.
+  // the input register's cycle. The fraction enters as three radix-4 digits that pick 0, 1, 2
+  // or 3 times |dudx|, which keeps the adder rows as deep as for a fraction of 1/16.
   localparam int REACH_WIDTH = 34;
 
   typedef logic [REACH_WIDTH-1:0] reach_t;
@@ -215,10 +221,12 @@ module descriptor_dealer (
   logic [1:0][2:0]  move;
   logic [1:0][2:0]  far_move;
   reach_t           run;                      // |dudx|
-  reach_t           rise;                     // 512 |dvdx|
+  reach_t           triple;                   // 3 |dudx|
+  reach_t           rise;                     // 2048 |dvdx|
 
   assign run = REACH_WIDTH'(step_u_magnitude);
-  assign rise = REACH_WIDTH'({step_v_magnitude, 9'd0});
+  assign triple = REACH_WIDTH'(step_u_triple);
+  assign rise = REACH_WIDTH'({step_v_magnitude, 11'd0});
 
   // A row or more over a tile column; otherwise the second move is the first
   logic steep;
@@ -226,34 +234,45 @@ module descriptor_dealer (
   assign steep = {step_v_magnitude, 4'd0} >= {4'd0, step_u_magnitude};
 
   for (genvar index = 0; index < 2; index++) begin : g_move
-    logic [3:0]      step;
+    logic [5:0]      step;
     logic            off;
+    reach_t [2:0]    digit;                   // 0 to 3 times |dudx|, by fraction bit pair
     reach_t [1:0]    low;
     logic [2:1][2:0] value;
 
     assign step = band_step[index];
-    assign low = compress(run, step[0] ? run << 1 : '0, step[1] ? run << 2 : '0);
-    assign off = !band_flat && (frame_start || step == 4'd0 || step == 4'd15);
+    assign off = !band_flat && (frame_start || step[5:2] == 4'd0 || step[5:2] == 4'd15);
+
+    for (genvar pair = 0; pair < 3; pair++) begin : g_digit
+      always_comb begin
+        case (step[2*pair +: 2])
+          2'd0: digit[pair] = '0;
+          2'd1: digit[pair] = run;
+          2'd2: digit[pair] = run << 1;
+          default: digit[pair] = triple;
+        endcase
+      end
+    end
+
+    assign low = compress(run, digit[0] << 1, digit[1] << 3);
 
     // Tile columns 1 and 2 past the box meet the band D and 2D rows further on
     for (genvar distance = 1; distance <= 2; distance++) begin : g_distance
       reach_t [1:0]      high;
-      reach_t [1:0]      middle;
-      reach_t [1:0]      reach;               // 32 (f + distance D) |dudx|, carry-save
+      reach_t [1:0]      reach;               // 128 (f + distance D) |dudx|, carry-save
       reach_t [4:1][1:0] margin;
       reach_t [4:1]      total;
       logic [4:1]        past;                // floor(f + distance D) reaches 1 to 4
       logic [1:0]        count;
 
-      assign high = compress(step[2] ? run << 3 : '0, step[3] ? run << 4 : '0, rise << (distance - 1));
-      assign middle = compress(low[0], low[1], high[0]);
-      assign reach = compress(middle[0], middle[1], high[1]);
+      assign high = compress(digit[2] << 5, rise << (distance - 1), low[0]);
+      assign reach = compress(high[0], high[1], low[1]);
 
-      // Reach less 32 k |dudx|, with -x as ~x + 1
-      assign margin[1] = compress(reach[0], reach[1], ~(run << 5));
-      assign margin[2] = compress(reach[0], reach[1], ~(run << 6));
-      assign margin[4] = compress(reach[0], reach[1], ~(run << 7));
-      assign margin[3] = compress(margin[2][0], margin[2][1], ~(run << 5));
+      // Reach less 128 k |dudx|, with -x as ~x + 1
+      assign margin[1] = compress(reach[0], reach[1], ~(run << 7));
+      assign margin[2] = compress(reach[0], reach[1], ~(run << 8));
+      assign margin[4] = compress(reach[0], reach[1], ~(run << 9));
+      assign margin[3] = compress(margin[2][0], margin[2][1], ~(run << 7));
 
       for (genvar threshold = 1; threshold <= 4; threshold++) begin : g_threshold
         assign total[threshold] = margin[threshold][0] + margin[threshold][1] + REACH_WIDTH'(threshold == 3 ? 2 : 1);

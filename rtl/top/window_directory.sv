@@ -157,7 +157,10 @@ module window_directory (
     end
 `endif
     assign reserve_candidate[slot] = in_box & !pending_valid & !current_match;
-    assign prefetch_candidate = in_extra & !pending_valid & current_zero[slot] & !current_match;
+    // Prefetch also takes a slot whose current tile is still held, and its broadcast waits for
+    // the holders' releases as a demand tile's does, so that the last holders of a tile column
+    // no longer drop or split the prefetch of the column four places on.
+    assign prefetch_candidate = in_extra & !pending_valid & !current_match;
     assign missing[slot] = reserve_candidate[slot] | prefetch_candidate;
     assign promote = promote_valid && (promote_slot == 6'(slot) || (promote_pair && promote_second == 6'(slot)));
 
