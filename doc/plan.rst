@@ -144,10 +144,10 @@ At most one request is issued per cycle, and only while staging has a free tile 
 Prefetch
 --------
 
-A mostly horizontal move reaches the next tile column every ``16/s`` pixels, and without help every new column would wait for the reader. The dealer therefore also reserves tiles ahead of a descriptor's box when it deals it. For each used level, c_hi is the box's highest tile column. A candidate column c has ``16*c <= dim_l - 1`` and a slot column that is not one of the box's own. For each candidate column and each of its prefetch rows, a pending tile is reserved with count 0 when the slot has no pending tile, its current count is 0 and it does not already hold that tag.
+A mostly horizontal move reaches the next tile column every ``16/s`` pixels, and without help every new column would wait for the reader. The dealer therefore also reserves tiles ahead of a descriptor's box when it deals it. For each used level, c_hi is the box's highest tile column. A candidate column c has ``16*c <= dim_l - 1`` and a slot column that is not one of the box's own. For each candidate column and each of its prefetch rows, a pending tile is reserved with count 0 when the slot has no pending tile and does not already hold that tag. As for a demand tile, its broadcast waits until the slot's current tile has no holder left.
 
 * A flat band (``dvdx`` = 0) prefetches columns c_hi + 1 and c_hi + 2, with the box's own rows.
-* A sloping band meets the next tile column ``D = 16*|dvdx/dudx|`` rows further on. It prefetches column c_hi + 1 alone, with the box's rows moved by ``floor(f + D)`` when v grows with u, or by ``-floor(1 - f + D)`` when it falls. Here f is the row fraction of ``v - 0.5`` at that level, taken to 1/16 at the middle of its step.
+* A sloping band meets the next tile column ``D = 16*|dvdx/dudx|`` rows further on. It prefetches column c_hi + 1 alone, with the box's rows moved by ``floor(f + D)`` when v grows with u, or by ``-floor(1 - f + D)`` when it falls. Here f is the row fraction of ``v - 0.5`` at that level, taken to 1/64 at the middle of its step. At 0.75 degree a band moves about 0.2 row per tile column, and a coarser fraction puts the move on the wrong side of a row edge for some descriptors.
 * A steep band (``16*|dvdx| >= |dudx|``, a row or more per tile column) crosses a row inside every column. The first descriptor whose box reaches a new tile column reserves there every row from the move by D to the move by 2D, in pairs, so that the band does not wait for the rows it crosses. Later descriptors of that column reserve the rows of their own first move, which lie inside that range. The dealer keeps, for each level, the box column of the last descriptor that did so.
 * A sloping band's descriptor within 1/16 row of a row edge does not prefetch, because its probes can straddle the edge and give the box a row that the band leaves before the next column. Its neighbours prefetch for it.
 * A level does not prefetch when the move exceeds three rows, when a moved row falls outside the picture, or when the rows span more than seven. A ``frame_start`` descriptor prefetches only for a flat band, since the level can change while it waits.
@@ -334,9 +334,9 @@ The formula leaves out the probe spread, the rounding to whole tiles at the box 
 
     Largest rotation with a fill-limited rate of 930
     scale 1.00 x 1.00: 5.00 deg (fill 923 at 5.25 deg)
-    scale 1.10 x 1.04: 0.75 deg (fill 889 at 1.00 deg)
+    scale 1.10 x 1.04: 0.75 deg (fill 901 at 1.00 deg)
 
-The model's rows are at most 512 pixels long, so the tiles prefetched past a row's end weigh more than in a row of 1920 pixels. On the testbench's rotation cases, rows of 1920 pixels at three phases, the model gives 956 to 982 at 4 degrees (s = 1) and 952 to 962 at 0.75 degree (1.1 x 1.04).
+The model's rows are at most 512 pixels long, so the tiles prefetched past a row's end weigh more than in a row of 1920 pixels. On the testbench's rotation cases, rows of 1920 pixels at three phases, the model gives 960 to 986 at 4 degrees (s = 1) and 966 to 978 at 0.75 degree (1.1 x 1.04).
 
 The specification states this envelope for 930 pixels per 1000 cycles.
 
@@ -347,14 +347,14 @@ Horizontal two-probe move, both levels         s = 1.27 (928 at 1.28)      s = 1
 Horizontal two-probe move, level L alone       s = 1.96, where two probes  s = 2.15
                                                end before the fill limit
 Rotation at s = 1 (level L alone)              5.0 deg (923 at 5.25 deg)   4.1 deg
-Rotation at 1.1 x 1.04 (both levels)           0.75 deg (889 at 1.0 deg)
+Rotation at 1.1 x 1.04 (both levels)           0.75 deg (901 at 1.0 deg)
 =============================================  ==========================  ===================
 
-These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to s = 1.9. The block reaches the fill limit only where prefetch runs ahead of the band. At 0.75 degree (1.1 x 1.04) the band still waits for tiles at some new tile columns, because the dealer runs only about 20 descriptors ahead and prefetches one tile column, so two of the three phases in the testbench run below 930 although their fill limits are 952 and 962. This is a known limit of the RTL and stays open.
+These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to s = 1.9. The block reaches the fill limit only where prefetch runs ahead of the band. The testbench's envelope run holds both rotations to 930 at three phases of the row each, with a latency-0 reader.
 
 A rotated row still fetches a whole two-row tile of 16 texels for every row that the band drifts, although it uses only a few texels of it. A narrower tile would cut that cost, but the bank word mapping and the 64-slot directory are built on 16-texel slots, so the tile width is unchanged. Rotations beyond these angles fall below 930 and their rates are reported as measured.
 
-A probe spread across the rows raises h, so a vertical major axis at L costs ``2s*ceil(h/2)`` with h of 3 or 4, which is 4s. The four-probe target of 465 is not limited by the fill in the model's ``workload_four`` case (fill-limited rate 2000 against 500 from the partition rate). The throughput workload ``workload_two`` is a two-probe move at 1.1 x 1.04 with both levels, inside the envelope. The 1:1 copy, the 30 degree rotation and the two-probe trilinear zoom-out (du/dx 2.6, dv/dy 1.6) are measured as well. The rotation and the zoom-out lie beyond the envelope (fill-limited rates of 224 and 506 in the model), and their rates are reported as measured, not held to a target.
+A probe spread across the rows raises h, so a vertical major axis at L costs ``2s*ceil(h/2)`` with h of 3 or 4, which is 4s. The four-probe target of 465 is not limited by the fill in the model's ``workload_four`` case (fill-limited rate 2000 against 500 from the partition rate). The throughput workload ``workload_two`` is a two-probe move at 1.1 x 1.04 with both levels, inside the envelope. The 1:1 copy, the 30 degree rotation and the two-probe trilinear zoom-out (du/dx 2.6, dv/dy 1.6) are measured as well. The rotation and the zoom-out lie beyond the envelope (fill-limited rates of 224 and 497 in the model), and their rates are reported as measured, not held to a target.
 
 Frame-store latency
 ~~~~~~~~~~~~~~~~~~~
@@ -368,17 +368,19 @@ We measured the latency that the block tolerates with the testbench's reader mod
 ==================  ===========================
 Reader latency      Pixels per 1000 cycles
 ==================  ===========================
-0                   960.9
-8                   951.4
-12                  947.7
-13                  927.7
-14                  917.3
-16                  881.9
+0                   972.1
+8                   965.3
+12                  960.5
+16                  955.7
+20                  948.1
+22                  938.4
+23                  916.6
+24                  923.5
 ==================  ===========================
 
-The specification states that 930 pixels per 1000 cycles holds for a reader latency of at most 12 cycles on ``workload_two``. Faster horizontal moves tolerate less: with an 8-cycle reader 930 holds up to about s = 1.2 with both levels and s = 1.3 at level L alone, with a 12-cycle reader up to about s = 1.15 for both. The limit was 14 cycles before the pipelining for 7.482 ns, and 13 before the deal read its conflict flag from a register, which delays every tile request by one cycle against the descriptor's arrival at its partition.
+The figures are from the RTL of commit ``8cf7406``. The specification states that 930 pixels per 1000 cycles holds for a reader latency of at most 12 cycles on ``workload_two``, which leaves about ten cycles of margin. Faster horizontal moves tolerate less. On the RTL before the prefetch into held slots, 930 held with an 8-cycle reader up to about s = 1.2 with both levels and s = 1.3 at level L alone, and with a 12-cycle reader up to about s = 1.15 for both. These were not measured again.
 
-Longer latency is hidden only as far as the 64-column window lets prefetch run ahead. Prefetch reaches two tile columns past the box on a flat band and one on a sloping band, and each prefetched column waits for the column four behind it, which shares its slots, to be released. Above 12 cycles the reader is late for new tile columns and the rate falls below 930. This is a known limit of the plan and stays open.
+Longer latency is hidden only as far as the 64-column window lets prefetch run ahead. Prefetch reaches two tile columns past the box on a flat band and one on a sloping band, and the broadcast of each prefetched column waits for the column four behind it, which shares its slots, to be released. Above 22 cycles the reader is late for new tile columns and ``workload_two`` falls below 930.
 
 Special cases
 -------------
