@@ -85,24 +85,18 @@ module descriptor_dealer (
   end
 
   // PREFETCH INPUTS
-  // The steps' magnitudes, as one's complements 1/1024 texel short of a negative step, three
-  // times the u step's magnitude, the band's direction and the row fraction of v at levels L
-  // and L+1 are taken from the port, so that the prefetch compares below start from registers.
-  // The level may change only while a frame start waits in the input register, so a frame
-  // start prefetches only for a flat band, whose rows do not move.
-  logic [19:0]     port_u_magnitude;
+  // The steps' magnitudes, as one's complements 1/1024 texel short of a negative step, the
+  // band's direction and the row fraction of v at levels L and L+1 are taken from the port. The
+  // level may change only while a frame start waits in the input register, so a frame start
+  // prefetches only for a flat band, whose rows do not move.
   logic [19:0]     step_u_magnitude;
-  logic [21:0]     step_u_triple;
   logic [19:0]     step_v_magnitude;
   logic            band_down;                 // v grows with u
   logic            band_flat;
   logic [1:0][5:0] band_step;                 // row fraction f of v - 0.5, or 1 - f for a rising band, 1/64 row
 
-  assign port_u_magnitude = desc_data[59:40] ^ {20{desc_data[59]}};
-
   always_ff @(posedge input_clk) begin
-    step_u_magnitude <= port_u_magnitude;
-    step_u_triple <= {2'b00, port_u_magnitude} + {1'b0, port_u_magnitude, 1'b0};
+    step_u_magnitude <= desc_data[59:40] ^ {20{desc_data[59]}};
     step_v_magnitude <= desc_data[79:60] ^ {20{desc_data[79]}};
     band_down <= desc_data[59] == desc_data[79];
     band_flat <= desc_data[79:60] == 20'd0;
@@ -197,16 +191,38 @@ module descriptor_dealer (
   // to the second, in pairs, so that the band never waits for a crossed row. Later descriptors
   // of the column reserve their first move's rows alone, which lie inside that range.
   //
-  // The compares are made at the input register and ride through the box pipeline in reserved
-  // descriptor bits 121 (flat band) and 127:122 (first moves at L+1 and L, -4 for off), and in
-  // a register chain beside it (second moves), because they do not fit into the cycle behind
-  // the pipeline.
+  // The compares run in the cycle after the input register, from registers that move with the
+  // box pipeline, so that three times the u step is formed from a register and not at the port.
+  // Their moves ride in register chains beside the pipeline (-4 for off), and the flat band in
+  // reserved descriptor bit 121.
   //
   // The sum f + D is kept as two carry-save vectors, and each threshold takes one more row of
   // adders and a single carry chain, in 34-bit two's complement, so that the compares fit into
-  // the input register's cycle. The fraction enters as three radix-4 digits that pick 0, 1, 2
-  // or 3 times |dudx|, which keeps the adder rows as deep as for a fraction of 1/16.
+  // one cycle. The fraction enters as three radix-4 digits that pick 0, 1, 2 or 3 times |dudx|,
+  // which keeps the adder rows as deep as for a fraction of 1/16.
   localparam int REACH_WIDTH = 34;
+
+  logic [19:0]     run_held;
+  logic [21:0]     triple_held;
+  logic [19:0]     rise_held;
+  logic            down_held;
+  logic            flat_held;
+  logic            start_held;
+  logic            steep_held;
+  logic [1:0][5:0] step_held;
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      run_held <= step_u_magnitude;
+      triple_held <= {2'b00, step_u_magnitude} + {1'b0, step_u_magnitude, 1'b0};
+      rise_held <= step_v_magnitude;
+      down_held <= band_down;
+      flat_held <= band_flat;
+      start_held <= frame_start;
+      steep_held <= {step_v_magnitude, 4'd0} >= {4'd0, step_u_magnitude};
+      step_held <= band_step;
+    end
+  end
 
   typedef logic [REACH_WIDTH-1:0] reach_t;
 
@@ -224,14 +240,9 @@ module descriptor_dealer (
   reach_t           triple;                   // 3 |dudx|
   reach_t           rise;                     // 2048 |dvdx|
 
-  assign run = REACH_WIDTH'(step_u_magnitude);
-  assign triple = REACH_WIDTH'(step_u_triple);
-  assign rise = REACH_WIDTH'({step_v_magnitude, 11'd0});
-
-  // A row or more over a tile column; otherwise the second move is the first
-  logic steep;
-
-  assign steep = {step_v_magnitude, 4'd0} >= {4'd0, step_u_magnitude};
+  assign run = REACH_WIDTH'(run_held);
+  assign triple = REACH_WIDTH'(triple_held);
+  assign rise = REACH_WIDTH'({rise_held, 11'd0});
 
   for (genvar index = 0; index < 2; index++) begin : g_move
     logic [5:0]      step;
@@ -240,8 +251,8 @@ module descriptor_dealer (
     reach_t [1:0]    low;
     logic [2:1][2:0] value;
 
-    assign step = band_step[index];
-    assign off = !band_flat && (frame_start || step[5:2] == 4'd0 || step[5:2] == 4'd15);
+    assign step = step_held[index];
+    assign off = !flat_held && (start_held || step[5:2] == 4'd0 || step[5:2] == 4'd15);
 
     for (genvar pair = 0; pair < 3; pair++) begin : g_digit
       always_comb begin
@@ -280,30 +291,35 @@ module descriptor_dealer (
       end
 
       assign count = {past[2], past[1] & !past[2] | past[3]};
-      assign value[distance] = past[4] || off ? 3'b100 : band_down ? {1'b0, count} : 3'(-{1'b0, count});
+      assign value[distance] = past[4] || off ? 3'b100 : down_held ? {1'b0, count} : 3'(-{1'b0, count});
     end
 
     assign move_in[index] = value[1];
     assign far_move_in[index] = value[2];
   end
 
-  // The moves of the second tile column ride beside the box pipeline, in step with it. The
-  // slope picks between the two moves one stage in, off the compare path.
-  logic                                            steep_held;
-  logic [1:0][2:0]                                 near_held;
-  logic [1:0][2:0]                                 far_held;
-  logic [jerboa_pkg::BOUNDS_LATENCY-2:0][1:0][2:0] far_pipe;
+  // Both moves ride beside the box pipeline, in step with it. The slope picks between them one
+  // stage after the compare, off its path.
+  localparam int MOVE_STAGES = jerboa_pkg::BOUNDS_LATENCY - 2;
+
+  logic                                  steep_moves;
+  logic [1:0][2:0]                       near_moves;
+  logic [1:0][2:0]                       far_moves;
+  logic [MOVE_STAGES-1:0][1:0][2:0]      near_pipe;
+  logic [MOVE_STAGES-1:0][1:0][2:0]      far_pipe;
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      steep_held <= steep;
-      near_held <= move_in;
-      far_held <= far_move_in;
-      far_pipe <= {far_pipe[jerboa_pkg::BOUNDS_LATENCY-3:0], steep_held ? far_held : near_held};
+      steep_moves <= steep_held;
+      near_moves <= move_in;
+      far_moves <= far_move_in;
+      near_pipe <= {near_pipe[MOVE_STAGES-2:0], near_moves};
+      far_pipe <= {far_pipe[MOVE_STAGES-2:0], steep_moves ? far_moves : near_moves};
     end
   end
 
-  assign far_move = far_pipe[jerboa_pkg::BOUNDS_LATENCY-2];
+  assign move = near_pipe[MOVE_STAGES-1];
+  assign far_move = far_pipe[MOVE_STAGES-1];
 
   // FOOTPRINT BOXES
   logic             bounds_valid;
@@ -319,7 +335,7 @@ module descriptor_dealer (
     .rst_n           (rst_n),
     .hold            (hold),
     .in_valid        (input_take),
-    .in_descriptor   ({move_in, band_flat, input_data}),
+    .in_descriptor   ({6'd0, band_flat, input_data}),
     .cfg_level       (cfg_level),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
@@ -341,7 +357,6 @@ module descriptor_dealer (
   );
 
   assign flat = bounds_descriptor[121];
-  assign move = bounds_descriptor[127:122];
 
   // Occupancy of the box pipeline, for the drain check
   localparam int BOUNDS_COUNT_WIDTH = $clog2(jerboa_pkg::BOUNDS_LATENCY + 2);
