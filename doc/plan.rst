@@ -719,6 +719,6 @@ The spine grew from 152 to 176 rows after the freeze, since the top's global rou
 
 The first RTL change after the freeze was for a placed report. With the staging rows at the spine's edges, the staging buffer's head first row missed setup by 0.787 ns at top 7's placement, because the row was subtracted behind the directory's 64-way tag multiplexer. The tag's row is now registered and the row formed after the register, with the same cycle behaviour at the broadcast (runs/staging_first_row.rst).
 
-Three more followed, recorded in runs/rtl_after_freeze.rst. The status counters carry byte by byte, because the upper half's 16-bit increment missed setup by 1.717 ns in top 11's sign-off run. The four partition reset flops carry a keep, because synthesis had merged them into one flop against the RTL, and the sign-off rtl check found the difference. The RTL default of ``REORDER_DEPTH`` is now 2, the depth that the flow builds, so that the testbench, coverage, mutants and the rtl check judge the design that is laid out. None of the three changes the behaviour at the ports, cycle by cycle. A fifth registers, with the AXI write data, whether each written byte is all ones, so that the counters' carry flags after a write no longer compare 31 bits of the merged word in the core clock's cycle; the function is the same (runs/rtl_after_freeze.rst). A sixth keeps the dealer's three-bit probe count binary in synthesis (an ``fsm_encoding`` attribute), since Yosys had re-encoded it one-hot and the sign-off rtl check then found the bounds pipeline's registers without partners; simulation is unchanged (runs/rtl_after_freeze.rst). A seventh forms the directory's request row and column for each of the eight groups beside the search, and lets the search only pick one, since the first row's add after the search ended the top's worst setup path (-0.768 ns at top 19's clock-tree stage, 7.06 ns of data path); the old and new directory are proven sequentially equivalent (runs/rtl_after_freeze.rst). An eighth keeps the dealer's and the directory's copies of the configured level apart in synthesis, as the partition reset flops are kept, since Yosys had merged them into one register whose loads lay 2 mm apart and which started the top's worst paths from top 21's global route on; the logic and simulation are unchanged (runs/rtl_after_freeze.rst). A ninth takes two late signals off clock-gate enables, since a gate's clock pin comes its subtree's depth before its registers and top 23h's routed layout missed setup there (-0.433 ns from the ``req_ready`` pin into the tile counter's gate, -0.283 ns from the dealer's head into the directory's record gates): each status counter's gate opens on the registered half of its handshake, with the count event as the last select in front of its registers, and the record buffer's gates open on the deal, with the exact load behind them. In function mode every output is the same in every cycle (a differential simulation of the old and new modules, runs/rtl_after_freeze.rst). A tenth moves the rows that a sloping band prefetches to where the band meets the next tile column, since the old direction test let prefetch reserve rows that the band left behind and a 4 degree rotation ran at 450 pixels per 1000 cycles. An eleventh forms every term that crosses between the register and core domains from flops that only the timed reset clears, since the pin resets changed the counter write strobe, the configuration gate's enable and the STATUS sources between clock edges. Both change cycles at the ports, and both are recorded in runs/prefetch_and_reset_crossings.rst. Three more change cycles at the ports and are recorded in runs/register_port_and_steep_bands.rst. The register file's gates in the AXI domain open for scan shift only, since ``test_mode`` opened them while it held the core in reset and the running AXI domain then reloaded its registers from the idle bus. Each count handshake passes a flop before its status counter, since the handshakes clear at once with the core reset and changed the counter gates' enables between clock edges. A steep band reserves every row that it crosses in the next tile column, since at 4 degrees the band waited for each crossed row and some phases of the row ran below 930. A last one puts a box register between the dealer's box pipeline and its summary buffer, since top 30's global route missed setup by 1.991 ns from the dealer's level copy through the steep-band select into the summary buffer; it adds one edge from ``desc_valid`` to ``res_valid``, and the testbench's figures are unchanged (runs/summary_stage.rst). Then the prefetch takes the row fraction to 1/64 and reserves slots whose current tile is still held, since the 0.75 degree turn at 1.1 x 1.04 missed 930 at two of the envelope run's three phases (929.1 and 920.6); the same run now gives 959.5, 950.5 and 942.3 (runs/summary_stage.rst).
+Three more followed, recorded in runs/rtl_after_freeze.rst. The status counters carry byte by byte, because the upper half's 16-bit increment missed setup by 1.717 ns in top 11's sign-off run. The four partition reset flops carry a keep, because synthesis had merged them into one flop against the RTL, and the sign-off rtl check found the difference. The RTL default of ``REORDER_DEPTH`` is now 2, the depth that the flow builds, so that the testbench, coverage, mutants and the rtl check judge the design that is laid out. None of the three changes the behaviour at the ports, cycle by cycle. A fifth registers, with the AXI write data, whether each written byte is all ones, so that the counters' carry flags after a write no longer compare 31 bits of the merged word in the core clock's cycle; the function is the same (runs/rtl_after_freeze.rst). A sixth keeps the dealer's three-bit probe count binary in synthesis (an ``fsm_encoding`` attribute), since Yosys had re-encoded it one-hot and the sign-off rtl check then found the bounds pipeline's registers without partners; simulation is unchanged (runs/rtl_after_freeze.rst). A seventh forms the directory's request row and column for each of the eight groups beside the search, and lets the search only pick one, since the first row's add after the search ended the top's worst setup path (-0.768 ns at top 19's clock-tree stage, 7.06 ns of data path); the old and new directory are proven sequentially equivalent (runs/rtl_after_freeze.rst). An eighth keeps the dealer's and the directory's copies of the configured level apart in synthesis, as the partition reset flops are kept, since Yosys had merged them into one register whose loads lay 2 mm apart and which started the top's worst paths from top 21's global route on; the logic and simulation are unchanged (runs/rtl_after_freeze.rst). A ninth takes two late signals off clock-gate enables, since a gate's clock pin comes its subtree's depth before its registers and top 23h's routed layout missed setup there (-0.433 ns from the ``req_ready`` pin into the tile counter's gate, -0.283 ns from the dealer's head into the directory's record gates): each status counter's gate opens on the registered half of its handshake, with the count event as the last select in front of its registers, and the record buffer's gates open on the deal, with the exact load behind them. In function mode every output is the same in every cycle (a differential simulation of the old and new modules, runs/rtl_after_freeze.rst). A tenth moves the rows that a sloping band prefetches to where the band meets the next tile column, since the old direction test let prefetch reserve rows that the band left behind and a 4 degree rotation ran at 450 pixels per 1000 cycles. An eleventh forms every term that crosses between the register and core domains from flops that only the timed reset clears, since the pin resets changed the counter write strobe, the configuration gate's enable and the STATUS sources between clock edges. Both change cycles at the ports, and both are recorded in runs/prefetch_and_reset_crossings.rst. Three more change cycles at the ports and are recorded in runs/register_port_and_steep_bands.rst. The register file's gates in the AXI domain open for scan shift only, since ``test_mode`` opened them while it held the core in reset and the running AXI domain then reloaded its registers from the idle bus. Each count handshake passes a flop before its status counter, since the handshakes clear at once with the core reset and changed the counter gates' enables between clock edges. A steep band reserves every row that it crosses in the next tile column, since at 4 degrees the band waited for each crossed row and some phases of the row ran below 930. A last one puts a box register between the dealer's box pipeline and its summary buffer, since top 30's global route missed setup by 1.991 ns from the dealer's level copy through the steep-band select into the summary buffer; it adds one edge from ``desc_valid`` to ``res_valid``, and the testbench's figures are unchanged (runs/summary_stage.rst). Then the prefetch takes the row fraction to 1/64 and reserves slots whose current tile is still held, since the 0.75 degree turn at 1.1 x 1.04 missed 930 at two of the envelope run's three phases (929.1 and 920.6); the same run now gives 959.5, 950.5 and 942.3 (runs/summary_stage.rst). The prefetch compare then moved to the cycle after the input register, with both moves in register chains beside the box pipeline, since forming three times the u step at the descriptor port missed setup at the top's placement; the testbench's figures are unchanged (runs/summary_stage.rst).
 
 Coverage runs in the continuous checks. After the freeze, any RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/ with that reason.
