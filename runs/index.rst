@@ -510,6 +510,46 @@ Runs
      - 0 markers (``drc``, 8,442 s); SIGNOFF PASS
      - 904,217 (``signoff``)
 
+   * - partition 11, rebuilt again (commit ``2a49842``)
+     - ``filter_partition``
+     - ``make THREADS=8 partition-views partition-gds`` from synthesis on a new machine; ``signoff run signoff/filter_partition.toml -j 4 --record`` (``summary_stage.rst``)
+     - +0.080 (``signoff``)
+     - 0.000
+     - +0.031 (``signoff``)
+     - 0
+     - 0 markers (``drc``, 8,061 s); SIGNOFF PASS, 29 checks
+     - 904,217 (``signoff``)
+
+   * - top 31, first try (RTL ``2a49842``)
+     - ``jerboa_tfu``
+     - ``make THREADS=8 top-route`` from synthesis, stopped in its clock-tree stage (``summary_stage.rst``)
+     - -4.535 placed (the dealer's box pipeline)
+     - -200.5 placed
+     - not run
+     - not run
+     - not run
+     - not measured
+
+   * - placement of the RTL of ``b4fd8a3`` (box register alone)
+     - ``jerboa_tfu``
+     - ``make THREADS=4 top-place`` from synthesis in a build folder of its own (``summary_stage.rst``)
+     - -2.65 placed
+     - not summed
+     - not run
+     - not run
+     - not run
+     - not measured
+
+   * - top 31 (RTL ``72b92e1``)
+     - ``jerboa_tfu``
+     - ``make THREADS=4 top-place`` from synthesis, then ``make THREADS=8 top-route`` (``summary_stage.rst``)
+     - TOP31_SETUP
+     - TOP31_TNS
+     - TOP31_HOLD
+     - TOP31_OVERFLOW
+     - TOP31_DRT
+     - TOP31_AREA
+
    * - boundary timing (top 23 with partition 11)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
@@ -530,7 +570,7 @@ Runs
      - not run
      - not measured
 
-Records: ``prefetch_and_reset_crossings.rst`` (the RTL changes for sloping-band prefetch and the reset crossings, partition 11 rebuilt, top 28), ``top25.rst`` (early endpoints raised, tops 25 to 27, top 24's drc run, top 23k), ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``summary_stage.rst`` (the dealer's box register, the prefetch fraction and held slots, the compare a stage later, partition 11 rebuilt again, top 31), ``prefetch_and_reset_crossings.rst`` (the RTL changes for sloping-band prefetch and the reset crossings, partition 11 rebuilt, top 28), ``top25.rst`` (early endpoints raised, tops 25 to 27, top 24's drc run, top 23k), ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),

@@ -1,16 +1,16 @@
 name,figure,value
-filter_partition,bench_pixels_per_kcycle,951.4
+filter_partition,bench_pixels_per_kcycle,965.3
 filter_partition,bench_pixels_per_kcycle_copy,999.2
 filter_partition,bench_pixels_per_kcycle_four,500.2
 filter_partition,bench_pixels_per_kcycle_rotate,223.6
-filter_partition,bench_pixels_per_kcycle_rotate_four_degrees,989.7
-filter_partition,bench_pixels_per_kcycle_rotate_four_degrees_back,958.8
-filter_partition,bench_pixels_per_kcycle_rotate_four_degrees_offset,987.1
-filter_partition,bench_pixels_per_kcycle_rotate_one_degree,905.8
-filter_partition,bench_pixels_per_kcycle_rotate_three_quarter_degree,936.1
-filter_partition,bench_pixels_per_kcycle_rotate_three_quarter_degree_back,920.6
-filter_partition,bench_pixels_per_kcycle_rotate_three_quarter_degree_offset,929.1
-filter_partition,bench_pixels_per_kcycle_zoom_out,497.4
+filter_partition,bench_pixels_per_kcycle_rotate_four_degrees,991
+filter_partition,bench_pixels_per_kcycle_rotate_four_degrees_back,962.1
+filter_partition,bench_pixels_per_kcycle_rotate_four_degrees_offset,981.6
+filter_partition,bench_pixels_per_kcycle_rotate_one_degree,914.7
+filter_partition,bench_pixels_per_kcycle_rotate_three_quarter_degree,959.5
+filter_partition,bench_pixels_per_kcycle_rotate_three_quarter_degree_back,942.3
+filter_partition,bench_pixels_per_kcycle_rotate_three_quarter_degree_offset,950.5
+filter_partition,bench_pixels_per_kcycle_zoom_out,496.1
 filter_partition,cell_area_um2,904217
 filter_partition,core_area_um2,2.21908e+06
 filter_partition,die_area_um2,2.2447e+06
@@ -18,7 +18,7 @@ filter_partition,excepted_endpoints,0
 filter_partition,exceptions,4
 filter_partition,hold_slack_ns,0.030967
 filter_partition,period_ns,7.482
-filter_partition,power_mw,97.3341
+filter_partition,power_mw,98.9339
 filter_partition,setup_slack_ns,0.080249
 filter_partition,synth_cells,55025
 filter_partition,timed_endpoints,23622

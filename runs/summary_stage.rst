@@ -173,3 +173,22 @@ corner with ideal clocks and estimated wires, read by ``report_checks`` on
 Top 30 placed at -0.479 ns. The box pipeline's paths are the same RTL in all
 three, so how far the placer spreads the dealer decides them, and it is not
 understood why the first two spread it and the third did not.
+
+Partition 11 rebuilt
+--------------------
+
+The build folder was empty on this machine, so ``make THREADS=8
+partition-views partition-gds`` rebuilt the partition from synthesis in about
+100 minutes. Its final report gives the cell area of the earlier build
+(904,217.1 um2, 59,527 cells). The whole run ``signoff run
+signoff/filter_partition.toml -j 4 --record`` started on commit ``2a49842``;
+commit ``72b92e1`` changed the dealer in the working tree while its later
+checks ran, with the same bench figures, and no partition file::
+
+    PASS  slack        42 of 42 items passed, 789 s
+    PASS  drc          3 of 3 items passed, 8061 s
+    SIGNOFF PASS filter_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup (+0.080249 ns) and hold (+0.030967 ns) are those of the earlier runs.
+The power rose from 97.33 to 98.93 mW, since the two-probe workload that sets
+the activity now runs at 965.3 pixels per 1000 cycles.

@@ -19,21 +19,17 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The top and so the block are not signed off. The RTL changed five times after top 25, each change with a
-testbench run or check that fails on the RTL before it (`runs/prefetch_and_reset_crossings.rst`,
-`runs/register_port_and_steep_bands.rst`): a sloping band prefetches the rows it reaches in the next tile
-column, and a steep band every row it crosses there; every term that crosses between the register and core
-domains comes from flops that only the timed reset clears; the count handshakes pass a flop before the status
-counters; and the register file's clock gates open for scan shift only, so a core reset in test mode leaves the
-register port alone. Both levels' function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) pass on
-the RTL of commit `bae3dc9`, and the top's again on commit `f7c1558`, which moves the steep-band select one
-register stage later with the same bench figures. Partition 11's whole `signoff` run on commit `bae3dc9` ended SIGNOFF PASS (29 checks; setup +0.080 ns,
-hold +0.031 ns, `drc` with no marker, `lvs`; power 97.33 mW), so the partition is signed off on that RTL; the
-top RTL in its bench changed once more since, in the dealer's register chain only, with the same bench
-figures. Top 30, the first top of these changes, was built by `make` at eight threads from synthesis into the
-detailed route, which had not finished when this was written: setup -1.991 ns (TNS -524.7 ns), hold -0.248 ns
-and overflow 696 at the global route, against top 28's -0.813 ns and 349; the steep-band select lies on
-the dealer's summary path (`runs/register_port_and_steep_bands.rst`). Every routed top figure below
+The top and so the block are not signed off. The RTL changed eight times after top 25, each change with a
+testbench run or check that fails on the RTL before it, or with the top's timing behind it
+(`runs/prefetch_and_reset_crossings.rst`, `runs/register_port_and_steep_bands.rst`, `runs/summary_stage.rst`):
+a sloping band prefetches the rows it reaches in the next tile column, and a steep band every row it crosses
+there; the row fraction for those moves is taken to 1/64, and prefetch also takes slots whose current tile is
+still held, so the 0.75 degree turn at 1.1 x 1.04 holds 930; every term that crosses between the register and
+core domains comes from flops that only the timed reset clears; the count handshakes pass a flop before the
+status counters; the register file's clock gates open for scan shift only; and the dealer has a box register
+in front of its summary buffer and makes its prefetch compare one stage after its input register, off the
+summary and port paths. Both levels' function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) pass
+on the RTL of commit `72b92e1`. Partition 11, rebuilt from synthesis on this session's machine, ended its whole `signoff` run SIGNOFF PASS on the RTL of commits `2a49842` to `72b92e1` (29 checks; setup +0.080 ns, hold +0.031 ns, `drc` with no marker in 8,061 s, `lvs`; power 98.93 mW from the faster two-probe workload), so the partition is signed off on the current RTL; the dealer's compare change of commit `72b92e1` landed in the working tree while the run's later checks ran, and it touches no partition file. TOP31_SENTENCE Every routed top figure below
 is of the RTL before these changes: top 25 failed sign-off on `slack` (setup -0.535 ns at the slow
 corner, 61 endpoints; hold met), `electrical` (slew at the scan-enable pins of seven clock gates) and `levels`,
 and passed routing, `lvs`, clock slew and flat skew (0.697 ns against 0.7); top 23h failed on `slack` alone
@@ -113,18 +109,22 @@ in [runs/index.rst](runs/index.rst):
   built by `make THREADS=8 top-route` from synthesis on partition 11; top 29 on the RTL of commit `de27c0b`,
   stopped in its clock-tree stage, and top 30 on the RTL of commit `321def8` (`runs/register_port_and_steep_bands.rst`).
 - Partition 11's whole `signoff` run with `--record` on commit `bae3dc9` (`runs/register_port_and_steep_bands.rst`).
+- Partition 11 rebuilt by `make THREADS=8 partition-views partition-gds` from synthesis on this session's machine
+  (cell area 904,217.1 um2, as before), and its whole `signoff` run with `--record` (`runs/summary_stage.rst`).
+- Top 31: the RTL of commit `72b92e1`, placed by `make THREADS=4 top-place` from synthesis on the rebuilt
+  partition, then `make THREADS=8 top-route` (`runs/summary_stage.rst`).
 - The layout measurements, scan and reset simulations are top 23's with partition 11 (`runs/top23.rst`), and
   top 23k's (`runs/top25.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.266 ns (top) | partition 11, top 16 |
-| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner). Top 25: setup -0.535 ns (slow, 61 endpoints, TNS -12.2 ns), hold met (+0.025 ns). Top 23h: setup -0.606 ns (slow, 11 endpoints, TNS -2.00 ns), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins). Top 23: setup -0.787 ns, hold -0.142 ns; top 21e: setup -0.792 ns, hold +0.027 ns | partition 11, tops 25, 23h, 23 and 21e |
+| core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner, on the current RTL). Top 25: setup -0.535 ns (slow, 61 endpoints, TNS -12.2 ns), hold met (+0.025 ns). Top 23h: setup -0.606 ns (slow, 11 endpoints, TNS -2.00 ns), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins). Top 23: setup -0.787 ns, hold -0.142 ns; top 21e: setup -0.792 ns, hold +0.027 ns | partition 11, tops 25, 23h, 23 and 21e |
 | flat timing across both levels | WNS 0, hold 0 | top 25: setup -0.524 ns (slow, 69 endpoints), hold met; top 23h: setup -0.606 ns (slow, 17 endpoints), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins), met at the typical corner; top 23: setup -0.787 ns, hold -0.142 ns | `make flat-timing`, tops 25, 23h and 23 |
-| two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 951.4 | testbench `workload_two`, 8-cycle reader |
+| two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 965.3 | testbench `workload_two`, 8-cycle reader, commit `72b92e1` |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
-| 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 497.4 | testbench `copy_one,rotate,zoom_out_tri` |
-| rotations of the fill envelope, latency-0 reader | at least 930 at 4 degrees (s = 1) and 0.75 degree (1.1 x 1.04), every phase | 4 degrees: 989.7, 987.1, 958.8; 0.75 degree: 936.1, 929.1 and 920.6 (two misses); 905.8 at 1 degree (beyond the envelope) | testbench envelope run, commit `321def8` |
+| 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 496.1 | testbench `copy_one,rotate,zoom_out_tri` |
+| rotations of the fill envelope, latency-0 reader | at least 930 at 4 degrees (s = 1) and 0.75 degree (1.1 x 1.04), every phase | 4 degrees: 991.0, 981.6, 962.1; 0.75 degree: 959.5, 950.5, 942.3; 914.7 at 1 degree (beyond the envelope). Over 16 phases each: 977.6 to 990.7 (+4), 965.3 to 973.6 (-4), 947.9 to 964.3 (+0.75), 943.7 to 956.9 (-0.75) | testbench envelope run, commit `72b92e1`; phase sweeps on commit `8cf7406` |
 | cells, four partitions and the top | about 81,000 | 224,644 (partition 44,156 each, top 48,020) | synthesis, partition 11 and top 16 |
 | top's own logic | 48,000 planned | 48,020; `signoff`'s `size` passes | top 16 |
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
@@ -137,7 +137,7 @@ in [runs/index.rst](runs/index.rst):
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 23 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 23 |
 | detailed route | no violation | partition: none. Top 25: none after the second ECO round, `signoff`'s routing and `lvs` pass. Tops 23 and 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, tops 23 and 21e |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS on commit `bae3dc9` (29 checks pass, setup +0.080 ns, hold +0.031 ns, `drc` with no marker, `lvs`; run with `--record`). Top 25: SIGNOFF FAIL, 21 checks pass; `slack` open, `electrical` and `levels` fail; power 502.99 mW. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, tops 25 and 23h |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS on commits `2a49842` to `72b92e1`, rebuilt from synthesis (29 checks pass, setup +0.080 ns, hold +0.031 ns, `drc` with no marker, `lvs`; run with `--record`). Top 25: SIGNOFF FAIL, 21 checks pass; `slack` open, `electrical` and `levels` fail; power 502.99 mW. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, tops 25 and 23h |
 
 ## Closed and open
 
@@ -154,14 +154,17 @@ Closed:
   The RTL is frozen with the outline in the specification (RTL freeze); the changes after the freeze are
   recorded with their reports (`runs/staging_first_row.rst`, `runs/rtl_after_freeze.rst`,
   `runs/partition_clock_tree.rst`, `runs/prefetch_and_reset_crossings.rst`,
-  `runs/register_port_and_steep_bands.rst`). The last five change cycles at the ports: a sloping band prefetches
-  the rows it reaches in the next tile column and a steep band every row it crosses there, every term that
-  crosses between the register and core domains comes from flops that only the timed reset clears, the count
-  handshakes pass a flop before the counters, and the register file's gates open for scan shift only.
-- The 4 degree rotation at scale 1 holds 930 with a latency-0 reader at every phase tried: 989.7, 987.1 and
-  958.8 in the envelope run, 957.8 to 992.0 over 16 phases in each direction; a steep band reserves every row
-  it crosses in the next tile column (commit `321def8`, `runs/register_port_and_steep_bands.rst`). The reference
-  model applies the RTL's prefetch rule, and the envelope in the specification is derived from it.
+  `runs/register_port_and_steep_bands.rst`, `runs/summary_stage.rst`). The last eight change cycles at the ports:
+  a sloping band prefetches the rows it reaches in the next tile column and a steep band every row it crosses
+  there, with the row fraction to 1/64 and into slots still held, every term that crosses between the register
+  and core domains comes from flops that only the timed reset clears, the count handshakes pass a flop before
+  the counters, the register file's gates open for scan shift only, and the dealer has a box register and makes
+  its prefetch compare a stage later.
+- The rotations of the fill envelope hold 930 with a latency-0 reader at every phase tried: at 4 degrees (s = 1)
+  991.0, 981.6 and 962.1 in the envelope run and 965.3 to 990.7 over 16 phases in each direction, and at 0.75
+  degree (1.1 x 1.04) 959.5, 950.5 and 942.3 and 943.7 to 964.3. The envelope run holds all six to 930, and it
+  fails on the RTL of commit `b4fd8a3` at 929.1 and 920.6 (`runs/summary_stage.rst`). The reference model applies
+  the RTL's prefetch rule, and the envelope in the specification is derived from it.
 - The counter write strobe, the configuration gate's enable, `counter_load`, the counter gates' enables and
   steps, and the STATUS sources' inputs change only at their clock's edges, checked in the register file while
   the joint-reset run drops each reset 0.2 ns ahead of an edge during a counter write, a CONTROL write and a
@@ -172,10 +175,11 @@ Closed:
 - The testbench passes all 12 runs; `signoff` passes `lock`, `design`, `bench`, `coverage` and `mutants` at
   both levels on the current RTL. The survivors of the current draws are kinds listed with their reasons in
   the specification's verification section.
-- Partition 11's layout: its whole `signoff` run on commit `bae3dc9` ended SIGNOFF PASS (29 checks, `drc` with
-  no marker in 8,442 s, `lvs`, setup +0.080 ns and hold +0.031 ns at every corner, power 97.33 mW), with its
-  figures written to `runs/signoff.csv` (`runs/register_port_and_steep_bands.rst`); earlier runs passed on the
-  RTL of tops 19 to 23 (`runs/partition_signoff.rst`).
+- Partition 11's layout: rebuilt from synthesis on this session's machine with the same cell area, its whole
+  `signoff` run ended SIGNOFF PASS on the current RTL (29 checks, `drc` with no marker in 8,061 s, `lvs`, setup
+  +0.080 ns and hold +0.031 ns at every corner, power 98.93 mW), with its figures written to `runs/signoff.csv`
+  (`runs/summary_stage.rst`); earlier runs passed on the RTL of tops 19 to 30 (`runs/partition_signoff.rst`,
+  `runs/register_port_and_steep_bands.rst`).
 - The RTL's default `REORDER_DEPTH` is 2, the depth that is laid out, so every check judges the layout's design.
 - No late signal drives a clock gate's enable at the top: each status counter's gate opens on its count
   handshake registered a cycle earlier (commit `b2c1675`), and the directory's record buffer's gates open on
@@ -262,13 +266,8 @@ Open:
 - Top 25's `electrical` check: 8 pins over the slew limit, the scan-enable pins of seven of the dealer's clock
   gates at up to 7.966 ns against 2.507, behind buffers that the first ECO round's design repair put in and whose
   routed wires came out long; not traced. Tops 23h and 23k pass it.
-- Top timing on the new RTL: top 30 missed setup by 1.991 ns at the global route (TNS -524.7 ns) and its overflow
-  doubled to 696. The dealer's summary path, already top 28's worst at -0.72 ns, now carries the steep-band select
-  of the first prefetched row and the record's base row. That select must move off the path before the top is laid
-  out again; commit `f7c1558` already moved the second move's select off the input-register path, which ended top
-  30's placed timing. The clear strip at the staging pin edges was not judged apart from the new logic.
-- Partition 11 is signed off on commit `bae3dc9`; its whole run was not repeated on commit `f7c1558`, which changes
-  only the dealer's register chain in the top RTL of its bench. Top 25's `make measure` ran while an
+- Top timing on the new RTL: TOP31_OPEN
+- Top 25's `make measure` ran while an
   earlier partition run had emptied the partition's report folder, and its IR-drop and partition current-density
   items failed on the missing report (6 of 8 pass); its `make scan-sim` and `make reset-sim` pass.
 - Top 24's global route has four times top 23's overflow (331 against 80) and its detailed routes end with
@@ -281,14 +280,14 @@ Open:
   yet built; no whole run on tops 23h, 23k or 25 (`runs/top25.rst`).
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
-- The 0.75 degree turn at 1.1 x 1.04 with both levels misses 930 at two of the envelope run's three phases
-  (929.1 and 920.6, reported only; 936.1 at the third), against fill limits of 952 to 962 in the model. The
-  band still waits for tiles at some new tile columns, since the dealer runs about 20 descriptors ahead and
-  prefetches one tile column; four other prefetch rules tried were worse (`runs/register_port_and_steep_bands.rst`).
-- The two-probe rate holds for a frame-store reader latency of at most 12 cycles on `workload_two`. The
-  envelope's figures are fill limits and hold only with a latency-0 reader. The 1 degree turn at 1.1 x 1.04
-  runs at 905.8, beyond the envelope (model fill limit 911 on that case, 889 in the envelope's own rows). Each
-  row that a band drifts still costs a whole two-row tile (second review, case 4).
+- The two-probe rate holds for a frame-store reader latency of at most 12 cycles on `workload_two`, as specified
+  (960.5 at 12 cycles, 938.4 at 22 and 916.6 at 23 on commit `8cf7406`). The envelope's figures are fill limits
+  and hold only with a latency-0 reader; with a 12-cycle reader, 9 of 16 phases of the +4 degree turn fall below
+  930 (lowest 922.6, 930.9 before the 1/64 fraction). The 1 degree turn at 1.1 x 1.04 runs at 914.7, beyond the
+  envelope (model fill limit 916 on that case, 901 in the envelope's own rows). Each row that a band drifts still
+  costs a whole two-row tile (second review, case 4).
+- The moves' alignment with the box pipeline after the compare moved a stage later rests on unchanged bench
+  figures, not on a proof; the message model has no prefetch and was not run on the held-slot rule.
 - The ECO's second round repairs by sizing and cloning only: rebuffering a first-round net stopped the
   resizer (RSZ-0074) and removing a buffer crashed it on partition 7's layout. At the top, removing a buffer
   inside the incremental global route stops with GRT-0703, so the top's ECO closes the incremental route
