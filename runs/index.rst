@@ -543,12 +543,12 @@ Runs
    * - top 31 (RTL ``72b92e1``)
      - ``jerboa_tfu``
      - ``make THREADS=4 top-place`` from synthesis, then ``make THREADS=8 top-route`` (``summary_stage.rst``)
-     - TOP31_SETUP
-     - TOP31_TNS
-     - TOP31_HOLD
-     - TOP31_OVERFLOW
-     - TOP31_DRT
-     - TOP31_AREA
+     - -0.123 placed, -0.362 after the tree, -0.714 on the global route
+     - -0.4 placed, -1.8 after the tree, -27.8 on the global route
+     - -0.200 on the global route (scan shift paths)
+     - 421
+     - unfinished when recorded
+     - 1,434,984 after the tree
 
    * - boundary timing (top 23 with partition 11)
      - ``jerboa_tfu``

@@ -192,3 +192,47 @@ checks ran, with the same bench figures, and no partition file::
 Setup (+0.080249 ns) and hold (+0.030967 ns) are those of the earlier runs.
 The power rose from 97.33 to 98.93 mW, since the two-probe workload that sets
 the activity now runs at 965.3 pixels per 1000 cycles.
+
+Top 31
+------
+
+Top 31 is the RTL of commit ``72b92e1``, placed by ``make THREADS=4
+top-place`` from synthesis on the rebuilt partition and carried on by ``make
+THREADS=8 top-route``, with the flow and floorplan of top 30. Synthesis gave
+55,599 logic cells (top 30: 54,365). Its global route is pictured in
+``runs/pictures/top31_global_route.png``, written by
+``scripts/layout_picture.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top 30
+     - top 31
+   * - placed, setup WNS / TNS (ns)
+     - -0.479 / -29.4
+     - -0.123 / -0.397
+   * - after the tree, setup WNS / TNS (ns)
+     - -0.915 / -310.2
+     - -0.362 / -1.818 (``fill_ready``), hold met
+   * - global route, setup WNS / TNS (ns)
+     - -1.991 / -524.7
+     - -0.714 / -27.8
+   * - global route, hold WNS / TNS (ns)
+     - -0.248
+     - -0.200 / -15.3, on scan shift paths
+   * - global route overflow
+     - 696 (Metal5 516, Metal3 147)
+     - 421 (Metal5 313, Metal3 89)
+
+The summary buffer no longer appears among the failing paths. The worst
+paths at the global route now start at the fraction digits' registers and
+end at the moves' registers, through the whole compare::
+
+    Startpoint: u_dealer.g_move[1].step[0]$_DFFE_PN_
+    Endpoint: u_dealer.near_moves[2]$_SDFFCE_PP1N_
+                                        -0.714   slack (VIOLATED)
+
+Next come ``s_axi_araddr`` into ``s_axi_rdata`` and ``fill_ready``. The
+compare fills its cycle by itself, so closing it needs the compare split over
+two of the chain's stages, an RTL change that was not made here.

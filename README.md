@@ -29,7 +29,11 @@ core domains comes from flops that only the timed reset clears; the count handsh
 status counters; the register file's clock gates open for scan shift only; and the dealer has a box register
 in front of its summary buffer and makes its prefetch compare one stage after its input register, off the
 summary and port paths. Both levels' function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) pass
-on the RTL of commit `72b92e1`. Partition 11, rebuilt from synthesis on this session's machine, ended its whole `signoff` run SIGNOFF PASS on the RTL of commits `2a49842` to `72b92e1` (29 checks; setup +0.080 ns, hold +0.031 ns, `drc` with no marker in 8,061 s, `lvs`; power 98.93 mW from the faster two-probe workload), so the partition is signed off on the current RTL; the dealer's compare change of commit `72b92e1` landed in the working tree while the run's later checks ran, and it touches no partition file. TOP31_SENTENCE Every routed top figure below
+on the RTL of commit `72b92e1`. Partition 11, rebuilt from synthesis on this session's machine, ended its whole `signoff` run SIGNOFF PASS on the RTL of commits `2a49842` to `72b92e1` (29 checks; setup +0.080 ns, hold +0.031 ns, `drc` with no marker in 8,061 s, `lvs`; power 98.93 mW from the faster two-probe workload), so the partition is signed off on the current RTL; the dealer's compare change of commit `72b92e1` landed in the working tree while the run's later checks ran, and it touches no partition file. Top 31, on the RTL of commit `72b92e1`, was placed at four threads from synthesis and
+routed globally at eight: setup -0.123 ns placed, -0.362 ns after the tree and -0.714 ns (TNS -27.8 ns) at the
+global route, hold -0.200 ns there on scan shift paths, and overflow 421, against top 30's -0.479, -0.915 and
+-1.991 ns (TNS -524.7 ns) and 696. Its worst paths now run through the dealer's prefetch compare, and its
+detailed route had not finished when this was written (`runs/summary_stage.rst`). Every routed top figure below
 is of the RTL before these changes: top 25 failed sign-off on `slack` (setup -0.535 ns at the slow
 corner, 61 endpoints; hold met), `electrical` (slew at the scan-enable pins of seven clock gates) and `levels`,
 and passed routing, `lvs`, clock slew and flat skew (0.697 ns against 0.7); top 23h failed on `slack` alone
@@ -266,7 +270,11 @@ Open:
 - Top 25's `electrical` check: 8 pins over the slew limit, the scan-enable pins of seven of the dealer's clock
   gates at up to 7.966 ns against 2.507, behind buffers that the first ECO round's design repair put in and whose
   routed wires came out long; not traced. Tops 23h and 23k pass it.
-- Top timing on the new RTL: TOP31_OPEN
+- Top timing on the current RTL: top 31 misses setup by 0.714 ns at the global route (TNS -27.8 ns), from the
+  prefetch compare's fraction digits into the moves' registers, which the compare fills by itself; splitting it
+  over two stages of the moves' chains is not done. Its detailed route is unfinished, and no top of the current RTL
+  has an ECO, GDS, views, sign-off run, flat timing, port comparison, scan or reset simulation, or measurement.
+  Every routed top figure in this file is of the RTL before these changes.
 - Top 25's `make measure` ran while an
   earlier partition run had emptied the partition's report folder, and its IR-drop and partition current-density
   items failed on the missing report (6 of 8 pass); its `make scan-sim` and `make reset-sim` pass.
