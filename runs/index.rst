@@ -547,7 +547,7 @@ Runs
      - -0.4 placed, -1.8 after the tree, -27.8 on the global route
      - -0.200 on the global route (scan shift paths)
      - 421
-     - unfinished when recorded
+     - 53,881 after the router's first pass, 19,271 after the next iteration; unfinished when recorded
      - 1,434,984 after the tree
 
    * - boundary timing (top 23 with partition 11)

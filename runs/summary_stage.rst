@@ -236,3 +236,8 @@ end at the moves' registers, through the whole compare::
 Next come ``s_axi_araddr`` into ``s_axi_rdata`` and ``fill_ready``. The
 compare fills its cycle by itself, so closing it needs the compare split over
 two of the chain's stages, an RTL change that was not made here.
+
+The detailed route had not finished when this was recorded: 53,881
+violations after the router's first pass and 19,271 after the next iteration
+(top 30: 51,499 and 18,056). No ECO, GDS, views or sign-off run of top 31
+exists.

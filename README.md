@@ -33,7 +33,7 @@ on the RTL of commit `72b92e1`. Partition 11, rebuilt from synthesis on this ses
 routed globally at eight: setup -0.123 ns placed, -0.362 ns after the tree and -0.714 ns (TNS -27.8 ns) at the
 global route, hold -0.200 ns there on scan shift paths, and overflow 421, against top 30's -0.479, -0.915 and
 -1.991 ns (TNS -524.7 ns) and 696. Its worst paths now run through the dealer's prefetch compare, and its
-detailed route had not finished when this was written (`runs/summary_stage.rst`). Every routed top figure below
+detailed route had not finished when this was written: 53,881 violations after the router's first pass and 19,271 after the next iteration (top 30: 51,499 and 18,056; `runs/summary_stage.rst`). Every routed top figure below
 is of the RTL before these changes: top 25 failed sign-off on `slack` (setup -0.535 ns at the slow
 corner, 61 endpoints; hold met), `electrical` (slew at the scan-enable pins of seven clock gates) and `levels`,
 and passed routing, `lvs`, clock slew and flat skew (0.697 ns against 0.7); top 23h failed on `slack` alone
