@@ -404,9 +404,18 @@ class WindowDirectory:
             self.release(self.in_flight.pop(0))
 
         # prefetch: a slot with no pending tile that does not hold the tile takes it pending with
-        # count 0, and its broadcast waits for the current holders' releases
+        # count 0, and its broadcast waits for the current holders' releases. The prefetched rows
+        # of a tile column are taken together or not at all: none while any of them waits on
+        # another pending tile.
+        blocked_columns = set()
         for tag in prefetch:
             slot = self.slots[slot_index(*tag)]
+            if slot.pending is not None and slot.pending != tag:
+                blocked_columns.add((tag[0], tag[2]))
+        for tag in prefetch:
+            slot = self.slots[slot_index(*tag)]
+            if (tag[0], tag[2]) in blocked_columns:
+                continue
             if slot.pending is None and slot.current != tag:
                 slot.pending = tag
                 slot.pending_count = 0

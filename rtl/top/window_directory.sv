@@ -86,6 +86,8 @@ module window_directory (
   logic [1:0][7:0]  row_same;
   logic [1:0][3:0]  column_same;
   logic [63:0]      current_zero;
+  logic [63:0]      extra_blocked;
+  logic [1:0][3:0]  column_extra_blocked;
   logic [63:0][8:0] tag_row;
   logic [63:0][5:0] tag_column;
   logic [5:0]       promote_second;
@@ -157,10 +159,12 @@ module window_directory (
     end
 `endif
     assign reserve_candidate[slot] = in_box & !pending_valid & !current_match;
-    // Prefetch also takes a slot whose current tile is still held, and its broadcast waits for
-    // the holders' releases as a demand tile's does, so that the last holders of a tile column
-    // no longer drop or split the prefetch of the column four places on.
-    assign prefetch_candidate = in_extra & !pending_valid & !current_match;
+    // Prefetch takes a slot whose current tile is still held, and its broadcast waits for the
+    // holders' releases as a demand tile's does. It takes the prefetched rows of a tile column
+    // together or not at all: while any of them waits on another pending tile, none is taken,
+    // so that the rows of a pair go out in one tile request.
+    assign extra_blocked[slot] = in_extra & pending_valid & !tag_match;
+    assign prefetch_candidate = in_extra & !pending_valid & !current_match & !column_extra_blocked[LEVEL_BIT][COLUMN];
     assign missing[slot] = reserve_candidate[slot] | prefetch_candidate;
     assign promote = promote_valid && (promote_slot == 6'(slot) || (promote_pair && promote_second == 6'(slot)));
 
@@ -264,6 +268,19 @@ module window_directory (
 
     assign tag_row[slot] = row_value;
     assign tag_column[slot] = column_value;
+  end
+
+  // PREFETCH COLUMNS
+  for (genvar level_bit = 0; level_bit < 2; level_bit++) begin : g_extra
+    for (genvar column = 0; column < 4; column++) begin : g_column
+      logic [7:0] rows_blocked;
+
+      for (genvar row = 0; row < 8; row++) begin : g_row
+        assign rows_blocked[row] = extra_blocked[32 * level_bit + 4 * row + column];
+      end
+
+      assign column_extra_blocked[level_bit][column] = |rows_blocked;
+    end
   end
 
   // REGISTERED CONFLICT
