@@ -49,7 +49,7 @@
       "+test=workload_two +latency_min=8 +latency_max=8",
       "+test=workload_four +latency_min=8 +latency_max=8",
       "+test=copy_one,rotate,zoom_out_tri +latency_min=8 +latency_max=8",
-      "+test=rotate_four_degrees,rotate_four_degrees_offset,rotate_four_degrees_back,rotate_three_quarter_degree_both_levels,rotate_three_quarter_degree_offset,rotate_three_quarter_degree_back,rotate_one_degree_both_levels +latency_min=0 +latency_max=0",
+      "+test=rotate_four_degrees,rotate_four_degrees_offset,rotate_four_degrees_back,rotate_three_quarter_degree_both_levels,rotate_three_quarter_degree_offset,rotate_three_quarter_degree_back,rotate_one_degree_both_levels,move_fast_phase_one,move_fast_phase_two,move_fast_phase_three,move_fast_phase_four,move_fast_phase_five +latency_min=0 +latency_max=0",
       "+test=random,r1_jacobian,edges +stress=1 +seed=11",
       "+test=r3_barn_door,rotate90_odd,slot_reuse +seed=13 +latency_min=40 +latency_max=120 +pix_pulses=20",
       "+test=frames,wide_box,row_carry +regwrites=1 +seed=14",

@@ -332,6 +332,31 @@ def case_rotate_three_quarter_degree_back():
     return rotate_at_phase(-0.75, 1.1, 1.04, 2.2297, 178.5491, 2200)
 
 
+def move_fast_at_phase(u0, v0):
+    # Rows of u = u0 + 1.9(x + 0.5) and v = v0 + 0.98(y + 0.5), level 0 alone at two probes.
+    return rotate_at_phase(0.0, 1.9, 0.98, u0, v0, 3800)
+
+
+def case_move_fast_phase_one():
+    return move_fast_at_phase(2.8195, 199.9006)
+
+
+def case_move_fast_phase_two():
+    return move_fast_at_phase(5.4656, 195.3270)
+
+
+def case_move_fast_phase_three():
+    return move_fast_at_phase(6.8539, 205.2548)
+
+
+def case_move_fast_phase_four():
+    return move_fast_at_phase(9.0062, 199.7487)
+
+
+def case_move_fast_phase_five():
+    return move_fast_at_phase(14.2204, 185.3041)
+
+
 def case_rotate_one_degree_both_levels():
     return rotate_both_levels(1.0)
 
@@ -363,6 +388,11 @@ CASES = {
     "rotate_four_degrees_back": case_rotate_four_degrees_back,
     "rotate_three_quarter_degree_offset": case_rotate_three_quarter_degree_offset,
     "rotate_three_quarter_degree_back": case_rotate_three_quarter_degree_back,
+    "move_fast_phase_one": case_move_fast_phase_one,
+    "move_fast_phase_two": case_move_fast_phase_two,
+    "move_fast_phase_three": case_move_fast_phase_three,
+    "move_fast_phase_four": case_move_fast_phase_four,
+    "move_fast_phase_five": case_move_fast_phase_five,
 }
 
 

@@ -1901,6 +1901,9 @@ module jerboa_tfu_tb;
     if (name inside {"rotate_four_degrees_offset", "rotate_four_degrees_back", "rotate_three_quarter_degree_offset",
                      "rotate_three_quarter_degree_back"})
       return {"pixels_per_kcycle_", name};
+    if (name inside {"move_fast_phase_one", "move_fast_phase_two", "move_fast_phase_three", "move_fast_phase_four",
+                     "move_fast_phase_five"})
+      return {"pixels_per_kcycle_", name};
     return "";
   endfunction
 
@@ -1917,6 +1920,11 @@ module jerboa_tfu_tb;
     if (name inside {"rotate_four_degrees", "rotate_four_degrees_offset", "rotate_four_degrees_back",
                      "rotate_three_quarter_degree_both_levels", "rotate_three_quarter_degree_offset",
                      "rotate_three_quarter_degree_back"})
+      return 930;
+
+    // Horizontal move of the envelope at scale 1.9 (level L alone)
+    if (name inside {"move_fast_phase_one", "move_fast_phase_two", "move_fast_phase_three", "move_fast_phase_four",
+                     "move_fast_phase_five"})
       return 930;
     return 0;
   endfunction
