@@ -191,15 +191,15 @@ module descriptor_dealer (
   // to the second, in pairs, so that the band never waits for a crossed row. Later descriptors
   // of the column reserve their first move's rows alone, which lie inside that range.
   //
-  // The compares run in the cycle after the input register, from registers that move with the
+  // The compares start in the cycle after the input register, from registers that move with the
   // box pipeline, so that three times the u step is formed from a register and not at the port.
   // Their moves ride in register chains beside the pipeline (-4 for off), and the flat band in
   // reserved descriptor bit 121.
   //
-  // The sum f + D is kept as two carry-save vectors, and each threshold takes one more row of
-  // adders and a single carry chain, in 34-bit two's complement, so that the compares fit into
-  // one cycle. The fraction enters as three radix-4 digits that pick 0, 1, 2 or 3 times |dudx|,
-  // which keeps the adder rows as deep as for a fraction of 1/16.
+  // The sum f + D is kept as two carry-save vectors and registered, and in the next cycle each
+  // threshold takes one more row of adders and a single carry chain, in 34-bit two's complement.
+  // The fraction enters as three radix-4 digits that pick 0, 1, 2 or 3 times |dudx|, which keeps
+  // the adder rows as deep as for a fraction of 1/16.
   localparam int REACH_WIDTH = 34;
 
   logic [19:0]     run_held;
@@ -244,6 +244,16 @@ module descriptor_dealer (
   assign triple = REACH_WIDTH'(triple_held);
   assign rise = REACH_WIDTH'({rise_held, 11'd0});
 
+  // The carry-save reach is registered ahead of the thresholds, so that each half of the compare
+  // has a cycle of its own. The move chains are one stage shorter to keep the moves in step.
+  reach_t [1:0][2:1][1:0] reach_in;
+  reach_t [1:0][2:1][1:0] reach_held;
+  logic [19:0]            run_late;
+  logic [1:0]             off_late;
+  logic                   down_late;
+  logic                   steep_late;
+  reach_t                 run_threshold;
+
   for (genvar index = 0; index < 2; index++) begin : g_move
     logic [5:0]      step;
     logic            off;
@@ -267,6 +277,12 @@ module descriptor_dealer (
 
     assign low = compress(run, digit[0] << 1, digit[1] << 3);
 
+    always_ff @(posedge clk) begin
+      if (!hold) begin
+        off_late[index] <= off;
+      end
+    end
+
     // Tile columns 1 and 2 past the box meet the band D and 2D rows further on
     for (genvar distance = 1; distance <= 2; distance++) begin : g_distance
       reach_t [1:0]      high;
@@ -277,13 +293,14 @@ module descriptor_dealer (
       logic [1:0]        count;
 
       assign high = compress(digit[2] << 5, rise << (distance - 1), low[0]);
-      assign reach = compress(high[0], high[1], low[1]);
+      assign reach_in[index][distance] = compress(high[0], high[1], low[1]);
+      assign reach = reach_held[index][distance];
 
       // Reach less 128 k |dudx|, with -x as ~x + 1
-      assign margin[1] = compress(reach[0], reach[1], ~(run << 7));
-      assign margin[2] = compress(reach[0], reach[1], ~(run << 8));
-      assign margin[4] = compress(reach[0], reach[1], ~(run << 9));
-      assign margin[3] = compress(margin[2][0], margin[2][1], ~(run << 7));
+      assign margin[1] = compress(reach[0], reach[1], ~(run_threshold << 7));
+      assign margin[2] = compress(reach[0], reach[1], ~(run_threshold << 8));
+      assign margin[4] = compress(reach[0], reach[1], ~(run_threshold << 9));
+      assign margin[3] = compress(margin[2][0], margin[2][1], ~(run_threshold << 7));
 
       for (genvar threshold = 1; threshold <= 4; threshold++) begin : g_threshold
         assign total[threshold] = margin[threshold][0] + margin[threshold][1] + REACH_WIDTH'(threshold == 3 ? 2 : 1);
@@ -291,16 +308,27 @@ module descriptor_dealer (
       end
 
       assign count = {past[2], past[1] & !past[2] | past[3]};
-      assign value[distance] = past[4] || off ? 3'b100 : down_held ? {1'b0, count} : 3'(-{1'b0, count});
+      assign value[distance] = past[4] || off_late[index] ? 3'b100 : down_late ? {1'b0, count} : 3'(-{1'b0, count});
     end
 
     assign move_in[index] = value[1];
     assign far_move_in[index] = value[2];
   end
 
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      reach_held <= reach_in;
+      run_late <= run_held;
+      down_late <= down_held;
+      steep_late <= steep_held;
+    end
+  end
+
+  assign run_threshold = REACH_WIDTH'(run_late);
+
   // Both moves ride beside the box pipeline, in step with it. The slope picks between them one
   // stage after the compare, off its path.
-  localparam int MOVE_STAGES = jerboa_pkg::BOUNDS_LATENCY - 2;
+  localparam int MOVE_STAGES = jerboa_pkg::BOUNDS_LATENCY - 3;
 
   logic                                  steep_moves;
   logic [1:0][2:0]                       near_moves;
@@ -310,7 +338,7 @@ module descriptor_dealer (
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      steep_moves <= steep_held;
+      steep_moves <= steep_late;
       near_moves <= move_in;
       far_moves <= far_move_in;
       near_pipe <= {near_pipe[MOVE_STAGES-2:0], near_moves};
