@@ -150,12 +150,12 @@ The reader is outside the block, and the block relies on it as follows.
 * It returns every tile in request order, as 8 beats holding both rows, and serves the requested level of the current frame's pyramid. Columns of the last tile column beyond the picture's width may hold any value.
 * It serves any legal request, not only those of the descriptors' own boxes. Prefetch asks for up to two tile columns ahead of a box, and the request sequence depends on timing inside the block.
 * The reader cannot see the frame boundary in the requests, so a frame with a new picture starts from an idle block: the warp engine holds its ``frame_start`` descriptor until the previous frame's last pixel has left and STATUS.busy reads 0, and the reader switches in that pause.
-* Its latency from an accepted request to the tile's first beat (plan, frame-store latency) must be at most 12 cycles on ``workload_two`` for the block to hold 930 pixels per 1000 cycles. The testbench measured 960.5 at 12 cycles and 938.4 at 22 on ``workload_two``. Faster horizontal moves tolerate less, and were last measured on the RTL before the prefetch into held slots (8-cycle reader: about s = 1.2 with both levels and s = 1.3 at level L alone). Longer latency stalls the filter at new tile columns and lowers the throughput.
+* Its latency from an accepted request to the tile's first beat (plan, frame-store latency) must be at most 12 cycles on ``workload_two`` for the block to hold 930 pixels per 1000 cycles. The testbench measured 960.5 at 12 cycles and 938.4 at 22 on ``workload_two``. Faster horizontal moves tolerate less: with a 16-cycle reader they hold 930 up to s = 1.4 with both levels and s = 1.9 at level L alone, and with a 20-cycle reader up to s = 1.3 and s = 1.5 (plan, frame-store latency). Longer latency stalls the filter at new tile columns and lowers the throughput.
 
 Throughput and the fill envelope
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rates below come from ``make bench`` on the RTL of commit ``8cf7406``, with the reader at a fixed 8 cycles for the first five and at latency 0 for the envelope run.
+The rates below come from ``make bench`` on the RTL of commit ``0981f1e``, with the reader at a fixed 8 cycles for the first five and at latency 0 for the envelope run.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ The rates below come from ``make bench`` on the RTL of commit ``8cf7406``, with 
      - none, outside the envelope
    * - ``zoom_out_tri``
      - two-probe trilinear zoom-out (du/dx 2.6, dv/dy 1.6)
-     - 496.1
+     - 499.8
      - none, outside the envelope
    * - ``rotate_four_degrees``, ``_offset``, ``_back``
      - 4 degree rotation at scale 1, level L alone, latency-0 reader, at three phases of the row, the last turned the other way
@@ -195,27 +195,31 @@ The rates below come from ``make bench`` on the RTL of commit ``8cf7406``, with 
      - 930 (the envelope)
    * - ``rotate_three_quarter_degree_offset``, ``_back``
      - the same turn at two more phases, the second turned the other way
-     - 950.5, 942.3
+     - 950.5, 943.0
      - 930 (the envelope)
    * - ``rotate_one_degree_both_levels``
      - ``workload_two``'s axes turned by 1 degree, latency-0 reader
      - 914.7
      - none, outside the envelope
+   * - ``move_fast_phase_one`` to ``_five``
+     - horizontal move at scale 1.9, level L alone, latency-0 reader, at five phases of the row
+     - 992.2, 992.0, 991.5, 991.2, 991.5
+     - 930 (the envelope)
 
 The rate holds only while the fill stream keeps up, which bounds the warp. The envelope below is from the reference model (``python3 model/fill_envelope.py``, plan, fill envelope), which counts every whole tile that the directory requests, prefetched tiles included.
 
 =============================================  =====================================
 Warp                                           Holds 930 up to
 =============================================  =====================================
-Horizontal two-probe move, both levels         scale 1.27 (928 at 1.28)
+Horizontal two-probe move, both levels         scale 1.29 (928 at 1.30)
 Horizontal two-probe move, level L alone       scale 1.96, where two probes end
-Rotation at scale 1, level L alone             5.0 degrees (923 at 5.25)
+Rotation at scale 1, level L alone             6.5 degrees (906 at 6.75)
 Rotation at 1.1 by 1.04, both levels           0.75 degree (901 at 1.0)
 =============================================  =====================================
 
-These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to scale 1.9.
+These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to scale 1.9. Over 48 phases of the row in each turn direction the block measured 935.4 to 968.9 at 0.75 degree (1.1 by 1.04), 950.9 to 992.2 at 3.75 to 5 degrees and 963.4 to 980.6 at 6.5 degrees (scale 1), and 989.9 to 993.3 on the move at scale 1.9 (``model/phase_sweep.py`` on commit ``0981f1e``).
 
-Beyond the envelope the block still filters every pixel correctly, but more slowly, and ``desc_ready`` holds the warp engine back. A rotated band fetches a whole two-row tile of 16 texels for every row that it drifts, although it uses only a few of its texels, so rotations beyond these angles fall below 930. The 30 degree rotation reaches 223.6 against the model's fill limit of 224, and the zoom-out 496.1 against 497. This is case 4 of the second design review and stays open.
+Beyond the envelope the block still filters every pixel correctly, but more slowly, and ``desc_ready`` holds the warp engine back. A rotated band fetches a whole two-row tile of 16 texels for every row that it drifts, although it uses only a few of its texels, so rotations beyond these angles fall below 930. The 30 degree rotation reaches 223.6 against the model's fill limit of 224, and the zoom-out 499.8 against 497. This is case 4 of the second design review and stays open.
 
 Pins
 ----

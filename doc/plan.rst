@@ -144,7 +144,7 @@ At most one request is issued per cycle, and only while staging has a free tile 
 Prefetch
 --------
 
-A mostly horizontal move reaches the next tile column every ``16/s`` pixels, and without help every new column would wait for the reader. The dealer therefore also reserves tiles ahead of a descriptor's box when it deals it. For each used level, c_hi is the box's highest tile column. A candidate column c has ``16*c <= dim_l - 1`` and a slot column that is not one of the box's own. For each candidate column and each of its prefetch rows, a pending tile is reserved with count 0 when the slot has no pending tile and does not already hold that tag. As for a demand tile, its broadcast waits until the slot's current tile has no holder left.
+A mostly horizontal move reaches the next tile column every ``16/s`` pixels, and without help every new column would wait for the reader. The dealer therefore also reserves tiles ahead of a descriptor's box when it deals it. For each used level, c_hi is the box's highest tile column. A candidate column c has ``16*c <= dim_l - 1`` and a slot column that is not one of the box's own. For each candidate column and each of its prefetch rows, a pending tile is reserved with count 0 when the slot has no pending tile and does not already hold that tag. A candidate column's rows are reserved together or not at all: while any of them has another pending tile, none is reserved, so that the rows of a pair go out in one tile request. As for a demand tile, the broadcast waits until the slot's current tile has no holder left.
 
 * A flat band (``dvdx`` = 0) prefetches columns c_hi + 1 and c_hi + 2, with the box's own rows.
 * A sloping band meets the next tile column ``D = 16*|dvdx/dudx|`` rows further on. It prefetches column c_hi + 1 alone, with the box's rows moved by ``floor(f + D)`` when v grows with u, or by ``-floor(1 - f + D)`` when it falls. Here f is the row fraction of ``v - 0.5`` at that level, taken to 1/64 at the middle of its step. At 0.75 degree a band moves about 0.2 row per tile column, and a coarser fraction puts the move on the wrong side of a row edge for some descriptors.
@@ -329,28 +329,28 @@ Texels per pixel at level l are then about ``2*|du|*ceil(h/2) + 32*|dv|``. For a
 The formula leaves out the probe spread, the rounding to whole tiles at the box edges and prefetch, so the envelope is taken from the reference model instead. The model's directory applies the prefetch rule above, and ``python3 model/fill_envelope.py`` counts every whole tile that it requests, prefetched tiles included, and reports::
 
     Horizontal two-probe move at L = 0, largest s with a fill-limited rate of 930
-    both levels (minor axis 1.02 to 1.95): s = 1.27 (fill 928 at s = 1.28)
+    both levels (minor axis 1.02 to 1.95): s = 1.29 (fill 928 at s = 1.30)
     level L alone (minor axis at most 0.98): s = 1.96 (two probes end)
 
     Largest rotation with a fill-limited rate of 930
-    scale 1.00 x 1.00: 5.00 deg (fill 923 at 5.25 deg)
+    scale 1.00 x 1.00: 6.50 deg (fill 906 at 6.75 deg)
     scale 1.10 x 1.04: 0.75 deg (fill 901 at 1.00 deg)
 
-The model's rows are at most 512 pixels long, so the tiles prefetched past a row's end weigh more than in a row of 1920 pixels. On the testbench's rotation cases, rows of 1920 pixels at three phases, the model gives 960 to 986 at 4 degrees (s = 1) and 966 to 978 at 0.75 degree (1.1 x 1.04).
+The model's rows are at most 512 pixels long, so the tiles prefetched past a row's end weigh more than in a row of 1920 pixels. On the testbench's rotation cases, rows of 1920 pixels at three phases, the model gives 960 to 988 at 4 degrees (s = 1) and 966 to 980 at 0.75 degree (1.1 x 1.04).
 
 The specification states this envelope for 930 pixels per 1000 cycles.
 
 =============================================  ==========================  ===================
 Warp                                           Holds 930 up to (model)     From the formula
 =============================================  ==========================  ===================
-Horizontal two-probe move, both levels         s = 1.27 (928 at 1.28)      s = 1.43
+Horizontal two-probe move, both levels         s = 1.29 (928 at 1.30)      s = 1.43
 Horizontal two-probe move, level L alone       s = 1.96, where two probes  s = 2.15
                                                end before the fill limit
-Rotation at s = 1 (level L alone)              5.0 deg (923 at 5.25 deg)   4.1 deg
+Rotation at s = 1 (level L alone)              6.5 deg (906 at 6.75 deg)   4.1 deg
 Rotation at 1.1 x 1.04 (both levels)           0.75 deg (901 at 1.0 deg)
 =============================================  ==========================  ===================
 
-These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to s = 1.9. The block reaches the fill limit only where prefetch runs ahead of the band. The testbench's envelope run holds both rotations to 930 at three phases of the row each, with a latency-0 reader.
+These figures are fill limits and hold only with a reader latency of 0. At that latency the level-L-alone move holds 930 at every phase of the row up to s = 1.9. The block reaches the fill limit only where prefetch runs ahead of the band. The testbench's envelope run, with a latency-0 reader, holds both rotations to 930 at three phases of the row each and the level-L-alone move at s = 1.9 at five phases. ``model/phase_sweep.py`` measures the same warps on the bench over many phases of the row.
 
 A rotated row still fetches a whole two-row tile of 16 texels for every row that the band drifts, although it uses only a few texels of it. A narrower tile would cut that cost, but the bank word mapping and the 64-slot directory are built on 16-texel slots, so the tile width is unchanged. Rotations beyond these angles fall below 930 and their rates are reported as measured.
 
@@ -378,7 +378,17 @@ Reader latency      Pixels per 1000 cycles
 24                  923.5
 ==================  ===========================
 
-The figures are from the RTL of commit ``8cf7406``. The specification states that 930 pixels per 1000 cycles holds for a reader latency of at most 12 cycles on ``workload_two``, which leaves about ten cycles of margin. Faster horizontal moves tolerate less. On the RTL before the prefetch into held slots, 930 held with an 8-cycle reader up to about s = 1.2 with both levels and s = 1.3 at level L alone, and with a 12-cycle reader up to about s = 1.15 for both. These were not measured again.
+The figures are from the RTL of commit ``0981f1e``. The specification states that 930 pixels per 1000 cycles holds for a reader latency of at most 12 cycles on ``workload_two``, which leaves about ten cycles of margin. Faster horizontal moves tolerate less. We measured them at 12 phases of the row each with ``model/phase_sweep.py`` (families ``both_S`` and ``alone_S``, rows of 1920 pixels):
+
+==================  ==========================================  ==========================================
+Reader latency      Both levels, minor axis 1.04                Level L alone, minor axis 0.98
+==================  ==========================================  ==========================================
+8 to 16             930 held up to s = 1.4 (934.0 at 16)        930 held up to s = 1.9 (970.9 at 16)
+20                  930 held up to s = 1.3 (931.3)              930 held up to s = 1.5 (949.8)
+22                  930 missed at s = 1.25 (920.8)              930 missed at s = 1.5 (921.3)
+==================  ==========================================  ==========================================
+
+s = 1.4 with both levels lies past the model's fill limit of 1.29, because the model's rows are shorter than 1920 pixels.
 
 Longer latency is hidden only as far as the 64-column window lets prefetch run ahead. Prefetch reaches two tile columns past the box on a flat band and one on a sloping band, and the broadcast of each prefetched column waits for the column four behind it, which shares its slots, to be released. Above 22 cycles the reader is late for new tile columns and ``workload_two`` falls below 930.
 
@@ -719,6 +729,6 @@ The spine grew from 152 to 176 rows after the freeze, since the top's global rou
 
 The first RTL change after the freeze was for a placed report. With the staging rows at the spine's edges, the staging buffer's head first row missed setup by 0.787 ns at top 7's placement, because the row was subtracted behind the directory's 64-way tag multiplexer. The tag's row is now registered and the row formed after the register, with the same cycle behaviour at the broadcast (runs/staging_first_row.rst).
 
-Three more followed, recorded in runs/rtl_after_freeze.rst. The status counters carry byte by byte, because the upper half's 16-bit increment missed setup by 1.717 ns in top 11's sign-off run. The four partition reset flops carry a keep, because synthesis had merged them into one flop against the RTL, and the sign-off rtl check found the difference. The RTL default of ``REORDER_DEPTH`` is now 2, the depth that the flow builds, so that the testbench, coverage, mutants and the rtl check judge the design that is laid out. None of the three changes the behaviour at the ports, cycle by cycle. A fifth registers, with the AXI write data, whether each written byte is all ones, so that the counters' carry flags after a write no longer compare 31 bits of the merged word in the core clock's cycle; the function is the same (runs/rtl_after_freeze.rst). A sixth keeps the dealer's three-bit probe count binary in synthesis (an ``fsm_encoding`` attribute), since Yosys had re-encoded it one-hot and the sign-off rtl check then found the bounds pipeline's registers without partners; simulation is unchanged (runs/rtl_after_freeze.rst). A seventh forms the directory's request row and column for each of the eight groups beside the search, and lets the search only pick one, since the first row's add after the search ended the top's worst setup path (-0.768 ns at top 19's clock-tree stage, 7.06 ns of data path); the old and new directory are proven sequentially equivalent (runs/rtl_after_freeze.rst). An eighth keeps the dealer's and the directory's copies of the configured level apart in synthesis, as the partition reset flops are kept, since Yosys had merged them into one register whose loads lay 2 mm apart and which started the top's worst paths from top 21's global route on; the logic and simulation are unchanged (runs/rtl_after_freeze.rst). A ninth takes two late signals off clock-gate enables, since a gate's clock pin comes its subtree's depth before its registers and top 23h's routed layout missed setup there (-0.433 ns from the ``req_ready`` pin into the tile counter's gate, -0.283 ns from the dealer's head into the directory's record gates): each status counter's gate opens on the registered half of its handshake, with the count event as the last select in front of its registers, and the record buffer's gates open on the deal, with the exact load behind them. In function mode every output is the same in every cycle (a differential simulation of the old and new modules, runs/rtl_after_freeze.rst). A tenth moves the rows that a sloping band prefetches to where the band meets the next tile column, since the old direction test let prefetch reserve rows that the band left behind and a 4 degree rotation ran at 450 pixels per 1000 cycles. An eleventh forms every term that crosses between the register and core domains from flops that only the timed reset clears, since the pin resets changed the counter write strobe, the configuration gate's enable and the STATUS sources between clock edges. Both change cycles at the ports, and both are recorded in runs/prefetch_and_reset_crossings.rst. Three more change cycles at the ports and are recorded in runs/register_port_and_steep_bands.rst. The register file's gates in the AXI domain open for scan shift only, since ``test_mode`` opened them while it held the core in reset and the running AXI domain then reloaded its registers from the idle bus. Each count handshake passes a flop before its status counter, since the handshakes clear at once with the core reset and changed the counter gates' enables between clock edges. A steep band reserves every row that it crosses in the next tile column, since at 4 degrees the band waited for each crossed row and some phases of the row ran below 930. A last one puts a box register between the dealer's box pipeline and its summary buffer, since top 30's global route missed setup by 1.991 ns from the dealer's level copy through the steep-band select into the summary buffer; it adds one edge from ``desc_valid`` to ``res_valid``, and the testbench's figures are unchanged (runs/summary_stage.rst). Then the prefetch takes the row fraction to 1/64 and reserves slots whose current tile is still held, since the 0.75 degree turn at 1.1 x 1.04 missed 930 at two of the envelope run's three phases (929.1 and 920.6); the same run now gives 959.5, 950.5 and 942.3 (runs/summary_stage.rst). The prefetch compare then moved to the cycle after the input register, with both moves in register chains beside the box pipeline, since forming three times the u step at the descriptor port missed setup at the top's placement; the testbench's figures are unchanged (runs/summary_stage.rst).
+Three more followed, recorded in runs/rtl_after_freeze.rst. The status counters carry byte by byte, because the upper half's 16-bit increment missed setup by 1.717 ns in top 11's sign-off run. The four partition reset flops carry a keep, because synthesis had merged them into one flop against the RTL, and the sign-off rtl check found the difference. The RTL default of ``REORDER_DEPTH`` is now 2, the depth that the flow builds, so that the testbench, coverage, mutants and the rtl check judge the design that is laid out. None of the three changes the behaviour at the ports, cycle by cycle. A fifth registers, with the AXI write data, whether each written byte is all ones, so that the counters' carry flags after a write no longer compare 31 bits of the merged word in the core clock's cycle; the function is the same (runs/rtl_after_freeze.rst). A sixth keeps the dealer's three-bit probe count binary in synthesis (an ``fsm_encoding`` attribute), since Yosys had re-encoded it one-hot and the sign-off rtl check then found the bounds pipeline's registers without partners; simulation is unchanged (runs/rtl_after_freeze.rst). A seventh forms the directory's request row and column for each of the eight groups beside the search, and lets the search only pick one, since the first row's add after the search ended the top's worst setup path (-0.768 ns at top 19's clock-tree stage, 7.06 ns of data path); the old and new directory are proven sequentially equivalent (runs/rtl_after_freeze.rst). An eighth keeps the dealer's and the directory's copies of the configured level apart in synthesis, as the partition reset flops are kept, since Yosys had merged them into one register whose loads lay 2 mm apart and which started the top's worst paths from top 21's global route on; the logic and simulation are unchanged (runs/rtl_after_freeze.rst). A ninth takes two late signals off clock-gate enables, since a gate's clock pin comes its subtree's depth before its registers and top 23h's routed layout missed setup there (-0.433 ns from the ``req_ready`` pin into the tile counter's gate, -0.283 ns from the dealer's head into the directory's record gates): each status counter's gate opens on the registered half of its handshake, with the count event as the last select in front of its registers, and the record buffer's gates open on the deal, with the exact load behind them. In function mode every output is the same in every cycle (a differential simulation of the old and new modules, runs/rtl_after_freeze.rst). A tenth moves the rows that a sloping band prefetches to where the band meets the next tile column. An eleventh forms every term that crosses between the register and core domains from flops that only the timed reset clears. Both change cycles at the ports, and both are recorded in runs/prefetch_and_reset_crossings.rst. Three more change cycles at the ports and are recorded in runs/register_port_and_steep_bands.rst. The register file's gates in the AXI domain open for scan shift only. Each count handshake passes a flop before its status counter. A steep band reserves every row that it crosses in the next tile column. A last one puts a box register between the dealer's box pipeline and its summary buffer, since top 30's global route missed setup by 1.991 ns from the dealer's level copy through the steep-band select into the summary buffer; it adds one edge from ``desc_valid`` to ``res_valid``, and the testbench's figures are unchanged (runs/summary_stage.rst). Then the prefetch takes the row fraction to 1/64 and reserves slots whose current tile is still held (runs/summary_stage.rst). The prefetch compare then moved to the cycle after the input register, with both moves in register chains beside the box pipeline, since forming three times the u step at the descriptor port missed setup at the top's placement; the testbench's figures are unchanged (runs/summary_stage.rst). Then the prefetch takes the prefetched rows of a tile column together or not at all, so that the rows of a pair go out in one tile request. The last registers the compare's carry-save reach ahead of its thresholds, with both move chains a stage shorter, and the testbench's figures are unchanged. Both are recorded in runs/prefetch_pairs.rst.
 
 Coverage runs in the continuous checks. After the freeze, any RTL change needs a reason from a report, a review finding or a failing test, and is recorded in runs/ with that reason.

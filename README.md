@@ -166,16 +166,16 @@ Closed:
   its prefetch compare a stage later.
 - The rotations of the fill envelope hold 930 with a latency-0 reader at every phase tried: at 4 degrees (s = 1)
   991.0, 981.6 and 962.1 in the envelope run and 965.3 to 990.7 over 16 phases in each direction, and at 0.75
-  degree (1.1 x 1.04) 959.5, 950.5 and 942.3 and 943.7 to 964.3. The envelope run holds all six to 930, and it
-  fails on the RTL of commit `b4fd8a3` at 929.1 and 920.6 (`runs/summary_stage.rst`). The reference model applies
+  degree (1.1 x 1.04) 959.5, 950.5 and 942.3 and 943.7 to 964.3. The envelope run holds all six to 930
+  (`runs/summary_stage.rst`). The reference model applies
   the RTL's prefetch rule, and the envelope in the specification is derived from it.
 - The counter write strobe, the configuration gate's enable, `counter_load`, the counter gates' enables and
   steps, and the STATUS sources' inputs change only at their clock's edges, checked in the register file while
   the joint-reset run drops each reset 0.2 ns ahead of an edge during a counter write, a CONTROL write and a
-  STATUS read; the checks fire on the register files of commits `d29e5f4` and `07e4bbf`.
+  STATUS read.
 - A core reset in test mode leaves the register port alone: the register file's gates open for scan shift only,
   and the test-mode core-reset run, with idle AXI payloads and three resets around a quiet bus, a split WIDTH
-  write and a held WIDTH read, fails with 28 errors on commit `07e4bbf` and passes now.
+  write and a held WIDTH read, passes.
 - The testbench passes all 12 runs; `signoff` passes `lock`, `design`, `bench`, `coverage` and `mutants` at
   both levels on the current RTL. The survivors of the current draws are kinds listed with their reasons in
   the specification's verification section.
