@@ -91,6 +91,16 @@ levels and s = 1.9 alone with a 16-cycle reader, and up to 1.3 and 1.5 with a
 not comparable. Of the other bench figures only ``zoom_out_tri`` (496.1 to
 499.8) and ``rotate_three_quarter_degree_back`` (942.3 to 943.0) moved.
 
+The envelope holds only with a latency-0 reader. Over 16 phases of a tile
+column, the turned warps fall below 930 with a real reader, on this commit as
+on ``33e38aa`` (within 5 pixels per 1000 cycles):
+
+.. code-block:: text
+
+   reader      0.75 degree      -4 degrees       +4 degrees
+   8 cycles    872.7 to 909.7   906.5 to 924.6   956.9 to 979.6
+   12 cycles   835.1 to 878.1   833.8 to 848.0   918.4 to 935.2
+
 Not run: the message model, which has no prefetch. The alignment of the
 prefetched rows with the band still rests on the bench figures, not a proof.
 
@@ -112,3 +122,58 @@ All 12 bench runs give the same rate lines, pixel and cycle counts as on
 ``0981f1e``. The latency-0 phase sweeps above and the latency-20 sweep of the
 faster moves give the same lowest and highest figure in every family. No
 equivalence proof was run.
+
+Partition 11 rebuilt
+--------------------
+
+The build folder started empty, so ``make THREADS=8 partition-views
+partition-gds`` rebuilt partition 11 from synthesis on commit ``0981f1e``
+(the partition's files are those of its earlier runs). It took 40 minutes and
+gave the same final setup slack (+0.080 ns in the flow's own report).
+
+Top 32
+------
+
+Top 32 is the RTL of commit ``76f46c3``, built by ``make THREADS=8 top-gds``
+from synthesis on the rebuilt partition, with the flow and floorplan of top
+31. Synthesis gave 56,196 logic cells (top 31: 55,599). Its global route is
+pictured in ``runs/pictures/top32_global_route.png``, written by
+``scripts/layout_picture.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top 31
+     - top 32
+   * - placed, setup WNS / TNS (ns)
+     - -0.123 / -0.397
+     - -0.024 / -0.024
+   * - after the tree, setup WNS / TNS (ns)
+     - -0.362 / -1.818, hold met
+     - -0.278 / -0.496, hold met
+   * - global route, setup WNS / TNS (ns)
+     - -0.714 / -27.8
+     - -0.316 / -3.29
+   * - global route, hold WNS / TNS (ns)
+     - -0.200 / -15.3
+     - -0.404 / -0.583
+   * - global route overflow
+     - 421 (Metal5 313, Metal3 89)
+     - 435 (Metal5 330, Metal3 84)
+   * - cell area after the tree (um2)
+     - 1,434,984
+     - 1,435,265
+
+The compare no longer shows among the failing paths. At the global route
+the worst setup path runs from partition SW's ``fetch_done`` into a slot's
+``count_zero``, then the summary buffer's column compare and the
+directory's request word::
+
+    Startpoint: u_partition_sw (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_directory.g_slot[18].count_zero$_DFF_PN1_
+                                        -0.316   slack (VIOLATED)
+
+The worst hold path runs from the AXI domain's ``counter_write`` to the
+core domain's ``counter_write_seen`` (-0.404 ns), which the ECO's hold
+repair takes up.

@@ -125,10 +125,10 @@ in [runs/index.rst](runs/index.rst):
 | core clock, slow corner, placed | WNS no worse than -0.37 ns | +0.305 ns (partition), -0.266 ns (top) | partition 11, top 16 |
 | core clock, routed and extracted | WNS 0, hold 0 at every corner | partition: setup +0.080 ns, hold +0.031 ns (`signoff`, both modes, every corner, on the current RTL). Top 25: setup -0.535 ns (slow, 61 endpoints, TNS -12.2 ns), hold met (+0.025 ns). Top 23h: setup -0.606 ns (slow, 11 endpoints, TNS -2.00 ns), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins). Top 23: setup -0.787 ns, hold -0.142 ns; top 21e: setup -0.792 ns, hold +0.027 ns | partition 11, tops 25, 23h, 23 and 21e |
 | flat timing across both levels | WNS 0, hold 0 | top 25: setup -0.524 ns (slow, 69 endpoints), hold met; top 23h: setup -0.606 ns (slow, 17 endpoints), hold -0.005 ns (fast, 2 endpoints at a staging macro's data pins), met at the typical corner; top 23: setup -0.787 ns, hold -0.142 ns | `make flat-timing`, tops 25, 23h and 23 |
-| two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 965.3 | testbench `workload_two`, 8-cycle reader, commit `72b92e1` |
+| two-probe rate (1080p59.94) | at least 930 pixels per 1000 cycles | 965.3 | testbench `workload_two`, 8-cycle reader, commit `76f46c3` |
 | four-probe rate (1080i59.94) | at least 465 | 500.2 | testbench `workload_four` |
-| 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 496.1 | testbench `copy_one,rotate,zoom_out_tri` |
-| rotations of the fill envelope, latency-0 reader | at least 930 at 4 degrees (s = 1) and 0.75 degree (1.1 x 1.04), every phase | 4 degrees: 991.0, 981.6, 962.1; 0.75 degree: 959.5, 950.5, 942.3; 914.7 at 1 degree (beyond the envelope). Over 16 phases each: 977.6 to 990.7 (+4), 965.3 to 973.6 (-4), 947.9 to 964.3 (+0.75), 943.7 to 956.9 (-0.75) | testbench envelope run, commit `72b92e1`; phase sweeps on commit `8cf7406` |
+| 1:1 copy, 30 degree rotation, trilinear zoom-out | reported | 999.2, 223.6, 499.8 | testbench `copy_one,rotate,zoom_out_tri` |
+| fill envelope, latency-0 reader | at least 930 at 4 degrees (s = 1), 0.75 degree (1.1 x 1.04) and the level-L-alone move at s = 1.9, every phase | 4 degrees: 991.0, 981.6, 962.1; 0.75 degree: 959.5, 950.5, 943.0; s = 1.9: 992.2, 992.0, 991.5, 991.2, 991.5; 914.7 at 1 degree (beyond the envelope). Over 48 phases in each turn direction: 935.4 to 968.9 at 0.75 degree, 950.9 to 992.2 at 3.75 to 5 degrees, 963.4 to 980.6 at 6.5 degrees, 989.9 to 993.3 at s = 1.9 | testbench envelope run, commit `76f46c3`; `model/phase_sweep.py` on commits `0981f1e` and `76f46c3` |
 | cells, four partitions and the top | about 81,000 | 224,644 (partition 44,156 each, top 48,020) | synthesis, partition 11 and top 16 |
 | top's own logic | 48,000 planned | 48,020; `signoff`'s `size` passes | top 16 |
 | partition utilization | 52% within two points (final placement) | 51.59% | floorplan check, partition 11 |
@@ -158,17 +158,21 @@ Closed:
   The RTL is frozen with the outline in the specification (RTL freeze); the changes after the freeze are
   recorded with their reports (`runs/staging_first_row.rst`, `runs/rtl_after_freeze.rst`,
   `runs/partition_clock_tree.rst`, `runs/prefetch_and_reset_crossings.rst`,
-  `runs/register_port_and_steep_bands.rst`, `runs/summary_stage.rst`). The last eight change cycles at the ports:
+  `runs/register_port_and_steep_bands.rst`, `runs/summary_stage.rst`, `runs/prefetch_pairs.rst`). Nine of them
+  change cycles at the ports:
   a sloping band prefetches the rows it reaches in the next tile column and a steep band every row it crosses
   there, with the row fraction to 1/64 and into slots still held, every term that crosses between the register
   and core domains comes from flops that only the timed reset clears, the count handshakes pass a flop before
-  the counters, the register file's gates open for scan shift only, and the dealer has a box register and makes
-  its prefetch compare a stage later.
-- The rotations of the fill envelope hold 930 with a latency-0 reader at every phase tried: at 4 degrees (s = 1)
-  991.0, 981.6 and 962.1 in the envelope run and 965.3 to 990.7 over 16 phases in each direction, and at 0.75
-  degree (1.1 x 1.04) 959.5, 950.5 and 942.3 and 943.7 to 964.3. The envelope run holds all six to 930
-  (`runs/summary_stage.rst`). The reference model applies
-  the RTL's prefetch rule, and the envelope in the specification is derived from it.
+  the counters, the register file's gates open for scan shift only, the dealer has a box register and makes
+  its prefetch compare a stage later, and prefetch takes a tile column's rows together. The last change
+  registers the compare's carry-save reach and keeps the moves in step, with the same cycles at the ports.
+- The fill envelope holds 930 with a latency-0 reader at every phase tried. The envelope run gives 991.0,
+  981.6 and 962.1 at 4 degrees (s = 1), 959.5, 950.5 and 943.0 at 0.75 degree (1.1 x 1.04), and 991.2 to
+  992.2 on the level-L-alone move at s = 1.9 at five phases, and holds all of them to 930. Over 48 phases in
+  each turn direction, `model/phase_sweep.py` gives 935.4 to 968.9 at 0.75 degree, 950.9 to 992.2 at 3.75 to
+  5 degrees, 963.4 to 980.6 at 6.5 degrees and 989.9 to 993.3 at s = 1.9. Prefetch takes the rows of a tile
+  column together or not at all (`runs/prefetch_pairs.rst`). The reference model applies the RTL's prefetch
+  rule, and the envelope in the specification is derived from it.
 - The counter write strobe, the configuration gate's enable, `counter_load`, the counter gates' enables and
   steps, and the STATUS sources' inputs change only at their clock's edges, checked in the register file while
   the joint-reset run drops each reset 0.2 ns ahead of an edge during a counter write, a CONTROL write and a
@@ -270,11 +274,12 @@ Open:
 - Top 25's `electrical` check: 8 pins over the slew limit, the scan-enable pins of seven of the dealer's clock
   gates at up to 7.966 ns against 2.507, behind buffers that the first ECO round's design repair put in and whose
   routed wires came out long; not traced. Tops 23h and 23k pass it.
-- Top timing on the current RTL: top 31 misses setup by 0.714 ns at the global route (TNS -27.8 ns), from the
-  prefetch compare's fraction digits into the moves' registers, which the compare fills by itself; splitting it
-  over two stages of the moves' chains is not done. Its detailed route is unfinished, and no top of the current RTL
-  has an ECO, GDS, views, sign-off run, flat timing, port comparison, scan or reset simulation, or measurement.
-  Every routed top figure in this file is of the RTL before these changes.
+- The current RTL (commit `76f46c3`) has no finished layout. Top 32, its first layout, was built by `make
+  THREADS=8 top-gds` from synthesis: setup -0.024 ns placed, -0.278 ns after the tree and -0.316 ns (TNS -3.29
+  ns) at the global route, hold -0.404 ns there on the AXI-to-core `counter_write` crossing, overflow 435; its
+  detailed route converged to 117 violations before its antenna rounds (`runs/prefetch_pairs.rst`). The last
+  finished top layout is top 25, on the RTL of commit `8ed99bb`, and every routed top figure in this file is of
+  that RTL or an older one.
 - Top 25's `make measure` ran while an
   earlier partition run had emptied the partition's report folder, and its IR-drop and partition current-density
   items failed on the missing report (6 of 8 pass); its `make scan-sim` and `make reset-sim` pass.
@@ -289,13 +294,17 @@ Open:
 - The design is far above its cell estimate (224,644 against 81,000); `footprint_bounds` is instantiated five
   times and dominates.
 - The two-probe rate holds for a frame-store reader latency of at most 12 cycles on `workload_two`, as specified
-  (960.5 at 12 cycles, 938.4 at 22 and 916.6 at 23 on commit `8cf7406`). The envelope's figures are fill limits
-  and hold only with a latency-0 reader; with a 12-cycle reader, 9 of 16 phases of the +4 degree turn fall below
-  930 (lowest 922.6, 930.9 before the 1/64 fraction). The 1 degree turn at 1.1 x 1.04 runs at 914.7, beyond the
-  envelope (model fill limit 916 on that case, 901 in the envelope's own rows). Each row that a band drifts still
-  costs a whole two-row tile (second review, case 4).
-- The moves' alignment with the box pipeline after the compare moved a stage later rests on unchanged bench
-  figures, not on a proof; the message model has no prefetch and was not run on the held-slot rule.
+  (960.5 at 12 cycles, 938.4 at 22 and 916.6 at 23 on commit `0981f1e`). The envelope's figures are fill limits
+  and hold only with a latency-0 reader. With a real reader the turned warps fall below 930: over 16 phases of a
+  tile column (`model/phase_sweep.py`, commit `76f46c3`), an 8-cycle reader gives 872.7 to 909.7 at 0.75 degree
+  (1.1 x 1.04), 906.5 to 924.6 at -4 degrees and 956.9 to 979.6 at +4 degrees, and a 12-cycle reader 835.1 to
+  878.1, 833.8 to 848.0 and 918.4 to 935.2. Commit `33e38aa` gives the same within 5 pixels per 1000 cycles, so
+  the pair rule did not cause this. The level-L-alone move at s = 1.9 holds 930 up to a 16-cycle reader. The 1
+  degree turn at 1.1 x 1.04 runs at 914.7, beyond the envelope (model fill limit 918 on that case, 901 in the
+  envelope's own rows). Each row that a band drifts still costs a whole two-row tile (second review, case 4).
+- The moves' alignment with the box pipeline, after the compare moved a stage later and then split over two
+  stages, rests on unchanged bench figures and phase sweeps, not on a proof. The message model has no prefetch
+  and was not run on the held-slot or pair rule.
 - The ECO's second round repairs by sizing and cloning only: rebuffering a first-round net stopped the
   resizer (RSZ-0074) and removing a buffer crashed it on partition 7's layout. At the top, removing a buffer
   inside the incremental global route stops with GRT-0703, so the top's ECO closes the incremental route
