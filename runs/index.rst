@@ -550,6 +550,26 @@ Runs
      - 53,881 after the router's first pass, 19,271 after the next iteration; unfinished when recorded
      - 1,434,984 after the tree
 
+   * - partition 11, rebuilt (commit ``0981f1e``), whole ``signoff`` on commit ``facba99``
+     - ``filter_partition``
+     - ``make THREADS=8 partition-views partition-gds`` from synthesis in an empty build folder; ``signoff run signoff/filter_partition.toml -j 2 --record`` (``prefetch_pairs.rst``)
+     - +0.080 (``signoff``)
+     - 0.000
+     - +0.031 (``signoff``)
+     - 0
+     - 0 markers (``drc``, 10,349 s); SIGNOFF PASS, 29 checks
+     - 904,217 (``signoff``)
+
+   * - top 32 (RTL ``76f46c3``)
+     - ``jerboa_tfu``
+     - ``make THREADS=8 top-gds`` from synthesis (``prefetch_pairs.rst``)
+     - -0.024 placed, -0.278 after the tree, -0.316 on the global route
+     - -0.024 placed, -0.496 after the tree, -3.29 on the global route
+     - -0.404 on the global route (``counter_write`` crossing)
+     - 435
+     - 52,022 after the router's first pass, 117 after nine iterations, 199 after the antenna rounds
+     - 1,435,265 after the tree
+
    * - boundary timing (top 23 with partition 11)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
@@ -570,7 +590,7 @@ Runs
      - not run
      - not measured
 
-Records: ``summary_stage.rst`` (the dealer's box register, the prefetch fraction and held slots, the compare a stage later, partition 11 rebuilt again, top 31), ``prefetch_and_reset_crossings.rst`` (the RTL changes for sloping-band prefetch and the reset crossings, partition 11 rebuilt, top 28), ``top25.rst`` (early endpoints raised, tops 25 to 27, top 24's drc run, top 23k), ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``prefetch_pairs.rst`` (the prefetch pair rule, the compare in two stages, partition 11 rebuilt, top 32), ``summary_stage.rst`` (the dealer's box register, the prefetch fraction and held slots, the compare a stage later, partition 11 rebuilt again, top 31), ``prefetch_and_reset_crossings.rst`` (the RTL changes for sloping-band prefetch and the reset crossings, partition 11 rebuilt, top 28), ``top25.rst`` (early endpoints raised, tops 25 to 27, top 24's drc run, top 23k), ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),

@@ -129,7 +129,13 @@ Partition 11 rebuilt
 The build folder started empty, so ``make THREADS=8 partition-views
 partition-gds`` rebuilt partition 11 from synthesis on commit ``0981f1e``
 (the partition's files are those of its earlier runs). It took 40 minutes and
-gave the same final setup slack (+0.080 ns in the flow's own report).
+gave the same final setup slack (+0.080 ns in the flow's own report). Its
+whole run, ``signoff run signoff/filter_partition.toml -j 2 --record`` on
+commit ``facba99``, ended SIGNOFF PASS with 29 checks: setup +0.080 ns and
+hold +0.031 ns at every corner, ``drc`` with no marker in 10,349 s, ``lvs``,
+power 98.93 mW. It wrote the bench's new figures to ``runs/signoff.csv``
+(the five s = 1.9 phases, ``zoom_out`` 499.8, the 0.75 degree ``_back``
+case 943.0).
 
 Top 32
 ------
@@ -175,5 +181,20 @@ directory's request word::
                                         -0.316   slack (VIOLATED)
 
 The worst hold path runs from the AXI domain's ``counter_write`` to the
-core domain's ``counter_write_seen`` (-0.404 ns), which the ECO's hold
-repair takes up.
+core domain's ``counter_write_seen`` (-0.404 ns at the fast corner), where
+the ``axi_clk`` tree reaches the launching flop 0.70 ns before the ``clk``
+tree reaches the capturing one.
+
+The detailed route went from 52,022 violations after the router's first
+pass to 117 after nine iterations (about 70 minutes at eight threads, top 31
+had 19,271 after two). The antenna rounds then put in 127 and 5 diodes, and
+the reroutes after them ended with 199 violations:
+
+.. code-block:: text
+
+   Short  Metal4 70, Metal3 42, Metal5 26, Metal2 7
+   Metal  (spacing) Metal5 32, Metal2 17, Metal3 1, Metal4 1
+   Cut    Via4 3
+
+The first ones listed lie on Metal4 at y = 1,727 um and 1,316 um, the pin
+edges of the north and south staging pairs, as in top 28.

@@ -2,15 +2,20 @@ name,figure,value
 filter_partition,bench_pixels_per_kcycle,965.3
 filter_partition,bench_pixels_per_kcycle_copy,999.2
 filter_partition,bench_pixels_per_kcycle_four,500.2
+filter_partition,bench_pixels_per_kcycle_move_fast_phase_five,991.5
+filter_partition,bench_pixels_per_kcycle_move_fast_phase_four,991.2
+filter_partition,bench_pixels_per_kcycle_move_fast_phase_one,992.2
+filter_partition,bench_pixels_per_kcycle_move_fast_phase_three,991.5
+filter_partition,bench_pixels_per_kcycle_move_fast_phase_two,992
 filter_partition,bench_pixels_per_kcycle_rotate,223.6
 filter_partition,bench_pixels_per_kcycle_rotate_four_degrees,991
 filter_partition,bench_pixels_per_kcycle_rotate_four_degrees_back,962.1
 filter_partition,bench_pixels_per_kcycle_rotate_four_degrees_offset,981.6
 filter_partition,bench_pixels_per_kcycle_rotate_one_degree,914.7
 filter_partition,bench_pixels_per_kcycle_rotate_three_quarter_degree,959.5
-filter_partition,bench_pixels_per_kcycle_rotate_three_quarter_degree_back,942.3
+filter_partition,bench_pixels_per_kcycle_rotate_three_quarter_degree_back,943
 filter_partition,bench_pixels_per_kcycle_rotate_three_quarter_degree_offset,950.5
-filter_partition,bench_pixels_per_kcycle_zoom_out,496.1
+filter_partition,bench_pixels_per_kcycle_zoom_out,499.8
 filter_partition,cell_area_um2,904217
 filter_partition,core_area_um2,2.21908e+06
 filter_partition,die_area_um2,2.2447e+06

@@ -19,25 +19,18 @@ the integration notes in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The top and so the block are not signed off. The RTL changed eight times after top 25, each change with a
-testbench run or check that fails on the RTL before it, or with the top's timing behind it
-(`runs/prefetch_and_reset_crossings.rst`, `runs/register_port_and_steep_bands.rst`, `runs/summary_stage.rst`):
-a sloping band prefetches the rows it reaches in the next tile column, and a steep band every row it crosses
-there; the row fraction for those moves is taken to 1/64, and prefetch also takes slots whose current tile is
-still held, so the 0.75 degree turn at 1.1 x 1.04 holds 930; every term that crosses between the register and
-core domains comes from flops that only the timed reset clears; the count handshakes pass a flop before the
-status counters; the register file's clock gates open for scan shift only; and the dealer has a box register
-in front of its summary buffer and makes its prefetch compare one stage after its input register, off the
-summary and port paths. Both levels' function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) pass
-on the RTL of commit `72b92e1`. Partition 11, rebuilt from synthesis on this session's machine, ended its whole `signoff` run SIGNOFF PASS on the RTL of commits `2a49842` to `72b92e1` (29 checks; setup +0.080 ns, hold +0.031 ns, `drc` with no marker in 8,061 s, `lvs`; power 98.93 mW from the faster two-probe workload), so the partition is signed off on the current RTL; the dealer's compare change of commit `72b92e1` landed in the working tree while the run's later checks ran, and it touches no partition file. Top 31, on the RTL of commit `72b92e1`, was placed at four threads from synthesis and
-routed globally at eight: setup -0.123 ns placed, -0.362 ns after the tree and -0.714 ns (TNS -27.8 ns) at the
-global route, hold -0.200 ns there on scan shift paths, and overflow 421, against top 30's -0.479, -0.915 and
--1.991 ns (TNS -524.7 ns) and 696. Its worst paths now run through the dealer's prefetch compare, and its
-detailed route had not finished when this was written: 53,881 violations after the router's first pass and 19,271 after the next iteration (top 30: 51,499 and 18,056; `runs/summary_stage.rst`). Every routed top figure below
-is of the RTL before these changes: top 25 failed sign-off on `slack` (setup -0.535 ns at the slow
-corner, 61 endpoints; hold met), `electrical` (slew at the scan-enable pins of seven clock gates) and `levels`,
-and passed routing, `lvs`, clock slew and flat skew (0.697 ns against 0.7); top 23h failed on `slack` alone
-(setup -0.606 ns, 11 endpoints; hold -0.005 ns; `runs/top24.rst`). The figures come from these
+The top and so the block are not signed off, and the current RTL (commit `76f46c3`) has no finished top
+layout. Its changes since top 25 each come with a testbench run or check that fails on the RTL before it, or
+with the top's timing behind it (`runs/prefetch_and_reset_crossings.rst`,
+`runs/register_port_and_steep_bands.rst`, `runs/summary_stage.rst`, `runs/prefetch_pairs.rst`). Both levels'
+function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) pass on it. Partition 11, rebuilt from
+synthesis, ended its whole `signoff` run SIGNOFF PASS on it (commit `facba99`). Top 32, its first top layout,
+was built by `make THREADS=8 top-gds` from synthesis: setup -0.024 ns placed and -0.316 ns (TNS -3.29 ns) at the
+global route, against top 31's -0.123 and -0.714 ns, with overflow 435. The state of its detailed route, ECO
+rounds and GDS is given under Open. The last finished top is top 25, on the RTL of commit `8ed99bb`: it failed
+sign-off on `slack` (setup -0.535 ns at the slow corner, 61 endpoints; hold met), `electrical` (slew at the
+scan-enable pins of seven clock gates) and `levels`, and passed routing, `lvs`, clock slew and flat skew (0.697
+ns against 0.7). Every routed top figure below is of that RTL or an older one. The figures come from these
 runs, each named
 in [runs/index.rst](runs/index.rst):
 
@@ -117,6 +110,11 @@ in [runs/index.rst](runs/index.rst):
   (cell area 904,217.1 um2, as before), and its whole `signoff` run with `--record` (`runs/summary_stage.rst`).
 - Top 31: the RTL of commit `72b92e1`, placed by `make THREADS=4 top-place` from synthesis on the rebuilt
   partition, then `make THREADS=8 top-route` (`runs/summary_stage.rst`).
+- Partition 11 rebuilt by `make THREADS=8 partition-views partition-gds` from synthesis in an empty build folder
+  on commit `0981f1e`, and its whole `signoff` run with `--record` on commit `facba99`
+  (`runs/prefetch_pairs.rst`).
+- Top 32: the RTL of commit `76f46c3`, built by `make THREADS=8 top-gds` from synthesis on that partition
+  (`runs/prefetch_pairs.rst`).
 - The layout measurements, scan and reset simulations are top 23's with partition 11 (`runs/top23.rst`), and
   top 23k's (`runs/top25.rst`).
 
@@ -141,7 +139,7 @@ in [runs/index.rst](runs/index.rst):
 | fill path | at most 6 cycles | 5 cycles | `make measure`, top 23 |
 | scan shift, reset | every chain shifts; no control output unknown after reset | 4 partition and 20 top chains pass; 3 and 11 control outputs known for 400 cycles | `make scan-sim reset-sim`, top 23 |
 | detailed route | no violation | partition: none. Top 25: none after the second ECO round, `signoff`'s routing and `lvs` pass. Tops 23 and 21e: none from the router after either ECO round; `signoff`'s routing check passes (top 21: 16 port-net shorts to the TopMetal1 straps) | partition 11, tops 23 and 21e |
-| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS on commits `2a49842` to `72b92e1`, rebuilt from synthesis (29 checks pass, setup +0.080 ns, hold +0.031 ns, `drc` with no marker, `lvs`; run with `--record`). Top 25: SIGNOFF FAIL, 21 checks pass; `slack` open, `electrical` and `levels` fail; power 502.99 mW. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, tops 25 and 23h |
+| sign-off | SIGNOFF PASS at both levels | partition 11: SIGNOFF PASS on commit `facba99` (the current RTL), rebuilt from synthesis (29 checks pass, setup +0.080 ns, hold +0.031 ns, `drc` with no marker, `lvs`; run with `--record`). Top 25: SIGNOFF FAIL, 21 checks pass; `slack` open, `electrical` and `levels` fail; power 502.99 mW. Top 23h: SIGNOFF FAIL, 23 checks pass (`routing`, `lvs`, `levels`, `electrical` among them); `slack` open, `clocks` failed only on the pending row left from top 23, now removed; no `drc` run on it (top 21e's and top 19's: NW.b1 twice, nothing else); power 495.15 mW | partition 11, tops 25 and 23h |
 
 ## Closed and open
 
@@ -183,11 +181,11 @@ Closed:
 - The testbench passes all 12 runs; `signoff` passes `lock`, `design`, `bench`, `coverage` and `mutants` at
   both levels on the current RTL. The survivors of the current draws are kinds listed with their reasons in
   the specification's verification section.
-- Partition 11's layout: rebuilt from synthesis on this session's machine with the same cell area, its whole
-  `signoff` run ended SIGNOFF PASS on the current RTL (29 checks, `drc` with no marker in 8,061 s, `lvs`, setup
-  +0.080 ns and hold +0.031 ns at every corner, power 98.93 mW), with its figures written to `runs/signoff.csv`
-  (`runs/summary_stage.rst`); earlier runs passed on the RTL of tops 19 to 30 (`runs/partition_signoff.rst`,
-  `runs/register_port_and_steep_bands.rst`).
+- Partition 11's layout: rebuilt from synthesis in an empty build folder with the same cell area, its whole
+  `signoff` run ended SIGNOFF PASS on the current RTL (commit `facba99`; 29 checks, `drc` with no marker in
+  10,349 s, `lvs`, setup +0.080 ns and hold +0.031 ns at every corner, power 98.93 mW), with its figures
+  written to `runs/signoff.csv` (`runs/prefetch_pairs.rst`); earlier runs passed on the RTL of tops 19 to 31
+  (`runs/partition_signoff.rst`, `runs/register_port_and_steep_bands.rst`, `runs/summary_stage.rst`).
 - The RTL's default `REORDER_DEPTH` is 2, the depth that is laid out, so every check judges the layout's design.
 - No late signal drives a clock gate's enable at the top: each status counter's gate opens on its count
   handshake registered a cycle earlier (commit `b2c1675`), and the directory's record buffer's gates open on
@@ -276,8 +274,10 @@ Open:
   routed wires came out long; not traced. Tops 23h and 23k pass it.
 - The current RTL (commit `76f46c3`) has no finished layout. Top 32, its first layout, was built by `make
   THREADS=8 top-gds` from synthesis: setup -0.024 ns placed, -0.278 ns after the tree and -0.316 ns (TNS -3.29
-  ns) at the global route, hold -0.404 ns there on the AXI-to-core `counter_write` crossing, overflow 435; its
-  detailed route converged to 117 violations before its antenna rounds (`runs/prefetch_pairs.rst`). The last
+  ns) at the global route, hold -0.404 ns there on the AXI-to-core `counter_write` crossing, overflow 435. Its
+  detailed route converged to 117 violations before its antenna rounds and ended with 199 after them (145
+  shorts, most on Metal3 and Metal4 at the staging macros' pin edges); the ECO rounds were running when this
+  was written (`runs/prefetch_pairs.rst`). The last
   finished top layout is top 25, on the RTL of commit `8ed99bb`, and every routed top figure in this file is of
   that RTL or an older one.
 - Top 25's `make measure` ran while an
