@@ -198,3 +198,12 @@ the reroutes after them ended with 199 violations:
 
 The first ones listed lie on Metal4 at y = 1,727 um and 1,316 um, the pin
 edges of the north and south staging pairs, as in top 28.
+
+The first ECO round (``5_3_eco``) took 22 delay cells and 4.234 ns out of 24
+late clock parts, put 535 buffers in front of early groups and 635 in front
+of 416 early registers at failing endpoints, and its setup repair ended on
+its own estimate at -0.738 ns (TNS -99.5 ns, 682 endpoints before the
+repair), on ``fetch_done`` from partition SW into ``g_slot[18].count_zero``,
+the release path that top 25 also listed. Hold repair put in 115 buffers
+(+0.050 ns on its estimate). It touched 4,421 nets and routed them again,
+and the router's first pass over them left 24,372 violations.
