@@ -570,6 +570,26 @@ Runs
      - 52,022 after the router's first pass, 117 after nine iterations, 199 after the antenna rounds
      - 1,435,265 after the tree
 
+   * - partition 11, rebuilt (commit ``ee604df``), whole ``signoff``
+     - ``filter_partition``
+     - ``make THREADS=8 partition-views partition-gds`` from synthesis in an empty build folder; ``signoff run signoff/filter_partition.toml -j 2`` (``top32_eco_rounds.rst``)
+     - +0.080 (``signoff``)
+     - 0.000
+     - +0.031 (``signoff``)
+     - 0
+     - 0 markers (``drc``, 9,353 s); SIGNOFF PASS, 30 checks
+     - 904,217 (``signoff``)
+
+   * - top 32, rebuilt (commit ``ee604df``)
+     - ``jerboa_tfu``
+     - ``make THREADS=12 top-gds`` from synthesis in an empty build folder, stopped in its ECO rounds (``top32_eco_rounds.rst``)
+     - -0.024 placed, -0.278 after the tree, -0.316 on the global route, -2.003 routed (own extraction), -0.738 first ECO round (own estimate), -3.488 after it (own extraction), -1.058 second round (own estimate)
+     - -0.024 placed, -0.496 after the tree, -3.29 on the global route, -267.8 routed (own extraction), -99.5 first ECO round, -290.7 after it, -114.3 second round
+     - -0.404 on the global route, -0.234 routed (own extraction), -0.029 after the first ECO round
+     - 435
+     - 52,022 after the router's first pass, 117 after nine iterations, 199 after the antenna rounds; first ECO round: 401 after its reroute, 773 after its antenna rounds; second round: 94 after its reroute, stopped in its antenna reroute
+     - 1,435,265 after the tree
+
    * - boundary timing (top 23 with partition 11)
      - ``jerboa_tfu``
      - ``make boundary-timing``: the top alone on the partition's Liberty view against flat, func mode, slow and fast (``boundary_timing.rst``)
@@ -590,7 +610,7 @@ Runs
      - not run
      - not measured
 
-Records: ``prefetch_pairs.rst`` (the prefetch pair rule, the compare in two stages, partition 11 rebuilt, top 32), ``summary_stage.rst`` (the dealer's box register, the prefetch fraction and held slots, the compare a stage later, partition 11 rebuilt again, top 31), ``prefetch_and_reset_crossings.rst`` (the RTL changes for sloping-band prefetch and the reset crossings, partition 11 rebuilt, top 28), ``top25.rst`` (early endpoints raised, tops 25 to 27, top 24's drc run, top 23k), ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
+Records: ``top32_eco_rounds.rst`` (partition 11 rebuilt and its whole run, top 32 rebuilt and its first ECO round), ``prefetch_pairs.rst`` (the prefetch pair rule, the compare in two stages, partition 11 rebuilt, top 32), ``summary_stage.rst`` (the dealer's box register, the prefetch fraction and held slots, the compare a stage later, partition 11 rebuilt again, top 31), ``prefetch_and_reset_crossings.rst`` (the RTL changes for sloping-band prefetch and the reset crossings, partition 11 rebuilt, top 28), ``top25.rst`` (early endpoints raised, tops 25 to 27, top 24's drc run, top 23k), ``top24.rst`` (the ECO's new nets timed with their wires, top 23h, the second round's hold margin), ``top23.rst`` (top 21 to sign-off, top 21e's clock balanced on the extraction and port-net cells, top 23's level copies and its sign-off, the south staging pair's pin edge), ``top17.rst`` (top 16's opens, port shorts and counter clock slew traced, far clock sinks, the ECO's guides for merged and port nets, buffer chains, top 16c and top 17), ``top16.rst`` (top 15 read in full, top 16: port buffers, the clock balanced to its latest group, the ECO's touched-only reroute and old guides), ``top13.rst`` (tops 13 to 15: pin fan-out strips, fixed clock gates, the top's ECO, sign-off and flat timing), ``partition_signoff.rst`` (partition 11's SIGNOFF PASS), ``rtl_after_freeze.rst`` (the status counters, the partition reset
 flops and the reorder depth), ``incremental_eco.rst`` (the ECO's incremental
 reroute and its second round), ``top_rebuild.rst`` (top 12: the staging pin
 buffers and the top rebuilt by make), ``handoff_views.rst`` (``make views``),

@@ -24,10 +24,11 @@ layout. Its changes since top 25 each come with a testbench run or check that fa
 with the top's timing behind it (`runs/prefetch_and_reset_crossings.rst`,
 `runs/register_port_and_steep_bands.rst`, `runs/summary_stage.rst`, `runs/prefetch_pairs.rst`). Both levels'
 function checks (`lock`, `design`, `bench`, `coverage`, `mutants`) pass on it. Partition 11, rebuilt from
-synthesis, ended its whole `signoff` run SIGNOFF PASS on it (commit `facba99`). Top 32, its first top layout,
-was built by `make THREADS=8 top-gds` from synthesis: setup -0.024 ns placed and -0.316 ns (TNS -3.29 ns) at the
-global route, against top 31's -0.123 and -0.714 ns, with overflow 435. The state of its detailed route, ECO
-rounds and GDS is given under Open. The last finished top is top 25, on the RTL of commit `8ed99bb`: it failed
+synthesis, ended its whole `signoff` run SIGNOFF PASS on it (commits `facba99` and `ee604df`). Top 32, its first
+top layout, was built twice from synthesis (`make THREADS=8 top-gds`, `make THREADS=12 top-gds`), with the same figures: setup -0.024 ns placed
+and -0.316 ns (TNS -3.29 ns) at the global route, overflow 435; its route stage left 199 router violations at
+the staging macros' pin edges, and its first ECO round's reroutes left 773; the second round's reroute left 94, and the run was stopped in its antenna reroute. It has no GDS and no
+sign-off run (see Open). The last finished top is top 25, on the RTL of commit `8ed99bb`: it failed
 sign-off on `slack` (setup -0.535 ns at the slow corner, 61 endpoints; hold met), `electrical` (slew at the
 scan-enable pins of seven clock gates) and `levels`, and passed routing, `lvs`, clock slew and flat skew (0.697
 ns against 0.7). Every routed top figure below is of that RTL or an older one. The figures come from these
@@ -115,6 +116,10 @@ in [runs/index.rst](runs/index.rst):
   (`runs/prefetch_pairs.rst`).
 - Top 32: the RTL of commit `76f46c3`, built by `make THREADS=8 top-gds` from synthesis on that partition
   (`runs/prefetch_pairs.rst`).
+- Partition 11 rebuilt by `make THREADS=8 partition-views partition-gds` from synthesis in an empty build folder
+  on commit `ee604df`, and its whole `signoff` run (SIGNOFF PASS, 30 checks); the top's function checks
+  `lock`, `design`, `bench`, `coverage`, `mutants` and `size` on the same commit; top 32 built again by `make
+  THREADS=12 top-gds` from synthesis on that partition, stopped in its ECO rounds (`runs/top32_eco_rounds.rst`).
 - The layout measurements, scan and reset simulations are top 23's with partition 11 (`runs/top23.rst`), and
   top 23k's (`runs/top25.rst`).
 
@@ -272,14 +277,23 @@ Open:
 - Top 25's `electrical` check: 8 pins over the slew limit, the scan-enable pins of seven of the dealer's clock
   gates at up to 7.966 ns against 2.507, behind buffers that the first ECO round's design repair put in and whose
   routed wires came out long; not traced. Tops 23h and 23k pass it.
-- The current RTL (commit `76f46c3`) has no finished layout. Top 32, its first layout, was built by `make
-  THREADS=8 top-gds` from synthesis: setup -0.024 ns placed, -0.278 ns after the tree and -0.316 ns (TNS -3.29
+- The current RTL (commit `76f46c3`) has no finished layout. Top 32, its first layout, was built twice from
+  synthesis (`make THREADS=8 top-gds`, then `make THREADS=12 top-gds` in an empty build folder on commit
+  `ee604df`) with the same figures: setup -0.024 ns placed, -0.278 ns after the tree and -0.316 ns (TNS -3.29
   ns) at the global route, hold -0.404 ns there on the AXI-to-core `counter_write` crossing, overflow 435. Its
-  detailed route converged to 117 violations before its antenna rounds and ended with 199 after them (145
-  shorts, most on Metal3 and Metal4 at the staging macros' pin edges); the ECO rounds were running when this
-  was written (`runs/prefetch_pairs.rst`). The last
-  finished top layout is top 25, on the RTL of commit `8ed99bb`, and every routed top figure in this file is of
-  that RTL or an older one.
+  routed layout read -2.003 ns (TNS -267.8 ns) on its own extraction, `u_staging.write_beat[2]` into a staging
+  macro. Its route stage left 199 router violations, all at the staging macros' pin edges, where signal wires
+  on Metal4 cross the macros' upright Metal4 supply pins to reach their Metal2 pins. Its first ECO round
+  repaired setup to -0.738 ns on its own estimate (`fetch_done` from partition SW into the directory's
+  `count_zero`), put in 115 hold buffers and routed 4,421 nets again; its reroutes left 401 violations, then
+  773 after its antenna rounds, at the same pin edges. The second round started at -3.488 ns on its
+  extraction (TNS -290.7 ns; `u_staging.write_beat[2]` through eight placement buffers and an o21ai_1 driving
+  0.278 pF into a staging macro; 190 pins over the flow's slew limit), repaired setup to -1.058 ns on its own
+  estimate, routed 1,605 nets again and left 94 violations, 90 of them at the north staging pair; the run was
+  stopped in the reroute after that round's first antenna repair, to land within the working session. No top of the current RTL has GDS
+  or a sign-off run; the pin edges need a floorplan or pin-access change that was not made
+  (`runs/top32_eco_rounds.rst`). The last finished top layout is top 25, on the RTL of commit `8ed99bb`, and
+  every routed top figure in this file is of that RTL or an older one.
 - Top 25's `make measure` ran while an
   earlier partition run had emptied the partition's report folder, and its IR-drop and partition current-density
   items failed on the missing report (6 of 8 pass); its `make scan-sim` and `make reset-sim` pass.
